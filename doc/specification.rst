@@ -1,0 +1,506 @@
+.. ===========================================================================
+.. specification.rst : Hawkbit-PQE block specification
+.. ===========================================================================
+
+==========================================
+Hawkbit-PQE Perceptual Quality Estimator
+==========================================
+
+1. Overview
+===========
+
+Hawkbit-PQE compares the reconstructed luma of one encoder rendition with the
+source luma and returns a multi-scale SSIM score and a detail-loss ratio for
+every 64x64 source region and for every frame. Each transcoder chip carries
+eight instances, one for each encode pipe, and each returns its scores to the
+rate control of its pipe.
+
+The reconstructed image is upscaled to source resolution by a 4-tap polyphase
+filter (vertical, then horizontal). Both images are reduced by 2x2 averaging to
+five scales. At each scale, sums, squares and cross products are taken over
+4x4 blocks, and 8x8 windows at a stride of 4 are built from two block rows.
+Each window gives a contrast-structure term (scales 0 to 3) or an SSIM term
+(scale 4) through one shared reciprocal. The terms are pooled as base-2
+logarithms per region and per frame. A Haar detail-loss ratio is taken at full
+resolution over the same regions.
+
+The block is one flat level named ``hawkbit_pqe`` in ASAP7, restricted to the
+yield-approved cell list (section 11). It has two clocks, ``core_clk`` at
+943 ps and ``apb_clk`` at 5 ns.
+
+1.1 Main figures
+----------------
+
+The figures that the design is built to are listed below.
+
+===================================  ======================================
+Item                                 Value
+===================================  ======================================
+core_clk                             943 ps (1.06 GHz), SS 0.63 V 100 C
+apb_clk                              5 ns, asynchronous to core_clk
+Full-resolution lanes (LANES)        2 (parameter, 1, 2 or 4)
+Throughput                           LANES source pixels a cycle, at most
+Stripe core width                    512 source pixels
+Stripe line                          at most 576 source pixels
+Largest frame                        4096 x 4096 source pixels
+SRAM macros                          12 x fakeregfile_128x64
+Score latency                        at most 60 core_clk cycles
+===================================  ======================================
+
+2. Frame Format and Streaming
+=============================
+
+2.1 Geometry
+------------
+
+The source frame is ``Ws`` x ``Hs`` pixels and the reconstructed frame is
+``Wr`` x ``Hr`` pixels. ``Ws``, ``Hs`` and ``Wr`` must be multiples of 4 and
+at least 8. ``Hr`` must be at least 1. Widths and heights are at most 4096.
+
+The frame is processed in stripes. Stripe ``s`` (``s = 0 .. ceil(Ws/512)-1``)
+has its core at source columns ``[512s, min(512s+512, Ws))``. The source lines
+of a stripe start 64 pixels left of the core, except on stripe 0:
+
+* ``x0(s) = max(0, 512s - 64)``
+* ``x1(s) = min(512s + 512, Ws)`` (exclusive)
+
+A 1920-pixel frame therefore streams 512 + 576 + 576 + 448 = 2112 source
+pixels a line.
+
+2.2 Upscaling positions
+-----------------------
+
+The upscaler maps source position ``x`` to reconstructed position ``px(x)`` in
+unsigned 16.16 fixed point with the programmed step ``STEP_H`` (reconstructed
+pixels per source pixel, Q16). Centres of pixels are aligned:
+
+* ``off_h = floor((STEP_H - 65536) / 2)`` (a signed value)
+* ``px(x) = x * STEP_H + off_h``
+* ``ix(x) = floor(px(x) / 65536)``, which can be -1 at ``x = 0``
+* ``phx(x) = floor(px(x) / 4096) mod 16``
+
+The vertical position ``py(y)``, ``iy(y)`` and ``phy(y)`` follow from
+``STEP_V`` in the same way.
+
+2.3 Reconstructed stripe columns
+--------------------------------
+
+For each stripe the fetch unit sends the reconstructed columns
+``[c0(s), c1(s))``, aligned to whole beats:
+
+* ``c0(s) = 4 * floor(max(0, ix(x0(s)) - 1) / 4)``
+* ``c1(s) = min(Wr, 4 * ceil((ix(x1(s) - 1) + 3) / 4))``
+
+The line window holds 512 columns, so ``c1(s) - c0(s)`` must not exceed 512.
+With ``D = ix(x1-1) - ix(x0)`` the count is at most ``4*ceil((D+10)/4)``,
+which is at most 512 when ``D <= 502``. Over 575 pixels ``D`` is at most
+``ceil(575 * STEP_H / 65536)``, so the condition holds for every stripe and
+alignment when ``575 * STEP_H <= 502 * 65536``, that is ``STEP_H <= 57215``.
+The smallest accepted ratio is therefore 65536/57215 = 1.1454. A larger step is
+refused when the frame is armed (section 9.2).
+
+When ``STEP_H = STEP_V = 65536`` the upscaler is bypassed. The reconstructed
+geometry must then equal the source geometry, and each reconstructed stripe
+line carries the same columns as the source stripe line.
+
+2.4 Stream order
+----------------
+
+Both streams carry four 8-bit pixels a beat, the leftmost pixel in bits 7:0.
+For each stripe in turn, the source stream carries lines ``y = 0 .. Hs-1``
+of columns ``[x0(s), x1(s))``, and the reconstructed stream carries lines
+``n = 0 .. Hr-1`` of columns ``[c0(s), c1(s))`` (in bypass, ``[x0(s), x1(s))``).
+TUSER is 1 on the first beat of a frame only, and TLAST is 1 on the last beat of
+every stripe line. The two streams are independent: the block interleaves them
+through TREADY, and the scores do not depend on that timing.
+
+Every reconstructed line of every stripe is sent, whether or not the upscaler
+needs it. Lines that are not needed are taken and discarded.
+
+3. Upscaler
+===========
+
+The 16 phases of the filter each have four signed 8-bit taps ``C[p][0..3]``
+(register COEF), scaled by 64. One table serves both directions.
+
+3.1 Vertical filter
+-------------------
+
+For source line ``y`` and reconstructed column ``c``:
+
+* rows ``r_k = clamp(iy(y) - 1 + k, 0, Hr - 1)`` for ``k = 0..3``
+* ``V(y, c) = clamp(floor((sum_k C[phy(y)][k] * R(r_k, c) + 32) / 64), 0, 255)``
+
+The line window in SRAM holds four reconstructed lines. Because ``STEP_V`` is at
+most 65536, ``iy`` advances by at most one row for each source line.
+
+3.2 Horizontal filter
+---------------------
+
+For source pixel ``(x, y)``:
+
+* columns ``c_k = clamp(ix(x) - 1 + k, 0, Wr - 1)``
+* ``U(x, y) = clamp(floor((sum_k C[phx(x)][k] * V(y, c_k) + 32) / 64), 0, 255)``
+
+In bypass ``U(x, y)`` is the reconstructed pixel itself.
+
+4. Pyramid
+==========
+
+Scale 0 is the source image ``S`` and the upscaled image ``U``. Each coarser
+scale is the rounded mean of 2x2 pixels of the one below it:
+
+``P[j+1](x, y) = floor((P[j](2x,2y) + P[j](2x+1,2y) + P[j](2x,2y+1) + P[j](2x+1,2y+1) + 2) / 4)``
+
+for ``x < floor(W/2^(j+1))`` and ``y < floor(H/2^(j+1))``. Within a stripe the
+coordinates are global: ``x0(s)`` is a multiple of 64, so every 2x2 group and
+every block of scales 0 to 4 lies wholly inside one stripe line.
+
+5. Window Statistics
+====================
+
+5.1 Block records
+-----------------
+
+At each scale a block is 4x4 pixels of the two images (``x`` from the source,
+``y`` from the upscaled image). Its record holds:
+
+==========  =====  ==========================================
+Field       Bits   Content
+==========  =====  ==========================================
+SX          12     sum of x
+SY          12     sum of y
+SXY         20     sum of x*y
+SSH         20     floor(sum of (x*x + y*y) / 2)
+==========  =====  ==========================================
+
+The bit that SSH drops equals the parity of SX + SY, because ``x*x`` has the
+parity of ``x``. The full sum is restored as ``SS = 2*SSH + ((SX + SY) mod 2)``.
+
+5.2 Windows
+-----------
+
+Window ``(bx, by)`` of scale ``j`` covers scale-``j`` pixels
+``[4bx, 4bx+8) x [4by, 4by+8)``, the 2x2 blocks from ``(bx, by)``. Its sums
+``Sx``, ``Sy``, ``Sxy`` and ``Sss`` are the sums of the four blocks' SX, SY,
+SXY and restored SS.
+
+A window is evaluated when it lies inside the frame,
+``4bx + 8 <= floor(Ws/2^j)`` and ``4by + 8 <= floor(Hs/2^j)``. Its centre is
+source pixel ``(cx, cy) = ((4bx+4) * 2^j, (4by+4) * 2^j)``. It is evaluated in
+the stripe whose core holds ``cx`` and pooled into the region
+``(floor(cx/64), floor(cy/64))``. A window pooled into a region ends at or
+before the region's right and bottom edges, so the region's score can leave
+once the region's bottom-right pixel has been taken.
+
+6. Evaluator
+============
+
+6.1 Terms
+---------
+
+For each window of scale ``j`` (C1 and C2 from their registers):
+
+* ``a = Sx*Sy``, ``q = Sx*Sx + Sy*Sy``
+* ``N1 = 2a + C1`` and ``D1 = q + C1``
+* ``N2 = 2(64*Sxy - a) + C2`` and ``D2 = 64*Sss - q + C2``
+
+The term is the contrast-structure ratio ``N2/D2`` for scales 0 to 3 and the
+SSIM ``N1*N2 / (D1*D2)`` at scale 4. Both are formed as ``N2 * X / (D1*D2)``,
+with ``X = D1`` below scale 4 and ``X = N1`` at scale 4, so one reciprocal of
+``D1*D2`` serves every window. ``D2`` is at least C2 because
+``64*Sum(x*x) >= (Sum x)^2``.
+
+6.2 Fixed-point steps
+---------------------
+
+``norm(v)`` for ``v >= 1`` gives a 16-bit mantissa ``m`` in ``[2^15, 2^16)``
+and an exponent ``e = bitlength(v) - 1``:
+``m = floor(v / 2^(e-15))`` when ``e >= 15``, else ``m = v * 2^(15-e)``.
+
+If ``N2 <= 0`` the term is 0. Otherwise:
+
+1. ``(mD1,eD1) = norm(D1)``, ``(mD2,eD2) = norm(D2)``,
+   ``(mX,eX) = norm(X)``, ``(mN,eN) = norm(N2)``.
+2. ``t = mD1*mD2``. If ``t >= 2^31``, ``mP = floor(t/2^16)`` and
+   ``eP = eD1+eD2+1``, else ``mP = floor(t/2^15)`` and ``eP = eD1+eD2``.
+3. Reciprocal: ``r = floor(2^31 / mP)``, exactly, in ``(2^15, 2^16]``.
+4. ``v = floor(mN*mX / 2^16)`` and ``w = v*r``.
+5. ``sh = 14 + eP - eN - eX``. The term in Q16 is 65536 when ``sh < 0``, else
+   ``min(65536, floor(w / 2^sh))``.
+
+6.3 Clamp
+---------
+
+Before the logarithm, each term is raised to the floor ``FLOOR`` (Q16,
+default 256, which is 2^-8). An anti-correlated window gives ``N2 <= 0`` and
+therefore pools as the floor.
+
+7. Logarithm and Pooling
+========================
+
+7.1 Base-2 logarithm
+--------------------
+
+A table gives ``T[k] = round(65536 * log2(1 + k/64))`` for ``k = 0..64``
+(``T[0] = 0``, ``T[64] = 65536``). For a 16-bit fraction ``f``:
+
+``frac(f) = T[i] + floor((T[i+1] - T[i]) * (f mod 1024) / 1024)``, ``i = floor(f/1024)``
+
+* Term logarithm, for ``t`` in ``[1, 65536]``: ``e = bitlength(t) - 1``,
+  ``f = t * 2^(16-e) - 65536``, ``L(t) = (e - 16)*65536 + frac(f)`` (Q16,
+  between -16 and 0).
+* Detail logarithm, for ``v`` in ``[1, 2^22)``: ``e = bitlength(v) - 1``,
+  ``f = v * 2^(16-e) - 65536`` when ``e <= 16``, else
+  ``f = floor(v / 2^(e-16)) - 65536``, and ``LD(v) = e*65536 + frac(f)``.
+
+7.2 Region score
+----------------
+
+For a region and scale ``j``, ``Sj`` is the sum of ``L`` over the region's
+windows, and ``nx_j``, ``ny_j`` are the numbers of window columns and rows
+pooled into it (each at most ``16/2^j``). The scales present form a prefix
+``0..J``, since a window of scale ``j+1`` contains the window of scale ``j``
+with the same centre. With ``RECIP[n] = floor((131072 + n) / (2n))``
+(``round(65536/n)``, ``n = 1..16``):
+
+* ``mean_j = floor(floor(Sj * RECIP[nx_j] / 65536) * RECIP[ny_j] / 65536)``
+* ``acc = sum over j <= J of WEIGHT[j] * mean_j``
+* ``MSSSIM = floor(floor(acc / 65536) * NORM[J] / 65536)``
+
+``NORM[J]`` is ``65536 * 65536 / (WEIGHT[0] + .. + WEIGHT[J])``, rounded, and
+is programmed with the weights, so a region without its coarse scales pools
+with its exponents renormalised. With ``Ws`` and ``Hs`` multiples of 4, every
+region has at least one scale-0 window.
+
+7.3 Detail-loss ratio
+---------------------
+
+A Haar block is the 2x2 group ``[a b; c d]`` at even source coordinates. Its
+detail is ``|a+b-c-d| + |a-b+c-d| + |a-b-c+d|``. For each region, ``DS`` and
+``DU`` are the sums of the details of its Haar blocks in ``S`` and ``U``
+(Haar blocks of overlap columns belong to the previous stripe).
+
+``DETAIL = LD(DU + 1) - LD(DS + 1)`` (Q16, negative where detail is lost).
+
+7.4 Frame score
+---------------
+
+With ``NR = ceil(Ws/64) * ceil(Hs/64)`` regions and ``RF = floor(2^24 / NR)``:
+
+* ``FRAME_MSSSIM = floor(sum of region MSSSIM * RF / 2^24)``
+* ``FRAME_DETAIL = floor(sum of region DETAIL * RF / 2^24)``
+
+Divisions written ``floor`` round towards minus infinity on signed values.
+
+8. Score Output
+===============
+
+Each region gives one 64-bit record when its last pixel has been processed.
+Records leave in stripe order, then region row, then region column. The frame
+record follows the last region record and carries TLAST. The formats are in
+doc/interface.rst.
+
+The score port has a 16-entry FIFO. When the FIFO could not take every record
+that the pipeline may still produce, both stream inputs are stalled, so the
+pipeline itself never stops and no record is lost.
+
+9. Control
+==========
+
+9.1 Settings
+------------
+
+Settings (geometry, steps, coefficients, constants, weights) can be written
+only while the block is idle, which is neither armed nor busy. A write while
+armed or busy is refused with PSLVERR and has no effect, so every frame runs
+on one complete set of settings.
+
+9.2 Arming
+----------
+
+Software arms each frame by writing CTRL.ARM after the previous frame record
+and any new settings. Arming checks the settings. It is refused, with
+STATUS.CONFIG_ERR set and no frame started, when any of the following holds:
+
+* ``Ws``, ``Hs`` or ``Wr`` is not a multiple of 4 or is below 8, or ``Hr`` is 0
+* not in bypass, and ``STEP_H > 57215``, ``STEP_H < 16384``,
+  ``STEP_V > 65536`` or ``STEP_V < 16384``
+* in bypass, and the reconstructed size differs from the source size
+* ``C1`` or ``C2`` is 0, or ``FLOOR`` is 0 or above 65536
+
+While the block is idle, both TREADY outputs stay low for a beat that has TUSER
+set, and a beat without TUSER is taken and discarded (STATUS.SYNC_DISCARD). Once
+armed, each stream's TUSER beat is taken and the frame is busy.
+
+9.3 Stream faults
+-----------------
+
+A beat with TUSER set after the first of a frame, or a TLAST that does not
+match the end of a stripe line, sets SRC_FRAMING_ERR or REC_FRAMING_ERR and
+aborts the frame. A write of CTRL.ABORT aborts it too. An abort clears the
+pipeline, keeps the records already in the score FIFO, and adds a frame
+record with the ABORTED flag and zero scores. The block is then idle. A stream
+that stops simply stalls the block, which resumes when it restarts.
+
+10. Clocks, Resets and Modes
+============================
+
+10.1 Clocks and modes
+---------------------
+
+The two clocks and two modes are listed below.
+
+======  ===================================  ===================  ======================
+Mode    core_clk                             apb_clk              Case analysis
+======  ===================================  ===================  ======================
+func    943 ps, setup unc. 28 ps, hold 8 ps  5 ns, 150 ps, 8 ps   scan_en 0, test_mode 0
+shift   10 ns                                10 ns                scan_en 1, test_mode 1
+======  ===================================  ===================  ======================
+
+Register access from APB crosses into core_clk through one toggle handshake.
+The only crossings are the request toggle, the acknowledge toggle, the address,
+write data and read data that those qualify, and each domain's reset
+indication. Every crossing is bounded by one core_clk period.
+
+10.2 Resets
+-----------
+
+Each reset input is active low and passes through a two-stage synchroniser in
+its own clock, for assertion as well as release, so every output changes only
+after a clock edge. No flop has an asynchronous reset. In test mode the
+synchronisers are bypassed and the reset pins drive the logic directly.
+
+Each domain carries its synchronised reset to the other through a two-stage
+synchroniser. The effect of each reset alone is listed below.
+
+===========  ==============================================================
+Reset        Effect
+===========  ==============================================================
+core_rst_n   All core state is cleared and the settings return to their
+             defaults. The frame in progress is lost with no frame record.
+             src_tready, rec_tready and score_tvalid are 0 from the second
+             core_clk edge after assertion until two edges after release.
+             APB accesses during it, and until the APB side sees it end, are
+             answered at once with PSLVERR (reads give 0).
+apb_rst_n    The bridge is cleared, with PREADY low. The core side clears
+             its handshake state, so no held access is repeated. Settings
+             and the frame in progress are kept.
+===========  ==============================================================
+
+A handshake side acts on a toggle change only when the other domain's reset
+indication is still inactive after a further wait (one apb_clk cycle on the
+APB side, two core_clk cycles on the core side). A toggle cleared by the other
+domain's reset is therefore never taken for a real request or acknowledge.
+
+Each reset must be held low for at least 25 ns, which covers two core_clk
+edges to assert, three apb_clk edges for the other domain to see it, and the
+handshake wait. Both may be asserted together in any order.
+
+10.3 Clock gates
+----------------
+
+Each pyramid scale 0 to 4 has its own clock gate. Its enable is the OR of the
+valid bits of every register stage of that scale and of the synchronised
+reset. The valid bits run on the free clock, so a gated stage never holds data
+until the next strobe, and the synchronous reset always reaches the flops
+behind the gate. In shift mode scan_en opens every gate.
+
+10.4 Scan
+---------
+
+The block has full scan in eight chains. Chains 0 to 6 are on core_clk and
+chain 7 on apb_clk. No chain mixes the clocks or ends on a synchroniser's
+first stage.
+
+11. Cell List
+=============
+
+The yield-approved list is built at set-up from the installed ASAP7 libraries.
+It removes SLVT flops, latches and clock gates, every cell with four
+transistors in series (four-input NAND and NOR, and AOI and OAI cells with a
+four-high stack, found from the transistor netlists), and every drive below
+x0.5. It binds synthesis, scan, the clock tree, repair, hold fixing and ECOs.
+SLVT cells may be at most 32% of the instances.
+
+12. Units and Pipeline
+======================
+
+Data moves west to east in one pipeline. The units are listed below.
+
+=====================  =========================================================
+Module                 Function
+=====================  =========================================================
+pqe_axis_in            input skid register of one stream
+pqe_seq                frame state, stream checks, stripe and line counters,
+                       flow control of both streams
+pqe_upscale_v          line window in SRAM and the vertical filter
+pqe_upscale_h          horizontal filter and alignment with the source pixels
+pqe_pyramid            2x2 means of scales 1 to 4, held lines in SRAM
+pqe_haar               Haar details and their sums per region
+pqe_blocksum           4x4 block records and block-row banks in SRAM
+pqe_window             window assembly, edge and stripe rules, window queue
+pqe_eval               terms of one evaluator path
+pqe_recip              exact mantissa reciprocal
+pqe_log2               base-2 logarithm by table interpolation
+pqe_pool               region and frame pooling, score records
+pqe_score_out          score FIFO and AXI4-Stream master
+pqe_apb_bridge         APB4 slave in apb_clk and the request toggle
+pqe_regs               register file and acknowledge toggle in core_clk
+pqe_sram_1r1w          SRAM macro wrapper
+pqe_clock_gate         clock gate wrapper
+pqe_sync               two-stage synchroniser
+pqe_reset_sync         reset synchroniser with test bypass
+=====================  =========================================================
+
+LANES full-resolution pixels pass each cycle. The evaluator has
+``ceil(LANES/2)`` paths. On the last line of a region row every scale ends a
+block row, so 64 source pixels bring 16 + 8 + 4 + 2 + 1 = 31 windows, which at
+LANES = 2 fill 31 of the 32 cycles of one path. The window queue is sized for
+that line.
+
+12.1 Latency budget
+-------------------
+
+A region's score leaves at most 60 core_clk cycles after the last input beat
+that the region needs (its bottom-right source pixel, and the last
+reconstructed pixel that the upscaler uses for it), with the score port ready.
+The budget is shared out as below, with 8 cycles of margin.
+
+===============================================  ======
+Stage                                            Cycles
+===============================================  ======
+input skid and unpack                            2
+alignment, or upscaler when the rec pixel is     10
+last
+pyramid chain to the scale-4 pixel               8
+block sum update and window assembly             6
+window queue on the last line of a region row    5
+evaluator and reciprocal                         13
+logarithm and pooling                            5
+score record and output register                 3
+total                                            52
+===============================================  ======
+
+13. Memories
+============
+
+All twelve macros are fakeregfile_128x64 (128 words of 64 bits, one read and
+one write port, both on core_clk), used only through pqe_sram_1r1w. The design
+never reads and writes one address in the same cycle, and the simulation model
+flags it. The Liberty view is typical only, so timing on it carries a 10%
+derate and is an estimate.
+
+=========================  ======  ==========================================  ==================
+Group                      Macros  Organisation                                Use
+=========================  ======  ==========================================  ==================
+line window                2       four reconstructed rows, each word two      2048 of 2048 pixels
+                                   columns of four rows, one row written by
+                                   mask
+pyramid lines              2       scale-0 upper line as pixels of both        228 of 256 words
+                                   images, pair sums of scales 1 to 3
+full-resolution sums       4       two banks of 256 words, one accumulating    144 of 256 words
+                                   and one complete
+coarse sums                4       as above, scales 1 to 4 at their own        135 of 256 words
+                                   address ranges
+=========================  ======  ==========================================  ==================
