@@ -59,10 +59,10 @@ covering test has not run yet.
      - 1440x1080 against 1280x720 (ratio 1.125) needs 515 reconstructed
        columns in stripe 1, against the 512 that the line window holds.
      - medium
-     - The step is bounded at ``STEP_H <= 57215`` (ratio 1.1454), derived
+     - The step is bounded at ``STEP_H <= 57557`` (ratio 1.1386), derived
        from the stripe width, the taps and beat alignment (specification
        2.3). A larger step is refused at ARM with STATUS.CONFIG_ERR.
-     - bench run ``ratio_min`` (57215 scored, 57216 refused with no record),
+     - bench run ``ratio_min`` (57557 scored, 57558 refused with no record),
        model self-test of the bound
      - not run yet
    * - R5

@@ -92,12 +92,15 @@ For each stripe the fetch unit sends the reconstructed columns
 * ``c1(s) = min(Wr, 4 * ceil((ix(x1(s) - 1) + 3) / 4))``
 
 The line window holds 512 columns, so ``c1(s) - c0(s)`` must not exceed 512.
-With ``D = ix(x1-1) - ix(x0)`` the count is at most ``4*ceil((D+10)/4)``,
-which is at most 512 when ``D <= 502``. Over 575 pixels ``D`` is at most
-``ceil(575 * STEP_H / 65536)``, so the condition holds for every stripe and
-alignment when ``575 * STEP_H <= 502 * 65536``, that is ``STEP_H <= 57215``.
-The smallest accepted ratio is therefore 65536/57215 = 1.1454. A larger step is
-refused when the frame is armed (section 9.2).
+Write ``px(x0) = 65536*ix(x0) + f`` with ``f`` in ``[0, 65536)``, and
+``D = ix(x1-1) - ix(x0)``. The count is the smallest multiple of 4 that is at
+least ``D + 4 + a``, where ``a = (ix(x0) - 1) mod 4`` can take any value from 0
+to 3, so every stripe fits when ``D + 7 <= 512``. Over a full stripe line of
+576 pixels, ``D = floor((f + 575*STEP_H) / 65536)``, which is at most 505 for
+every ``f`` when ``575*STEP_H <= 505*65536``, that is ``STEP_H <= 57557``.
+The smallest accepted ratio is therefore 65536/57557 = 1.1386. At 57558 some
+alignment needs 516 columns, so a larger step is refused when the frame is
+armed (section 9.2).
 
 When ``STEP_H = STEP_V = 65536`` the upscaler is bypassed. The reconstructed
 geometry must then equal the source geometry, and each reconstructed stripe
@@ -222,12 +225,15 @@ If ``N2 <= 0`` the term is 0. Otherwise:
 
 1. ``(mD1,eD1) = norm(D1)``, ``(mD2,eD2) = norm(D2)``,
    ``(mX,eX) = norm(X)``, ``(mN,eN) = norm(N2)``.
-2. ``t = mD1*mD2``. If ``t >= 2^31``, ``mP = floor(t/2^16)`` and
-   ``eP = eD1+eD2+1``, else ``mP = floor(t/2^15)`` and ``eP = eD1+eD2``.
-3. Reciprocal: ``r = floor(2^31 / mP)``, exactly, in ``(2^15, 2^16]``.
-4. ``v = floor(mN*mX / 2^16)`` and ``w = v*r``.
-5. ``sh = 14 + eP - eN - eX``. The term in Q16 is 65536 when ``sh < 0``, else
-   ``min(65536, floor(w / 2^sh))``.
+2. Both products are normalised alike. ``t = mD1*mD2``: if ``t >= 2^31``,
+   ``mP = floor(t/2^16)`` and ``eP = eD1+eD2+1``, else ``mP = floor(t/2^15)``
+   and ``eP = eD1+eD2``. ``u = mN*mX`` gives ``mU`` and ``eU`` from ``eN+eX``
+   in the same way.
+3. Reciprocal: ``r = ceil(2^31 / mP)``, exactly, in ``(2^15, 2^16]``. It is
+   rounded up so that a window whose numerator equals its denominator gives
+   exactly 1.0 after saturation, and identical images score 0.
+4. ``w = mU*r`` and ``sh = 15 + eP - eU``. The term in Q16 is 65536 when
+   ``sh < 0``, else ``min(65536, floor(w / 2^sh))``.
 
 6.3 Clamp
 ---------
@@ -324,7 +330,7 @@ and any new settings. Arming checks the settings. It is refused, with
 STATUS.CONFIG_ERR set and no frame started, when any of the following holds:
 
 * ``Ws``, ``Hs`` or ``Wr`` is not a multiple of 4 or is below 8, or ``Hr`` is 0
-* not in bypass, and ``STEP_H > 57215``, ``STEP_H < 16384``,
+* not in bypass, and ``STEP_H > 57557``, ``STEP_H < 16384``,
   ``STEP_V > 65536`` or ``STEP_V < 16384``
 * in bypass, and the reconstructed size differs from the source size
 * ``C1`` or ``C2`` is 0, or ``FLOOR`` is 0 or above 65536
