@@ -127,8 +127,29 @@ Bit  Name             Kind    Set when
 ------------------------
 
 The reset values of COEF0 to COEF15 are the Catmull-Rom cubic at 16 phases,
-scaled by 64 and rounded so that each phase sums to 64. They are listed in
-the reference model (``model/pqe_model.py``, ``DEFAULT_COEF``).
+scaled by 64 and rounded so that each phase sums to 64. They are listed below
+as taps 0 to 3 and as the register word.
+
+=====  ====================  ==========
+Phase  Taps 0, 1, 2, 3       Word
+=====  ====================  ==========
+0      0, 64, 0, 0           0x00004000
+1      -2, 64, 2, 0          0x000240FE
+2      -3, 61, 6, 0          0x00063DFD
+3      -4, 59, 10, -1        0xFF0A3BFC
+4      -4, 56, 14, -2        0xFE0E38FC
+5      -5, 51, 20, -2        0xFE1433FB
+6      -5, 47, 25, -3        0xFD192FFB
+7      -4, 41, 30, -3        0xFD1E29FC
+8      -4, 36, 36, -4        0xFC2424FC
+9      -3, 30, 41, -4        0xFC291EFD
+10     -3, 25, 47, -5        0xFB2F19FD
+11     -2, 20, 51, -5        0xFB3314FE
+12     -2, 14, 56, -4        0xFC380EFE
+13     -1, 10, 59, -4        0xFC3B0AFF
+14     0, 6, 61, -3          0xFD3D0600
+15     0, 2, 64, -2          0xFE400200
+=====  ====================  ==========
 
 3. Score Records
 ================
@@ -175,8 +196,11 @@ Case                                             Outcome
 ===============================================  ======================================================
 APB access while the core domain is in reset     PREADY at once with PSLVERR, read data 0, no effect
 Setting written in mid-frame (armed or busy)     PSLVERR, no effect, the frame keeps its settings
-ARM written while busy                           PSLVERR, no effect
+ARM written while busy                           PSLVERR, no effect, an ABORT in the same write is ignored too
+ARM and ABORT in one write while not busy        ABORT acts (disarms), ARM is ignored
+ARM written while armed                          no effect, no error
 ABORT written while idle                         no effect, no error
+STATUS_CLR in the cycle of a status event        the event wins and the bit stays set
 Read and write of one SRAM address in a cycle    never issued by the design; the SRAM model flags it
 Score back-pressure against a full output FIFO   both stream inputs stall; no record is lost
 Both streams' TUSER beats                        taken in either order once armed

@@ -329,7 +329,8 @@ Software arms each frame by writing CTRL.ARM after the previous frame record
 and any new settings. Arming checks the settings. It is refused, with
 STATUS.CONFIG_ERR set and no frame started, when any of the following holds:
 
-* ``Ws``, ``Hs`` or ``Wr`` is not a multiple of 4 or is below 8, or ``Hr`` is 0
+* ``Ws``, ``Hs`` or ``Wr`` is not a multiple of 4 or is below 8, ``Hr`` is 0,
+  or any width or height is above 4096
 * not in bypass, and ``STEP_H > 57557``, ``STEP_H < 16384``,
   ``STEP_V > 65536`` or ``STEP_V < 16384``
 * in bypass, and the reconstructed size differs from the source size
@@ -399,9 +400,15 @@ indication is still inactive after a further wait (one apb_clk cycle on the
 APB side, two core_clk cycles on the core side). A toggle cleared by the other
 domain's reset is therefore never taken for a real request or acknowledge.
 
-Each reset must be held low for at least 25 ns, which covers two core_clk
-edges to assert, three apb_clk edges for the other domain to see it, and the
-handshake wait. Both may be asserted together in any order.
+Each reset must be held low for at least 30 ns, and both may be asserted
+together in any order. The length is set by a core reset alone. The core must
+stay in reset until it has seen the request toggle that the APB side cleared
+in answer to that reset. That takes two core_clk edges for the reset to
+assert, the reset indication's two apb_clk stages and the one-cycle wait, and
+the request toggle's two core_clk stages, about 3 core_clk plus 4 apb_clk
+periods (22.8 ns). One metastable cycle at each synchroniser and the
+quantisation of the pin to core_clk bring it to 24.5 ns, and the rest is
+margin for clock-period tolerance. An APB reset alone needs 20 ns.
 
 10.3 Clock gates
 ----------------

@@ -142,7 +142,8 @@ def config_check(settings):
     """Name of the first rule that refuses an ARM, or None when accepted."""
     st = settings
     if (any(size % 4 != 0 or size < 8 for size in (st.Ws, st.Hs, st.Wr))
-            or st.Hr == 0):
+            or st.Hr == 0
+            or any(size > 4096 for size in (st.Ws, st.Hs, st.Wr, st.Hr))):
         return "geometry"
     if not st.bypass and (st.STEP_H > STEP_MAX or st.STEP_H < STEP_MIN
                           or st.STEP_V > BYPASS or st.STEP_V < STEP_MIN):

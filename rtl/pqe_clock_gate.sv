@@ -1,0 +1,20 @@
+// ============================================================================
+// pqe_clock_gate.sv : integrated clock gate wrapper
+// ============================================================================
+
+module pqe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  // RVT cell, because SLVT clock gates are not on the approved list
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
