@@ -337,8 +337,10 @@ STATUS.CONFIG_ERR set and no frame started, when any of the following holds:
 * ``C1`` or ``C2`` is 0, or ``FLOOR`` is 0 or above 65536
 
 While the block is idle, both TREADY outputs stay low for a beat that has TUSER
-set, and a beat without TUSER is taken and discarded (STATUS.SYNC_DISCARD). Once
-armed, each stream's TUSER beat is taken and the frame is busy.
+set. A beat without TUSER that arrives while the block is idle, or while the
+frame is armed or busy and its stream still waits for its TUSER beat, is taken
+and discarded (STATUS.SYNC_DISCARD). Once armed, each stream's TUSER beat is
+taken and the frame is busy.
 
 9.3 Stream faults
 -----------------

@@ -1,0 +1,91 @@
+// ============================================================================
+// pqe_axis_in.sv : AXI4-Stream input skid buffer
+// ============================================================================
+
+module pqe_axis_in (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [31:0] s_tdata,
+  input  logic        s_tuser,
+  input  logic        s_tlast,
+  input  logic        s_tvalid,
+  output logic        s_tready,
+
+  input  logic        hold_sof,
+  input  logic        stall,
+  input  logic [1:0]  limit,
+
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  output logic        head_user,
+  output logic        head_last,
+  input  logic        head_pop
+);
+
+  logic [33:0] head_q;
+  logic [33:0] spare_q;
+  logic [1:0]  count_q;
+  logic        ready_q;
+
+  logic        take;
+  logic [1:0]  count_next;
+  logic        head_load;
+  logic        spare_load;
+  logic        peek_ok;
+  logic        room_ok;
+  logic        ready_next;
+
+  // --------------------------------------------------------------------------
+  // Two-entry buffer
+  // --------------------------------------------------------------------------
+  assign take       = s_tvalid & ready_q;
+  assign count_next = count_q + {1'b0, take} - {1'b0, head_pop};
+  assign head_load  = (count_q == 2'd2) ? head_pop : take & ((count_q == 2'd0) | head_pop);
+  assign spare_load = take & (count_q == 2'd1) & ~head_pop;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_q <= (count_q == 2'd2) ? spare_q : {s_tlast, s_tuser, s_tdata};
+    end
+    if (spare_load) begin
+      spare_q <= {s_tlast, s_tuser, s_tdata};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= 2'd0;
+    end else begin
+      count_q <= count_next;
+    end
+  end
+
+  assign head_valid = count_q != 2'd0;
+  assign head_data  = head_q[31:0];
+  assign head_user  = head_q[32];
+  assign head_last  = head_q[33];
+
+  // --------------------------------------------------------------------------
+  // Registered ready
+  // --------------------------------------------------------------------------
+  // While start beats are held, a beat is taken only in the cycle after it was
+  // seen without TUSER and left waiting, because AXI4-Stream keeps a waiting
+  // beat unchanged. Such beats are taken at most every second cycle. limit is
+  // the number of frame beats not yet popped (3 stands for more), so the
+  // buffer never takes a beat past the last one of the frame.
+  assign peek_ok    = s_tvalid & ~s_tuser & ~take;
+  assign room_ok    = (count_next != 2'd2) & ({1'b0, count_q} + {2'b0, take} < {1'b0, limit});
+  assign ready_next = ~stall & room_ok & (~hold_sof | peek_ok);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign s_tready = ready_q & ~rst;
+
+endmodule
