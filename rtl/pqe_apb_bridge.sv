@@ -60,7 +60,10 @@ module pqe_apb_bridge (
   logic answer;
   logic refuse;
 
-  assign launch    = psel & ~penable & ~waiting;
+  // An access also launches from its access phase, because its setup phase
+  // can fall in the last cycles of an APB reset. The answered cycle is
+  // excluded so that a finished access is not sent again.
+  assign launch    = psel & ~waiting & ~pready;
   assign ack_match = waiting & (ack_seen == req_toggle);
 
   // A matching acknowledge is only taken after one more cycle without core

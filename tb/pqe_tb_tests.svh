@@ -1,0 +1,915 @@
+// ============================================================================
+// pqe_tb_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+// Included inside hawkbit_pqe_tb, so it has no include guard.
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+  function automatic int random_range(int low, int high);
+    return low + int'(random_below(32'(high - low + 1)));
+  endfunction
+
+  task automatic print_latency();
+    if (latency_max < 0)
+      fail("no region latency was measured");
+    $display("worst score latency %0d core cycles, at %s", latency_max, latency_where);
+    $display("FIGURE score_latency %0d", latency_max);
+  endtask
+
+  // Polls STATUS until the frame that is streaming is BUSY
+  task automatic wait_busy(string what);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_status(status);
+      if (status[STATUS_BUSY])
+        return;
+    end
+    fail($sformatf("%s: STATUS never showed BUSY", what));
+  endtask
+
+  task automatic wait_taken(int src_beats, int rec_beats, string what);
+    longint still_since;
+    int     src_mark;
+    int     rec_mark;
+    still_since = cycle;
+    src_mark    = u_src.next;
+    rec_mark    = u_rec.next;
+    while (u_src.next < src_beats || u_rec.next < rec_beats) begin
+      @(negedge core_clk);
+      if (u_src.next != src_mark || u_rec.next != rec_mark) begin
+        still_since = cycle;
+        src_mark    = u_src.next;
+        rec_mark    = u_rec.next;
+      end
+      if (cycle - still_since > 5000)
+        fail($sformatf("%s: no beat taken for 5000 cycles while waiting for src beat %0d (at %0d) and rec beat %0d (at %0d)",
+                       what, src_beats, u_src.next, rec_beats, u_rec.next));
+    end
+  endtask
+
+  task automatic clear_status(logic [31:0] bits, string what);
+    logic [31:0] status;
+    apb_write(ADDR_STATUS_CLR, bits);
+    read_status(status);
+    if ((status & bits) != 0)
+      fail($sformatf("%s: STATUS 0x%08h after STATUS_CLR of 0x%08h", what, status, bits));
+  endtask
+
+  // Non-TUSER beats, which the idle block takes and discards
+  task automatic load_discard_beats(int beats);
+    @(negedge core_clk);
+    for (int index = 0; index < beats; index++) begin
+      u_src.beat[index]     = {2'b00, xorshift(random_state)};
+      u_src.taken_at[index] = -1;
+    end
+    u_src.count = beats;
+    u_src.next  = 0;
+    u_src.limit = 0;
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+  task automatic test_workload();
+    int  beats;
+    int  rate;
+    int  worst_rate;
+    longint first;
+    longint last;
+
+    load_case("workload");
+    latency_on    = 1'b1;
+    ready_percent = 100;
+    program_case();
+    stream();
+    beats      = frame_src_beats();
+    worst_rate = -1;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      queue_frame(frame);
+      arm();
+      wait_frames(frame_target, $sformatf("workload frame %0d", frame));
+      first = u_src.taken_at[frame * beats];
+      last  = u_src.taken_at[(frame + 1) * beats - 1];
+      rate  = int'((longint'(4 * beats) * 1000) / (last - first + 1));
+      $display("workload frame %0d: %0d source pixels in %0d core cycles", frame, 4 * beats, last - first + 1);
+      if (worst_rate < 0 || rate < worst_rate)
+        worst_rate = rate;
+    end
+    wait_streams_done("workload");
+    expect_idle("workload");
+
+    // The streaming window, for a power run that leaves out the set-up
+    $display("FIGURE stream_from_ns %0d", int'(u_src.taken_at[0] * period_ns));
+    $display("FIGURE stream_to_ns %0d", int'(u_src.last_taken * period_ns));
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE pixels_per_kcycle %0d", worst_rate);
+    print_latency();
+  endtask
+
+  // ==========================================================================
+  // stalls
+  // ==========================================================================
+  task automatic test_stalls();
+    int     src_mark;
+    int     rec_mark;
+    longint still_since;
+
+    load_case("odd");
+    program_case();
+    queue_frame(0);
+    ready_percent  = 60;
+    ready_hold_low = 1'b1;
+    stream(1, 20, 30);
+    arm();
+
+    // Hold the score port until the FIFO is full and both inputs stop
+    src_mark    = 0;
+    rec_mark    = 0;
+    still_since = cycle;
+    while (cycle - still_since < 3000) begin
+      @(negedge core_clk);
+      if (u_src.next != src_mark || u_rec.next != rec_mark) begin
+        src_mark    = u_src.next;
+        rec_mark    = u_rec.next;
+        still_since = cycle;
+      end
+      if (u_src.done() && u_rec.done())
+        fail($sformatf("score_tready held low for the whole frame, yet both inputs took all beats (%0d records cannot wait in a 16-entry FIFO)",
+                       frame_records()));
+      progress_at = cycle;
+    end
+    $display("score FIFO full: inputs stalled at src beat %0d and rec beat %0d, %0d records taken",
+             u_src.next, u_rec.next, records_seen);
+    ready_hold_low = 1'b0;
+
+    // Source stops for a while mid-frame
+    wait_taken(u_src.count * 5 / 10, 0, "stalls");
+    u_src.limit = u_src.next;
+    repeat (4000) begin
+      @(posedge core_clk);
+      progress_at = cycle;
+    end
+    u_src.limit = u_src.count;
+
+    // Then the reconstructed stream
+    wait_taken(0, u_rec.count * 8 / 10, "stalls");
+    u_rec.limit = u_rec.next;
+    repeat (4000) begin
+      @(posedge core_clk);
+      progress_at = cycle;
+    end
+    u_rec.limit = u_rec.count;
+
+    wait_frames(frame_target, "stalls frame");
+    wait_streams_done("stalls");
+    expect_idle("stalls");
+    $display("case odd scored under stalls, %0d records", records_seen);
+  endtask
+
+  // ==========================================================================
+  // ratios
+  // ==========================================================================
+  task automatic test_ratios();
+    latency_on    = 1'b1;
+    ready_percent = 100;
+    run_case("bypass", 0, 10, 10);
+    run_case("workload", 1, 5, 15);
+    run_case("ratio2", 0, 15, 5);
+    run_case("ratio3", 0, 10, 20);
+    print_latency();
+  endtask
+
+  // ==========================================================================
+  // ratio_min
+  // ==========================================================================
+  task automatic test_ratio_min();
+    logic [31:0] status;
+    logic [31:0] refused_step;
+
+    // Refused step, with the next frame's beats already waiting at the ports
+    load_case("refused");
+    if (!case_refused)
+      fail("case refused is not marked as refused");
+    program_case();
+    refused_step = shadow[2];
+    load_case("minratio");
+    stream(1, 10, 10);
+    arm(1'b1);
+    expect_quiet(3000, "refused ARM");
+    if (u_src.next != 0 || u_rec.next != 0 || !src_tvalid || !rec_tvalid)
+      fail($sformatf("refused ARM: %0d src and %0d rec beats taken", u_src.next, u_rec.next));
+    read_status(status);
+    if (!status[STATUS_CONFIG_ERR] || status[STATUS_ARMED] || status[STATUS_BUSY])
+      fail($sformatf("refused ARM: STATUS 0x%08h", status));
+    clear_status(32'h1 << STATUS_CONFIG_ERR, "refused ARM");
+
+    // Smallest accepted step
+    program_case();
+    queue_frame(0);
+    arm();
+    wait_frames(frame_target, "minratio frame");
+    wait_streams_done("minratio");
+    expect_idle("minratio");
+    $display("STEP_H %0d refused, STEP_H %0d scored, %0d records", refused_step, shadow[2], records_seen);
+  endtask
+
+  // ==========================================================================
+  // geometry
+  // ==========================================================================
+  task automatic test_geometry();
+    latency_on    = 1'b1;
+    ready_percent = 100;
+    run_case("odd", 0, 10, 10);
+    run_case("small", 0, 20, 0);
+    print_latency();
+  endtask
+
+  // ==========================================================================
+  // detail
+  // ==========================================================================
+  task automatic test_detail();
+    latency_on    = 1'b1;
+    ready_percent = 100;
+    run_case("detail", 0, 10, 10);
+    run_case("anticorrelated", 0, 0, 10);
+    print_latency();
+  endtask
+
+  // ==========================================================================
+  // malformed
+  // ==========================================================================
+  localparam int FAULT_TLAST_EARLY = 0;
+  localparam int FAULT_TLAST_LATE  = 1;
+  localparam int FAULT_TUSER       = 2;
+
+  function automatic string fault_name(int fault);
+    case (fault)
+      FAULT_TLAST_EARLY: return "early TLAST";
+      FAULT_TLAST_LATE:  return "late TLAST";
+      default:           return "TUSER";
+    endcase
+  endfunction
+
+  function automatic string stream_name(bit on_rec);
+    if (on_rec)
+      return "rec";
+    return "src";
+  endfunction
+
+  // A record leaves only once its region is complete, so the records kept
+  // before the aborted frame record are known from the line of the fault
+  task automatic malformed_frame(string name, bit on_rec, int fault, int line, int records_kept);
+    int          per_line;
+    int          index;
+    int          aborts_before;
+    int          flag;
+    logic [31:0] status;
+    logic [31:0] expected;
+    string       what;
+
+    what = $sformatf("%s %s on %s, line %0d", name, fault_name(fault), stream_name(on_rec), line);
+    load_case(name);
+    program_case();
+    // Single-stripe cases only, so a line is the beats over the height
+    per_line = on_rec ? frame_rec_beats() / ((shadow[1] >> 16) & 32'h1FFF)
+                      : frame_src_beats() / ((shadow[0] >> 16) & 32'h1FFF);
+    case (fault)
+      FAULT_TLAST_EARLY: begin
+        index = line * per_line + per_line / 2;
+        if (on_rec) u_rec.set_flags(index, 1'b0, 1'b1);
+        else        u_src.set_flags(index, 1'b0, 1'b1);
+      end
+      FAULT_TLAST_LATE: begin
+        index = (line + 1) * per_line - 1;
+        if (on_rec) begin
+          u_rec.set_flags(index, 1'b0, 1'b0);
+          u_rec.set_flags(index + 1, 1'b0, 1'b1);
+        end
+        else begin
+          u_src.set_flags(index, 1'b0, 1'b0);
+          u_src.set_flags(index + 1, 1'b0, 1'b1);
+        end
+      end
+      default: begin
+        index = line * per_line + 1;
+        if (on_rec) u_rec.set_flags(index, 1'b1, 1'b0);
+        else        u_src.set_flags(index, 1'b1, 1'b0);
+      end
+    endcase
+
+    aborts_before = aborts_seen;
+    queue_frame(0);
+    abort_allowed = 1'b1;
+    stream(1, 10, 10);
+    arm();
+
+    // The stray TUSER beat is taken as a fault, not as a frame start
+    if (fault == FAULT_TUSER) begin
+      wait_taken(1, 1, what);
+      u_src.start_allowed = 1'b1;
+      u_rec.start_allowed = 1'b1;
+    end
+
+    wait_frames(frame_target, what, 1'b0);
+    if (aborts_seen != aborts_before + 1)
+      fail($sformatf("%s: the frame ended without the aborted frame record", what));
+    if (abort_after != records_kept)
+      fail($sformatf("%s: %0d region records before the aborted frame record, expected %0d",
+                     what, abort_after, records_kept));
+    wait_streams_done($sformatf("%s, rest of the frame discarded", what));
+    u_src.start_allowed = 1'b0;
+    u_rec.start_allowed = 1'b0;
+    repeat (20) @(posedge core_clk);
+
+    read_status(status);
+    flag     = on_rec ? STATUS_REC_FRAMING_ERR : STATUS_SRC_FRAMING_ERR;
+    expected = (32'h1 << flag) | (32'h1 << STATUS_ABORTED);
+    if ((status & ~(32'h1 << STATUS_SYNC_DISCARD)) != expected)
+      fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h (SYNC_DISCARD aside)", what, status, expected));
+    clear_status(STATUS_STICKY, what);
+    $display("%s: aborted after %0d region records, STATUS 0x%08h", what, abort_after, status);
+  endtask
+
+  task automatic test_malformed();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          aborts_before;
+
+    ready_percent = 80;
+
+    // Region row 0 of ratio3 is complete by source line 70
+    malformed_frame("small",  1'b0, FAULT_TLAST_EARLY, 9, 0);
+    run_case("small", 0, 10, 10);
+    malformed_frame("small",  1'b1, FAULT_TLAST_EARLY, 11, 0);
+    run_case("small", 0, 10, 10);
+    malformed_frame("small",  1'b0, FAULT_TLAST_LATE, 12, 0);
+    run_case("small", 0, 10, 10);
+    malformed_frame("small",  1'b1, FAULT_TLAST_LATE, 7, 0);
+    run_case("small", 0, 10, 10);
+    malformed_frame("ratio3", 1'b0, FAULT_TUSER, 70, 6);
+    run_case("small", 0, 10, 10);
+    malformed_frame("small",  1'b1, FAULT_TUSER, 20, 0);
+    run_case("small", 0, 10, 10);
+
+    // CTRL.ABORT while busy
+    load_case("small");
+    program_case();
+    queue_frame(0);
+    abort_allowed = 1'b1;
+    stream(1, 10, 10);
+    u_src.limit = frame_src_beats() / 2;
+    aborts_before = aborts_seen;
+    arm();
+    wait_busy("CTRL.ABORT");
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    wait_frames(frame_target, "CTRL.ABORT", 1'b0);
+    if (aborts_seen != aborts_before + 1)
+      fail("CTRL.ABORT: no aborted frame record");
+    u_src.limit = u_src.count;
+    wait_streams_done("CTRL.ABORT, rest of the frame discarded");
+    read_status(status);
+    if (!status[STATUS_ABORTED] || status[STATUS_SRC_FRAMING_ERR] || status[STATUS_REC_FRAMING_ERR]
+        || status[STATUS_ARMED] || status[STATUS_BUSY])
+      fail($sformatf("CTRL.ABORT: STATUS 0x%08h", status));
+    clear_status(STATUS_STICKY, "CTRL.ABORT");
+    run_case("small", 0, 10, 10);
+
+    // Setting and ARM written mid-frame
+    load_case("small");
+    program_case();
+    queue_frame(0);
+    stream(1, 10, 10);
+    u_src.limit = frame_src_beats() / 2;
+    arm();
+    wait_busy("setting mid-frame");
+    apb_write(ADDR_C1, shadow[4] ^ 32'h0000_1111, APB_ERROR);
+    apb_write(ADDR_STEP_H, 32'd40000, APB_ERROR);
+    apb_write(ADDR_CTRL, CTRL_ARM, APB_ERROR);
+    apb_read_check(ADDR_C1, shadow[4], "C1 after a refused mid-frame write");
+    apb_read_check(ADDR_STEP_H, shadow[2], "STEP_H after a refused mid-frame write");
+    u_src.limit = u_src.count;
+    wait_frames(frame_target, "setting mid-frame");
+    wait_streams_done("setting mid-frame");
+    expect_idle("setting mid-frame");
+    read_status(value);
+    if ((value & STATUS_STICKY) != 0)
+      fail($sformatf("setting mid-frame: STATUS 0x%08h", value));
+  endtask
+
+  // ==========================================================================
+  // reset_core
+  // ==========================================================================
+  // An access fully inside the reset, once the APB side has seen it
+  task automatic refused_at_once(bit write, logic [11:0] address, string what);
+    logic [31:0] data;
+    int          result;
+    apb_access(write, address, 32'h0000_0123, 4'hF, data, result, what);
+    if (result != APB_ERROR || apb_waits != 0 || data !== 32'h0)
+      fail($sformatf("%s: %s of 0x%03h during the core reset gave %s after %0d wait states, data 0x%08h; expected PSLVERR at once",
+                     what, access_name(write), address, result_name(result), apb_waits, data));
+  endtask
+
+  // Access in the first APB cycle after release, refused until the APB side sees the release
+  task automatic access_after_core_release(string what, bit at_once = 1'b1);
+    logic [31:0] data;
+    int          result;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_access(1'b0, ADDR_ID, '0, 4'h0, data, result, what);
+      if (result == APB_OKAY) begin
+        if (data !== ID_VALUE)
+          fail($sformatf("%s: ID read 0x%08h after the core reset", what, data));
+        return;
+      end
+      if (result != APB_ERROR || (at_once && apb_waits != 0) || data !== 32'h0)
+        fail($sformatf("%s: access after release gave %s after %0d wait states, data 0x%08h",
+                       what, result_name(result), apb_waits, data));
+    end
+    fail($sformatf("%s: APB still refused 40 accesses after the core reset", what));
+  endtask
+
+  task automatic measure_access(logic [11:0] address, logic [31:0] value, output real length_ns);
+    realtime start;
+    @(posedge apb_clk);
+    start = $realtime;
+    apb_write(address, value);
+    length_ns = $realtime - start;
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    int          result;
+    real         length_ns;
+    int          steps;
+
+    // Records waiting at the score port while the next frame streams
+    load_case("small");
+    program_case();
+    ready_hold_low = 1'b1;
+    queue_frame(0);
+    stream(1, 10, 10);
+    arm();
+    wait_streams_done("first frame");
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_status(data);
+      if (!data[STATUS_BUSY])
+        break;
+    end
+    reload_streams();
+    queue_frame(0);
+    stream(1, 10, 10);
+    arm();
+    wait_taken(frame_src_beats() / 2, frame_rec_beats() / 3, "second frame");
+    if (!score_tvalid)
+      fail("no record waiting at the score port before the core reset");
+
+    assert_core_reset();
+    #15.0;
+    refused_at_once(1'b0, ADDR_STATUS, "core reset");
+    refused_at_once(1'b1, ADDR_C1, "core reset");
+    #20.0;
+
+    // Both ports are used in the first cycle after release
+    @(negedge core_clk);
+    u_src.load({"tests/cases/", case_name, "/src.hex"}, case_src_beats);
+    u_rec.load({"tests/cases/", case_name, "/rec.hex"}, case_rec_beats);
+    u_src.start_allowed = 1'b0;
+    u_rec.start_allowed = 1'b0;
+    stream(1, 0, 0);
+    release_core_reset();
+    ready_hold_low = 1'b0;
+    access_after_core_release("core reset in mid-traffic");
+    check_defaults("settings after the core reset");
+    if (u_src.next != 0 || u_rec.next != 0)
+      fail("a TUSER beat was taken after the core reset without an ARM");
+
+    program_case();
+    queue_frame(0);
+    arm();
+    wait_frames(frame_target, "frame after the core reset");
+    wait_streams_done("frame after the core reset");
+    if (last_frame_record[61:48] != 0)
+      fail("the frame number did not restart at 0 after the core reset");
+
+    // Reset at every core cycle of a setting write, with beats waiting to be discarded
+    measure_access(ADDR_STEP_V, 32'h0000_9000, length_ns);
+    steps = int'((length_ns + 10.0) / period_ns) + 1;
+    $display("setting write takes %.1f ns; core reset swept over %0d core cycles", length_ns, steps);
+    load_discard_beats(100000);
+    u_src.gap_percent = 50;
+    u_src.limit       = u_src.count;
+    for (int step = 0; step < steps; step++) begin
+      apb_write(ADDR_STEP_V, 32'h0000_9000 + step);
+      fork
+        apb_access(1'b1, ADDR_STEP_V, 32'h0000_8000 + step, 4'hF, data, result);
+        begin
+          @(posedge apb_clk);
+          #(step * period_ns + 0.2);
+          assert_core_reset();
+          #(RESET_MIN_NS + 5.0);
+          release_core_reset();
+          u_src.limit = u_src.count;
+        end
+      join
+      access_after_core_release($sformatf("core reset %0d core cycles into a write", step));
+      apb_read_check(ADDR_STEP_V, setting_default(3), $sformatf("STEP_V after a core reset %0d cycles into its write", step));
+    end
+    u_src.limit = u_src.next;
+    repeat (4) @(posedge core_clk);
+    clear_status(STATUS_STICKY, "after the sweep");
+
+    run_case("small", 0, 10, 10, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // reset_apb
+  // ==========================================================================
+  bit apb_reset_active = 1'b0;
+  bit poll_on          = 1'b0;
+  bit poll_running     = 1'b0;
+
+  task automatic poll_status();
+    logic [31:0] data;
+    int          result;
+    poll_running = 1'b1;
+    while (poll_on) begin
+      if (apb_reset_active || !apb_rst_n)
+        @(posedge apb_clk);
+      else begin
+        apb_access(1'b0, ADDR_STATUS, '0, 4'h0, data, result);
+        if (result == APB_ERROR)
+          fail("STATUS read refused during a frame");
+        repeat (random_range(0, 20)) @(posedge apb_clk);
+      end
+    end
+    poll_running = 1'b0;
+  endtask
+
+  task automatic access_after_apb_release(string what);
+    apb_transfer(1'b0, ADDR_ID, '0, 4'h0, APB_OKAY, 1'b1, ID_VALUE,
+                 $sformatf("%s, ID read in the first cycle after release", what));
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    int          result;
+    real         length_ns;
+    int          steps;
+
+    // Frame in progress, with STATUS polled, through three APB resets
+    load_case("detail");
+    program_case();
+    queue_frame(0);
+    ready_percent = 70;
+    stream(1, 15, 15);
+    arm();
+    poll_on = 1'b1;
+    fork
+      poll_status();
+    join_none
+    for (int hit = 0; hit < 3; hit++) begin
+      repeat (random_range(800, 2500)) @(posedge core_clk);
+      apb_reset_active = 1'b1;
+      assert_apb_reset();
+      #(RESET_MIN_NS + random_range(0, 30));
+      release_apb_reset();
+      access_after_apb_release($sformatf("APB reset %0d in mid-frame", hit));
+      apb_reset_active = 1'b0;
+    end
+    poll_on = 1'b0;
+    wait_frames(frame_target, "frame through APB resets", 1'b0);
+    while (poll_running)
+      @(posedge apb_clk);
+    wait_streams_done("frame through APB resets");
+    expect_idle("frame through APB resets");
+    $display("detail scored through three APB resets");
+
+    // Reset at every core cycle of a setting write while idle
+    measure_access(ADDR_C2, 32'h0000_1000, length_ns);
+    steps = int'((length_ns + 10.0) / period_ns) + 1;
+    $display("setting write takes %.1f ns; APB reset swept over %0d core cycles", length_ns, steps);
+    for (int step = 0; step < steps; step++) begin
+      apb_write(ADDR_C2, 32'h0000_1000 + step);
+      fork
+        apb_access(1'b1, ADDR_C2, 32'h0000_2000 + step, 4'hF, data, result);
+        begin
+          @(posedge apb_clk);
+          #(step * period_ns + 0.2);
+          assert_apb_reset();
+          #(RESET_MIN_NS);
+          release_apb_reset();
+        end
+      join
+      access_after_apb_release($sformatf("APB reset %0d core cycles into a write", step));
+      apb_read(ADDR_C2, data);
+      if (data != 32'h0000_1000 + step && data != 32'h0000_2000 + step)
+        fail($sformatf("C2 read 0x%08h after an APB reset %0d cycles into its write, expected the old or the new value",
+                       data, step));
+      shadow[5] = data;
+    end
+
+    // A held STATUS_CLR must not be repeated after release
+    load_discard_beats(2 * steps + 2);
+    for (int step = 0; step < steps; step++) begin
+      u_src.limit = u_src.next + 1;
+      wait_taken(u_src.limit, 0, "discard beat");
+      read_status(data);
+      if (!data[STATUS_SYNC_DISCARD])
+        fail($sformatf("SYNC_DISCARD not set by a discarded beat, STATUS 0x%08h", data));
+      fork
+        apb_access(1'b1, ADDR_STATUS_CLR, 32'h1 << STATUS_SYNC_DISCARD, 4'hF, data, result);
+        begin
+          @(posedge apb_clk);
+          #(step * period_ns + 0.2);
+          assert_apb_reset();
+          // The core has cleared its side of the handshake by now
+          #18.0;
+          u_src.limit = u_src.next + 1;
+          wait_taken(u_src.limit, 0, "discard beat in the APB reset");
+          #(RESET_MIN_NS);
+          release_apb_reset();
+        end
+      join
+      access_after_apb_release($sformatf("APB reset %0d core cycles into STATUS_CLR", step));
+      #60.0;
+      read_status(data);
+      if (!data[STATUS_SYNC_DISCARD])
+        fail($sformatf("STATUS_CLR held by an APB reset %0d core cycles into it was performed after release (STATUS 0x%08h)",
+                       step, data));
+      clear_status(32'h1 << STATUS_SYNC_DISCARD, "after the STATUS_CLR check");
+    end
+
+    run_case("small", 0, 10, 10);
+  endtask
+
+  // ==========================================================================
+  // reset_min
+  // ==========================================================================
+  localparam int HIT_CORE = 0;
+  localparam int HIT_APB  = 1;
+  localparam int HIT_BOTH = 2;
+
+  bit noise_on      = 1'b0;
+  bit noise_running = 1'b0;
+
+  // Random register traffic, checked only for protocol and read data
+  task automatic apb_noise();
+    logic [31:0] data;
+    int          result;
+    int          pick;
+    noise_running = 1'b1;
+    while (noise_on) begin
+      if (!apb_rst_n)
+        @(posedge apb_clk);
+      else begin
+        pick = random_range(0, 5);
+        case (pick)
+          0: begin
+            apb_access(1'b0, ADDR_ID, '0, 4'h0, data, result);
+            if (result == APB_OKAY && data !== ID_VALUE)
+              fail($sformatf("ID read 0x%08h during random traffic", data));
+          end
+          1: apb_access(1'b0, ADDR_STATUS, '0, 4'h0, data, result);
+          2: apb_access(1'b0, ADDR_FRAME_COUNT, '0, 4'h0, data, result);
+          3: apb_access(1'b1, ADDR_FLOOR, 32'd300, 4'hF, data, result);
+          4: apb_access(1'b1, ADDR_C1, 32'd20000, 4'hF, data, result);
+          default: apb_access(1'b0, ADDR_C2, '0, 4'h0, data, result);
+        endcase
+        repeat (random_range(0, 6)) @(posedge apb_clk);
+      end
+    end
+    noise_running = 1'b0;
+  endtask
+
+  // Both resets at the minimum length, in the order and overlap given
+  task automatic reset_hit(int kind, real apb_delay_ns);
+    if (kind == HIT_CORE) begin
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+    end
+    else if (kind == HIT_APB) begin
+      assert_apb_reset();
+      #(RESET_MIN_NS);
+      release_apb_reset();
+    end
+    else
+      fork
+        begin
+          if (apb_delay_ns < 0.0) #(-apb_delay_ns);
+          assert_core_reset();
+          #(RESET_MIN_NS);
+          release_core_reset();
+        end
+        begin
+          if (apb_delay_ns > 0.0) #(apb_delay_ns);
+          assert_apb_reset();
+          #(RESET_MIN_NS);
+          release_apb_reset();
+        end
+      join
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    int          result;
+    int          kind;
+    real         delay_ns;
+    real         length_ns;
+    int          steps;
+    string       names [3];
+
+    names = '{"core_rst_n", "apb_rst_n", "both resets"};
+
+    // From random traffic
+    for (int hit = 0; hit < 6; hit++) begin
+      kind     = random_range(0, 2);
+      delay_ns = random_range(-20000, 20000) / 1000.0;
+      if (hit % 2)
+        load_case("detail");
+      else
+        load_case("small");
+      program_case(1'b1);
+      queue_frame(0);
+      ready_percent = random_range(30, 100);
+      stream(1, random_range(0, 40), random_range(0, 40));
+      arm();
+      noise_on = 1'b1;
+      fork
+        apb_noise();
+      join_none
+      repeat (random_range(20, frame_src_beats() * 2)) @(posedge core_clk);
+      reset_hit(kind, delay_ns);
+      noise_on = 1'b0;
+      while (noise_running)
+        @(posedge apb_clk);
+      $display("%s at minimum length, %0d core cycles into case %s (APB offset %.3f ns)",
+               names[kind], cycle, case_name, delay_ns);
+
+      if (kind == HIT_APB) begin
+        access_after_apb_release("APB reset in random traffic");
+        wait_frames(frame_target, "frame through an APB reset", 1'b0);
+        wait_streams_done("frame through an APB reset");
+      end
+      else begin
+        ready_percent = 100;
+        access_after_core_release("core reset in random traffic", kind == HIT_CORE);
+        repeat (20) @(posedge core_clk);
+        if (expect_record.size() != 0)
+          fail("records still expected after the core reset");
+        reload_streams();
+        program_case(1'b1);
+        queue_frame(0);
+        stream(1, 10, 10);
+        arm();
+        wait_frames(frame_target, "frame after a core reset");
+        wait_streams_done("frame after a core reset");
+      end
+      expect_idle("after a reset at minimum length");
+      clear_status(STATUS_STICKY, "after a reset at minimum length");
+    end
+
+    // In every core cycle of a setting write
+    ready_percent = 100;
+    measure_access(ADDR_FLOOR, 32'd512, length_ns);
+    steps = int'((length_ns + 5.0) / period_ns) + 1;
+    for (kind = 0; kind < 3; kind++) begin
+      $display("%s at minimum length swept over %0d core cycles of a setting write", names[kind], steps);
+      for (int step = 0; step < steps; step++) begin
+        delay_ns = random_range(-10000, 10000) / 1000.0;
+        apb_write(ADDR_FLOOR, 32'd512 + step);
+        fork
+          apb_access(1'b1, ADDR_FLOOR, 32'd1024 + step, 4'hF, data, result);
+          begin
+            @(posedge apb_clk);
+            #(step * period_ns + 0.2);
+            reset_hit(kind, delay_ns);
+          end
+        join
+        if (kind == HIT_APB)
+          access_after_apb_release("APB reset in a write");
+        else
+          access_after_core_release("core reset in a write", kind == HIT_CORE);
+        apb_read(ADDR_FLOOR, data);
+        if (kind == HIT_APB ? (data != 32'd512 + step && data != 32'd1024 + step)
+                            : (data != setting_default(6)))
+          fail($sformatf("FLOOR read %0d after %s %0d core cycles into its write", data, names[kind], step));
+      end
+      shadow_defaults();
+      run_case("small", 0, 10, 10, 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // apb
+  // ==========================================================================
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] unmapped [6];
+    logic [11:0] read_only [5];
+
+    unmapped  = '{12'h060, 12'h07C, 12'h0C0, 12'h100, 12'h7FC, 12'hFFC};
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_LAST_MSSSIM, ADDR_LAST_DETAIL};
+
+    // Reset values
+    apb_read_check(ADDR_ID, ID_VALUE, "ID");
+    apb_read_check(ADDR_CTRL, 32'h0, "CTRL reset value");
+    apb_read_check(ADDR_STATUS_CLR, 32'h0, "STATUS_CLR reset value");
+    check_defaults("reset value");
+
+    // Every setting holds exactly its fields
+    for (int index = 0; index < setting_count; index++) begin
+      apb_write(setting_address(index), 32'hFFFF_FFFF);
+      apb_read_check(setting_address(index), setting_mask(index), "all ones written");
+      apb_write(setting_address(index), 32'h5A5A_A5A5 ^ 32'(index));
+      apb_read_check(setting_address(index), (32'h5A5A_A5A5 ^ 32'(index)) & setting_mask(index), "pattern written");
+      apb_write(setting_address(index), 32'h0);
+      apb_read_check(setting_address(index), 32'h0, "zero written");
+      apb_write(setting_address(index), setting_default(index));
+    end
+
+    // Refused accesses
+    foreach (unmapped[index]) begin
+      apb_read(unmapped[index], data, APB_ERROR);
+      apb_write(unmapped[index], 32'h1234_5678, APB_ERROR);
+    end
+    apb_write(ADDR_C1, 32'h0000_0777, APB_ERROR, 4'b0111);
+    apb_write(ADDR_C1, 32'h0000_0777, APB_ERROR, 4'b1110);
+    apb_write(ADDR_C1, 32'h0000_0777, APB_ERROR, 4'b0000);
+    apb_write(ADDR_CTRL, CTRL_ARM, APB_ERROR, 4'b0001);
+    apb_read_check(ADDR_C1, setting_default(4), "C1 after writes with partial PSTRB");
+    foreach (read_only[index])
+      apb_write(read_only[index], 32'hFFFF_FFFF, APB_ERROR);
+    apb_read_check(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_read_check(ADDR_STATUS, 32'h0, "STATUS after refused writes");
+
+    // CTRL.ABORT while idle does nothing
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    expect_quiet(200, "ABORT while idle");
+    apb_read_check(ADDR_STATUS, 32'h0, "STATUS after ABORT while idle");
+
+    // CONFIG_ERR and STATUS_CLR
+    apb_write(ADDR_C1, 32'h0);
+    shadow[4] = 32'h0;
+    arm(1'b1);
+    apb_write(ADDR_STATUS_CLR, 32'h0);
+    read_status(status);
+    if (!status[STATUS_CONFIG_ERR])
+      fail($sformatf("STATUS_CLR of 0 cleared CONFIG_ERR, STATUS 0x%08h", status));
+    clear_status(32'h1 << STATUS_CONFIG_ERR, "CONFIG_ERR");
+    apb_write(ADDR_C1, setting_default(4));
+    shadow[4] = setting_default(4);
+
+    // SYNC_DISCARD from a beat without TUSER while idle
+    load_discard_beats(3);
+    u_src.limit = 3;
+    wait_taken(3, 0, "discarded beats");
+    read_status(status);
+    if (status != (32'h1 << STATUS_SYNC_DISCARD))
+      fail($sformatf("STATUS 0x%08h after discarded beats, expected SYNC_DISCARD", status));
+    clear_status(32'h1 << STATUS_SYNC_DISCARD, "SYNC_DISCARD");
+
+    // Settings refused while armed and while busy
+    load_case("small");
+    program_case();
+    queue_frame(0);
+    arm();
+    read_status(status);
+    if (!status[STATUS_ARMED] || status[STATUS_BUSY])
+      fail($sformatf("STATUS 0x%08h after ARM with no beats, expected ARMED", status));
+    apb_write(ADDR_FLOOR, 32'd4096, APB_ERROR);
+    apb_write(ADDR_COEF0 + 12'h3C, 32'h0, APB_ERROR);
+    stream(1, 0, 0);
+    u_src.limit = 40;
+    wait_busy("settings while busy");
+    apb_write(ADDR_FLOOR, 32'd4096, APB_ERROR);
+    apb_write(ADDR_CTRL, CTRL_ARM, APB_ERROR);
+    apb_write(ADDR_CTRL, CTRL_ARM, APB_ERROR, 4'b1110);
+    apb_read_check(ADDR_FLOOR, shadow[6], "FLOOR after refused writes");
+    apb_read_check(ADDR_COEF0 + 12'h3C, shadow[32], "COEF15 after a refused write");
+    u_src.limit = u_src.count;
+    wait_frames(frame_target, "frame with refused writes");
+    wait_streams_done("frame with refused writes");
+    expect_idle("frame with refused writes");
+
+    // Results of the frame
+    apb_read_check(ADDR_FRAME_COUNT, 32'd1, "FRAME_COUNT after one frame");
+    apb_read_check(ADDR_LAST_MSSSIM, 32'(signed'(last_frame_record[47:24])), "LAST_MSSSIM");
+    apb_read_check(ADDR_LAST_DETAIL, 32'(signed'(last_frame_record[23:0])), "LAST_DETAIL");
+
+    // The reconstructed stream first, the source well after it
+    reload_streams();
+    queue_frame(0);
+    arm();
+    u_rec.limit = u_rec.count;
+    repeat (600) @(posedge core_clk);
+    if (u_src.next != 0 || u_rec.next == 0)
+      fail($sformatf("rec stream alone: %0d src and %0d rec beats taken, expected none and at least its TUSER beat",
+                     u_src.next, u_rec.next));
+    u_src.limit = u_src.count;
+    wait_frames(frame_target, "frame with the rec stream first");
+    wait_streams_done("frame with the rec stream first");
+    apb_read_check(ADDR_FRAME_COUNT, 32'd2, "FRAME_COUNT after two frames");
+  endtask
