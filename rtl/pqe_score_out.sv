@@ -151,7 +151,9 @@ module pqe_score_out (
 
   assign score_tvalid = out_valid && !rst;
   assign score_tdata  = out_data;
-  assign score_tlast  = out_data[63];
+  // TLAST is held low between records, so that no control output of the
+  // port is unknown after reset while the FIFO words are still unwritten.
+  assign score_tlast  = out_valid && out_data[63];
 
   // --------------------------------------------------------------------------
   // Space check
