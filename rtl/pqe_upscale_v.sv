@@ -75,10 +75,13 @@ module pqe_upscale_v
   logic        rd_en_0;
   logic        rd_en_1;
 
+  // The mask is built from constant byte positions. A variable part-select
+  // on the left comes out of Yosys as a wide select of a narrow constant at
+  // a negative offset, which Verilator does not evaluate as written.
   always_comb begin
-    wr_mask = '0;
-    wr_mask[8*{1'b0, wr_slot_q} +: 8] = 8'hFF;
-    wr_mask[8*{1'b1, wr_slot_q} +: 8] = 8'hFF;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      wr_mask[8*byte_index +: 8] = {8{byte_index[1:0] == wr_slot_q}};
+    end
   end
 
   assign wr_word_0 = {{4{wr_data_q[15:8]}},  {4{wr_data_q[7:0]}}};
