@@ -39,7 +39,8 @@ Item                                 Value
 core_clk                             943 ps (1.06 GHz), SS 0.63 V 100 C
 apb_clk                              5 ns, asynchronous to core_clk
 Full-resolution lanes (LANES)        2 (parameter, 1, 2 or 4)
-Throughput                           LANES source pixels a cycle, at most
+Throughput                           LANES source pixels a cycle, at most,
+                                     and at least 95% of it sustained
 Stripe core width                    512 source pixels
 Stripe line                          at most 576 source pixels
 Largest frame                        4096 x 4096 source pixels

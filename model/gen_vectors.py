@@ -119,6 +119,21 @@ def case_small():
     return settings, natural_case(settings, (901,), noise=5)
 
 
+def case_wide():
+    # Eight stripes at the smallest height. The last pixel of stripe 3 lies
+    # less than 1/32 pixel past the rec column that moves c1 up by a beat,
+    # and bit 11 of STEP_H is clear, so an error in that bit of the edge sum
+    # changes c1. The last region column is 24 pixels wide.
+    Ws, Hs, step = 4056, 8, 54110
+    settings = model.Settings(Ws=Ws, Hs=Hs, Wr=-(-(Ws * step // 65536) // 4) * 4,
+                              Hr=-(-(Hs * step) // 65536), STEP_H=step, STEP_V=step)
+    assert model.stripe_count(Ws) == 8 and Ws % 64 == 24 and not step & 2048
+    x1 = model.stripe_bounds(3, Ws)[1]
+    px = (x1 - 1) * step + (step - 65536) // 2
+    assert px % 65536 < 2048 and (px >> 16) % 4 == 2
+    return settings, natural_case(settings, (1101, 1102))
+
+
 CASES = (
     ("workload", case_workload,
      "natural content, two full stripes, ratio 1.5"),
@@ -135,6 +150,7 @@ CASES = (
     ("anticorrelated", case_anticorrelated,
      "halves 40/200 against 200/40"),
     ("small", case_small, "short frame for reset and APB runs"),
+    ("wide", case_wide, "eight stripes of eight lines, two frames"),
 )
 
 

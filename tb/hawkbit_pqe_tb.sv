@@ -23,6 +23,10 @@ module hawkbit_pqe_tb;
   localparam int  MAX_META         = 5 + 2 * MAX_RECORDS;
   localparam int  MAX_WRITES       = 64;
 
+  // A frame with both streams always valid must reach 95% of the rated
+  // LANES pixels a cycle, the specification's sustained throughput.
+  localparam int  RATE_MIN         = LANES * 950;
+
   string       test_name     = "workload";
   int          seed          = 1;
   real         period_ns     = 0.943;
@@ -87,6 +91,7 @@ module hawkbit_pqe_tb;
   logic        apb_pslverr;
 
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   hawkbit_pqe dut (
     .core_clk     (core_clk),
@@ -118,7 +123,7 @@ module hawkbit_pqe_tb;
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
   );

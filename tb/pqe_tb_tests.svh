@@ -11,6 +11,26 @@
     return low + int'(random_below(32'(high - low + 1)));
   endfunction
 
+  // Source pixels per 1000 core cycles of one frame, from its first source
+  // beat taken to its last
+  function automatic int frame_rate(int frame);
+    int     beats;
+    longint first;
+    longint last;
+    beats = frame_src_beats();
+    first = u_src.taken_at[frame * beats];
+    last  = u_src.taken_at[(frame + 1) * beats - 1];
+    $display("case %s frame %0d: %0d source pixels in %0d core cycles",
+             case_name, frame, 4 * beats, last - first + 1);
+    return int'((longint'(4 * beats) * 1000) / (last - first + 1));
+  endfunction
+
+  task automatic check_rate(int rate, string what);
+    if (rate < RATE_MIN)
+      fail($sformatf("%s: %0d source pixels per 1000 core cycles with both streams always valid, below %0d",
+                     what, rate, RATE_MIN));
+  endtask
+
   task automatic print_latency();
     if (latency_max < 0)
       fail("no region latency was measured");
@@ -73,27 +93,20 @@
   // workload
   // ==========================================================================
   task automatic test_workload();
-    int  beats;
-    int  rate;
-    int  worst_rate;
-    longint first;
-    longint last;
+    int rate;
+    int worst_rate;
 
     load_case("workload");
     latency_on    = 1'b1;
     ready_percent = 100;
     program_case();
     stream();
-    beats      = frame_src_beats();
     worst_rate = -1;
     for (int frame = 0; frame < case_frames; frame++) begin
       queue_frame(frame);
       arm();
       wait_frames(frame_target, $sformatf("workload frame %0d", frame));
-      first = u_src.taken_at[frame * beats];
-      last  = u_src.taken_at[(frame + 1) * beats - 1];
-      rate  = int'((longint'(4 * beats) * 1000) / (last - first + 1));
-      $display("workload frame %0d: %0d source pixels in %0d core cycles", frame, 4 * beats, last - first + 1);
+      rate = frame_rate(frame);
       if (worst_rate < 0 || rate < worst_rate)
         worst_rate = rate;
     end
@@ -106,6 +119,7 @@
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE pixels_per_kcycle %0d", worst_rate);
     print_latency();
+    check_rate(worst_rate, "workload");
   endtask
 
   // ==========================================================================
@@ -219,11 +233,24 @@
   // geometry
   // ==========================================================================
   task automatic test_geometry();
+    int rate;
+    int worst_rate;
+
     latency_on    = 1'b1;
     ready_percent = 100;
     run_case("odd", 0, 10, 10);
     run_case("small", 0, 20, 0);
+
+    // The second frame's TUSER beats wait at the ports while the first drains
+    run_case("wide");
+    worst_rate = -1;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      rate = frame_rate(frame);
+      if (worst_rate < 0 || rate < worst_rate)
+        worst_rate = rate;
+    end
     print_latency();
+    check_rate(worst_rate, "case wide");
   endtask
 
   // ==========================================================================
@@ -799,6 +826,53 @@
       shadow_defaults();
       run_case("small", 0, 10, 10, 1'b1);
     end
+
+    test_mode_resets();
+  endtask
+
+  // Test mode, with scan_en low: the reset pins act without the synchronisers
+  task automatic test_mode_resets();
+    fork
+      assert_core_reset();
+      assert_apb_reset();
+    join
+    #(RESET_MIN_NS);
+    test_mode = 1'b1;
+    release_core_reset();
+    release_apb_reset();
+    repeat (2) @(posedge apb_clk);
+    access_after_core_release("release in test mode");
+    run_case("small", 0, 10, 10, 1'b1);
+
+    // core_rst_n stops both streams at the first core_clk edge
+    reload_streams();
+    queue_frame(0);
+    stream(1, 0, 0);
+    arm();
+    wait_taken(frame_src_beats() / 2, frame_rec_beats() / 2, "frame in test mode");
+    assert_core_reset();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (src_tready || rec_tready || score_tvalid)
+      fail($sformatf("test mode: src_tready %b, rec_tready %b, score_tvalid %b one core_clk edge after core_rst_n fell",
+                     src_tready, rec_tready, score_tvalid));
+    #(RESET_MIN_NS);
+    release_core_reset();
+    access_after_core_release("core reset in test mode");
+
+    // Back to functional mode
+    fork
+      assert_core_reset();
+      assert_apb_reset();
+    join
+    #(RESET_MIN_NS);
+    test_mode = 1'b0;
+    release_core_reset();
+    release_apb_reset();
+    access_after_core_release("release after test mode", 1'b0);
+    reload_streams();
+    run_case("small", 0, 10, 10, 1'b1);
+    $display("test mode: resets from the pins, frames scored before and after");
   endtask
 
   // ==========================================================================
