@@ -36,3 +36,64 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------------
+# Shift mode keeps the functional budgets of the stream, score and APB ports.
+[[timing.port]]
+name      = "src_t*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rec_t*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "score_t*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_p*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan ports sit beside the tester interface, at 30% of the core period.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.2829]
+output_ns = [0.0, 0.2829]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Clocks, resets and the static test pins have a driver only.
+[[timing.port]]
+name      = "core_clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "apb_clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*_rst_n"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "test_mode"
+driver    = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : continuous-integration checks of hawkbit_pqe
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one named step, keep its log, count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -25 "$out/$name.log"
+  fi
+}
+
+# A signoff run counts as passed only on its own verdict line
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/hawkbit_pqe.toml "$@" -j "$jobs" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+step model_tests python3 model/test_model.py
+step vectors_current python3 model/gen_vectors.py --check
+step tables_current python3 model/gen_tables.py --check
+
+# ----------------------------------------------------------------------------
+# Sign-off function groups
+# ----------------------------------------------------------------------------
+step signoff_function signoff_step "$out/signoff_function.txt" \
+  --only lock,design,bench,mutants --out build/signoff/ci_function
+step xcheck scripts/xcheck/run.sh
+
+# ----------------------------------------------------------------------------
+# Flow through global placement
+# ----------------------------------------------------------------------------
+step flow make ci-flow
+step signoff_early signoff_step "$out/signoff_early.txt" \
+  --early build/flow/global_place.odb --out build/signoff/ci_early
+
+echo "ci: ${passed} passed, ${failed} failed"
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+  exit 1
+fi
