@@ -1,0 +1,130 @@
+# ============================================================================
+# Makefile : hawkbit_pqe flow from cell list to placement
+# ============================================================================
+# Each stage reruns when the checksum of its inputs changes, not their dates.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LANES    ?= 2
+FLOW_DIR ?= build/flow
+CELL_DIR ?= $(FLOW_DIR)/cells
+ODB      ?= $(FLOW_DIR)/place.odb
+
+OPENROAD := openroad -no_init -exit
+YOSYS    := yosys -c
+SYNTH_NETLIST := $(FLOW_DIR)/synth/hawkbit_pqe.v
+LOGS     := $(FLOW_DIR)/logs
+REPORTS  := $(FLOW_DIR)/reports
+MACROS   := fakeregfile_128x64
+
+export FLOW_DIR CELL_DIR LANES
+export TMPDIR := /tmp
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export DESIGN_FILES
+
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+KIT_FILES := $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_*_nldm_*.lib*) \
+                    $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+                    $(wildcard $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_*.cdl))
+
+SETUP := flow/setup.tcl $(CELL_DIR)/dont_use.txt
+
+# $(call settings,TITLES) is a checksum of those ruled sections of
+# flow/settings.tcl, so a stage reruns only when its own settings change.
+settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { title = $$2 } \
+                   { prev = $$0 } index(want, " " title " ")' flow/settings.tcl | md5sum | cut -c1-32)
+
+.DELETE_ON_ERROR:
+.PHONY: all cells synth scan floorplan pdn global_place place reports check-floorplan ci-flow early clean FORCE
+all: place reports
+
+# ----------------------------------------------------------------------------
+# Checksum stamps
+# ----------------------------------------------------------------------------
+# $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the checksums of
+# INPUTS or the WORDS change, so its date moves only with the content.
+define stamp
+	@mkdir -p $(dir $(1)) $(LOGS) $(REPORTS)
+	@{ md5sum $(2); echo "$(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ----------------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/cells.sum: FORCE
+	$(call stamp,$@,scripts/cell_list.tcl $(KIT_FILES))
+
+$(CELL_DIR)/dont_use.txt: $(FLOW_DIR)/cells.sum
+	tclsh scripts/cell_list.tcl build $(CELL_DIR) | tee $(LOGS)/cells.log
+
+cells: $(CELL_DIR)/dont_use.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/synth.sum: $(CELL_DIR)/dont_use.txt FORCE
+	$(call stamp,$@,$(DESIGN_FILES) flow/synth.tcl $(CELL_DIR)/dont_use.txt,LANES=$(LANES) $(call settings,Design Synthesis))
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth.sum
+	$(YOSYS) flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+
+$(REPORTS)/synth_cells.rpt: $(SYNTH_NETLIST)
+	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $< $@ $(MACROS)
+
+synth: $(SYNTH_NETLIST) $(REPORTS)/synth_cells.rpt
+
+# ----------------------------------------------------------------------------
+# OpenROAD stages
+# ----------------------------------------------------------------------------
+# $(call stage,NAME,INPUT,SCRIPTS,SETTINGS) builds FLOW_DIR/NAME.odb from
+# INPUT with flow/NAME.tcl.
+define stage
+$(FLOW_DIR)/$(1).sum: $(2) $(CELL_DIR)/dont_use.txt FORCE
+	$$(call stamp,$$@,$(2) $(3) $(SETUP),$$(call settings,Design $(4)))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call stage,scan,$(SYNTH_NETLIST),flow/scan.tcl,Scan))
+$(eval $(call stage,floorplan,$(FLOW_DIR)/scan.odb,flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl,Floorplan))
+$(eval $(call stage,pdn,$(FLOW_DIR)/floorplan.odb,flow/pdn.tcl,Floorplan Power))
+$(eval $(call stage,global_place,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl flow/geometry.tcl flow/pins.tcl flow/stitch.tcl constraints/hawkbit_pqe.sdc,Scan Floorplan Placement))
+$(eval $(call stage,place,$(FLOW_DIR)/global_place.odb,flow/place.tcl constraints/hawkbit_pqe.sdc,Placement))
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+$(REPORTS)/place_func.rpt: $(FLOW_DIR)/place.odb flow/report.tcl
+	ODB=$< MODE=func REPORT=$@ $(OPENROAD) flow/report.tcl > $(LOGS)/report_func.log 2>&1 || { tail -20 $(LOGS)/report_func.log; exit 1; }
+
+$(REPORTS)/place_cells.rpt: $(FLOW_DIR)/place.odb
+	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $(FLOW_DIR)/place.v $@ $(MACROS)
+
+reports: $(REPORTS)/place_func.rpt $(REPORTS)/place_cells.rpt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(ODB)
+	ODB=$(ODB) REPORT=$(REPORTS)/check_floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|INFO|check_floorplan)'
+
+ci-flow: $(FLOW_DIR)/global_place.odb $(REPORTS)/synth_cells.rpt
+	for mode in flow func shift; do \
+	    ODB=$< MODE=$$mode $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$$mode.log | grep '^ci_check' || exit 1; \
+	done
+	$(MAKE) check-floorplan ODB=$<
+
+early: $(FLOW_DIR)/global_place.odb
+	signoff run signoff/hawkbit_pqe.toml --early $< --out $(FLOW_DIR)/signoff_early
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,103 @@
+# ============================================================================
+# settings.tcl : flow settings of hawkbit_pqe by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_name      hawkbit_pqe
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set lib_dir          $platform_dir/lib/NLDM
+set macro_master     fakeregfile_128x64
+set vt_order         {LVT RVT SLVT}
+set lib_groups       {AO INVBUF OA SIMPLE SEQ}
+set lib_corner       SS
+set threads          8
+
+# Physical-only and helper cells, all from the approved list
+set tap_cell         TAPCELL_ASAP7_75t_L
+set tie_high_cell    {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell     {TIELOx1_ASAP7_75t_L L}
+set driver_cell      BUFx2_ASAP7_75t_L
+
+# Cells of the approved list that the flow keeps from synthesis and repair.
+# DFFHQx4 has no scan twin. The HB delay cells strung up rebuffer chains of
+# 25 ps a stage on setup paths, so they are kept for hold fixing alone.
+set flow_dont_use    {DFFHQx4_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period_ps  943
+set synth_load_ff    3.898
+
+# ABC maps with LVT and RVT only. SLVT is left to timing repair, which swaps
+# in only what the critical paths need, to stay under the 32% share.
+set synth_vts        {LVT RVT}
+
+# Scan flops come from the scan stage and clock gates from the RTL wrapper
+# alone. Falling-edge flops, latches and flops with asynchronous pins are
+# barred, so that one in the RTL stops the flop mapping.
+set synth_dont_use   {DFFLQx4_* DFFLQN* DFFASRHQN* SDF* ICG* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Plain flop to scan flop of the same drive and flavour
+set scan_swap {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_chains      8
+set scan_apb_chain   7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die is sized from the cell area unless die_height_um is set, which
+# freezes the outline. Heights step by the macro grid from 34.83 um, so the
+# top row of macros stands 0.15 um below the core's north edge, on the grid
+# of both the rows and the macro pins' M4 tracks.
+set utilisation      0.52
+set utilisation_tol  0.03
+set die_height_um    {}
+set aspect_ratio     2.0
+set notch_width      0.4
+set notch_height     0.5
+set core_margin_um   1.08
+set macro_halo_um    2.0
+set channel_um       14.0
+set macro_grid_um    2.16
+set stack_gap_um     0.96
+set site_name        asap7sc7p5t
+set tap_distance_um  25
+
+# Pin edges and layers
+set pin_layer_we     M4
+set pin_layer_ns     M5
+set clock_pin_x      0.43
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+set rail_width_um    0.018
+set m5_strap         {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap         {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
+set m8_strap         {width 1.6   spacing 0.8   pitch 21.6 offset 4.0}
+set m9_strap         {width 1.6   spacing 0.8   pitch 21.6 offset 4.0}
+set m6_m7_cut_pitch  {0.34 0.08}
+set m8_m9_cut_pitch  0.114
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set place_density    0.62
+set global_padding   0
+set detail_padding   0
+set setup_margin_ps  0
