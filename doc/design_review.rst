@@ -12,8 +12,7 @@ Hawkbit-PQE Design Review
 The architecture was reviewed before design work by working concrete cases
 through it. Each finding below gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. The result
-column names the run and the commit of its last outcome, or says that the
-covering test has not run yet.
+column names the run or the commit of its last outcome.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +35,7 @@ covering test has not run yet.
        which takes no evaluator slot.
      - bench run ``workload`` (FIGURE score_latency over every region, FIGURE
        pixels_per_kcycle over the frame)
-     - not run yet
+     - pass: worst latency 49 cycles, 1997 pixels per 1000 cycles (commit 7628f31)
    * - R2
      - A 1080-line frame has 75 of 510 regions without a scale-4 window, and
        window counts such as 225, 49 and 9. The pool divides by zero or scores
@@ -46,7 +45,7 @@ covering test has not run yet.
        the scales that it has, with NORM[J] renormalising the exponents, and
        each scale's mean uses its true window counts (specification 7.2).
      - bench run ``geometry``, model self-test of the 1080-line counts
-     - not run yet
+     - pass (commit 7628f31)
    * - R3
      - A Haar block needs a-b of the upper line, but the held line kept only
        a+b.
@@ -54,7 +53,7 @@ covering test has not run yet.
      - The scale-0 held line is kept as pixels of both images (144 words),
        beside the pair sums of scales 1 to 3 (84 words).
      - bench run ``detail`` (horizontal, vertical and diagonal detail)
-     - not run yet
+     - pass (commit 7628f31)
    * - R4
      - 1440x1080 against 1280x720 (ratio 1.125) needs 515 reconstructed
        columns in stripe 1, against the 512 that the line window holds.
@@ -64,7 +63,7 @@ covering test has not run yet.
        2.3). A larger step is refused at ARM with STATUS.CONFIG_ERR.
      - bench run ``ratio_min`` (57557 scored, 57558 refused with no record),
        model self-test of the bound
-     - not run yet
+     - pass (commit 7628f31)
    * - R5
      - After one access both toggles are 1. A core reset alone clears the
        core side, and an APB write three cycles later sees the stale
@@ -75,7 +74,7 @@ covering test has not run yet.
        synchronised reset, APB answers PSLVERR while the core domain is in
        reset, and each reset lasts at least 25 ns (specification 10.2).
      - bench runs ``reset_core``, ``reset_apb`` and ``reset_min``
-     - not run yet
+     - pass (commit 7628f31)
    * - R6
      - A scale clock gate opened only by the valid strobe leaves data in a
        gated stage until the next strobe (4,608 cycles for the rightmost
@@ -87,7 +86,7 @@ covering test has not run yet.
        (specification 10.3).
      - four-state reset simulation (``make xcheck``), bench run ``workload``
        (latency of the rightmost region of each stripe)
-     - not run yet
+     - pass: four-state check and workload latency (commit b362a7e)
    * - R7
      - Source halves 40 and 200 against reconstructed halves 200 and 40 give
        cs = -0.99, and the logarithm's handling of the sign decides the
@@ -96,7 +95,7 @@ covering test has not run yet.
      - A term with ``N2 <= 0`` is 0, and every term is raised to FLOOR before
        the logarithm (specification 6.2, 6.3).
      - bench run ``detail`` (anti-correlated case), model self-test
-     - not run yet
+     - pass (commit 7628f31)
    * - R8
      - Twelve separate halos count 5,577 um2 where the union of the macros
        and halos is about 4,711 um2, so the core would sit at 48.6% rather
@@ -104,7 +103,7 @@ covering test has not run yet.
      - medium
      - The core is sized from the union of the macro keep-outs.
      - ``make check-floorplan`` on the placed database
-     - not run yet
+     - pass: 50.2% of the free area (run place_first)
    * - S1
      - Both toggles are 1 and a write toggles the request to 0. The core
        reset clears the acknowledge to 0 before the core takes the request,
@@ -117,7 +116,7 @@ covering test has not run yet.
        two core_clk cycles (core side).
      - bench run ``reset_min`` (resets in each cycle of a transfer between
        the clocks)
-     - not run yet
+     - pass (commit 7628f31)
    * - S2
      - The synchronised reset was asserted asynchronously and gated
        src_tready, rec_tready and score_tvalid directly, so they could fall
@@ -126,7 +125,7 @@ covering test has not run yet.
      - Reset assertion passes through the two-stage synchroniser too, so the
        gated outputs change only after a core_clk edge (specification 10.2).
      - bench run ``reset_core`` (port assertions sampled on core_clk)
-     - not run yet
+     - pass (commit 7628f31)
    * - S3
      - Nothing defined when new settings take effect between back-to-back
        renditions, so a ratio written during frame A either changed A or came
@@ -137,7 +136,7 @@ covering test has not run yet.
        then (specification 9.1, 9.2).
      - bench runs ``ratios`` and ``malformed`` (setting write in mid-frame
        refused)
-     - not run yet
+     - pass (commit 7628f31)
 
 2. Rejected Finding
 ===================

@@ -520,3 +520,59 @@ full-resolution sums       4       two banks of 256 words, one accumulating    1
 coarse sums                4       as above, scales 1 to 4 at their own        135 of 256 words
                                    address ranges
 =========================  ======  ==========================================  ==================
+
+14. Floorplan
+=============
+
+14.1 Outline
+------------
+
+The outline is an L whose bounding box is twice as wide as it is high. The
+north-east notch, 0.4 of the width by 0.5 of the height, is kept for a
+neighbouring partition's SRAMs. It is closed by placement and routing
+blockages on every layer, and no rows are cut in it. Signals route on M1 to
+M7, and M8 and M9 carry power only.
+
+The size follows from the rule that the standard cells take 52% of the core
+left by the union of the macros and their 2 um halos. With the cell area of
+the first synthesis at LANES = 2 after the scan swap (10,764 um2), the derivation
+is as follows.
+
+===========================================  ===============
+Step                                         Value
+===========================================  ===============
+free area needed, 10,764 / 0.52              20,700 um2
+union of the macro keep-outs                 4,653 um2
+L core                                       25,353 um2
+bounding box, L core / 0.8                   31,691 um2
+H and W of the box                           125.9, 251.8 um
+die, with 1.08 um margins on the grid        259.74 x 129.87 um
+===========================================  ===============
+
+The height steps by 2.16 um so that the top macros meet both the row grid and
+the M4 track grid of their pins. The outline is fixed at RTL freeze from the
+frozen netlist.
+
+14.2 Macros and pins
+--------------------
+
+The twelve macros stand against the north edge of the west arm in six columns
+of two, as three facing pairs whose pin edges look into a channel of at least
+14 um: the line window and pyramid lines in the west pair, the full-resolution
+banks in the middle pair and the coarse banks in the east pair. Orientations
+are R0 and MY only, so the M4 pins stay on vertical edges. The logic below
+them runs west to east in the order of the pipeline, and only the window
+statistics and the region sums cross the elbow into the south arm.
+
+The stream inputs are on the west edge. The score port, APB, clocks, resets
+and scan pins are on the south edge, with APB below the west arm, the score
+port below the south-east arm and core_clk at 0.43 of the width. No pin is on
+the north or notch edges.
+
+14.3 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with
+the supply pins on M9. Straps over the macros reach their M4 supply pins,
+since each macro draws 3.5 mW. Static IR drop must stay within 3% on each
+rail.
