@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. function.rst : testbench, mutants and four-state runs
+.. ===========================================================================
+
+=====================================
+Run Record: Testbench and Mutants
+=====================================
+
+1. APB access after an APB reset
+================================
+
+The first full run of the testbench failed three runs (``reset_apb`` and both
+``reset_min`` runs) with an APB time-out. An access started in the first
+apb_clk cycle after apb_rst_n rose was never answered:
+
+.. code-block:: text
+
+   ID read in the first apb_clk cycle after apb_rst_n release is never answered
+   (APB time-out after 200 cycles)
+
+The bridge launched a request only from a setup phase seen out of reset, and
+its synchronised reset stays active for two more apb_clk edges. The bridge now
+also launches from the access phase, except in the cycle that it answers. All
+twelve runs then passed (commit 427ea32).
+
+2. Line-window writes in the RTL as Yosys reads it
+==================================================
+
+The mutant check first runs every bench run on the RTL as Yosys reads it. The
+workload run failed there from its first region record while it passed on the
+SystemVerilog:
+
+.. code-block:: text
+
+   record mismatch at record 0 of frame 0: got region record 00004fe5e3901a383
+   (MSSSIM -106951, DETAIL 107395), expected region record 00004fffadcff341a
+   (MSSSIM -1316, DETAIL -52198)
+
+Bypass frames passed, which pointed at the upscaler. Converting one unit at a
+time located it in ``pqe_upscale_v``, where the line window's write mask was
+built by part-selects at variable positions. Yosys writes these as a 64-bit
+select of an 8-bit constant at a negative offset, which Verilator 5.046
+simulates as the unshifted constant, so the writes of two columns of every word
+were lost. A generic-gate netlist of the old unit passed, so the fault was in
+the simulation of Yosys's word-level Verilog, not in synthesis. The mask is now
+built from constant byte positions (commit 81e5b95).
+
+3. Mutant survivors
+===================
+
+The mutant check then caught 25 of 30 mutants (26 needed) and 18 of 20 in
+control logic. The survivors and the tests that now catch them are listed
+below.
+
+=========================================  =============================================
+Survivor                                   Test added
+=========================================  =============================================
+stripe count bit 2 stuck at 0              ``wide`` case, eight stripes (geometry run)
+stripe count bit 3 stuck at 0              the same
+STEP_H bit 11 stuck at 1                   ``wide`` case at STEP_H 54110
+log2 table reciprocal bit                  ``wide`` case, six window columns in a region
+APB reset bypass in test mode              frames in test mode in both reset_min runs
+``row_low_q`` stuck at 0                   sustained-rate floor of 95% in workload and wide
+stripe count reloaded every cycle          none: no port effect, see below
+=========================================  =============================================
+
+The remaining survivor reloads the stripe count on every cycle. The count is
+used only while a frame is busy, every arm passes through a flush that reloads
+it, and settings cannot change while armed or busy, so its value is the same
+wherever it is used. The check's own proof did not finish on it in time.
+
+================  ==========  ===========  ========
+Draw              Before      After        Needed
+================  ==========  ===========  ========
+all modules       25 of 30    30 of 30     26
+control logic     18 of 20    19 of 20     14
+================  ==========  ===========  ========
+
+4. Four-state reset check
+=========================
+
+``scripts/xcheck/run.sh`` passed on the RTL of commit b362a7e (340 samples,
+no control output unknown). It was then run on a copy of the converted design
+in which the reset of the APB PREADY flop was removed, and failed:
+
+.. code-block:: text
+
+   XCHECK unknown control output at 67000 ns: tready 0/0 tvalid 0 tlast 0 pready x pslverr 0
+   XCHECK FAIL 340 of 340 samples unknown
+
+A second bad copy, with the reset of the score FIFO's valid flop removed, still
+passed. Its next state resolves from other state that is reset, so Icarus
+settles it. The check therefore does not see every lost reset, which is a
+known weakness of it.
