@@ -28,10 +28,10 @@ Figures come from the commit named in the last column and from the runs in
 | Throughput per lane | >= 950 px per 1000 cycles | 998 (1997 at LANES=2) | bench run `workload`, commit 7628f31 |
 | Score latency | <= 60 core cycles | 49 worst over all runs | bench runs, commit 7628f31 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants`, commit 7628f31 |
-| Setup at placement, SS, func | WNS >= -47 ps (ideal clocks) | -22.8 ps, TNS -5.1 ns | run place_first, commit 81e5b95 |
+| Setup at placement, SS, func | WNS >= -47 ps (ideal clocks) | -22.8 ps, TNS -5.0 ns | run place_first, commit 81e5b95 |
 | Cells outside the approved list | 0 | 0 (placed netlist) | run place_first |
-| SLVT share | <= 32% | 5.1% (placed netlist) | run place_first |
-| Starting utilisation | 52% of the area left by macros and halos | 50.2% | run place_first, `make check-floorplan` |
+| SLVT share | <= 32% | 5.0% (placed netlist) | run place_first |
+| Starting utilisation | 52% of the area left by macros and halos | 50.2% (the check allows 3 points) | run place_first, `make check-floorplan` |
 | Placed cells | about 50,000 | about 98,000 at LANES=2 | run place_first, see below |
 | Setup and hold in both modes, routed | closed | open | not run |
 | Static IR drop | <= 3% per rail | open | not run |
@@ -62,6 +62,29 @@ Open, each with its row in `signoff/pending`:
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
+## Known weaknesses
+
+These were found by tests, by the run records or by reasoning, and are not
+fixed yet.
+
+* The pyramid, Haar and block-sum units accept LANES = 2 only.
+* A rendition so narrow that a stripe would have no reconstructed columns is
+  not refused at ARM, and the block does not handle it.
+* A reconstructed frame taller than the upscaler needs lowers the throughput
+  (848 pixels per 1000 cycles per lane in a unit test), because its last rows
+  are taken and discarded at the end of every stripe.
+* When the reconstructed beat is the last one that a region needs, the front
+  end takes 14 to 15 cycles against its budget of 12. The total stays within
+  60 in every bench run.
+* The four-state check misses a lost reset whose next state Icarus resolves
+  from other reset state (`runs/function.rst`).
+* The core-side two-cycle wait of the register handshake never acts at these
+  clock ratios, so no test fails without it.
+* The mutant survivor of the stripe-count reload has no port effect, argued in
+  `runs/function.rst` and not proved.
+* The 8x4 partial-product function of the vertical and horizontal filters is
+  written twice.
+
 ## Tools
 
 The project needs the machine's EDA tools: Yosys with `read_slang`, OpenROAD
@@ -80,4 +103,6 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `python3 model/test_model.py` | self-tests of the reference model |
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. From a
+clean clone, `bash .ci/run` took 21 minutes on 8 threads and ended with
+`ci: 7 passed, 0 failed` on commit ba53c64.
