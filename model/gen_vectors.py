@@ -134,6 +134,35 @@ def case_wide():
     return settings, natural_case(settings, (1101, 1102))
 
 
+def case_edges():
+    # Black and white rectangles, resampled without blur or noise, so that the
+    # filter taps meet 0 beside 255 and the sums leave 0..255 on both sides.
+    # The last region column is 56 pixels wide and the last region row 44.
+    Ws, Hs = 120, 108
+    settings = model.Settings(Ws=Ws, Hs=Hs, Wr=80, Hr=72, STEP_H=43691, STEP_V=43691)
+    src = [[255 * (((x + 5) // 14 + (y + 3) // 11 + (x * y) // 900) % 2) for x in range(Ws)]
+           for y in range(Hs)]
+    return settings, [(src, images.resample(src, settings.Wr, settings.Hr))]
+
+
+def case_tail40():
+    # Last region 40 x 48 pixels: 10 x 12 windows at scale 0, 5 x 6 at scale 1
+    settings = model.Settings(Ws=104, Hs=112, Wr=84, Hr=90, STEP_H=52429, STEP_V=52429)
+    return settings, natural_case(settings, (1201,))
+
+
+def case_tail52():
+    # Last region 52 x 36 pixels: 13 x 9 windows at scale 0, 6 x 4 at scale 1
+    settings = model.Settings(Ws=116, Hs=100, Wr=88, Hr=75, STEP_H=49152, STEP_V=49152)
+    return settings, natural_case(settings, (1301,))
+
+
+def case_tiny():
+    # One region of 5 x 5 windows at scale 0 and 2 x 2 at scale 1
+    settings = model.Settings(Ws=24, Hs=24, Wr=20, Hr=20, STEP_H=54613, STEP_V=54613)
+    return settings, natural_case(settings, (1401,))
+
+
 CASES = (
     ("workload", case_workload,
      "natural content, two full stripes, ratio 1.5"),
@@ -151,6 +180,10 @@ CASES = (
      "halves 40/200 against 200/40"),
     ("small", case_small, "short frame for reset and APB runs"),
     ("wide", case_wide, "eight stripes of eight lines, two frames"),
+    ("edges", case_edges, "hard 0/255 edges, filter sums clamped at both ends"),
+    ("tail40", case_tail40, "last region 40x48, window counts 10, 12, 5 and 6"),
+    ("tail52", case_tail52, "last region 52x36, window counts 13, 9, 6 and 4"),
+    ("tiny", case_tiny, "one region of 5x5 windows, two scales"),
 )
 
 

@@ -125,22 +125,14 @@
   // ==========================================================================
   // stalls
   // ==========================================================================
-  task automatic test_stalls();
+  // Holds the score port until the FIFO is full and both inputs stop
+  task automatic hold_until_stalled(string what);
     int     src_mark;
     int     rec_mark;
     longint still_since;
 
-    load_case("odd");
-    program_case();
-    queue_frame(0);
-    ready_percent  = 60;
-    ready_hold_low = 1'b1;
-    stream(1, 20, 30);
-    arm();
-
-    // Hold the score port until the FIFO is full and both inputs stop
-    src_mark    = 0;
-    rec_mark    = 0;
+    src_mark    = u_src.next;
+    rec_mark    = u_rec.next;
     still_since = cycle;
     while (cycle - still_since < 3000) begin
       @(negedge core_clk);
@@ -150,13 +142,24 @@
         still_since = cycle;
       end
       if (u_src.done() && u_rec.done())
-        fail($sformatf("score_tready held low for the whole frame, yet both inputs took all beats (%0d records cannot wait in a 16-entry FIFO)",
-                       frame_records()));
+        fail($sformatf("%s: score_tready held low for the whole frame, yet both inputs took all beats (%0d records cannot wait in a 16-entry FIFO)",
+                       what, frame_records()));
       progress_at = cycle;
     end
-    $display("score FIFO full: inputs stalled at src beat %0d and rec beat %0d, %0d records taken",
-             u_src.next, u_rec.next, records_seen);
+    $display("%s: score FIFO full, inputs stalled at src beat %0d and rec beat %0d, %0d records taken",
+             what, u_src.next, u_rec.next, records_seen);
     ready_hold_low = 1'b0;
+  endtask
+
+  task automatic test_stalls();
+    load_case("odd");
+    program_case();
+    queue_frame(0);
+    ready_percent  = 60;
+    ready_hold_low = 1'b1;
+    stream(1, 20, 30);
+    arm();
+    hold_until_stalled("case odd");
 
     // Source stops for a while mid-frame
     wait_taken(u_src.count * 5 / 10, 0, "stalls");
@@ -180,6 +183,20 @@
     wait_streams_done("stalls");
     expect_idle("stalls");
     $display("case odd scored under stalls, %0d records", records_seen);
+
+    // A second fill, so that the FIFO storage wraps around
+    load_case("wide");
+    program_case();
+    queue_frame(0);
+    ready_percent  = 20;
+    ready_hold_low = 1'b1;
+    stream(1, 0, 0);
+    arm();
+    hold_until_stalled("case wide");
+    wait_frames(frame_target, "stalls second frame");
+    wait_streams_done("stalls second frame");
+    expect_idle("stalls second frame");
+    $display("case wide scored under stalls, %0d records in the run", records_seen);
   endtask
 
   // ==========================================================================
@@ -240,6 +257,12 @@
     ready_percent = 100;
     run_case("odd", 0, 10, 10);
     run_case("small", 0, 20, 0);
+
+    // Partial last regions, and filter sums clamped at 0 and 255
+    run_case("edges", 0, 10, 10);
+    run_case("tail40", 0, 0, 20);
+    run_case("tail52", 0, 20, 0);
+    run_case("tiny", 0, 10, 10);
 
     // The second frame's TUSER beats wait at the ports while the first drains
     run_case("wide");
@@ -878,6 +901,13 @@
   // ==========================================================================
   // apb
   // ==========================================================================
+  task automatic expect_armed(bit armed, string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_ARMED] != armed || status[STATUS_BUSY])
+      fail($sformatf("%s: STATUS 0x%08h, expected ARMED %0d and not BUSY", what, status, armed));
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] status;
@@ -986,4 +1016,36 @@
     wait_frames(frame_target, "frame with the rec stream first");
     wait_streams_done("frame with the rec stream first");
     apb_read_check(ADDR_FRAME_COUNT, 32'd2, "FRAME_COUNT after two frames");
+
+    // ABORT while armed disarms, and ARM with ABORT in one write acts as ABORT
+    reload_streams();
+    arm();
+    expect_armed(1'b1, "ARM with no beats");
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    expect_armed(1'b0, "ABORT while armed");
+    arm();
+    apb_write(ADDR_CTRL, CTRL_ARM | CTRL_ABORT);
+    expect_armed(1'b0, "ARM and ABORT while armed");
+    u_src.start_allowed = 1'b0;
+    u_rec.start_allowed = 1'b0;
+    stream(1, 0, 0);
+    u_src.limit = 40;
+    apb_write(ADDR_CTRL, CTRL_ARM | CTRL_ABORT);
+    expect_quiet(600, "ARM and ABORT while idle");
+    if (u_src.next != 0 || u_rec.next != 0)
+      fail($sformatf("ARM and ABORT while idle: %0d src and %0d rec beats taken, expected the TUSER beats held",
+                     u_src.next, u_rec.next));
+    expect_armed(1'b0, "ARM and ABORT while idle");
+    clear_status(STATUS_STICKY, "after the disarming writes");
+
+    // ARM with ABORT while busy is refused whole, and the frame completes
+    queue_frame(0);
+    arm();
+    wait_busy("ARM and ABORT while busy");
+    apb_write(ADDR_CTRL, CTRL_ARM | CTRL_ABORT, APB_ERROR);
+    u_src.limit = u_src.count;
+    wait_frames(frame_target, "frame after ARM and ABORT while busy");
+    wait_streams_done("frame after ARM and ABORT while busy");
+    expect_idle("frame after ARM and ABORT while busy");
+    apb_read_check(ADDR_FRAME_COUNT, 32'd3, "FRAME_COUNT after three frames");
   endtask
