@@ -49,7 +49,7 @@ step tables_current python3 model/gen_tables.py --check
 # Sign-off function groups
 # ----------------------------------------------------------------------------
 step signoff_function signoff_step "$out/signoff_function.txt" \
-  --only lock,design,bench,mutants --out build/signoff/ci_function
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step xcheck scripts/xcheck/run.sh
 
 # ----------------------------------------------------------------------------

@@ -97,3 +97,23 @@ driver    = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name      = "test_mode"
 driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# pqe_log2 and pqe_pool include the same generated table header, and each of
+# them calls only one of its two functions.
+[[coverage.exclude]]
+module = "pqe_pool"
+text   = ["pqe_log2_t"]
+reason = "pqe_pool never calls pqe_log2_t from the shared table header, so no input reaches its lines or case items"
+
+[[coverage.exclude]]
+module = "pqe_log2"
+text   = ["pqe_recip"]
+reason = "pqe_log2 never calls pqe_recip from the shared table header, so no input reaches its lines or case items"
+
+[[coverage.exclude]]
+module = "pqe_log2"
+text   = ["default: pqe_log2_t"]
+reason = "segment() calls pqe_log2_t only with the constant indices 0 to 64 of its unrolled loop, and the case lists each of them"
