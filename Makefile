@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : hawkbit_pqe flow from cell list to placement
+# Makefile : hawkbit_pqe flow from cell list to GDS and sign-off
 # ============================================================================
 # Each stage reruns when the checksum of its inputs changes, not their dates.
 
@@ -37,8 +37,9 @@ settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { titl
                    { prev = $$0 } index(want, " " title " ")' flow/settings.tcl | md5sum | cut -c1-32)
 
 .DELETE_ON_ERROR:
-.PHONY: all cells synth scan floorplan pdn global_place place reports check-floorplan ci-flow early clean FORCE
-all: place reports
+.PHONY: all cells synth scan floorplan pdn global_place place cts grt route final gds reports check-floorplan \
+        check-floorplan-final cells-routed xcheck ci-flow early signoff handoff clean FORCE
+all: gds reports
 
 # ----------------------------------------------------------------------------
 # Checksum stamps
@@ -96,6 +97,53 @@ $(eval $(call stage,floorplan,$(FLOW_DIR)/scan.odb,flow/floorplan.tcl flow/geome
 $(eval $(call stage,pdn,$(FLOW_DIR)/floorplan.odb,flow/pdn.tcl,Floorplan Power))
 $(eval $(call stage,global_place,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl flow/geometry.tcl flow/pins.tcl flow/stitch.tcl constraints/hawkbit_pqe.sdc,Scan Floorplan Placement))
 $(eval $(call stage,place,$(FLOW_DIR)/global_place.odb,flow/place.tcl constraints/hawkbit_pqe.sdc,Placement))
+$(eval $(call stage,cts,$(FLOW_DIR)/place.odb,flow/cts.tcl constraints/hawkbit_pqe.sdc,Placement Clocks))
+$(eval $(call stage,grt,$(FLOW_DIR)/cts.odb,flow/grt.tcl constraints/hawkbit_pqe.sdc,Placement Clocks Routing))
+$(eval $(call stage,route,$(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt.guide,flow/route.tcl,Placement Clocks Routing))
+
+$(FLOW_DIR)/grt.guide: $(FLOW_DIR)/grt.odb ;
+
+# ----------------------------------------------------------------------------
+# Final database, GDS and hand-off views
+# ----------------------------------------------------------------------------
+FINAL     := $(FLOW_DIR)/final
+FINAL_ODB := $(FINAL)/hawkbit_pqe.odb
+GDS       := $(FINAL)/hawkbit_pqe.gds
+KIT_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM)/lef/$(MACROS).lef
+KIT_GDS   := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/route.odb $(CELL_DIR)/dont_use.txt FORCE
+	$(call stamp,$@,$(FLOW_DIR)/route.odb flow/final.tcl constraints/hawkbit_pqe.sdc $(SETUP),$(call settings,Design Clocks Routing))
+
+$(FINAL_ODB): $(FLOW_DIR)/final.sum
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+
+$(FINAL)/hawkbit_pqe.def $(FINAL)/hawkbit_pqe.v: $(FINAL_ODB) ;
+
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS.
+$(GDS): $(FINAL)/hawkbit_pqe.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(FINAL)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FINAL)
+	GDS_ALLOW_EMPTY='$(MACROS)' klayout -zz -rd design_name=hawkbit_pqe -rd in_def=$< \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	    -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $@.new $@
+
+final: $(FINAL_ODB)
+gds: $(GDS)
+
+# Hand-off views: abstract, SDC, Liberty per corner, netlist, SPEF and GDS
+HANDOFF := $(FLOW_DIR)/handoff
+
+$(HANDOFF)/hawkbit_pqe_%.lib: $(FINAL_ODB) flow/handoff.tcl
+	CORNER=$* $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
+
+handoff: $(HANDOFF)/hawkbit_pqe_SS.lib $(HANDOFF)/hawkbit_pqe_FF.lib $(GDS)
+	cp $(FINAL)/hawkbit_pqe.v $(FINAL)/hawkbit_pqe_SS.spef $(FINAL)/hawkbit_pqe_FF.spef $(GDS) $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -115,6 +163,15 @@ check-floorplan: $(ODB)
 	ODB=$(ODB) REPORT=$(REPORTS)/check_floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|INFO|check_floorplan)'
 
+cells-routed: $(FINAL_ODB)
+	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $(FINAL)/hawkbit_pqe.v $(REPORTS)/final_cells.rpt $(MACROS)
+
+check-floorplan-final: $(FINAL_ODB)
+	$(MAKE) --no-print-directory check-floorplan ODB=$(FINAL_ODB)
+
+xcheck:
+	scripts/xcheck/run.sh
+
 ci-flow: $(FLOW_DIR)/global_place.odb $(REPORTS)/synth_cells.rpt
 	for mode in flow func shift; do \
 	    ODB=$< MODE=$$mode $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$$mode.log | grep '^ci_check' || exit 1; \
@@ -123,6 +180,14 @@ ci-flow: $(FLOW_DIR)/global_place.odb $(REPORTS)/synth_cells.rpt
 
 early: $(FLOW_DIR)/global_place.odb
 	signoff run signoff/hawkbit_pqe.toml --early $< --out $(FLOW_DIR)/signoff_early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Rebuilds to GDS, then runs the sign-off command and the own checks. The
+# verdict and each own check land in reports/signoff_summary.txt.
+signoff: $(FINAL_ODB) $(GDS) $(SYNTH_NETLIST)
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -129,9 +129,10 @@ set_output_delay {*}$apb_edge  -min 0 [get_ports {scan_out[7]}]
 
 # scan_en and test_mode change only between shift and capture, with the
 # clocks stopped. Where the flow leaves them free, they are bounded by one
-# core_clk period like the reset pins, and take no hold check.
+# shift-clock period and take no hold check. A core_clk period would make
+# the 11,000-sink enable net the block's worst path and steer placement.
 if {$mode eq "flow"} {
-    set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 

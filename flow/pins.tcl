@@ -36,9 +36,12 @@ proc place_block_pins {shape west_top} {
     set block [ord::get_db_block]
     lassign [dict get $shape die] x1 y1 width height
 
-    # core_clk is fixed below the centroid of the L
+    # core_clk is fixed below the centroid of the L. The location is the
+    # pin's centre, so it stands half its length above the edge.
     set clock_x [expr {0.012 + 0.048 * round(($clock_pin_x * $width - 0.012) / 0.048)}]
-    place_pin -pin_name core_clk -layer $pin_layer_ns -location [list $clock_x 0.0] -pin_size {0.024 0.288}
+    set clock_length 0.288
+    place_pin -pin_name core_clk -layer $pin_layer_ns -location [list $clock_x [expr {$clock_length / 2}]] \
+        -pin_size [list 0.024 $clock_length]
 
     # The pin placer takes patterns, and misreads a list of bus bit names.
     foreach {group edge from to patterns} [pin_groups $shape $west_top] {

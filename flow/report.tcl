@@ -4,14 +4,34 @@
 #
 #   openroad -exit flow/report.tcl   (ODB, MODE, REPORT, FLOW_DIR, CELL_DIR)
 
+# PARASITICS is placement (ideal clocks), global_routing, or the folder of
+# per-corner SPEF files written by flow/final.tcl (propagated clocks).
+source [file dirname [info script]]/settings.tcl
+set parasitics placement
+if {[info exists ::env(PARASITICS)]} { set parasitics $::env(PARASITICS) }
+if {$parasitics ne "placement"} { set flow_corners $cts_corners }
 source [file dirname [info script]]/setup.tcl
 
 read_db $::env(ODB)
 apply_dont_use
 load_parasitics
+if {$parasitics ne "placement"} { set ::clock_tree_built 1 }
 load_constraints $::env(MODE)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
+if {$parasitics eq "placement"} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -resistance_aware
+    estimate_parasitics -global_routing
+} else {
+    foreach corner $flow_corners {
+        read_spef -corner $corner $parasitics/${design_name}_$corner.spef
+    }
+}
 
 set report $::env(REPORT)
 
@@ -20,11 +40,13 @@ set report $::env(REPORT)
 # ----------------------------------------------------------------------------
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
 set handle [open $report w]
 puts $handle "# [file tail $report] : $::env(MODE) mode timing of $::env(ODB), from flow/report.tcl"
-puts $handle "# ideal clocks, placement parasitics, $lib_corner libraries"
+puts $handle "# parasitics: $parasitics, corners: $flow_corners"
 puts $handle [format "%-28s %10.1f ps" "worst setup slack" [sta::time_sta_ui $wns]]
 puts $handle [format "%-28s %10.1f ps" "total negative slack" [sta::time_sta_ui $tns]]
+puts $handle [format "%-28s %10.1f ps" "worst hold slack" [sta::time_sta_ui $hold]]
 close $handle
 
 # ----------------------------------------------------------------------------

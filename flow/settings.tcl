@@ -56,12 +56,12 @@ set scan_apb_chain   7
 # Floorplan
 # ----------------------------------------------------------------------------
 # The die is sized from the cell area unless die_height_um is set, which
-# freezes the outline. Heights step by the macro grid from 34.83 um, so the
+# freezes the outline (set at RTL freeze). Heights step by the macro grid from 34.83 um, so the
 # top row of macros stands 0.15 um below the core's north edge, on the grid
 # of both the rows and the macro pins' M4 tracks.
 set utilisation      0.52
 set utilisation_tol  0.03
-set die_height_um    {}
+set die_height_um    129.87
 set aspect_ratio     2.0
 set notch_width      0.4
 set notch_height     0.5
@@ -101,3 +101,26 @@ set place_density    0.62
 set global_padding   0
 set detail_padding   0
 set setup_margin_ps  0
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# SLVT buffers on M5 keep the insertion delay, and with it the OCV share of
+# each path, low. SLVT clock buffers are allowed by the approved list.
+set clock_buffers    {BUFx12f_ASAP7_75t_SL}
+set clock_root       BUFx12f_ASAP7_75t_SL
+set clock_wire_layer M5
+set sram_tap_levels  4
+set cts_corners      {SS FF}
+set hold_margin_ps   10
+set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global-route capacity held back per layer. M2 carries most pin access, so
+# it keeps the largest share free for the detailed router.
+set layer_adjustments {M2 0.45  M3 0.30  M4 0.20  M5 0.20  M6 0.15  M7 0.15}
+set route_threads    12
+set route_iterations 64
+set fill_cells       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

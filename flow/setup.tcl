@@ -6,6 +6,8 @@ source [file dirname [info script]]/settings.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set cell_dir $::env(CELL_DIR)
+# Trials outside make may take fewer threads (FLOW_THREADS)
+if {[info exists ::env(FLOW_THREADS)]} { set threads $::env(FLOW_THREADS) }
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
@@ -17,15 +19,23 @@ foreach tag {L R SL} {
 }
 read_lef $platform_dir/lef/$macro_master.lef
 
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# a stage sets flow_corners to {SS FF} ahead of this file, so that hold is
+# repaired at the fast corner. The SRAM has one view, read for both.
 source $platform_dir/liberty_suppressions.tcl
-foreach vt $vt_order {
-    foreach group $lib_groups {
-        foreach path [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*] {
-            read_liberty $path
+if {![info exists flow_corners]} { set flow_corners [list $lib_corner] }
+if {[llength $flow_corners] > 1} { define_corners {*}$flow_corners }
+foreach corner $flow_corners {
+    set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_order {
+        foreach group $lib_groups {
+            foreach path [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+                read_liberty {*}$corner_option $path
+            }
         }
     }
+    read_liberty {*}$corner_option $lib_dir/$macro_master.lib
 }
-read_liberty $lib_dir/$macro_master.lib
 
 # ----------------------------------------------------------------------------
 # Approved list

@@ -1,0 +1,188 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock pins, setup and hold repair
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+set flow_corners $cts_corners
+source [file dirname [info script]]/setup.tcl
+
+read_db $flow_dir/place.odb
+apply_dont_use
+load_parasitics
+load_constraints flow
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the flops that they talk to. Their pins are taken off here and
+# hung on the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {wclk rclk} {
+        set pin [$inst findITerm $name]
+        if {[[$pin getNet] getName] ne "core_clk"} {
+            error "cts: [$inst getName]/$name is not on core_clk"
+        }
+        $pin disconnect
+        lappend sram_pins $pin
+    }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off core_clk"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM branch on the register tree
+# ----------------------------------------------------------------------------
+# The macro columns hold no flops, so no tree buffer stands near an SRAM.
+# The SRAMs get a branch of their own: a buffer beside each SRAM's clock
+# pins (50 fF), all fed by one driver at their centre, which taps the
+# register tree sram_tap_levels above its leaves. The branch then has the
+# leaves' depth and the SRAMs are clocked with the flops. The walk follows
+# tree buffers only, so no SRAM lands behind a scale's clock gate.
+proc tree_levels {root} {
+    set levels [dict create [$root getName] 0]
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set level [dict get $levels [$net getName]]
+        set flops 0
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set master [[$sink getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set output [[$sink getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    dict set levels [[$output getNet] getName] [expr {$level + 1}]
+                    lappend pending [$output getNet]
+                }
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                incr flops
+            }
+        }
+        if {$flops > 0} { lappend leaves $net }
+    }
+    return [list $levels $leaves]
+}
+
+proc add_clock_buffer {name input x y} {
+    global block buffer_master
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+lassign [tree_levels [$block findNet core_clk]] levels leaves
+set leaf_level 0
+foreach leaf $leaves { set leaf_level [expr {max($leaf_level, [dict get $levels [$leaf getName]])}] }
+puts "cts: [llength $leaves] ungated core_clk leaves, $leaf_level levels"
+
+# SRAM clock pins and their centre
+set buffer_master [[ord::get_db] findMaster $clock_root]
+set srams {}
+set centre_x 0.0
+set centre_y 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [[$inst findITerm rclk] getAvgXY] found px py
+    lappend srams [list $inst $px $py]
+    set centre_x [expr {$centre_x + $px}]
+    set centre_y [expr {$centre_y + $py}]
+}
+set centre_x [expr {$centre_x / [llength $srams]}]
+set centre_y [expr {$centre_y / [llength $srams]}]
+
+# Tap: the tree buffer nearest the centre at the tap level
+set tap_level [expr {$leaf_level - $sram_tap_levels}]
+set tap ""
+set tap_distance 1e18
+dict for {name level} $levels {
+    if {$level != $tap_level} continue
+    foreach sink [[$block findNet $name] getITerms] {
+        if {![$sink isInputSignal] || ![string match BUF* [[[$sink getInst] getMaster] getName]]} continue
+        lassign [$sink getAvgXY] found tx ty
+        set distance [expr {abs($tx - $centre_x) + abs($ty - $centre_y)}]
+        if {$distance < $tap_distance} {
+            set tap [$sink getNet]
+            set tap_distance $distance
+        }
+    }
+}
+if {$tap eq ""} { error "cts: no tree buffer at level $tap_level" }
+puts [format "cts: SRAM branch on %s (level %d), %.1f um from its centre" \
+    [$tap getName] $tap_level [expr {$tap_distance / double($dbu)}]]
+
+set branch [add_clock_buffer clkbuf_sram_branch $tap $centre_x $centre_y]
+foreach entry $srams {
+    lassign $entry inst px py
+    set name "clkbuf_sram_[string map {. _} [$inst getName]]"
+    set net [add_clock_buffer $name $branch [expr {$px - [$buffer_master getWidth] - 2 * $dbu}] $py]
+    [$inst findITerm wclk] connect $net
+    [$inst findITerm rclk] connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean arrival at the registers, which is
+# known only now, so the SDC is read again with propagated clocks.
+set ::clock_tree_built 1
+load_constraints flow
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+write_db $flow_dir/cts_tree.odb
+
+set_placement_padding -global -left $detail_padding -right $detail_padding
+detailed_placement
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+
+# The HB delay cells are freed for hold alone
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+report_design_area
+
+# New buffers join the supply nets
+global_connect
+
+write_db $flow_dir/cts.odb
