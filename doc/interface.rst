@@ -200,6 +200,7 @@ ARM written while busy                           PSLVERR, no effect, an ABORT in
 ARM and ABORT in one write while not busy        ABORT acts (disarms), ARM is ignored
 ARM written while armed                          no effect, no error
 ABORT written while idle                         no effect, no error
+ABORT written while armed, before a TUSER beat   disarms, no frame record, STATUS.ABORTED stays clear
 ABORT after the frame's last pixel was taken     no effect, the frame record is normal
 STATUS_CLR in the cycle of a status event        the event wins and the bit stays set
 Read and write of one SRAM address in a cycle    never issued by the design; the SRAM model flags it

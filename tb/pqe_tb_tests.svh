@@ -1017,12 +1017,26 @@
     wait_streams_done("frame with the rec stream first");
     apb_read_check(ADDR_FRAME_COUNT, 32'd2, "FRAME_COUNT after two frames");
 
-    // ABORT while armed disarms, and ARM with ABORT in one write acts as ABORT
+    // ABORT while armed disarms, with no frame record and ABORTED clear
     reload_streams();
     arm();
     expect_armed(1'b1, "ARM with no beats");
     apb_write(ADDR_CTRL, CTRL_ABORT);
-    expect_armed(1'b0, "ABORT while armed");
+    expect_quiet(600, "ABORT while armed");
+    apb_read_check(ADDR_STATUS, 32'h0, "STATUS after ABORT while armed");
+    apb_read_check(ADDR_FRAME_COUNT, 32'd2, "FRAME_COUNT after ABORT while armed");
+
+    // A normal frame after the disarm
+    queue_frame(0);
+    arm();
+    stream(1, 0, 0);
+    wait_frames(frame_target, "frame after ABORT while armed");
+    wait_streams_done("frame after ABORT while armed");
+    expect_idle("frame after ABORT while armed");
+    apb_read_check(ADDR_FRAME_COUNT, 32'd3, "FRAME_COUNT after the frame that followed ABORT while armed");
+
+    // ARM with ABORT in one write acts as ABORT
+    reload_streams();
     arm();
     apb_write(ADDR_CTRL, CTRL_ARM | CTRL_ABORT);
     expect_armed(1'b0, "ARM and ABORT while armed");
@@ -1047,5 +1061,5 @@
     wait_frames(frame_target, "frame after ARM and ABORT while busy");
     wait_streams_done("frame after ARM and ABORT while busy");
     expect_idle("frame after ARM and ABORT while busy");
-    apb_read_check(ADDR_FRAME_COUNT, 32'd3, "FRAME_COUNT after three frames");
+    apb_read_check(ADDR_FRAME_COUNT, 32'd4, "FRAME_COUNT after four frames");
   endtask
