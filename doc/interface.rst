@@ -73,37 +73,37 @@ PPROT is ignored. Reserved bits read 0 and ignore writes.
 The register map is listed below. Settings are the registers of type RW other
 than CTRL.
 
-=======  ===========  ====  ==========  ==================================================
-Offset   Name         Type  Reset       Fields
-=======  ===========  ====  ==========  ==================================================
-0x000    ID           RO    0x50514501  block identifier
-0x004    CTRL         W     0           bit 0 ARM, bit 1 ABORT (write 1 to act, read 0)
-0x008    STATUS       RO    0           see 2.3
-0x00C    STATUS_CLR   W     0           write 1 to clear the sticky bits of STATUS
-0x010    FRAME_COUNT  RO    0           frame records sent (32 bits, wraps)
-0x014    SRC_SIZE     RW    0x0438_0780 [12:0] Ws, [28:16] Hs
-0x018    REC_SIZE     RW    0x02D0_0500 [12:0] Wr, [28:16] Hr
-0x01C    STEP_H       RW    0x0000_AAAB [17:0] Q16 step (2/3 by default)
-0x020    STEP_V       RW    0x0000_AAAB [17:0] Q16 step
-0x024    C1           RW    26634       [23:0]
-0x028    C2           RW    239708      [23:0]
-0x02C    FLOOR        RW    256         [16:0] Q16
-0x030    WEIGHT0      RW    2936        [16:0] Q16 exponent of scale 0
-0x034    WEIGHT1      RW    18717       scale 1
-0x038    WEIGHT2      RW    19667       scale 2
-0x03C    WEIGHT3      RW    15486       scale 3
-0x040    WEIGHT4      RW    8736        scale 4
-0x044    NORM0        RW    1462864     [20:0] Q16 renormalisation for scales 0..0
-0x048    NORM1        RW    198354      scales 0..1
-0x04C    NORM2        RW    103944      scales 0..2
-0x050    NORM3        RW    75608       scales 0..3
-0x054    NORM4        RW    65530       scales 0..4
-0x058    LAST_MSSSIM  RO    0           FRAME_MSSSIM of the last frame record, sign-extended
-0x05C    LAST_DETAIL  RO    0           FRAME_DETAIL of the last frame record, sign-extended
-0x080    COEF0        RW    see 2.4     [7:0] tap 0 ... [31:24] tap 3, phase 0
-...      ...          ...   ...         ...
-0x0BC    COEF15       RW    see 2.4     phase 15
-=======  ===========  ====  ==========  ==================================================
+=======  ===========  ====  ============  ==================================================
+Offset   Name         Type  Reset         Fields
+=======  ===========  ====  ============  ==================================================
+0x000    ID           RO    0x50514501    block identifier
+0x004    CTRL         W     0             bit 0 ARM, bit 1 ABORT (write 1 to act, read 0)
+0x008    STATUS       RO    0             see 2.3
+0x00C    STATUS_CLR   W     0             write 1 to clear the sticky bits of STATUS
+0x010    FRAME_COUNT  RO    0             frame records sent (32 bits, wraps)
+0x014    SRC_SIZE     RW    0x0438_0780   [12:0] Ws, [28:16] Hs
+0x018    REC_SIZE     RW    0x02D0_0500   [12:0] Wr, [28:16] Hr
+0x01C    STEP_H       RW    0x0000_AAAB   [17:0] Q16 step (2/3 by default)
+0x020    STEP_V       RW    0x0000_AAAB   [17:0] Q16 step
+0x024    C1           RW    26634         [23:0]
+0x028    C2           RW    239708        [23:0]
+0x02C    FLOOR        RW    256           [16:0] Q16
+0x030    WEIGHT0      RW    2936          [16:0] Q16 exponent of scale 0
+0x034    WEIGHT1      RW    18717         scale 1
+0x038    WEIGHT2      RW    19667         scale 2
+0x03C    WEIGHT3      RW    15486         scale 3
+0x040    WEIGHT4      RW    8736          scale 4
+0x044    NORM0        RW    1462864       [20:0] Q16 renormalisation for scales 0..0
+0x048    NORM1        RW    198354        scales 0..1
+0x04C    NORM2        RW    103944        scales 0..2
+0x050    NORM3        RW    75608         scales 0..3
+0x054    NORM4        RW    65530         scales 0..4
+0x058    LAST_MSSSIM  RO    0             FRAME_MSSSIM of the last frame record, sign-extended
+0x05C    LAST_DETAIL  RO    0             FRAME_DETAIL of the last frame record, sign-extended
+0x080    COEF0        RW    see 2.4       [7:0] tap 0 ... [31:24] tap 3, phase 0
+...      ...          ...   ...           ...
+0x0BC    COEF15       RW    see 2.4       phase 15
+=======  ===========  ====  ============  ==================================================
 
 2.3 STATUS
 ----------

@@ -23,7 +23,8 @@ for check in cells-routed scan-shift xcheck check-floorplan-final; do
 done
 
 # Sign-off command, every check in both modes and every corner
-signoff run signoff/hawkbit_pqe.toml -j "$jobs" --out build/signoff/hawkbit_pqe 2>&1 | tee "$logs/signoff.log"
+# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv after a change
+signoff run signoff/hawkbit_pqe.toml -j "$jobs" --out build/signoff/hawkbit_pqe ${SIGNOFF_ARGS:-} 2>&1 | tee "$logs/signoff.log"
 verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
 echo "signoff: ${verdict:-no verdict line}" | tee -a "$summary"
 case "$verdict" in
