@@ -550,8 +550,23 @@ die, with 1.08 um margins on the grid        259.74 x 129.87 um
 ===========================================  ===============
 
 The height steps by 2.16 um so that the top macros meet both the row grid and
-the M4 track grid of their pins. The outline is fixed at RTL freeze from the
-frozen netlist.
+the M4 track grid of their pins. The flow takes the smallest height on that
+step for which the cells take at most 52% of the free area.
+
+The RTL was frozen at commit 9ca9e05, and the outline was fixed there from the
+frozen netlist (rtl/ is unchanged since commit 81e5b95). The final outline is
+given in the following table.
+
+===========================================  ===============
+Figure                                       Value
+===========================================  ===============
+die (bounding box)                           259.74 x 129.87 um
+bounding-box area                            33,733 um2
+notch (north-east)                           104.22 x 65.07 um
+L area                                       26,951 um2
+free area, L core less macro keep-outs       21,461 um2
+starting utilisation of the free area        50.2%
+===========================================  ===============
 
 14.2 Macros and pins
 --------------------
