@@ -117,3 +117,51 @@ reason = "pqe_log2 never calls pqe_recip from the shared table header, so no inp
 module = "pqe_log2"
 text   = ["default: pqe_log2_t"]
 reason = "segment() calls pqe_log2_t only with the constant indices 0 to 64 of its unrolled loop, and the case lists each of them"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "PPROT is a port of the APB4 interface and is ignored by the block"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["req_toggle", "ack_toggle"]
+reason = "request and acknowledge toggles of the register handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["req_write", "req_addr", "req_wdata", "req_strb"]
+to     = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata", "u_regs.access_strb"]
+reason = "held by apb_clk from the request toggle until the acknowledge, taken in core_clk on the synchronised request edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ack_rdata", "ack_err"]
+to     = ["apb_prdata", "apb_pslverr"]
+reason = "held by core_clk from the acknowledge toggle until the next request, taken in apb_clk on the synchronised acknowledge edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_rst_core.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous core reset pin into its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_rst_apb.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous APB reset pin into its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.rst_n_sync", "u_rst_apb.rst_n_sync"]
+modes  = ["func"]
+reason = "each domain's synchronised reset enters a two-stage synchroniser in the other domain, which clears its handshake state"
