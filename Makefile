@@ -154,7 +154,14 @@ $(REPORTS)/place_func.rpt: $(FLOW_DIR)/place.odb flow/report.tcl
 $(REPORTS)/place_cells.rpt: $(FLOW_DIR)/place.odb
 	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $(FLOW_DIR)/place.v $@ $(MACROS)
 
-reports: $(REPORTS)/place_func.rpt $(REPORTS)/place_cells.rpt
+$(REPORTS)/grt_func.rpt: $(FLOW_DIR)/grt.odb flow/report.tcl
+	ODB=$< MODE=func PARASITICS=global_routing REPORT=$@ $(OPENROAD) flow/report.tcl > $(LOGS)/report_grt_func.log 2>&1 || { tail -20 $(LOGS)/report_grt_func.log; exit 1; }
+
+$(REPORTS)/final_%.rpt: $(FINAL_ODB) flow/report.tcl
+	ODB=$< MODE=$* PARASITICS=$(FINAL) REPORT=$@ $(OPENROAD) flow/report.tcl > $(LOGS)/report_final_$*.log 2>&1 || { tail -20 $(LOGS)/report_final_$*.log; exit 1; }
+
+reports: $(REPORTS)/place_func.rpt $(REPORTS)/place_cells.rpt $(REPORTS)/grt_func.rpt \
+         $(REPORTS)/final_func.rpt $(REPORTS)/final_shift.rpt
 
 # ----------------------------------------------------------------------------
 # Checks

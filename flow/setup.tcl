@@ -29,9 +29,10 @@ foreach corner $flow_corners {
     set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
     foreach vt $vt_order {
         foreach group $lib_groups {
-            foreach path [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-                read_liberty {*}$corner_option $path
-            }
+            # The kit has two dates of SIMPLE_RVT_FF, and the earlier one
+            # matches the other groups and the sign-off's own reading.
+            set path [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+            read_liberty {*}$corner_option $path
         }
     }
     read_liberty {*}$corner_option $lib_dir/$macro_master.lib

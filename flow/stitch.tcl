@@ -134,7 +134,7 @@ proc stitch_chains {core_chains apb_chain} {
             if {$turn >= [llength $flops]} { error "stitch: every flop of chain $chain is a synchroniser's first stage" }
             set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
         }
-        set previous [port_net $block [format {scan_in\[%d\]} $chain]]
+        set previous [port_net $block [format {scan_in[%d]} $chain]]
         foreach flop $flops {
             set si [$flop findITerm SI]
             $si disconnect
@@ -145,7 +145,7 @@ proc stitch_chains {core_chains apb_chain} {
                 [$flop findITerm QN] connect $previous
             }
         }
-        set out [$block findBTerm [format {scan_out\[%d\]} $chain]]
+        set out [$block findBTerm [format {scan_out[%d]} $chain]]
         set old [$out getNet]
         $out disconnect
         $out connect $previous

@@ -76,7 +76,6 @@ close $handle
 # placement against 23 ps with this one, which also maps 5% fewer cells.
 abc -D $synth_period_ps -constr $constr {*}$liberty_args {*}$dont_use_args
 
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf $driver_cell A Y

@@ -354,8 +354,8 @@ set chain_faults {}
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set wanted [expr {$chain == $scan_apb_chain ? "apb_clk" : "core_clk"}]
-    set port_in [format {scan_in\[%d\]} $chain]
-    set port_out [format {scan_out\[%d\]} $chain]
+    set port_in [format {scan_in[%d]} $chain]
+    set port_out [format {scan_out[%d]} $chain]
     set bterm [$block findBTerm $port_in]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set length 0
