@@ -115,7 +115,7 @@ KIT_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS   := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/route.odb $(CELL_DIR)/dont_use.txt FORCE
-	$(call stamp,$@,$(FLOW_DIR)/route.odb flow/final.tcl constraints/hawkbit_pqe.sdc $(SETUP),$(call settings,Design Clocks Routing))
+	$(call stamp,$@,$(FLOW_DIR)/route.odb flow/final.tcl constraints/hawkbit_pqe.sdc $(SETUP),$(call settings,Design Clocks Routing Final))
 
 $(FINAL_ODB): $(FLOW_DIR)/final.sum
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }

@@ -123,4 +123,12 @@ set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set layer_adjustments {M2 0.45  M3 0.30  M4 0.20  M5 0.20  M6 0.15  M7 0.15}
 set route_threads    12
 set route_iterations 64
-set fill_cells       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# A row gap takes the implant of the cells beside it, so every flavour
+# needs its own fillers.
+set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                      FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+                      FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
