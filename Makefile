@@ -142,7 +142,7 @@ $(HANDOFF)/hawkbit_pqe_%.lib: $(FINAL_ODB) flow/handoff.tcl
 	CORNER=$* $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
 
 handoff: $(HANDOFF)/hawkbit_pqe_SS.lib $(HANDOFF)/hawkbit_pqe_FF.lib $(GDS)
-	cp $(FINAL)/hawkbit_pqe.v $(FINAL)/hawkbit_pqe_SS.spef $(FINAL)/hawkbit_pqe_FF.spef $(GDS) $(HANDOFF)/
+	cp $(FINAL)/hawkbit_pqe.v $(FINAL)/hawkbit_pqe.spef $(GDS) $(HANDOFF)/
 	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------

@@ -34,12 +34,11 @@ write_verilog -include_pwr_gnd $final_dir/${design_name}_pg.v
 # ----------------------------------------------------------------------------
 # Parasitics and timing by corner
 # ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so one SPEF serves both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/$design_name.spef
 foreach corner $flow_corners {
-    write_spef -corner $corner $final_dir/${design_name}_$corner.spef
-}
-foreach corner $flow_corners {
-    read_spef -corner $corner $final_dir/${design_name}_$corner.spef
+    read_spef -corner $corner $final_dir/$design_name.spef
 }
 puts "final: extracted parasitics"
 report_worst_slack -max -digits 1

@@ -13,7 +13,7 @@ set handoff_dir $flow_dir/handoff
 file mkdir $handoff_dir
 
 read_db $final_dir/$design_name.odb
-read_spef $final_dir/${design_name}_$::env(CORNER).spef
+read_spef $final_dir/$design_name.spef
 set ::clock_tree_built 1
 load_constraints func
 

@@ -5,7 +5,7 @@
 #   openroad -exit flow/report.tcl   (ODB, MODE, REPORT, FLOW_DIR, CELL_DIR)
 
 # PARASITICS is placement (ideal clocks), global_routing, or the folder of
-# per-corner SPEF files written by flow/final.tcl (propagated clocks).
+# SPEF written by flow/final.tcl (propagated clocks).
 source [file dirname [info script]]/settings.tcl
 set parasitics placement
 if {[info exists ::env(PARASITICS)]} { set parasitics $::env(PARASITICS) }
@@ -29,7 +29,7 @@ if {$parasitics eq "placement"} {
     estimate_parasitics -global_routing
 } else {
     foreach corner $flow_corners {
-        read_spef -corner $corner $parasitics/${design_name}_$corner.spef
+        read_spef -corner $corner $parasitics/$design_name.spef
     }
 }
 
