@@ -32,7 +32,9 @@ report_tns -digits 1
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-repair_design
+# Extracted parasitics put some 50-sink nets 4% over the 320 ps slew limit
+# that global-route parasitics had met, so design repair keeps a margin.
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

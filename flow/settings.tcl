@@ -121,6 +121,8 @@ set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # Global-route capacity held back per layer. M2 carries most pin access, so
 # it keeps the largest share free for the detailed router.
 set layer_adjustments {M2 0.45  M3 0.30  M4 0.20  M5 0.20  M6 0.15  M7 0.15}
+set slew_margin_pct  15
+set cap_margin_pct   15
 set route_threads    12
 set route_iterations 64
 
