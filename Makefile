@@ -115,6 +115,13 @@ check-floorplan: $(ODB)
 	ODB=$(ODB) REPORT=$(REPORTS)/check_floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|INFO|check_floorplan)'
 
+SCAN_NETLIST ?= $(FLOW_DIR)/final/hawkbit_pqe.v
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(LOGS)
+	SCAN_SHIFT_DIR=$(FLOW_DIR)/scan_shift tclsh scripts/scan_shift/scan_shift.tcl $(SCAN_NETLIST) 2>&1 | tee $(LOGS)/scan_shift.log
+
 ci-flow: $(FLOW_DIR)/global_place.odb $(REPORTS)/synth_cells.rpt
 	for mode in flow func shift; do \
 	    ODB=$< MODE=$$mode $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$$mode.log | grep '^ci_check' || exit 1; \
