@@ -19,6 +19,8 @@ module scan_shift_tb;
   // falling edge, so a chain with no flop shows a length of 0.
   localparam real STROBE_NS = PERIOD_NS / 2.0 - 1.0;
 
+  // Test mode passes the reset pins straight to the synchronous resets on
+  // the D side of the flops, which scan_en deselects, so they stay released.
   logic       core_clk   = 1'b0;
   logic       apb_clk    = 1'b0;
   logic       core_rst_n = 1'b1;
