@@ -38,7 +38,7 @@ settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { titl
 
 .DELETE_ON_ERROR:
 .PHONY: all cells synth scan floorplan pdn global_place place cts grt route final gds reports check-floorplan \
-        check-floorplan-final cells-routed xcheck ci-flow early signoff handoff clean FORCE
+        check-floorplan-final cells-routed xcheck scan-shift ci-flow early signoff handoff clean FORCE
 all: gds reports
 
 # ----------------------------------------------------------------------------
@@ -178,6 +178,12 @@ check-floorplan-final: $(FINAL_ODB)
 
 xcheck:
 	scripts/xcheck/run.sh
+
+SCAN_NETLIST ?= $(FLOW_DIR)/final/hawkbit_pqe.v
+
+scan-shift:
+	@mkdir -p $(LOGS)
+	SCAN_SHIFT_DIR=$(FLOW_DIR)/scan_shift tclsh scripts/scan_shift/scan_shift.tcl $(SCAN_NETLIST) 2>&1 | tee $(LOGS)/scan_shift.log
 
 ci-flow: $(FLOW_DIR)/global_place.odb $(REPORTS)/synth_cells.rpt
 	for mode in flow func shift; do \
