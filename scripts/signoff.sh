@@ -12,24 +12,35 @@ mkdir -p "$logs" "$(dirname "$summary")"
 : > "$summary"
 status=0
 
-# Own checks, each a make target
-for check in cells-routed scan-shift xcheck check-floorplan-final; do
-  if make --no-print-directory "$check" > "$logs/own_$check.log" 2>&1; then
-    echo "own: $check PASS" | tee -a "$summary"
-  else
-    echo "own: $check FAIL (see $logs/own_$check.log)" | tee -a "$summary"
-    status=1
-  fi
-done
+# Own checks, each a make target. They run beside the sign-off command,
+# since the scan shift simulation alone takes half an hour in Icarus.
+checks=(cells-routed xcheck check-floorplan-final scan-shift)
+(
+  for check in "${checks[@]}"; do
+    if make --no-print-directory "$check" > "$logs/own_$check.log" 2>&1; then
+      echo "own: $check PASS"
+    else
+      echo "own: $check FAIL (see $logs/own_$check.log)"
+    fi
+  done > "$logs/own_checks.txt"
+) &
+own=$!
 
-# Sign-off command, every check in both modes and every corner
-# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv after a change
-signoff run signoff/hawkbit_pqe.toml -j "$jobs" --out build/signoff/hawkbit_pqe ${SIGNOFF_ARGS:-} 2>&1 | tee "$logs/signoff.log"
+# Sign-off command, every check in both modes and every corner.
+# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv after a change.
+signoff run signoff/hawkbit_pqe.toml -j "$jobs" --out build/signoff/hawkbit_pqe ${SIGNOFF_ARGS:-} 2>&1 \
+  | tee "$logs/signoff.log"
+wait "$own"
+
+cat "$logs/own_checks.txt" >> "$summary"
+if [ "$(grep -c ' PASS$' "$logs/own_checks.txt")" -ne "${#checks[@]}" ]; then
+  status=1
+fi
 verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
-echo "signoff: ${verdict:-no verdict line}" | tee -a "$summary"
+echo "signoff: ${verdict:-no verdict line}" >> "$summary"
 case "$verdict" in
   "SIGNOFF PASS"*) ;;
-  "SIGNOFF OPEN"*) status=1 ;;
   *) status=1 ;;
 esac
+cat "$summary"
 exit $status
