@@ -26,9 +26,14 @@ checks=(cells-routed xcheck check-floorplan-final scan-shift)
 ) &
 own=$!
 
-# Sign-off command, every check in both modes and every corner.
-# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv after a change.
-signoff run signoff/hawkbit_pqe.toml -j "$jobs" --out build/signoff/hawkbit_pqe ${SIGNOFF_ARGS:-} 2>&1 \
+# Sign-off command, every check in both modes and every corner. The first
+# run records the main figures in runs/signoff.csv. SIGNOFF_ARGS may add
+# --record, to renew them after a change.
+args=${SIGNOFF_ARGS:-}
+if [ ! -f runs/signoff.csv ]; then
+  args="$args --record"
+fi
+signoff run signoff/hawkbit_pqe.toml -j "$jobs" --out build/signoff/hawkbit_pqe $args 2>&1 \
   | tee "$logs/signoff.log"
 wait "$own"
 
