@@ -4,3 +4,7 @@ synth_lanes4,synth,4,,,,,,,,,,,synthesis.rst,elaboration refused by pqe_pyramid 
 place_routability,place,2,104646,11444,264.06x132.03,50.2,4.7,-96.0,-65861.9,,0,,placement.rst,routability-driven global placement 17 min; global route of the placement 0 overflow
 place_speed_script,place,2,104705,11457,264.06x132.03,50.1,3.9,-113.9,-96813.9,,,,synthesis.rst,platform ABC speed script ignores the period
 place_first,place,2,98381,11457,259.74x129.87,50.2,5.0,-22.8,-5002.1,,,,placement.rst,Yosys ABC script at 943 ps and legal global placement; goal -47 ps met
+route_first_place,place,2,98691,11457,259.74x129.87,50.2,5.2,-29.4,-1918.2,,,,route_first.rst,scan_en bounded by the shift period in the flow mode; core_clk pin inside the die
+route_first_cts,cts,2,,11457,259.74x129.87,50.2,,-5.0,-7.7,10.0,,,route_first.rst,SRAM branch four levels above the leaves; 1008 hold buffers
+route_first_grt,grt,2,,11457,259.74x129.87,50.2,,-1.9,-10.9,10.0,0,,route_first.rst,resistance-aware global routing; 23.3% of M2-M7 used
+route_first,signoff,2,101148,11457,259.74x129.87,50.2,7.7,3.6,0.0,5.8,0,0,route_first.rst,sign-off slack and DRC/LVS pass; gatesim power ir stopped on bit-cut ports; 30-45 pins over slew
