@@ -127,10 +127,10 @@ $(GDS): $(FINAL)/hawkbit_pqe.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	    --output $(FINAL)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FINAL)
 	GDS_ALLOW_EMPTY='$(MACROS)' klayout -zz -rd design_name=hawkbit_pqe -rd in_def=$< \
-	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(FINAL)/partial.gds \
 	    -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	mv $@.new $@
+	mv $(FINAL)/partial.gds $@
 
 final: $(FINAL_ODB)
 gds: $(GDS)
