@@ -101,7 +101,7 @@ half its length above the edge.
 =====================
 
 The failures below come from this run's sign-off and flow logs. Each fix
-went into the release run (section 4).
+went into the release run (``runs/release.rst``).
 
 **Bus ports.** gatesim, power and ir stopped at ``the final netlist lacks
 the RTL's ports src_tdata, rec_tdata, score_tdata, apb_paddr, apb_pwdata and

@@ -8,3 +8,5 @@ route_first_place,place,2,98691,11457,259.74x129.87,50.2,5.2,-29.4,-1918.2,,,,ro
 route_first_cts,cts,2,,11457,259.74x129.87,50.2,,-5.0,-7.7,10.0,,,route_first.rst,SRAM branch four levels above the leaves; 1008 hold buffers
 route_first_grt,grt,2,,11457,259.74x129.87,50.2,,-1.9,-10.9,10.0,0,,route_first.rst,resistance-aware global routing; 23.3% of M2-M7 used
 route_first,signoff,2,101148,11457,259.74x129.87,50.2,7.7,3.6,0.0,5.8,0,0,route_first.rst,sign-off slack and DRC/LVS pass; gatesim power ir stopped on bit-cut ports; 30-45 pins over slew
+release_grt,grt,2,,11457,259.74x129.87,50.2,,-1.1,-3.7,10.0,0,,release.rst,make signoff from a clean clone; 15% slew and capacitance margin in repair
+release,signoff,2,101148,11457,259.74x129.87,50.2,7.7,0.05,0.0,5.3,0,0,release.rst,setup and hold met in both modes at SS TT FF; open: gatesim from all-ones, IR 5.5%, slew of one net, rtl pairing

@@ -165,5 +165,15 @@ values, so the check runs in Icarus, and an open scan input shows as X.
 The simulation has no delays. A clock tree whose branches differ in depth
 could let a flop take its neighbour's new value, which shows as a short chain
 and fails the run. It did not happen in the netlist after clock tree
-synthesis. Capture is not simulated, the reset pins were only held
-deasserted, and the routed netlist has not been run.
+synthesis. Capture is not simulated, and the reset pins were only held
+deasserted.
+
+6. Routed Netlist
+=================
+
+In run release, ``make signoff`` ran the check on the routed netlist
+``build/flow/final/hawkbit_pqe.v``, with bus ports. Every chain passed with
+the lengths and inversions of the placed netlist (1,623 or 1,624 flops on
+chains 0 to 6, 92 on chain 7), and the verdict was ``scan_shift: PASS, 8
+chains hold all 11457 scan flops``. The run took 1,352 s (build 19 s, shift
+1,328 s), beside the sign-off command.
