@@ -591,3 +591,21 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with
 the supply pins on M9. Straps over the macros reach their M4 supply pins,
 since each macro draws 3.5 mW. Static IR drop must stay within 3% on each
 rail.
+
+14.4 Clock trees
+----------------
+
+core_clk enters at its south pin and is distributed as an H-tree of SLVT
+BUFx12f buffers, with wires estimated on M5 and routed on M4 to M7. Each
+scale's clock gate sits on a branch of its own, and its gated registers get a
+subtree below it. The twelve SRAMs are not left to the tree builder, which
+would put them on a macro tree clocked well ahead of the flops. They are
+taken off the clock before the tree is built and then fed by an SRAM branch:
+one driver at the SRAMs' centre, tapped from the register tree four levels
+above its leaves, and a buffer beside each SRAM's clock pins, which load
+50 fF. The SRAMs are then clocked about 30 ps ahead of the mean register
+arrival, which serves their read paths. apb_clk has a small tree of its own.
+
+The port budgets count from the mean clock arrival at the registers, so the
+SDC is read again once the tree is built, and the registers on port paths
+must lie within 5% of the period of that mean.
