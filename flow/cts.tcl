@@ -173,6 +173,55 @@ if {$early_count == 0} { error "cts: no register matches $early_clock_registers"
 puts "cts: $early_count evaluator result registers moved one buffer up the tree"
 
 # ----------------------------------------------------------------------------
+# Pool weight factor one buffer late
+# ----------------------------------------------------------------------------
+# The pool's shared divider ends in a 45-bit sum of four partial products,
+# which feeds the weight factor through its step multiplexer. That path is
+# SLVT from end to end and missed setup by 15.7 ps at sign-off in run
+# closure, while the paths out of the weight factor into the weight
+# multiplier had 50.4 ps and the paths into the partial products 20.5 ps
+# (extracted, SS). The weight factor's registers are hung on a buffer of
+# their own below their leaf, which clocks them one buffer later. Hold
+# repair below covers the paths into them.
+set late_pins [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set match 0
+    foreach pattern $late_clock_registers {
+        if {[string match $pattern $name]} { set match 1 }
+    }
+    if {!$match} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf_driver [[$clock_pin getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        error "cts: $name is not clocked by a tree buffer"
+    }
+    dict lappend late_pins [[$clock_pin getNet] getName] $clock_pin
+}
+if {[dict size $late_pins] == 0} { error "cts: no register matches $late_clock_registers" }
+
+set late_count 0
+set late_index 0
+dict for {leaf pins} $late_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found px py
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+    }
+    set count [llength $pins]
+    set net [add_clock_buffer clkbuf_late_[incr late_index] [$block findNet $leaf] \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    incr late_count $count
+}
+puts "cts: $late_count weight factor registers moved below $late_index late buffers"
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean arrival at the registers, which is
