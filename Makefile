@@ -38,7 +38,7 @@ settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { titl
 
 .DELETE_ON_ERROR:
 .PHONY: all cells synth scan floorplan pdn global_place place cts grt route eco final gds reports check-floorplan \
-        check-floorplan-final cells-routed xcheck formal scan-shift ci-flow early signoff handoff \
+        check-floorplan-final cells-routed xcheck formal unit scan-shift ci-flow early signoff handoff \
         handoff-compare cell-report picture clean FORCE
 all: gds reports
 
@@ -267,6 +267,10 @@ xcheck:
 
 formal:
 	scripts/formal/run.sh
+
+# Passes only if the unit passes and its planted fault fails
+unit:
+	scripts/unit/run.sh
 
 SCAN_NETLIST ?= $(FLOW_DIR)/final/hawkbit_pqe.v
 

@@ -52,6 +52,7 @@ step signoff_function signoff_step "$out/signoff_function.txt" \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step xcheck scripts/xcheck/run.sh
 step formal scripts/formal/run.sh
+step unit scripts/unit/run.sh
 
 # ----------------------------------------------------------------------------
 # Flow through global placement
