@@ -306,9 +306,66 @@ ratio_min, which fails there on the narrow refusal as on the unchanged RTL.
 The space check stalls the inputs once the records queued and in flight
 exceed 10, and its reserve of six entries is sized for the records that can
 still follow at LANES = 4. At LANES = 2 fewer follow, and no run came near 15.
-No test at the ports has shown this fault, none is known that could, and it
-stays listed. A proof that the storage count stays below 15 would need the
-whole pipeline and was not attempted.
+
+``make unit`` (``scripts/unit/run.sh``) now tests pqe_score_out alone in
+Verilator, with the bench ``tb/unit/pqe_score_out_tb.sv`` in place of the
+pipeline. Every marker is followed by its record after 1 to 24 cycles, in
+marker order, and one marker in ten is a frame marker. Region records carry
+random 64-bit words. Markers are sent while out_space_ok is high and at most
+four more after it falls. The flag is registered from counts that do not yet
+hold the markers of the two cycles before it, so markers on consecutive
+cycles bring the outstanding records to 12 before it falls, and four more
+fill all 16 entries (15 in storage and the output register).
+
+With score_tready held low, the bench fills the FIFO to each depth from 0 to
+16 and holds it for up to 15 cycles, then drains it with random or bursty
+TREADY. It does this in four rounds, each depth from another index position.
+40,000 cycles of random marker rates, port stalls and bursts follow. A
+reference queue checks in every cycle that score_tvalid is high exactly
+while a record waits, that TDATA and TLAST are those of the oldest record,
+and that out_space_ok follows the space rule on the reference counts. It
+also checks frame_done and the frame scores after each frame record. A run
+that never reaches one of the 17 depths, or ends with records left over,
+fails.
+
+The target builds the unit as written and a copy in ``build/unit`` whose
+``advance`` wraps to 1, made by sed. It passes only when the unit passes
+seeds 1 to 3 and the copy fails each of them with a record mismatch, and it
+fails when the substitution changes anything but that one line. The results
+on commit 59c6293 are listed below.
+
+======================  ====  ==================================================
+Copy                    Seed  Result
+======================  ====  ==================================================
+pqe_score_out           1     PASS, 11564 records, 7239 cycles with 16 queued
+pqe_score_out           2     PASS, 15091 records, 6152 cycles with 16 queued
+pqe_score_out           3     PASS, 12637 records, 6112 cycles with 16 queued
+indices wrap to 1       1     FAIL at cycle 905, first fill to 16
+indices wrap to 1       2     FAIL at cycle 1054, first fill to 16
+indices wrap to 1       3     FAIL at cycle 1040, first fill to 16
+======================  ====  ==================================================
+
+Every depth up to 15 passed on the faulty copy before its first error:
+
+.. code-block:: text
+
+   ERROR at cycle 905 (fill to 16): record 243: got cab59d615a29bc4d, expected 7afcec0d08dac9d3
+
+Two scratch trees made the target fail as intended. In one the line to patch
+was changed, and the target stopped with ``the planted fault did not apply``.
+In the other RESERVE was 7, and the unit failed every seed on out_space_ok.
+A scratch copy of the bench that sent five markers after the flag fell,
+instead of four, brought 17 records into the unit and failed its own
+overfill check. The reserve of six therefore holds five records that follow
+a stall only when markers do not arrive in both of the cycles before the
+flag falls.
+
+The test covers the unit alone. At the block's ports the fault still has no
+effect at LANES = 2, because no block run queues more than 10 records in
+storage, and no block-level run shows it. The unit bench never asserts
+pipe_clear, so the aborted frame record, which waits while the FIFO is full,
+is tested at the block level only. A proof that the block's storage count
+stays below 15 would need the whole pipeline and was not attempted.
 
 8.3 Stripe-count reload (mutant 110)
 ------------------------------------
@@ -429,7 +486,8 @@ run with a worst score latency of 45 there, and 271 in the geometry run
 * The committed bench fails ratio_min on the RTL of 54b067e, which has no
   narrow rule, so coverage and mutants were measured only in the scratch
   tree with the RTL of 6152ea3.
-* The score FIFO with indices that wrap to 1 passes every run (section 8.2).
+* The score FIFO with indices that wrap to 1 passes every block bench run.
+  Only the unit test of section 8.2 fails on it.
 * The proof of section 8.3 rests on its assumption about frame_done, which
   is argued from the pipeline and not proved. The abort and malformed runs
   would fail on an early frame record.

@@ -74,8 +74,9 @@ Closed:
 
 * specification, interface, integration notes and review table (`doc/`)
 * bit-exact reference model and its vectors (`model/`, `tests/cases/`)
-* RTL at LANES = 2, testbench of twelve runs, coverage, mutants, and the
-  proof of the stripe-count reload (`make formal`)
+* RTL at LANES = 2, testbench of twelve runs, unit test of the score FIFO
+  (`make unit`), coverage, mutants, and the proof of the stripe-count reload
+  (`make formal`)
 * flow from synthesis to GDS: scan swap and eight chains, L floorplan, power
   grid with its own straps over each SRAM, placement with a fanout limit,
   clock tree with an SRAM branch, routing on M2 to M7, an ECO stage on the
@@ -131,8 +132,10 @@ fixed yet.
 * The mutant survivor of the stripe-count reload has no port effect, proved by
   `make formal` under one assumption about the frame record
   (`runs/function.rst`).
-* The bench passes with score FIFO indices that wrap to 1 instead of 0,
-  since no run queues more than 10 of the 15 stored records
+* The block bench passes with score FIFO indices that wrap to 1 instead of
+  0, since no run queues more than 10 of the 15 stored records. The unit
+  test (`make unit`) fills the FIFO to all 16 entries and fails on that
+  fault, but at the block's ports it has no effect at LANES = 2
   (`runs/function.rst`).
 * When a reset synchroniser starts at 0, the first one or two clock edges
   can still reach the SRAMs before the reset acts. Every random-start run
@@ -175,7 +178,7 @@ project. The ASAP7 platform is read in place from
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the stripe-count proof, the flow through global placement with its checks, and `signoff run --early` |
+| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
 | `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks: cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, floorplan check |
 | `make gds` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, fill and GDS |
 | `make handoff` | GDS, netlist, SPEF, SDC per mode and corner, abstract LEF and Liberty models at SS and FF, in `build/flow/handoff` |
@@ -186,6 +189,7 @@ project. The ASAP7 platform is read in place from
 | `make check-floorplan ODB=...` | the floorplan and scan targets on a database |
 | `make scan-shift` | shift through every chain of the routed netlist in Icarus |
 | `make formal` | proof that the stripe count is reloaded wherever it is used (SymbiYosys) |
+| `make unit` | score FIFO unit test in Verilator, on the unit and on a copy whose indices wrap to 1, which must fail |
 | `python3 model/test_model.py` | self-tests of the reference model |
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
