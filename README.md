@@ -137,6 +137,14 @@ fixed yet.
   test (`make unit`) fills the FIFO to all 16 entries and fails on that
   fault, but at the block's ports it has no effect at LANES = 2
   (`runs/function.rst`).
+* The score FIFO's space flag (`out_space_ok`) is registered from counts
+  that miss the markers of the two cycles before it, so markers on
+  consecutive cycles can reach 12 outstanding records before it falls, and
+  the six-record reserve then leaves room for 4 more, not the 5 that the
+  reserve's comment counts at LANES = 4. A scratch unit bench that sent 5
+  after the flag fell put 17 records into the 16 entries. Whether the block
+  can send that pattern has not been checked; at LANES = 2 it does not
+  elaborate the case, and LANES = 4 does not elaborate at all.
 * When a reset synchroniser starts at 0, the first one or two clock edges
   can still reach the SRAMs before the reset acts. Every random-start run
   passes. The wrapper's reset assertion watches the gated enables, so it
