@@ -143,8 +143,8 @@ fixed yet.
   the six-record reserve then leaves room for 4 more, not the 5 that the
   reserve's comment counts at LANES = 4. A scratch unit bench that sent 5
   after the flag fell put 17 records into the 16 entries. Whether the block
-  can send that pattern has not been checked; at LANES = 2 it does not
-  elaborate the case, and LANES = 4 does not elaborate at all.
+  can send that pattern has not been checked. At LANES = 2 no bench run
+  queues more than 10 records, and LANES = 4 does not elaborate.
 * When a reset synchroniser starts at 0, the first one or two clock edges
   can still reach the SRAMs before the reset acts. Every random-start run
   passes. The wrapper's reset assertion watches the gated enables, so it
