@@ -229,6 +229,47 @@ puts "cts: $late_count weight factor registers moved below $late_index late buff
 set ::clock_tree_built 1
 load_constraints flow
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM branch tap by arrival
+# ----------------------------------------------------------------------------
+# The tap above is found by level and place, and the branch's own two
+# stages carry the load of twelve macros. Where the tree's shape puts the
+# tap far from the SRAMs, their clocks come late: 298 ps against capture
+# registers at 263 ps in the first run of this tap, which cost the SRAM reads
+# 36 ps at global route. While the latest SRAM clock arrives later than
+# sram_lead_ps before the mean register arrival (SS, late), the branch
+# moves one tree buffer up.
+set sram_target [expr {[mean_clock_arrival core_clk SS] - $sram_lead_ps}]
+proc latest_sram_clock {} {
+    global srams
+    set latest 0.0
+    foreach entry $srams {
+        set pin [get_pins "[[lindex $entry 0] getName]/rclk"]
+        set latest [expr {max($latest, [sta::time_sta_ui [get_property $pin arrival_max_rise]])}]
+    }
+    return $latest
+}
+set branch_driver [$block findInst clkbuf_sram_branch]
+set tap_moves 0
+while {[set sram_latest [latest_sram_clock]] > $sram_target} {
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+    puts [format "cts: SRAM clocks at %.1f ps, target %.1f ps: tap moves from %s to %s" \
+        $sram_latest $sram_target [$tap getName] [$parent getName]]
+    [$branch_driver findITerm A] disconnect
+    [$branch_driver findITerm A] connect $parent
+    set tap $parent
+    incr tap_moves
+    estimate_parasitics -placement
+}
+puts [format "cts: SRAM branch on %s after %d moves, latest SRAM clock %.1f ps, target %.1f ps" \
+    [$tap getName] $tap_moves $sram_latest $sram_target]
+if {$tap_moves > 0} {
+    load_constraints flow
+    estimate_parasitics -placement
+}
 report_clock_skew -digits 1
 report_clock_min_period
 write_db $flow_dir/cts_tree.odb

@@ -127,6 +127,7 @@ set clock_buffers    {BUFx12f_ASAP7_75t_SL}
 set clock_root       BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set sram_tap_levels  4
+set sram_lead_ps     30
 set cts_corners      {SS FF}
 set hold_margin_ps   10
 set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
