@@ -246,23 +246,34 @@ proc latest_sram_clock {} {
     set latest 0.0
     foreach entry $srams {
         set pin [get_pins "[[lindex $entry 0] getName]/rclk"]
-        set latest [expr {max($latest, [sta::time_sta_ui [get_property $pin arrival_max_rise]])}]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     return $latest
 }
-set branch_driver [$block findInst clkbuf_sram_branch]
+# A move that makes them later (the branch then takes the slow edge of the
+# port itself) is undone, and the walk stops there.
+set branch_input [[$block findInst clkbuf_sram_branch] findITerm A]
 set tap_moves 0
-while {[set sram_latest [latest_sram_clock]] > $sram_target} {
+set sram_latest [latest_sram_clock]
+while {$sram_latest > $sram_target} {
     set driver [$tap getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set parent [[[$driver getInst] findITerm A] getNet]
-    puts [format "cts: SRAM clocks at %.1f ps, target %.1f ps: tap moves from %s to %s" \
-        $sram_latest $sram_target [$tap getName] [$parent getName]]
-    [$branch_driver findITerm A] disconnect
-    [$branch_driver findITerm A] connect $parent
-    set tap $parent
-    incr tap_moves
+    $branch_input disconnect
+    $branch_input connect $parent
     estimate_parasitics -placement
+    set moved [latest_sram_clock]
+    puts [format "cts: SRAM clocks at %.1f ps on %s, %.1f ps on %s, target %.1f ps" \
+        $sram_latest [$tap getName] $moved [$parent getName] $sram_target]
+    if {$moved >= $sram_latest} {
+        $branch_input disconnect
+        $branch_input connect $tap
+        estimate_parasitics -placement
+        break
+    }
+    set tap $parent
+    set sram_latest $moved
+    incr tap_moves
 }
 puts [format "cts: SRAM branch on %s after %d moves, latest SRAM clock %.1f ps, target %.1f ps" \
     [$tap getName] $tap_moves $sram_latest $sram_target]
