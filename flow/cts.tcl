@@ -146,11 +146,13 @@ foreach entry $srams {
 # The evaluator's result registers steer all 1,000 accumulators of the pool,
 # which spread over eight subtrees of the register tree. Such a path shares
 # only the top of the tree, so derates on the rest put its capture some 50 ps
-# ahead of its launch at sign-off. These registers are moved from their leaf
-# buffer to the net that feeds it, which clocks them one buffer earlier.
-# Their own inputs have over 250 ps of setup slack, and hold repair below
-# covers their short paths.
-set early_count 0
+# ahead of its launch at sign-off. These registers get a buffer of their own
+# beside them, fed from two levels above their leaf, which clocks them about
+# one buffer earlier. Hung on the net that feeds their leaf instead, two of
+# them saw a 68 ps clock slew at TT through that net's long wire (limit
+# 60 ps). Their own inputs have over 250 ps of setup slack, and hold repair
+# below covers their short paths.
+set early_pins [dict create]
 foreach inst [$block getInsts] {
     # Names are matched without the netlist's escapes before brackets
     set name [string map {\\ {}} [$inst getName]]
@@ -164,13 +166,34 @@ foreach inst [$block getInsts] {
     if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
         error "cts: $name is not clocked by a tree buffer"
     }
-    set feed [[[$leaf_driver getInst] findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $feed
-    incr early_count
+    set feed_driver [[[[$leaf_driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+        error "cts: the leaf of $name is not fed by a tree buffer"
+    }
+    dict lappend early_pins [[[$feed_driver getInst] findITerm A] getNet] $clock_pin
 }
-if {$early_count == 0} { error "cts: no register matches $early_clock_registers" }
-puts "cts: $early_count evaluator result registers moved one buffer up the tree"
+if {[dict size $early_pins] == 0} { error "cts: no register matches $early_clock_registers" }
+
+set early_count 0
+set early_index 0
+dict for {source pins} $early_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found px py
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+    }
+    set count [llength $pins]
+    set net [add_clock_buffer clkbuf_early_[incr early_index] $source \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    incr early_count $count
+}
+puts "cts: $early_count evaluator result registers on $early_index early buffers"
 
 # ----------------------------------------------------------------------------
 # Pool weight factor one buffer late
