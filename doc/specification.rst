@@ -771,24 +771,30 @@ scale's clock gate sits on a branch of its own, and its gated registers get a
 subtree below it. The twelve SRAMs are not left to the tree builder, which
 would put them on a macro tree clocked well ahead of the flops. They are
 taken off the clock before the tree is built and then fed by an SRAM branch:
-one driver at the SRAMs' centre, tapped from the tree four levels above the
-register leaves, and a buffer beside each SRAM's clock pins, which load
-50 fF. The SRAMs are then clocked about 30 ps ahead of the mean register
-arrival, which serves their read paths. Note that the tap is found by a walk
-up the tree that also follows the delay buffers ahead of the clock gates, so
-in run closure it lies on the chain that feeds scale 4's gate, 42 um from the
-SRAMs' centre, rather than on the register tree. apb_clk has a small tree of
-its own.
+one driver at the SRAMs' centre, and a buffer beside each SRAM's clock pins,
+which load 50 fF. The branch is first tapped from the tree four levels above
+the register leaves, at the tree buffer nearest the SRAMs' centre. Once the
+tree is timed, the tap moves up the tree, one buffer at a time, while the
+latest SRAM clock arrives later than 30 ps before the mean register arrival
+(SS), and a move that makes the SRAM clocks later is undone. The branch's own
+two stages take about 115 ps, so the tap usually ends near the root. The
+SRAM clocks then lead the registers, which serves their read paths. apb_clk
+has a small tree of its own.
 
 The evaluator's result registers (valid[12] and tag[12][7:3], which drive
-out_valid, out_kind and out_scale) are clocked one tree buffer ahead of their
-leaf. They steer all 1,000
-accumulators of the pool, which are spread over eight subtrees of the
-register tree, so their paths share only the top of the tree and carry the
-derates on the rest of it. The registers are taken from their leaf buffer
-once the tree is built and joined to the net that feeds it, which moves
-their launch about 25 ps earlier. Their own inputs have over 250 ps of setup
-slack, and hold repair covers their short paths.
+out_valid, out_kind and out_scale) are clocked about one tree buffer early.
+They steer all 1,000 accumulators of the pool, which are spread over eight
+subtrees of the register tree, so their paths share only the top of the tree
+and carry the derates on the rest of it. Once the tree is built, these
+registers get a clock buffer of their own beside them, fed from the net two
+levels above their leaf. Their own inputs have over 250 ps of setup slack,
+and hold repair covers their short paths.
+
+The pool's weight factor registers are clocked one buffer late: they hang
+on a buffer of their own below their leaf. Their inputs end the shared
+divider's 45-bit sum of four partial products, SLVT from end to end, while
+their outputs into the weight multiplier had 50 ps of setup slack at
+sign-off in run closure.
 
 The port budgets count from the mean clock arrival at the registers, so the
 SDC is read again once the tree is built, and the registers on port paths

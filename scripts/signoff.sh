@@ -14,7 +14,7 @@ status=0
 
 # Own checks, each a make target. They run beside the sign-off command,
 # since the scan shift simulation alone takes half an hour in Icarus.
-checks=(cells-routed xcheck formal check-floorplan-final scan-shift)
+checks=(cells-routed xcheck formal unit check-floorplan-final scan-shift)
 (
   for check in "${checks[@]}"; do
     if make --no-print-directory "$check" > "$logs/own_$check.log" 2>&1; then
