@@ -118,6 +118,7 @@ $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb $(CELL_DIR)/dont_use.txt FORCE
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract.log 2>&1 || { tail -20 $(LOGS)/eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	ECO_SWAP=1 $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_swap.log 2>&1 || { tail -20 $(LOGS)/eco_swap.log; exit 1; }
 	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $(FLOW_DIR)/eco.v $(REPORTS)/eco_cells.rpt $(MACROS)
 	cat $(REPORTS)/eco.rpt
 

@@ -6,9 +6,19 @@ source [file dirname [info script]]/settings.tcl
 set flow_corners $cts_corners
 source [file dirname [info script]]/setup.tcl
 
-read_db $flow_dir/route.odb
+# A last session (ECO_SWAP set) reads the stage's own eco.odb with the SPEF
+# of its wires and takes any setup that rerouting lost by threshold swaps
+# alone, which keep every wire.
+set eco_swap [info exists ::env(ECO_SWAP)]
+if {$eco_swap} {
+    read_db $flow_dir/eco.odb
+    set spef $flow_dir/eco.spef
+    set eco_repairs [expr {"vt_swap" in $eco_repairs ? {vt_swap} : {}}]
+} else {
+    read_db $flow_dir/route.odb
+    set spef $flow_dir/eco_route.spef
+}
 set block [ord::get_db_block]
-set spef  $flow_dir/eco_route.spef
 
 # ----------------------------------------------------------------------------
 # Extraction of the routed database
@@ -37,9 +47,16 @@ foreach corner $flow_corners { read_spef -corner $corner $spef }
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-set report [open $flow_dir/reports/eco.rpt w]
-puts $report "# eco.rpt : ECO stage on route.odb, written by flow/eco.tcl"
-puts $report ""
+if {$eco_swap} {
+    set report [open $flow_dir/reports/eco.rpt a]
+    puts $report ""
+    puts $report "Swap session on eco.odb and its SPEF"
+    puts $report ""
+} else {
+    set report [open $flow_dir/reports/eco.rpt w]
+    puts $report "# eco.rpt : ECO stage on route.odb, written by flow/eco.tcl"
+    puts $report ""
+}
 
 # Returns {count worst} of the pins over a limit at one corner
 proc limit_misses {check corner} {
@@ -177,6 +194,13 @@ foreach name [dict keys $masters] {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 
+if {$eco_swap && [dict size $swaps] == 0} {
+    puts $report "No setup path below the margin that a swap can serve: eco.odb stays as written."
+    close $report
+    puts "eco: swap session found nothing to swap"
+    exit
+}
+
 puts $report [format "%-34s %8s" "repairs run" [expr {[llength $eco_repairs] ? [join $eco_repairs ,] : "none"}]]
 puts $report [format "%-34s %8d" "cells inserted" [llength $inserted]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
@@ -204,6 +228,7 @@ if {[llength $inserted] + [llength $resized] + $removed == 0 && [dict size $swap
     puts "eco: nothing left to repair, route.odb passed on unchanged"
     write_verilog $flow_dir/eco.v
     file copy -force $flow_dir/route.odb $flow_dir/eco.odb
+    file copy -force $spef $flow_dir/eco.spef
     file mtime $flow_dir/eco.odb [clock seconds]
     exit
 }
@@ -217,11 +242,12 @@ if {[llength $inserted] + [llength $resized] + $removed == 0} {
     puts $report [format "%-34s %8d" "nets rerouted" 0]
     puts $report ""
     write_figures after
-    puts $report "Threshold swaps alone: eco.odb keeps the routed wires of route.odb."
+    puts $report "Threshold swaps alone: eco.odb keeps the wires of the database read."
     close $report
     puts "eco: [dict size $swaps] cells swapped to SLVT, nothing rerouted"
     write_db $flow_dir/eco.odb
     write_verilog $flow_dir/eco.v
+    if {!$eco_swap} { file copy -force $spef $flow_dir/eco.spef }
     exit
 }
 
