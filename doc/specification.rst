@@ -777,9 +777,11 @@ the register leaves, at the tree buffer nearest the SRAMs' centre. Once the
 tree is timed, the tap moves up the tree, one buffer at a time, while the
 latest SRAM clock arrives later than 30 ps before the mean register arrival
 (SS), and a move that makes the SRAM clocks later is undone. The branch's own
-two stages take about 115 ps, so the tap usually ends near the root. The
-SRAM clocks then lead the registers, which serves their read paths. apb_clk
-has a small tree of its own.
+two stages take about 115 ps, so in run tap the tap moved three buffers up,
+to the output of the clock port's first buffer, where the latest SRAM clock
+arrived 2.7 ps after the target (one more move, onto the port itself, made
+it later). The SRAM clocks then lead the registers, which serves their read
+paths. apb_clk has a small tree of its own.
 
 The evaluator's result registers (valid[12] and tag[12][7:3], which drive
 out_valid, out_kind and out_scale) are clocked about one tree buffer early.
