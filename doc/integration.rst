@@ -12,35 +12,29 @@ Hawkbit-PQE Integration Notes
 Hawkbit-PQE is delivered as one flat hard block, ``hawkbit_pqe``, in ASAP7.
 Its outline is an L in a box of 259.74 x 129.87 um, with the north-east
 corner left to the motion-search partition's SRAMs. It contains twelve
-``fakeregfile_128x64`` SRAM macros and 104,285 placed cells, runs on two
+``fakeregfile_128x64`` SRAM macros and 104,346 placed cells, runs on two
 asynchronous clocks, and connects to the fetch unit on its west edge, to rate
 control on its south edge and to the chip's APB bus. The chip carries eight
 instances, one for each encode pipe.
 
-Figures in these notes come from run closure (``make signoff`` from a clean
-clone of commit 01f28ae, with the ECO stage of commit b84164e,
-``runs/closure.rst``) and from the views that ``make handoff`` built from
-its final database, unless a table names another source. That run is not
-signed off. It ended with three items open:
+The block was signed off in run tap (``make signoff`` at commit e369ef9 in a
+working copy, ``runs/tap.rst``): ``SIGNOFF PASS``, with every own check
+passing. Release 1.0, the same run from a clean checkout followed by
+``signoff run --release``, has not been made yet. Figures in these notes
+come from run tap where they name it. The others come from run closure
+(``make signoff`` from a clean clone of commit 01f28ae, with the ECO stage of
+commit b84164e, ``runs/closure.rst``) and from the views that ``make
+handoff`` built from its final database: the clock tree, the SRAM branch and
+the port registers changed between the two runs, so those tables are to be
+written again from the release run's views.
 
-* setup in the func mode at SS, -15.7 ps on two endpoints of the pool
-  (``u_pool.shared_part`` to ``u_pool.weight_factor``)
-* one router spacing miss of an M4 wire against the notch blockage
-  (section 7)
-* the score-latency goal, 271 cycles in bench case unitrows
-
-The latency was fixed in the RTL after that run (commit c60fbf7), so
-``signoff/pending`` lists the first two. The fix has not been through the
-flow, and the next full run will change the netlist and every figure of
-these notes.
-
-The picture below shows the placed cells of run closure coloured by unit,
+The picture below shows the placed cells of run tap coloured by unit,
 with the L outline, the notch and the six macro columns. It is drawn by
 ``make picture``. About 11% of the cells carry their unit in their name, and
 every other cell takes the most common unit of its neighbours on small
 nets.
 
-.. image:: ../runs/pictures/units_closure.png
+.. image:: ../runs/pictures/units_tap.png
    :width: 800
 
 2. Hand-off Views
@@ -101,10 +95,10 @@ apb_clk    5 ns         10 ns      150 ps, 8 ps          43 to 51       28 to 32
 =========  ===========  =========  ====================  =============  =============
 
 The port budgets of section 5 count from the mean clock arrival at the
-block's registers. The sign-off of run closure gave a core_clk latency of
-261 ps at SS, and the registers on port paths lay within 15 ps of the mean
-arrival on core_clk (1,194 registers) and within 1 ps on apb_clk (85
-registers). These arrivals count from the clock source through the BUFx2
+block's registers. The sign-off of run tap gave a core_clk latency of
+278 ps at SS, and the registers on port paths lay within 21 ps of the mean
+arrival (run closure: 15 ps on core_clk over 1,194 registers, and 1 ps on
+apb_clk over 85 registers). These arrivals count from the clock source through the BUFx2
 driver of the constraints and carry the derates, so they exceed the
 clock-tree paths of the models.
 
@@ -245,13 +239,13 @@ is free in the abstract. The neighbour's macros must stay within the notch
 box. No signal of theirs may cross the block, which is obstructed on every
 metal layer.
 
-In run closure one M4 wire of the block (``net26756``) runs along the notch's
-west edge near (155.49, 71.53) um, 0.03 um from the blockage. The router
-reports it as a spacing miss against the blockage, which is one of the open
-items of section 1. The blockage holds no drawn metal, so the block's GDS
-passes DRC, but a shape that the neighbour draws on M4 at that edge can
-violate spacing to this wire. The chip DRC must be run with the neighbour in
-place until the miss is closed.
+The band between the block's core and the notch, 1.08 um wide, holds no cell
+and gets no global-route capacity, so the block's wires keep clear of the
+notch edges. In run closure, before that rule, one M4 line end stood 0.061 um
+from the notch blockage, where the rule for wide metal asks 0.072 um; run tap
+routed with no violation. The chip DRC should still be run with the
+neighbour in place, since the block's abstract does not show how near its
+own wires come to the notch edge.
 
 8. Supplies and Layers
 ======================
@@ -295,22 +289,22 @@ and the connection onto the pin shapes must be allowed explicitly.
 The block's IR drop is analysed from its M9 pins, which are held at the
 supply over their whole length, down to every cell, at the power of the
 bench workload at TT (146 mW, of which the SRAMs take 112 mW with the
-3.5 mW each of the specification). The static drop of run closure is listed
+3.5 mW each of the specification). The static drop of run tap is listed
 below.
 
 =====  ==============  ===============  ================================================
 Rail   Worst drop      Of 0.7 V supply  Worst place, at (x, y) um
 =====  ==============  ===============  ================================================
-VDD    9.88 mV         1.41%            ``clkbuf_sram_u_bsum_u_full_ram_3_u_macro``,
-                                        (53.676, 92.61)
-VSS    11.7 mV         1.66%            ``clkbuf_sram_u_upv_u_line_ram_0_u_macro``,
+VDD    9.42 mV         1.35%            ``clkbuf_sram_u_upv_u_line_ram_0_u_macro``,
+                                        (14.094, 127.17)
+VSS    11.6 mV         1.66%            ``clkbuf_sram_u_upv_u_line_ram_0_u_macro``,
                                         (14.094, 126.9)
 =====  ==============  ===============  ================================================
 
-The worst places are the clock buffers of two SRAMs. The drop of the chip
+The worst place on both rails is the clock buffer of one SRAM. The drop of the chip
 grid up to the M9 pins adds to the block's own, and the specification's 3%
 per rail (21 mV) covers both. The chip grid
-may therefore drop at most 11.1 mV on VDD and 9.3 mV on VSS at the block's
+may therefore drop at most 11.5 mV on VDD and 9.4 mV on VSS at the block's
 pins. The SRAM power rests on its Liberty view and the 3.5 mW of the
 specification, so these figures are estimates.
 
@@ -324,10 +318,10 @@ shape over the L, because the abstract obstructs M1 to M9 and Pad there.
 9. Scan
 =======
 
-The block has full scan in eight chains, 11,825 scan flops in all. Chains 0
+The block has full scan in eight chains, 11,826 scan flops in all. Chains 0
 to 6 shift on core_clk and chain 7 on apb_clk, and no chain mixes the clocks.
 Each chain starts and ends near the south edge. The chains are listed below,
-as checked on the final netlist of run closure by ``make scan-shift``, which
+as checked on the final netlist of run tap by ``make scan-shift``, which
 shifted every chain and passed. An inverting chain gives the complement of
 its input at scan_out.
 
@@ -337,7 +331,7 @@ Chain  Clock     Flops   Inversion
 0      core_clk  1,676   none
 1      core_clk  1,676   none
 2      core_clk  1,676   none
-3      core_clk  1,676   none
+3      core_clk  1,677   inverting
 4      core_clk  1,676   none
 5      core_clk  1,676   none
 6      core_clk  1,677   inverting

@@ -9,7 +9,7 @@ route_first_cts,cts,2,,11457,259.74x129.87,50.2,,-5.0,-7.7,10.0,,,route_first.rs
 route_first_grt,grt,2,,11457,259.74x129.87,50.2,,-1.9,-10.9,10.0,0,,route_first.rst,resistance-aware global routing; 23.3% of M2-M7 used
 route_first,signoff,2,101148,11457,259.74x129.87,50.2,7.7,3.6,0.0,5.8,0,0,route_first.rst,sign-off slack and DRC/LVS pass; gatesim power ir stopped on bit-cut ports; 30-45 pins over slew
 release_grt,grt,2,,11457,259.74x129.87,50.2,,-1.1,-3.7,10.0,0,,release.rst,make signoff from a clean clone; 15% slew and capacitance margin in repair
-release,signoff,2,101148,11457,259.74x129.87,50.2,7.7,0.05,0.0,5.3,0,0,release.rst,setup and hold met in both modes at SS TT FF; open: gatesim from all-ones, IR 5.5%, slew of one net, rtl pairing
+release,signoff,2,101148,11457,259.74x129.87,50.2,7.7,0.05,0.0,5.3,0,0,release.rst,"setup and hold met in both modes at SS TT FF; open: gatesim from all-ones, IR 5.5%, slew of one net, rtl pairing"
 rtl_names_merged,synth,2,89548,11395,,,0.0,,,,,,rtl_names.rst,register names kept but equal registers merged; rtl check on scan.odb 759 of 11621 registers fail
 rtl_names,synth,2,89911,11509,,,0.0,,,,,,rtl_names.rst,every flop kept until named and no FSM recoding; rtl check on scan.odb passes
 timing_place,place,2,99477,11457,259.74x129.87,50.2,,-31.3,-5350.2,,,,slew_and_skew.rst,from the release global placement; max fanout 32 and 40% slew margin in design repair; largest fanout 112 to 54; 1.9 ps and 3.4 ns worse than the release
@@ -25,3 +25,9 @@ skew_a_grt,grt,2,,,259.74x129.87,51.3,,-32.1,-1511.0,0.7,0,,skew.rst,all 984 sto
 skew_b_grt,grt,2,,,259.74x129.87,51.3,,-31.3,-1241.3,9.3,0,,skew.rst,as A with leaf clusters of 20 sinks within 30 um (not taken into the flow); store group -12.6 ps; SRAM reads -24.8 ps
 skew_c_grt,grt,2,,,259.74x129.87,51.3,,-32.4,-1250.1,7.6,0,,skew.rst,as A but only the 11 store leaves clocked before the mean (57 registers); store group -27.2 ps; latest store register 15.1 ps after the mean
 closure,signoff,2,104285,11825,259.74x129.87,51.3,9.1,-15.7,-20.2,5.2,0,0,closure.rst,ECO threshold swaps of 17 cells without rerouting; SIGNOFF OPEN 25 passed; open setup -15.7 ps on 2 endpoints and one router spacing miss at the notch edge and the latency goal (fixed in RTL after the run); own checks pass
+band_cts,cts,2,,11826,259.74x129.87,51.4,,-12.6,-24.9,10.0,,,tap.rst,commit 0f4bb43 with the RTL of c60fbf7; weight factor one buffer late (5 buffers); SRAM tap 86.6 um from the SRAMs; 650 hold buffers
+band_grt,grt,2,,11826,259.74x129.87,51.4,,-36.2,-161.6,10.0,0,,tap.rst,no capacity in the notch band; worst SRAM read u_bsum.u_full_ram_2 to full_fresh -35.7 ps with the SRAMs clocked 35 ps after their capture; shared_part to weight_factor -3.1 ps
+band,signoff,2,104536,11826,259.74x129.87,51.4,9.2,-2.5,-2.5,7.0,0,0,tap.rst,0 router violations; ECO 15 threshold swaps; SIGNOFF FAIL: stale notch pending row; clock slew 67.75 ps at TT on two early registers; recorded excepted endpoints moved; open setup -2.5 ps on an SRAM read
+tap_cts,cts,2,,11826,259.74x129.87,51.4,,-0.7,-3.0,10.0,,,tap.rst,placement of run band; SRAM tap walked three buffers up to delaynet_2_core_clk (latest SRAM clock 269.5 ps against 266.8); early registers on 2 buffers of their own; 237 hold buffers
+tap_grt,grt,2,,11826,259.74x129.87,51.4,,-13.6,-58.1,9.7,0,,tap.rst,worst u_pool.head_select to shared_part; SRAM reads no longer among the worst
+tap,signoff,2,104346,11826,259.74x129.87,51.4,9.3,8.6,0.0,6.8,0,0,tap.rst,commit e369ef9; route -17.1 ps and hold -8.4 ps (scan_in[0] to chain 0's first register); ECO 19 swaps and 1 hold cell with a full reroute on the guides (0 violations); SIGNOFF PASS 27 passed and all six own checks

@@ -7,53 +7,52 @@ luma and returns a multi-scale SSIM score and a Haar detail-loss ratio for every
 ASAP7 block (`hawkbit_pqe`) at 1.06 GHz, built on a yield-approved cell list,
 with twelve `fakeregfile_128x64` SRAM macros.
 
-![Placed units of run closure](runs/pictures/units_closure.png)
+![Placed units of run tap](runs/pictures/units_tap.png)
 
-The picture shows the final database of run closure without wires or grid: the
+The picture shows the final database of run tap without wires or grid: the
 L outline with its north-east notch, the twelve SRAMs in three facing column
 pairs against the north edge of the west arm, and the standard cells coloured
 by the unit that they belong to (cells with generated names take the unit of
-their neighbours).
+their neighbours). The routed layout is `runs/pictures/route_tap.png`.
 
-**Status: not signed off.** Run closure, `make signoff` from a clean clone
-of commit 01f28ae with the ECO stage of commit b84164e (`runs/closure.rst`),
-ended `SIGNOFF OPEN hawkbit_pqe (not signed off): 25 passed; open: routing,
-slack, goals`, and all five own checks passed. Static IR drop, slew, the
-gate-level start from all ones and register pairing, the four misses of the
-release run, now pass. Three items stayed open in that run: setup at SS in
-the func mode (-15.7 ps on two pool endpoints after the ECO stage's threshold
-swaps), one router spacing miss of an M4 wire against the notch blockage, and
-the score-latency goal (271 cycles in bench case unitrows). The latency was
-then fixed in the RTL (commit c60fbf7, 49 cycles on the RTL sign-off bench),
-so `signoff/pending` now lists the first two, and the next full run must
-start from the present commit.
+**Status: signed off in run tap, not yet released.** Run tap, `make signoff`
+at commit e369ef9 in a working copy (`runs/tap.rst`), ended `SIGNOFF PASS
+hawkbit_pqe: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record`, and all six own checks passed. Its build folder held
+the placement of run band, whose inputs are unchanged at that commit, so it
+is the database that `make signoff` builds from e369ef9, but it is not a
+clean checkout. `record` was N/A because the run recorded `runs/signoff.csv`,
+and `lock` because the working copy had no lock beside it; `signoff run
+--only lock` passes from the repository. Release 1.0 (a `make signoff` from
+a clean checkout at the release commit, then `signoff run --release`) has
+not been run.
 
 ## Targets and results
 
-The figures come from run closure unless the last column names another
-source. Timing is the sign-off's, on extracted parasitics with propagated
-clocks and 5% OCV.
+The figures come from run tap (commit e369ef9) unless the last column names
+another source. Timing is the sign-off's, on extracted parasitics with
+propagated clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
 | Function against the reference model | every record bit-exact | 12 of 12 bench runs on the RTL; on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
 | Throughput per lane | >= 950 px per 1000 cycles | 998.5 (1997 at LANES = 2) | bench run `workload` |
-| Score latency | <= 60 core cycles | 271 in case unitrows at commit 01f28ae (pending there); 49 worst over all runs at commit 5f163cf, RTL sign-off bench | `signoff` goals; `runs/function.rst` 11 |
+| Score latency | <= 60 core cycles | 45 in the workload run, 49 worst over all runs | `signoff` goals, bench |
 | Coverage | 90% of lines and branches | 100% and 100% (3 exclusions with reasons) | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 110 proved without port effect) | `signoff` mutants, `make formal` |
-| Setup, func and shift, SS/TT/FF | >= 0 | -15.7 ps func SS, 2 endpoints (open); +148 ps func TT, +214 ps func FF, +63 ps shift SS | `signoff` slack |
-| Hold, func and shift, SS/TT/FF | >= 0 | +5.2 ps (FF), +15.2 ps (SS) | `signoff` slack |
-| Port budgets from the mean clock arrival | registers within 5% of the period | 15 ps of skew at the port registers | `signoff` clocks |
-| Clock-pin slew (typical) | <= 60 ps | 50 ps | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 299 ps against 320) | `signoff` electrical |
+| Setup, func and shift, SS/TT/FF | >= 0 | +8.6 ps func SS, +137 ps func TT, +205 ps func FF, +75 ps shift SS | `signoff` slack |
+| Hold, func and shift, SS/TT/FF | >= 0 | +6.8 ps (FF), +10.8 ps (TT), +16.5 ps (SS) | `signoff` slack |
+| Port budgets from the mean clock arrival | registers within 5% of the period | 21 ps of skew at the port registers | `signoff` clocks |
+| Clock-pin slew (typical) | <= 60 ps | 47.6 ps | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 288 ps against 320) | `signoff` electrical |
 | Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed`, `runs/cell_list_report.txt` |
-| SLVT share | <= 32% | 9.1% | `make cells-routed` |
-| Starting utilisation | 52% of the area left by macros and halos | 51.3% (the check allows 3 points) | `make check-floorplan` |
-| Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.41% VDD, 1.66% VSS | `signoff` ir |
-| DRC, LVS, routing | clean | 0 markers beyond the stock ones, LVS pass; 1 router spacing miss at the notch edge (open) | `signoff` drc, lvs, routing |
+| SLVT share | <= 32% | 9.3% | `make cells-routed` |
+| Starting utilisation | 52% of the area left by macros and halos | 51.4% (the check allows 3 points) | `make check-floorplan` |
+| Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.35% VDD, 1.66% VSS | `signoff` ir |
+| DRC, LVS, routing | clean | 0 markers beyond the stock ones, LVS pass, 0 router violations | `signoff` drc, lvs, routing |
 | Antennas | clean | no rules in the kit (N/A) | `signoff` antenna |
-| Scan | 8 chains, shift through every chain | 11,825 flops in 8 chains, all shift | `make scan-shift` |
-| Placed cells | about 50,000 | 104,285 | `signoff` placement |
+| Scan | 8 chains, shift through every chain | 11,826 flops in 8 chains, all shift | `make scan-shift` |
+| Placed cells | about 50,000 | 104,346 | `signoff` placement |
 | Power (workload, TT) | reported | 146 mW, of which the SRAMs 112 mW | `signoff` power |
 
 The cell count is about twice the requirements' estimate. LANES is the only
@@ -88,21 +87,24 @@ Closed:
   from every start, slew and capacitance, static IR drop, power, placement,
   macros, grid, DRC and LVS
 * own checks in `make signoff`: cell list on the routed netlist, scan shift
-  through every chain, four-state reset check, stripe-count proof, floorplan
-  check
+  through every chain, four-state reset check, stripe-count proof, score FIFO
+  unit test, floorplan check
+* setup at SS in the func mode (+8.6 ps), with the pool's weight factor
+  clocked one buffer late and the SRAM branch moved up the tree until the
+  SRAMs lead the registers (specification 14.4, `runs/tap.rst`)
+* routing with no violation, since the band between the core and the notch
+  gets no global-route capacity; the ECO stage's full reroute on the stored
+  guides completed in run tap (0 violations, 28 minutes)
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-* `slack`: setup at SS in the func mode, -15.7 ps from `u_pool.shared_part`
-  to `u_pool.weight_factor` over 32 cells that are all SLVT already. Only a
-  footprint change or useful skew can shorten it, and a rerouting ECO meets
-  the spacing miss below.
-* `routing`: one spacing miss of an M4 wire (`net26756`) against the notch
-  blockage, left by the detailed router. The blockage is not drawn metal, so
-  the GDS DRC passes.
+* Release 1.0: `make signoff` from a clean checkout at the release commit,
+  then `signoff run signoff/hawkbit_pqe.toml --release`. `signoff/pending`
+  is empty.
+* The integration notes (`doc/integration.rst`) keep the figures of run
+  closure except where they name run tap; the hand-off views and their
+  model comparison were rebuilt from run tap (`runs/tap.rst` section 5).
 
-The unread-row latency fix and the bench cases after commit 01f28ae pass the
-RTL sign-off (bench, coverage, mutants) and have not been through the flow.
 The block is flat, so flat timing across a hierarchy does not apply. The SDC
 sets no slew limit on clock paths (`set_max_transition -clock_path`), so no
 clock-slew script of the project's applies.
@@ -154,16 +156,18 @@ fixed yet.
 * Synthesis keeps equal registers of different units as separate flops
   (114 more flops than a merging synthesis), so that the sign-off's `rtl`
   check can pair each with its RTL register (`runs/rtl_names.rst`).
-* The clock tree spreads register arrivals over about 70 ps, and the SRAM
-  branch hangs on the delay chain of scale 4's clock gate rather than on the
-  register tree that specification 14.4 describes.
-* Placement puts cells against the notch edges, and the route stage does not
-  fail on router violations; the one spacing miss of run closure is found by
-  the sign-off alone.
-* Incremental detailed routing of an ECO stops with DRT-1231 on this block,
-  and the full reroute on the stored guides has not completed, so the ECO
-  stage keeps to threshold swaps of the same footprint and to hold repair
-  (`runs/eco_trial.rst`).
+* The clock tree spreads register arrivals over about 70 ps (skew 65 ps in
+  run tap). The SRAM branch's own two stages take about 115 ps, so its tap
+  ends near the clock port, and in run tap the SRAMs still came 2.7 ps
+  later than the 30 ps lead that the flow aims for.
+* The route stage does not fail on router violations; a miss is found by the
+  sign-off's `routing` check, and the ECO stage fails on any after its
+  reroute.
+* Setup at SS has 8.6 ps of margin and hold at FF 6.8 ps. In run tap the
+  input path from `scan_in[0]` to the first register of chain 0 read +9.7
+  ps of hold at global route and -8.4 ps once routed, so one hold cell
+  cost a full reroute (28 minutes at 33 GB), since incremental detailed
+  routing stops with DRT-1231 on this block (`runs/eco_trial.rst`).
 * The scan shift simulation takes about 30 minutes in Icarus. Capture is not
   simulated, and has no timing mode of its own.
 * The hand-off timing model is about 7 ps optimistic at SS for input setup
@@ -187,7 +191,7 @@ project. The ASAP7 platform is read in place from
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
-| `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks: cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, floorplan check |
+| `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks: cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, score FIFO unit test, floorplan check |
 | `make gds` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, fill and GDS |
 | `make handoff` | GDS, netlist, SPEF, SDC per mode and corner, abstract LEF and Liberty models at SS and FF, in `build/flow/handoff` |
 | `make handoff-compare` | the Liberty models against the block's own timing at its ports |
@@ -204,5 +208,6 @@ project. The ASAP7 platform is read in place from
 `build/` holds every result and is rebuilt from the committed files. From a
 clean clone, `bash .ci/run` took 19 minutes on 8 threads and ended with
 `ci: 8 passed, 0 failed` on commit 3191d8c. `make signoff` from a clean
-clone takes about two hours on 8 threads (run closure) and needs 30 GB of memory
-for detailed routing, so nothing else large should run beside it.
+clone takes about two hours on 8 threads (run closure), and about 45 minutes
+more when the ECO stage reroutes the block (run tap). Detailed routing needs
+30 to 33 GB of memory, so nothing else large should run beside it.
