@@ -140,6 +140,55 @@ foreach entry $srams {
     [$inst findITerm rclk] connect $net
 }
 
+# Clock pins of the registers whose names match PATTERNS, each checked to
+# hang on a tree buffer. Names are matched without the netlist's escapes
+# before brackets.
+proc matching_clock_pins {patterns} {
+    global block
+    set pins {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set match 1 }
+        }
+        if {!$match} continue
+        set clock_pin [$inst findITerm CLK]
+        set leaf_driver [[$clock_pin getNet] getFirstOutput]
+        if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+            error "cts: $name is not clocked by a tree buffer"
+        }
+        lappend pins $clock_pin
+    }
+    if {![llength $pins]} { error "cts: no register matches $patterns" }
+    return $pins
+}
+
+# Hangs each group of clock pins on a buffer of its own at their centre, fed
+# by the net that names the group. Returns {pins buffers}.
+proc hang_on_own_buffers {prefix groups} {
+    global block
+    set count 0
+    set index 0
+    dict for {source pins} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [$pin getAvgXY] found px py
+            set sum_x [expr {$sum_x + $px}]
+            set sum_y [expr {$sum_y + $py}]
+        }
+        set net [add_clock_buffer ${prefix}_[incr index] [$block findNet $source] \
+            [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        incr count [llength $pins]
+    }
+    return [list $count $index]
+}
+
 # ----------------------------------------------------------------------------
 # Evaluator result registers one buffer early
 # ----------------------------------------------------------------------------
@@ -153,46 +202,15 @@ foreach entry $srams {
 # 60 ps). Their own inputs have over 250 ps of setup slack, and hold repair
 # below covers their short paths.
 set early_pins [dict create]
-foreach inst [$block getInsts] {
-    # Names are matched without the netlist's escapes before brackets
-    set name [string map {\\ {}} [$inst getName]]
-    set match 0
-    foreach pattern $early_clock_registers {
-        if {[string match $pattern $name]} { set match 1 }
-    }
-    if {!$match} continue
-    set clock_pin [$inst findITerm CLK]
+foreach clock_pin [matching_clock_pins $early_clock_registers] {
     set leaf_driver [[$clock_pin getNet] getFirstOutput]
-    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-        error "cts: $name is not clocked by a tree buffer"
-    }
     set feed_driver [[[[$leaf_driver getInst] findITerm A] getNet] getFirstOutput]
     if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
-        error "cts: the leaf of $name is not fed by a tree buffer"
+        error "cts: the leaf of [[$clock_pin getInst] getName] is not fed by a tree buffer"
     }
-    dict lappend early_pins [[[$feed_driver getInst] findITerm A] getNet] $clock_pin
+    dict lappend early_pins [[[[$feed_driver getInst] findITerm A] getNet] getName] $clock_pin
 }
-if {[dict size $early_pins] == 0} { error "cts: no register matches $early_clock_registers" }
-
-set early_count 0
-set early_index 0
-dict for {source pins} $early_pins {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        lassign [$pin getAvgXY] found px py
-        set sum_x [expr {$sum_x + $px}]
-        set sum_y [expr {$sum_y + $py}]
-    }
-    set count [llength $pins]
-    set net [add_clock_buffer clkbuf_early_[incr early_index] $source \
-        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-    incr early_count $count
-}
+lassign [hang_on_own_buffers clkbuf_early $early_pins] early_count early_index
 puts "cts: $early_count evaluator result registers on $early_index early buffers"
 
 # ----------------------------------------------------------------------------
@@ -207,41 +225,10 @@ puts "cts: $early_count evaluator result registers on $early_index early buffers
 # their own below their leaf, which clocks them one buffer later. Hold
 # repair below covers the paths into them.
 set late_pins [dict create]
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    set match 0
-    foreach pattern $late_clock_registers {
-        if {[string match $pattern $name]} { set match 1 }
-    }
-    if {!$match} continue
-    set clock_pin [$inst findITerm CLK]
-    set leaf_driver [[$clock_pin getNet] getFirstOutput]
-    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-        error "cts: $name is not clocked by a tree buffer"
-    }
+foreach clock_pin [matching_clock_pins $late_clock_registers] {
     dict lappend late_pins [[$clock_pin getNet] getName] $clock_pin
 }
-if {[dict size $late_pins] == 0} { error "cts: no register matches $late_clock_registers" }
-
-set late_count 0
-set late_index 0
-dict for {leaf pins} $late_pins {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        lassign [$pin getAvgXY] found px py
-        set sum_x [expr {$sum_x + $px}]
-        set sum_y [expr {$sum_y + $py}]
-    }
-    set count [llength $pins]
-    set net [add_clock_buffer clkbuf_late_[incr late_index] [$block findNet $leaf] \
-        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-    incr late_count $count
-}
+lassign [hang_on_own_buffers clkbuf_late $late_pins] late_count late_index
 puts "cts: $late_count weight factor registers moved below $late_index late buffers"
 
 # ----------------------------------------------------------------------------
