@@ -31,9 +31,9 @@ builds from the commit named below.
   all six own checks passed (cell list on the routed netlist, four-state
   reset check, stripe-count proof, score FIFO unit test, floorplan check,
   scan shift through all 8 chains). The run wrote ``runs/signoff.csv`` with
-  ``--record``, so ``record`` had nothing to compare, and ``lock`` had no
-  ``../shared/lock`` beside its working copy; ``signoff run --only lock``
-  from the repository passes (section 5).
+  ``--record``, so ``record`` had nothing to compare, and ``lock`` found no
+  lock folder beside its working copy; ``signoff run --only lock`` from the
+  repository passes (section 5).
 
 2. Before and After
 ===================
@@ -144,6 +144,11 @@ paths (func, hand-off SDC) differs by at most 7.3 ps at SS (input setup of
 the stream and score ports, model optimistic) and 6.1 ps at FF, as in run
 closure (``runs/handoff.rst``). ``signoff run --only lock`` from the
 repository at the landing commit passed (``build/signoff/lock``).
+
+After the run, ``flow/cts.tcl`` was rewritten so that the early and late
+register moves share their procedures (commit 5bb4d5e). Its tree stage, run
+on run tap's ``place.odb``, wrote a ``cts.odb`` byte for byte equal to run
+tap's.
 
 6. Not Checked
 ==============
