@@ -206,8 +206,10 @@ project. The ASAP7 platform is read in place from
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
 `build/` holds every result and is rebuilt from the committed files. From a
-clean clone, `bash .ci/run` took 19 minutes on 8 threads and ended with
-`ci: 8 passed, 0 failed` on commit 3191d8c. `make signoff` from a clean
+clean clone, `bash .ci/run` took 18 minutes on 8 threads and ended with
+`ci: 9 passed, 0 failed` on commit 0250803 (the flow steps of CI stop at
+global placement, so the later tree-stage rewrite of commit 5bb4d5e is not
+in their path). `make signoff` from a clean
 clone takes about two hours on 8 threads (run closure), and about 45 minutes
 more when the ECO stage reroutes the block (run tap). Detailed routing needs
 30 to 33 GB of memory, so nothing else large should run beside it.
