@@ -12,9 +12,10 @@ Hawkbit-PQE Design Review
 The architecture was reviewed before design work by working concrete cases
 through it. Each finding below gives the failing case, its severity, the fix
 taken into the specification, and the test or run that covers it. The result
-column names the run and commit of its last outcome. Run tap is the
-``make signoff`` at commit e369ef9 that ended SIGNOFF PASS (``runs/tap.rst``);
-it ran in a working copy, not a clean checkout.
+column names the run and commit of its last outcome. Run release_1_0 is
+the ``make signoff`` from a clean checkout of commit 13c2920, release 1.0,
+that ended SIGNOFF PASS, followed by ``signoff run --release``, which also
+passed (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ it ran in a working copy, not a clean checkout.
      - bench run ``workload`` (FIGURE score_latency over every region, FIGURE
        pixels_per_kcycle over the frame)
      - pass: workload latency 45 cycles, 1997 pixels per 1000 cycles
-       (sign-off bench of run tap, commit e369ef9); worst latency over
+       (sign-off bench of run release_1_0, commit 13c2920); worst latency over
        every run 49 cycles in the same bench
    * - R2
      - A 1080-line frame has 75 of 510 regions without a scale-4 window, and
@@ -49,7 +50,7 @@ it ran in a working copy, not a clean checkout.
        the scales that it has, with NORM[J] renormalising the exponents, and
        each scale's mean uses its true window counts (specification 7.2).
      - bench run ``geometry``, model self-test of the 1080-line counts
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
    * - R3
      - A Haar block needs a-b of the upper line, but the held line kept only
        a+b.
@@ -57,7 +58,7 @@ it ran in a working copy, not a clean checkout.
      - The scale-0 held line is kept as pixels of both images (144 words),
        beside the pair sums of scales 1 to 3 (84 words).
      - bench run ``detail`` (horizontal, vertical and diagonal detail)
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
    * - R4
      - 1440x1080 against 1280x720 (ratio 1.125) needs 515 reconstructed
        columns in stripe 1, against the 512 that the line window holds.
@@ -67,7 +68,7 @@ it ran in a working copy, not a clean checkout.
        2.3). A larger step is refused at ARM with STATUS.CONFIG_ERR.
      - bench run ``ratio_min`` (57557 scored, 57558 refused with no record),
        model self-test of the bound
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
    * - R5
      - After one access both toggles are 1. A core reset alone clears the
        core side, and an APB write three cycles later sees the stale
@@ -78,7 +79,7 @@ it ran in a working copy, not a clean checkout.
        synchronised reset, APB answers PSLVERR while the core domain is in
        reset, and each reset lasts at least 25 ns (specification 10.2).
      - bench runs ``reset_core``, ``reset_apb`` and ``reset_min``
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
    * - R6
      - A scale clock gate opened only by the valid strobe leaves data in a
        gated stage until the next strobe (4,608 cycles for the rightmost
@@ -91,7 +92,7 @@ it ran in a working copy, not a clean checkout.
      - four-state reset simulation (``make xcheck``), bench run ``workload``
        (latency of the rightmost region of each stripe)
      - pass: four-state check in ``make signoff`` and workload latency (run
-       tap, commit e369ef9)
+       release_1_0, commit 13c2920)
    * - R7
      - Source halves 40 and 200 against reconstructed halves 200 and 40 give
        cs = -0.99, and the logarithm's handling of the sign decides the
@@ -100,7 +101,7 @@ it ran in a working copy, not a clean checkout.
      - A term with ``N2 <= 0`` is 0, and every term is raised to FLOOR before
        the logarithm (specification 6.2, 6.3).
      - bench run ``detail`` (anti-correlated case), model self-test
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
    * - R8
      - Twelve separate halos count 5,577 um2 where the union of the macros
        and halos is about 4,711 um2, so the core would sit at 48.6% rather
@@ -108,7 +109,7 @@ it ran in a working copy, not a clean checkout.
      - medium
      - The core is sized from the union of the macro keep-outs.
      - ``make check-floorplan`` on the final database, in ``make signoff``
-     - pass: 51.4% of the free area (run tap, commit e369ef9)
+     - pass: 51.4% of the free area (run release_1_0, commit 13c2920)
    * - S1
      - Both toggles are 1 and a write toggles the request to 0. The core
        reset clears the acknowledge to 0 before the core takes the request,
@@ -121,7 +122,7 @@ it ran in a working copy, not a clean checkout.
        two core_clk cycles (core side).
      - bench run ``reset_min`` (resets in each cycle of a transfer between
        the clocks)
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
    * - S2
      - The synchronised reset was asserted asynchronously and gated
        src_tready, rec_tready and score_tvalid directly, so they could fall
@@ -130,7 +131,7 @@ it ran in a working copy, not a clean checkout.
      - Reset assertion passes through the two-stage synchroniser too, so the
        gated outputs change only after a core_clk edge (specification 10.2).
      - bench run ``reset_core`` (port assertions sampled on core_clk)
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
    * - S3
      - Nothing defined when new settings take effect between back-to-back
        renditions, so a ratio written during frame A either changed A or came
@@ -141,7 +142,7 @@ it ran in a working copy, not a clean checkout.
        then (specification 9.1, 9.2).
      - bench runs ``ratios`` and ``malformed`` (setting write in mid-frame
        refused)
-     - pass (sign-off bench of run tap, commit e369ef9)
+     - pass (sign-off bench of run release_1_0, commit 13c2920)
 
 2. Rejected Finding
 ===================

@@ -17,18 +17,15 @@ asynchronous clocks, and connects to the fetch unit on its west edge, to rate
 control on its south edge and to the chip's APB bus. The chip carries eight
 instances, one for each encode pipe.
 
-The block was signed off in run tap (``make signoff`` at commit e369ef9 in a
-working copy, ``runs/tap.rst``): ``SIGNOFF PASS``, with every own check
-passing. Release 1.0, the same run from a clean checkout followed by
-``signoff run --release``, has not been made yet. Figures in these notes
-come from run tap where they name it. The others come from run closure
-(``make signoff`` from a clean clone of commit 01f28ae, with the ECO stage of
-commit b84164e, ``runs/closure.rst``) and from the views that ``make
-handoff`` built from its final database: the clock tree, the SRAM branch and
-the port registers changed between the two runs, so those tables are to be
-written again from the release run's views.
+These notes describe release 1.0 of the block, commit 13c2920. Its run,
+release_1_0 (``make signoff`` from a clean checkout, ``runs/release_1_0.rst``),
+ended ``SIGNOFF PASS`` with every own check passing, and ``signoff run
+--release`` passed on its build. Every figure in these notes comes from that
+run, from the views that ``make handoff`` built from its final database, or
+from its final DEF, unless it names another run.
 
-The picture below shows the placed cells of run tap coloured by unit,
+The picture below shows the placed cells of run tap coloured by unit (the
+released database draws the same picture byte for byte),
 with the L outline, the notch and the six macro columns. It is drawn by
 ``make picture``. About 11% of the cells carry their unit in their name, and
 every other cell takes the most common unit of its neighbours on small
@@ -42,8 +39,9 @@ nets.
 
 ``make handoff`` writes the views below into ``build/flow/handoff`` from the
 final database, with ``flow/handoff.tcl`` for the abstract, the constraints
-and the timing models. The views of run closure were built this way from its
-final database, and the abstract passed ``scripts/check_abstract.tcl``.
+and the timing models. The views of release 1.0 were built this way from the
+final database of run release_1_0, and the abstract passed
+``scripts/check_abstract.tcl``.
 
 ==============================  ========================================  ======================
 File                            View                                      Corner or mode
@@ -83,56 +81,56 @@ cell again.
 The two clocks are asynchronous to each other, and the chip must not balance
 them against each other. Their figures are listed below. The insertion delay
 is the range of the minimum and maximum clock-tree path of the timing
-models of run closure, from the block's clock pin, for rising and falling
+models of release 1.0, from the block's clock pin, for rising and falling
 edges and without derates.
 
 =========  ===========  =========  ====================  =============  =============
 Clock      Period func  Period     Uncertainty           Insertion SS   Insertion FF
                         shift      setup, hold           (ps)           (ps)
 =========  ===========  =========  ====================  =============  =============
-core_clk   943 ps       10 ns      28 ps, 8 ps           158 to 236     107 to 166
-apb_clk    5 ns         10 ns      150 ps, 8 ps          43 to 51       28 to 32
+core_clk   943 ps       10 ns      28 ps, 8 ps           143 to 258     97 to 176
+apb_clk    5 ns         10 ns      150 ps, 8 ps          44 to 51       28 to 33
 =========  ===========  =========  ====================  =============  =============
 
 The port budgets of section 5 count from the mean clock arrival at the
-block's registers. The sign-off of run tap gave a core_clk latency of
-278 ps at SS, and the registers on port paths lay within 21 ps of the mean
-arrival (run closure: 15 ps on core_clk over 1,194 registers, and 1 ps on
-apb_clk over 85 registers). These arrivals count from the clock source through the BUFx2
+block's registers. The sign-off of release 1.0 gave a mean core_clk
+arrival of 278.3 ps at SS, and the registers on port paths lay within
+20.6 ps of it on core_clk (1,194 registers) and within 0.7 ps on apb_clk (85
+registers). These arrivals count from the clock source through the BUFx2
 driver of the constraints and carry the derates, so they exceed the
 clock-tree paths of the models.
 
 The hand-off SDCs take the arrival at one register near the mean, late for
 ``-max`` and early for ``-min``, and hold it in every port delay. Their
-headers give the arrivals of run closure in the func mode as follows (ps).
+headers give the arrivals of release 1.0 in the func mode as follows (ps).
 
-======  ========  ========  ========  ========  ===================================
+======  ========  ========  ========  ========  ==================================================
 Corner  Clock     Mean      Early     Late      Register pin
-======  ========  ========  ========  ========  ===================================
-SS      core_clk  260.95    240.73    281.17    ``u_rec_in.head_q[1]/CLK``
-SS      apb_clk   58.84     53.17     64.51     ``u_apb.req_wdata[7]/CLK``
-FF      core_clk  155.58    143.84    167.32    ``u_uph.pair_q[0][16]/CLK``
-FF      apb_clk   35.60     32.58     38.63     ``u_apb.prdata[26]/CLK``
-======  ========  ========  ========  ========  ===================================
+======  ========  ========  ========  ========  ==================================================
+SS      core_clk  278.32    257.21    299.43    ``g_eval[0].u_eval.product_high_s8[0]/CLK``
+SS      apb_clk   59.97     54.24     65.71     ``u_apb.req_wdata[22]/CLK``
+FF      core_clk  166.19    154.19    178.21    ``g_eval[0].u_eval.numerator_s7[6]/CLK``
+FF      apb_clk   36.23     33.20     39.30     ``u_apb.req_wdata[18]/CLK``
+======  ========  ========  ========  ========  ==================================================
 
 Register names are shortened (``$_DFFE_PP_`` and similar suffixes left
 out). In the shift mode the core_clk register differs, with a mean of
-258.88 ps at SS and 155.19 ps at FF, and the apb_clk figures are those of
-the func mode. The values hold for run closure only and are written again
-with every run.
+282.20 ps at SS and 169.59 ps at FF, and the apb_clk figures are those of
+the func mode. The values hold for the database of release 1.0 only and are
+written again with every run.
 
 The setup and hold values of the timing models refer to the edge at the
 block's clock pin and contain the insertion delay. The chip clock tree must
 therefore reach the block's clock pins earlier than the neighbours' port
 registers by the block's insertion delay, or the large input hold values of
-the models (up to 133 ps at SS and 103 ps at FF, both on ``src_tuser``) will
+the models (up to 149 ps at SS and 112 ps at FF, both on ``src_tuser``) will
 show as hold misses.
 
 Each pyramid scale has its own clock gate inside the block, and the SRAMs are
 clocked ahead of the registers by their own branch. Neither needs anything
-at chip level. On the final database of run closure with the func SDC at SS,
-the SRAM clock pins see 227 to 232 ps (midway between early and late), 29 to
-34 ps ahead of the mean register arrival.
+at chip level. On the final database of release 1.0 with the func SDC at SS,
+the SRAM clock pins see 208 to 212 ps (midway between early and late), 66 to
+70 ps ahead of the mean register arrival.
 
 4. Resets
 =========
@@ -200,29 +198,30 @@ on the east edge of the south-east arm or on the notch edges. West pins are
 on M4 (0.084 x 0.024 um) and south pins on M5 (0.024 x 0.084 um), with a
 minimum pitch of 0.096 um. core_clk is a fixed pin of 0.024 x 0.288 um at
 0.43 of the width. The groups below give the span of the pin centres in the
-final DEF of run closure. The order of the bits within a group is the pin
+final DEF of release 1.0. The order of the bits within a group is the pin
 placer's, so the exact positions must be taken from the abstract.
 
 =====  =====  ==============================  =====  ========================
 Edge   Layer  Ports                           Pins   Span (um)
 =====  =====  ==============================  =====  ========================
-west   M4     src_t*                          36     y 22.668 to 34.668
-west   M4     rec_t*                          36     y 35.916 to 41.676
+west   M4     src_t*                          36     y 28.332 to 36.012
+west   M4     rec_t*                          36     y 34.284 to 40.428
 south  M5     apb_pprot                       3      x 13.068 to 13.260
 south  M5     apb_clk, apb_rst_n, other APB   87     x 90.444 to 98.700
 south  M5     scan_en, scan_in                9      x 98.796 to 99.564
-south  M5     core_rst_n                      1      x 105.036
-south  M5     test_mode                       1      x 106.092
+south  M5     core_rst_n                      1      x 116.364
+south  M5     test_mode                       1      x 116.556
 south  M5     core_clk                        1      x 111.708
 south  M5     scan_out                        8      x 149.964 to 150.636
 south  M5     score_t*                        67     x 157.740 to 164.076
 =====  =====  ==============================  =====  ========================
 
 The pin placer runs again in every run, so the positions can move between
-runs. Against run release, both stream groups moved south and no longer
-overlap, core_rst_n and test_mode moved 1.056 um east, and the score group
-closed up from a span of 27.264 um to 6.336 um. The APB, scan and clock pins,
-the layers, the pin sizes and the 0.096 um minimum pitch did not change.
+runs. Against run closure, the source group moved 5.7 um north and the
+reconstructed group 1.6 um south, so their spans now overlap, and
+core_rst_n and test_mode moved about 11 um east, next to each other. The
+APB, scan, score and clock pins, the layers, the pin sizes and the 0.096 um
+minimum pitch did not change. Run tap placed every pin as release 1.0.
 
 7. Outline and Notch
 ====================
@@ -242,8 +241,8 @@ metal layer.
 The band between the block's core and the notch, 1.08 um wide, holds no cell
 and gets no global-route capacity, so the block's wires keep clear of the
 notch edges. In run closure, before that rule, one M4 line end stood 0.061 um
-from the notch blockage, where the rule for wide metal asks 0.072 um; run tap
-routed with no violation. The chip DRC should still be run with the
+from the notch blockage, where the rule for wide metal asks 0.072 um; runs
+tap and release_1_0 routed with no violation. The chip DRC should still be run with the
 neighbour in place, since the block's abstract does not show how near its
 own wires come to the notch edge.
 
@@ -257,8 +256,8 @@ VDD and VSS are pins on M9 of twelve vertical straps each, 1.6 um wide at a
 pitch of 21.6 um. The seven straps of each net over the west arm run the full
 height, and the five over the south-east arm stop below the notch. The
 straps are listed below by the x of their west edge, with ``k`` counting
-from the west, as read from the final DEF of run closure. They are the
-same as in run release.
+from the west, as read from the abstract of release 1.0. They are the
+same as in runs release and closure.
 
 =====  =====  ================  =======  ==================
 Net    Layer  West edge x (um)  k        y (um)
@@ -289,8 +288,8 @@ and the connection onto the pin shapes must be allowed explicitly.
 The block's IR drop is analysed from its M9 pins, which are held at the
 supply over their whole length, down to every cell, at the power of the
 bench workload at TT (146 mW, of which the SRAMs take 112 mW with the
-3.5 mW each of the specification). The static drop of run tap is listed
-below.
+3.5 mW each of the specification). The static drop of release 1.0 (run
+release_1_0) is listed below.
 
 =====  ==============  ===============  ================================================
 Rail   Worst drop      Of 0.7 V supply  Worst place, at (x, y) um
@@ -321,7 +320,7 @@ shape over the L, because the abstract obstructs M1 to M9 and Pad there.
 The block has full scan in eight chains, 11,826 scan flops in all. Chains 0
 to 6 shift on core_clk and chain 7 on apb_clk, and no chain mixes the clocks.
 Each chain starts and ends near the south edge. The chains are listed below,
-as checked on the final netlist of run tap by ``make scan-shift``, which
+as checked on the final netlist of release 1.0 by ``make scan-shift``, which
 shifted every chain and passed. An inverting chain gives the complement of
 its input at scan_out.
 
@@ -416,12 +415,12 @@ and a hold view. They carry the following and no more.
   its pins, and its area attribute is not the area of the outline.
 * Every input, the clock ports included, is modelled with the transition
   that the BUFx2 driver of the constraints gives at that corner, in place of
-  the driver itself (core_clk 172.8 ps rising at SS, late). A chip driver
+  the driver itself (core_clk 167.9 ps rising at SS, late). A chip driver
   with another slew is not reflected in the setup and hold values.
 * The clock-tree paths of section 3 stay nominal and include no derate.
 
 The hand-off record ``runs/handoff.rst`` gives the checks run on these views.
-On the views of run closure, the model differs from the block by at most
-7.2 ps at any port at SS and 6.4 ps at FF. The model is optimistic by up to
-7.1 ps for hold on the outputs, so chip-level hold on paths from the score,
+On the views of release 1.0, the model differs from the block by at most
+7.3 ps at any port at SS and 6.1 ps at FF. The model is optimistic by up to
+7.2 ps for hold on the outputs, so chip-level hold on paths from the score,
 stream-ready and APB outputs should keep 8 ps of margin, or be timed flat.

@@ -617,6 +617,12 @@ their stripe, and the release of a frame's last region ahead of the unread
 reconstructed rows (section 2.4). The RTL is frozen again at commit 52ffdd6
 (rtl/ is unchanged since commit c60fbf7), and the outline stays as frozen.
 
+Release 1.0 is commit 13c2920. ``make signoff`` from a clean checkout of it
+(run release_1_0) ended SIGNOFF PASS with every own check passing, and
+``signoff run --release`` passed on its build; the figures are in
+``runs/release_1_0.rst`` (setup +8.6 ps at SS, hold +6.8 ps at FF, static IR
+drop 1.35% on VDD and 1.66% on VSS, 104,346 placed cells).
+
 ===========================================  ===============
 Figure                                       Value
 ===========================================  ===============
@@ -777,11 +783,13 @@ the register leaves, at the tree buffer nearest the SRAMs' centre. Once the
 tree is timed, the tap moves up the tree, one buffer at a time, while the
 latest SRAM clock arrives later than 30 ps before the mean register arrival
 (SS), and a move that makes the SRAM clocks later is undone. The branch's own
-two stages take about 115 ps, so in run tap the tap moved three buffers up,
-to the output of the clock port's first buffer, where the latest SRAM clock
-arrived 2.7 ps after the target (one more move, onto the port itself, made
-it later). The SRAM clocks then lead the registers, which serves their read
-paths. apb_clk has a small tree of its own.
+two stages take about 115 ps, so in runs tap and release_1_0 the tap moved
+three buffers up, to the output of the clock port's first buffer, where the
+latest SRAM clock arrived 2.7 ps after the target on the stage's placement
+estimates (one more move, onto the port itself, made it later). Routed and
+extracted, the latest SRAM clock leads the mean register arrival by 51.6 ps
+at SS in run release_1_0. The SRAM clocks then lead the registers, which
+serves their read paths. apb_clk has a small tree of its own.
 
 The evaluator's result registers (valid[12] and tag[12][7:3], which drive
 out_valid, out_kind and out_scale) are clocked about one tree buffer early.

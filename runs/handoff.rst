@@ -14,7 +14,9 @@ routed database of the release run (commit 57593ac), copied into the build
 folder of this run: ``final/hawkbit_pqe.{odb,def,v,spef,gds}`` and
 ``cells/``. It took 11 minutes on 2 threads (``FLOW_THREADS=2``), every
 timed view in an OpenROAD session of its own. ``make handoff-compare``
-then took 6 minutes. The views are listed below.
+then took 6 minutes. The views are listed below. The views that chip
+integration receives are those of release 1.0 (section 8), built the same
+way from the database of run release_1_0.
 
 ============================  ==============================================
 File                          Content
@@ -206,10 +208,13 @@ it fails each of them and exits with 1.
 
 ``make cell-report`` runs ``scripts/cell_list.tcl report`` on the routed
 netlist and writes ``runs/cell_list_report.txt``, whose header names the
-run. For the release run it counts 101,148 logic cells (taps and fillers
+run. For the release run it counted 101,148 logic cells (taps and fillers
 aside), 11,457 flops and 5 clock gates, none outside the approved list.
-SLVT is 7.7% of the logic cells, LVT 32.5% and RVT 59.8%. The figures equal
-those of ``make cells-routed`` in the release run.
+SLVT was 7.7% of the logic cells, LVT 32.5% and RVT 59.8%. The figures
+equalled those of ``make cells-routed`` in the release run. The committed
+report is now that of release 1.0 (run release_1_0, commit 13c2920): 104,346
+logic cells, 11,826 flops and 5 clock gates, none outside the list, SLVT
+9.3%, LVT 33.8% and RVT 56.9%, equal to its ``make cells-routed``.
 
 7. Views of Run Closure
 =======================
@@ -278,7 +283,41 @@ The model keeps the small core_clk offset of the release views, and the
 at a port is src_t* input hold at FF, 1.9 ps against 7.9 ps in the block,
 so the model is pessimistic there.
 
-8. Not Checked
+8. Views of Release 1.0
+=======================
+
+``make handoff`` and ``make handoff-compare`` ran in the build folder of run
+release_1_0 (``runs/release_1_0.rst``), the clean-checkout sign-off of
+commit 13c2920, after its ``signoff run --release``. They took 7 and 4
+minutes. The abstract passed ``scripts/check_abstract.tcl`` with the lines
+of section 5. Every view but the GDS and the SPEF is byte for byte the one
+built from run tap's database, and the SPEF differs only in its ``*DATE``
+line. The derates moved the model tables by up to 29.9 ps in the setup view
+and 179.0 ps in the hold view at SS (17.5 and 93.3 ps at FF). The core_clk
+transition that the model was written with is 167.9 ps rising at SS (late).
+The arrivals held in the SDCs are listed in ``doc/integration.rst``
+section 3. No port was timed on one side only, and the block with the
+hand-off SDC gives its sign-off slack in every group at both corners. The
+largest differences of the model from the block are compared with those of
+run closure below.
+
+===========  ======  ========  =========  ========  =========  ========
+Run          Corner  Clock     In setup   In hold   Out setup  Out hold
+===========  ======  ========  =========  ========  =========  ========
+release_1_0  SS      core_clk  +7.3       -4.7      -4.8       +7.2
+closure      SS      core_clk  +7.2       -4.7      -4.9       +7.1
+release_1_0  SS      apb_clk   +1.8       +0.4      +1.0       +1.5
+closure      SS      apb_clk   +1.8       +0.4      +0.8       +1.5
+release_1_0  FF      core_clk  +6.1       -5.5      -5.5       +5.9
+closure      FF      core_clk  +6.4       -6.0      -6.0       +6.3
+release_1_0  FF      apb_clk   +0.8       -0.1      +0.7       +0.4
+closure      FF      apb_clk   +0.8       -0.1      +0.6       +0.4
+===========  ======  ========  =========  ========  =========  ========
+
+The smallest model slack at a port is src_t* input hold at FF, 3.8 ps
+against 9.3 ps in the block, so the model is pessimistic there by 5.5 ps.
+
+9. Not Checked
 ==============
 
 The views were not read by any tool other than OpenROAD and OpenSTA, and no

@@ -154,7 +154,8 @@ tap's.
 ==============
 
 - Neither run is a clean checkout. The clean-checkout ``make signoff`` and
-  ``signoff run --release`` of release 1.0 are still to be made.
+  ``signoff run --release`` of release 1.0 were made afterwards, in run
+  release_1_0 (``runs/release_1_0.rst``).
 - The integration notes keep the figures of run closure except where they
   name run tap.
 - The SRAM power and the paths that touch an SRAM rest on its typical-only

@@ -9,29 +9,27 @@ with twelve `fakeregfile_128x64` SRAM macros.
 
 ![Placed units of run tap](runs/pictures/units_tap.png)
 
-The picture shows the final database of run tap without wires or grid: the
+The picture shows the final database of run tap without wires or grid (the
+released database of run release_1_0 draws it byte for byte the same): the
 L outline with its north-east notch, the twelve SRAMs in three facing column
 pairs against the north edge of the west arm, and the standard cells coloured
 by the unit that they belong to (cells with generated names take the unit of
 their neighbours). The routed layout is `runs/pictures/route_tap.png`.
 
-**Status: signed off in run tap, not yet released.** Run tap, `make signoff`
-at commit e369ef9 in a working copy (`runs/tap.rst`), ended `SIGNOFF PASS
-hawkbit_pqe: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, faults, record`, and all six own checks passed. Its build folder held
-the placement of run band, whose inputs are unchanged at that commit, so it
-is the database that `make signoff` builds from e369ef9, but it is not a
-clean checkout. `record` was N/A because the run recorded `runs/signoff.csv`,
-and `lock` because the working copy had no lock beside it; `signoff run
---only lock` passes from the repository. Release 1.0 (a `make signoff` from
-a clean checkout at the release commit, then `signoff run --release`) has
-not been run.
+**Status: released 1.0 at commit 13c2920.** Run release_1_0, `make signoff`
+in a fresh clone of commit 13c2920 with an empty build folder
+(`runs/release_1_0.rst`), ended `SIGNOFF PASS hawkbit_pqe: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, with `lock` and
+`record` among the passed checks, and all six own checks passed. `signoff
+run signoff/hawkbit_pqe.toml --release` then passed on the same build
+folder. Later commits change only documents and records.
 
 ## Targets and results
 
-The figures come from run tap (commit e369ef9) unless the last column names
-another source. Timing is the sign-off's, on extracted parasitics with
-propagated clocks and 5% OCV.
+The figures come from run release_1_0 (commit 13c2920) unless the last
+column names another source. Every one of them equals run tap's (commit
+e369ef9, `runs/tap.rst`), since the flow repeats exactly. Timing is the
+sign-off's, on extracted parasitics with propagated clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
@@ -45,7 +43,7 @@ propagated clocks and 5% OCV.
 | Port budgets from the mean clock arrival | registers within 5% of the period | 21 ps of skew at the port registers | `signoff` clocks |
 | Clock-pin slew (typical) | <= 60 ps | 47.6 ps | `signoff` clocks |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 288 ps against 320) | `signoff` electrical |
-| Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed`, `runs/cell_list_report.txt` |
+| Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed`, `runs/cell_list_report.txt` (run release_1_0) |
 | SLVT share | <= 32% | 9.3% | `make cells-routed` |
 | Starting utilisation | 52% of the area left by macros and halos | 51.4% (the check allows 3 points) | `make check-floorplan` |
 | Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.35% VDD, 1.66% VSS | `signoff` ir |
@@ -95,15 +93,13 @@ Closed:
 * routing with no violation, since the band between the core and the notch
   gets no global-route capacity; the ECO stage's full reroute on the stored
   guides completed in run tap (0 violations, 28 minutes)
+* release 1.0: `make signoff` from a clean checkout of commit 13c2920,
+  then `signoff run --release`, both SIGNOFF PASS; hand-off views, model
+  comparison, cell-list report and integration notes from its database
+  (`runs/release_1_0.rst`, `doc/integration.rst`)
 
-Open:
-
-* Release 1.0: `make signoff` from a clean checkout at the release commit,
-  then `signoff run signoff/hawkbit_pqe.toml --release`. `signoff/pending`
-  is empty.
-* The integration notes (`doc/integration.rst`) keep the figures of run
-  closure except where they name run tap; the hand-off views and their
-  model comparison were rebuilt from run tap (`runs/tap.rst` section 5).
+Open: no check. `signoff/pending` is empty. The known weaknesses below are
+not fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply. The SDC
 sets no slew limit on clock paths (`set_max_transition -clock_path`), so no
@@ -157,16 +153,19 @@ fixed yet.
   (114 more flops than a merging synthesis), so that the sign-off's `rtl`
   check can pair each with its RTL register (`runs/rtl_names.rst`).
 * The clock tree spreads register arrivals over about 70 ps (skew 65 ps in
-  run tap). The SRAM branch's own two stages take about 115 ps, so its tap
-  ends near the clock port, and in run tap the SRAMs still came 2.7 ps
-  later than the 30 ps lead that the flow aims for.
+  run release_1_0). The SRAM branch's own two stages take about 115 ps, so
+  its tap ends near the clock port, and on the tree stage's placement
+  estimates the SRAMs came 2.7 ps later than the 30 ps lead that the flow
+  aims for. Routed and extracted, the latest SRAM clock (late) leads the
+  mean register arrival by 51.6 ps (SS, run release_1_0), so the walk works
+  from estimates that differ from the routed clock by tens of ps.
 * The route stage does not fail on router violations; a miss is found by the
   sign-off's `routing` check, and the ECO stage fails on any after its
   reroute.
-* Setup at SS has 8.6 ps of margin and hold at FF 6.8 ps. In run tap the
-  input path from `scan_in[0]` to the first register of chain 0 read +9.7
-  ps of hold at global route and -8.4 ps once routed, so one hold cell
-  cost a full reroute (28 minutes at 33 GB), since incremental detailed
+* Setup at SS has 8.6 ps of margin and hold at FF 6.8 ps. In runs tap and
+  release_1_0 the input path from `scan_in[0]` to the first register of
+  chain 0 read +9.7 ps of hold at global route and -8.4 ps once routed, so
+  one hold cell cost a full reroute (28 minutes at 33 GB), since incremental detailed
   routing stops with DRT-1231 on this block (`runs/eco_trial.rst`).
 * The scan shift simulation takes about 30 minutes in Icarus. Capture is not
   simulated, and has no timing mode of its own.
@@ -206,10 +205,9 @@ project. The ASAP7 platform is read in place from
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
 `build/` holds every result and is rebuilt from the committed files. From a
-clean clone, `bash .ci/run` took 18 minutes on 8 threads and ended with
-`ci: 9 passed, 0 failed` on commit 0250803 (the flow steps of CI stop at
-global placement, so the later tree-stage rewrite of commit 5bb4d5e is not
-in their path). `make signoff` from a clean
-clone takes about two hours on 8 threads (run closure), and about 45 minutes
-more when the ECO stage reroutes the block (run tap). Detailed routing needs
-30 to 33 GB of memory, so nothing else large should run beside it.
+clean clone of commit 13c2920, `bash .ci/run` with an empty HOME took 18
+minutes on 8 threads and ended with `ci: 9 passed, 0 failed`. `make signoff`
+from a clean clone of that commit took 142 minutes on 8 threads (run
+release_1_0), of which 28 minutes are the ECO stage's full reroute for one
+hold cell, and `signoff run --release` 20 minutes more. Detailed routing
+needs 30 to 33 GB of memory, so nothing else large should run beside it.
