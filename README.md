@@ -206,7 +206,10 @@ project. The ASAP7 platform is read in place from
 
 `build/` holds every result and is rebuilt from the committed files. From a
 clean clone of commit 13c2920, `bash .ci/run` with an empty HOME took 18
-minutes on 8 threads and ended with `ci: 9 passed, 0 failed`. `make signoff`
+minutes on 8 threads (beside the first stages of run release_1_0) and ended
+with `ci: 9 passed, 0 failed`; from a clean clone of commit 4531985, which
+adds the release documents, it took 23 minutes alone on the machine, with
+the same verdict (its flow step took 16 minutes against 13). `make signoff`
 from a clean clone of that commit took 142 minutes on 8 threads (run
 release_1_0), of which 28 minutes are the ECO stage's full reroute for one
 hold cell, and `signoff run --release` 20 minutes more. Detailed routing
