@@ -1,0 +1,444 @@
+#!/usr/bin/env python3
+# ============================================================================
+# logic_diff.py : changed logic between a database and new netlist
+# ============================================================================
+
+import argparse
+import glob
+import json
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist as nl  # noqa: E402
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Finds the registers, macro and clock-gate inputs and output "
+                                     "ports whose function differs between the database netlist and a new "
+                                     "netlist, and writes the new logic behind them, cut at nets that the "
+                                     "database already holds.")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty files (globs)")
+    parser.add_argument("--database", required=True, help="netlist written from the database")
+    parser.add_argument("--new", required=True, help="resynthesised netlist")
+    parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--clock", action="append", default=[], help="clock input port")
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the functional mode")
+    parser.add_argument("--skip-output", action="append", default=[], help="output ports not compared (globs)")
+    parser.add_argument("--skip-register", action="append", default=[],
+                        help="database registers that the new netlist lacks by design (globs)")
+    parser.add_argument("--avoid-net", action="append", default=[],
+                        help="database nets never taken as cut points (globs)")
+    parser.add_argument("--width", type=int, default=2048, help="random patterns")
+    parser.add_argument("--rounds", type=int, default=40, help="proof rounds before giving up")
+    parser.add_argument("--flip-tries", type=int, default=12, help="proof rounds for the flip form of a point")
+    parser.add_argument("--check-only", action="store_true",
+                        help="compare only; exit 1 on any changed point")
+    return parser.parse_args()
+
+
+def log(text):
+    print(f"logic_diff: {text}", flush=True)
+
+
+def main():
+    args = arguments()
+    started = time.time()
+    os.makedirs(args.out, exist_ok=True)
+    report = []
+
+    # ------------------------------------------------------------------
+    # Views
+    # ------------------------------------------------------------------
+    paths = []
+    for pattern in args.liberty:
+        found = sorted(glob.glob(os.path.expandvars(pattern)))
+        if not found:
+            sys.exit(f"logic_diff: no Liberty file matches {pattern}")
+        paths.extend(found)
+    cells = nl.read_liberty(paths)
+    held = {}
+    for item in args.hold:
+        port, value = item.split("=")
+        held[port] = int(value)
+
+    database_module = nl.read_verilog(args.database)
+    new_module = nl.read_verilog(args.new)
+    database = nl.Circuit(database_module, cells, args.clock, held, args.skip_output)
+    new = nl.Circuit(new_module, cells, args.clock, held, args.skip_output)
+    log(f"database {len(database.nodes)} gates, {len(database.registers)} registers; "
+        f"new {len(new.nodes)} gates, {len(new.registers)} registers")
+    for circuit, name in ((database, "database"), (new, "new netlist")):
+        if circuit.unknown:
+            sys.exit(f"logic_diff: the {name} uses cells without a Liberty view: {sorted(circuit.unknown)}")
+        for net in sorted(circuit.undriven):
+            report.append(f"undriven net in the {name}: {net}")
+
+    # ------------------------------------------------------------------
+    # Registers and clocks
+    # ------------------------------------------------------------------
+    def skipped(name):
+        return any(nl._match(pattern, name) for pattern in args.skip_register)
+
+    failures = []
+    database_only = sorted(name for name in database.registers if name not in new.registers and not skipped(name))
+    new_only = sorted(name for name in new.registers if name not in database.registers)
+    for name in database_only:
+        report.append(f"register only in the database (stays in place, no longer read): {name}")
+    for name in new_only:
+        failures.append(f"register only in the new netlist, which needs a spare flop: {name}")
+    for name in sorted(set(database.registers) & set(new.registers)):
+        if database.clock_source[name] != new.clock_source[name]:
+            failures.append(f"clock of {name} differs: database {database.clock_source[name]}, "
+                            f"new {new.clock_source[name]}")
+
+    database_points = {key: point for key, point in database.points.items()
+                       if not (key.startswith("R:") and skipped(key[2:]))}
+    common = sorted(set(database_points) & set(new.points))
+    for key in sorted(set(new.points) - set(database_points)):
+        if not key.startswith("R:"):
+            failures.append(f"compare point only in the new netlist: {key}")
+    for key in sorted(set(database_points) - set(new.points)):
+        if not key.startswith("R:"):
+            failures.append(f"compare point only in the database: {key}")
+
+    # ------------------------------------------------------------------
+    # Changed points: simulation, then a proof of the rest
+    # ------------------------------------------------------------------
+    patterns = nl.Patterns(args.width)
+    database_order = database.order()
+    new_order = new.order()
+
+    def simulate():
+        mask = patterns.mask
+        return (database.simulate(patterns, mask, database_order), new.simulate(patterns, mask, new_order), mask)
+
+    database_values, new_values, mask = simulate()
+    changed = set()
+    for round_number in range(1, args.rounds + 1):
+        for key in common:
+            if key in changed:
+                continue
+            if database.point_value(database_points[key], database_values, mask) != \
+                    new.point_value(new.points[key], new_values, mask):
+                changed.add(key)
+        blif = nl.Blif()
+        outputs = []
+        keys = []
+        for key in common:
+            if key in changed:
+                continue
+            outputs.append((blif.point(database, "a", database_points[key]), blif.point(new, "b", new.points[key]),
+                            False))
+            keys.append(key)
+        verdict, detail = nl.prove(blif, outputs, os.path.join(args.out, "proofs"), f"points_{round_number}")
+        log(f"points round {round_number}: {len(changed)} changed by simulation, {len(keys)} to prove: {verdict}")
+        if verdict == "proved":
+            break
+        if verdict == "undecided":
+            sys.exit(f"logic_diff: FAIL, the proof of the unchanged points is undecided ({detail})")
+        patterns.add(detail)
+        database_values, new_values, mask = simulate()
+    else:
+        sys.exit(f"logic_diff: FAIL, the unchanged points are not proved after {args.rounds} rounds")
+
+    changed = sorted(changed)
+    with open(os.path.join(args.out, "changed_points.txt"), "w") as handle:
+        for key in changed:
+            handle.write(key + "\n")
+    log(f"{len(common)} points compared, {len(changed)} changed")
+    for key in changed:
+        log(f"  changed {key}")
+
+    if failures:
+        for failure in failures:
+            log("FAIL " + failure)
+    if args.check_only:
+        write_report(args.out, report, changed, failures, None, started)
+        sys.exit(1 if changed or failures else 0)
+    if failures:
+        write_report(args.out, report, changed, failures, None, started)
+        sys.exit("logic_diff: FAIL, the change needs more than new wiring and spare gates")
+
+    # ------------------------------------------------------------------
+    # Patch forms
+    # ------------------------------------------------------------------
+    # Each changed point takes the first of these that is proved:
+    #   wire   the new function is a database net (or its inverse)
+    #   flip   the old data net XOR an AND of up to four database nets, the
+    #          usual shape of a changed constant or reset value
+    #   cone   the new netlist's cone, cut at nets that the database holds
+    def avoided(net):
+        return any(nl._match(pattern, net) for pattern in args.avoid_net)
+
+    def table():
+        signatures = {}
+        for net, value in database_values.items():
+            if net in database.clock_nets or net in database.undriven or net.startswith("V:") or avoided(net):
+                continue
+            if net in database.constants or net not in database.nodes and net not in database.variables:
+                continue
+            signatures.setdefault(value, []).append(net)
+        for nets in signatures.values():
+            nets.sort(key=lambda net: (len(net), net))
+        return signatures
+
+    roots = {}
+    old_nets = {}
+    targets = {}
+    for key in changed:
+        point = new.points[key]
+        roots[key] = point.net if key.startswith("R:") else point.inputs["A"]
+        if roots[key] is None:
+            sys.exit(f"logic_diff: FAIL, {key} has no data net in the new netlist")
+        target = rewire_target(database, database_points[key])
+        if target is None:
+            sys.exit(f"logic_diff: FAIL, {key} has no pin in the database that the ECO can rewire")
+        targets[key] = target
+        old_nets[key] = database_pin_net(database_module, database, target[0], target[1])
+
+    def flip_cover(key, signatures, mask):
+        """Database nets whose AND is the change of the point's function."""
+        old = database_values.get(old_nets[key])
+        if old is None:
+            return None
+        delta = new_values[roots[key]] ^ old
+        if targets[key][2]:
+            delta ^= mask
+        chosen = []
+        current = mask
+        for _ in range(4):
+            best = None
+            for value, nets in signatures.items():
+                for candidate, inverted in ((value, False), (mask ^ value, True)):
+                    if candidate & delta != delta:
+                        continue
+                    remaining = bin(current & candidate).count("1")
+                    if best is None or remaining < best[0]:
+                        best = (remaining, nets[0], inverted, candidate)
+            if best is None or best[3] & current == current:
+                return None
+            chosen.append((best[1], best[2]))
+            current &= best[3]
+            if current == delta:
+                return chosen
+        return None
+
+    def cone(keys, signatures, mask):
+        cuts = {}
+        gates = []
+        seen = set()
+        queue = [roots[key] for key in keys]
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in new.constants:
+                cuts[net] = ("const", new.constants[net])
+                continue
+            value = new_values.get(net)
+            if value is not None:
+                if value == 0 or value == mask:
+                    cuts[net] = ("const", int(value == mask))
+                    continue
+                if value in signatures:
+                    cuts[net] = ("net", signatures[value][0], False)
+                    continue
+                if mask ^ value in signatures:
+                    cuts[net] = ("net", signatures[mask ^ value][0], True)
+                    continue
+            if net in new.nodes:
+                node = new.nodes[net]
+                if node.instance in new.registers:
+                    sys.exit(f"logic_diff: FAIL, no database net equals the output of register {node.instance}")
+                gates.append(net)
+                queue.extend(node.inputs.values())
+                continue
+            sys.exit(f"logic_diff: FAIL, no database net equals {net} ({new.variables.get(net, 'no driver')})")
+        return cuts, gates
+
+    flip_failed = set()
+    flip_tries = {}
+    for round_number in range(1, args.rounds + 1):
+        signatures = table()
+        forms = {}
+        for key in changed:
+            value = new_values[roots[key]]
+            if targets[key][2]:
+                value ^= mask
+            if value in signatures:
+                forms[key] = ("wire", signatures[value][0], False)
+            elif mask ^ value in signatures:
+                forms[key] = ("wire", signatures[mask ^ value][0], True)
+            elif key not in flip_failed and (cover := flip_cover(key, signatures, mask)) is not None:
+                forms[key] = ("flip", old_nets[key], cover)
+            else:
+                forms[key] = ("cone",)
+        cuts, gates = cone([key for key in changed if forms[key][0] == "cone"], signatures, mask)
+
+        blif = nl.Blif()
+        outputs = []
+        checks = []
+        for key in changed:
+            form = forms[key]
+            right = blif.net(new, "b", roots[key])
+            inverted = targets[key][2]
+            if form[0] == "wire":
+                outputs.append((blif.net(database, "a", form[1]), right, inverted ^ form[2]))
+                checks.append(("point", key))
+            elif form[0] == "flip":
+                names = {"old": blif.net(database, "a", form[1])}
+                terms = []
+                for index, (net, net_inverted) in enumerate(form[2]):
+                    names[f"d{index}"] = blif.net(database, "a", net)
+                    terms.append(("not", ("var", f"d{index}")) if net_inverted else ("var", f"d{index}"))
+                tree = ("xor", [("var", "old"), ("and", terms) if len(terms) > 1 else terms[0]])
+                outputs.append((blif.tree(tree, names), right, inverted))
+                checks.append(("point", key))
+        for net, cut in sorted(cuts.items()):
+            if cut[0] == "const":
+                left = blif.tree(("const", cut[1]), {})
+                inverted = False
+            else:
+                left = blif.net(database, "a", cut[1])
+                inverted = cut[2]
+            outputs.append((left, blif.net(new, "b", net), inverted))
+            checks.append(("cut", net))
+        verdict, detail = nl.prove(blif, outputs, os.path.join(args.out, "proofs"), f"cuts_{round_number}")
+        shapes = {shape: sum(form[0] == shape for form in forms.values()) for shape in ("wire", "flip", "cone")}
+        log(f"patch round {round_number}: {shapes['wire']} wired, {shapes['flip']} flipped, {shapes['cone']} by "
+            f"cone of {len(gates)} gates above {len(cuts)} cut nets: {verdict}")
+        if verdict == "proved":
+            break
+        if verdict == "undecided":
+            sys.exit(f"logic_diff: FAIL, a patch point is undecided ({detail})")
+        # The counterexample separates the false pair's signatures. A point
+        # whose flip cover fails too often takes its cone.
+        patterns.add(detail)
+        database_values, new_values, mask = simulate()
+        for key in changed:
+            if forms[key][0] == "flip":
+                flip_tries[key] = flip_tries.get(key, 0) + 1
+                if flip_tries[key] >= args.flip_tries:
+                    flip_failed.add(key)
+    else:
+        sys.exit(f"logic_diff: FAIL, the patch points are not proved after {args.rounds} rounds")
+
+    # ------------------------------------------------------------------
+    # Patch module and its connections
+    # ------------------------------------------------------------------
+    cut_ports = []
+    port_of = {}
+
+    def cut_port(database_net, inverted, new_net=None):
+        if database_net not in port_of:
+            port_of[database_net] = f"cut_{len(port_of)}"
+            cut_ports.append({"port": port_of[database_net], "net": database_net})
+        return ("~" if inverted else "") + port_of[database_net]
+
+    names = {}
+    for net, cut in sorted(cuts.items()):
+        names[net] = ("1'b1" if cut[1] else "1'b0") if cut[0] == "const" else cut_port(cut[1], cut[2])
+    for index, net in enumerate(sorted(gates)):
+        names[net] = f"node_{index}"
+
+    point_ports = []
+    expressions = {}
+    for key in changed:
+        form = forms[key]
+        instance, pin, inverted = targets[key]
+        if form[0] == "wire":
+            expression = cut_port(form[1], form[2] ^ inverted)
+        elif form[0] == "flip":
+            terms = [cut_port(net, net_inverted) for net, net_inverted in form[2]]
+            expression = f"{'~' if inverted else ''}({cut_port(form[1], False)} ^ ({' & '.join(terms)}))"
+        else:
+            expression = f"{'~' if inverted else ''}{names[roots[key]]}"
+        if expression not in expressions:
+            expressions[expression] = f"point_{len(expressions)}"
+        point_ports.append({"key": key, "form": form[0], "port": expressions[expression], "instance": instance,
+                            "pin": pin, "old_net": old_nets[key]})
+
+    path = os.path.join(args.out, "patch.v")
+    outputs = sorted(set(expressions.values()), key=lambda port: int(port.split("_")[1]))
+    with open(path, "w") as handle:
+        ports = [entry["port"] for entry in cut_ports] + outputs
+        handle.write(f"module eco_patch ({', '.join(ports)});\n")
+        for entry in cut_ports:
+            handle.write(f"  input {entry['port']};\n")
+        for port in outputs:
+            handle.write(f"  output {port};\n")
+        for net in sorted(gates):
+            handle.write(f"  wire {names[net]};\n")
+        for net in sorted(gates):
+            node = new.nodes[net]
+            pins = {pin: names[source] for pin, source in node.inputs.items()}
+            handle.write(f"  assign {names[net]} = {nl.tree_verilog(node.tree, pins)};\n")
+        for expression, port in sorted(expressions.items(), key=lambda item: item[1]):
+            handle.write(f"  assign {port} = {expression};\n")
+        handle.write("endmodule\n")
+
+    connections = {"cuts": cut_ports, "points": point_ports,
+                   "gates_in_new_netlist": len(gates), "changed": changed}
+    with open(os.path.join(args.out, "patch.json"), "w") as handle:
+        json.dump(connections, handle, indent=1)
+    write_report(args.out, report, changed, failures, connections, started)
+    log(f"patch of {len(gates)} new-netlist gates and {sum(form[0] == 'flip' for form in forms.values())} "
+        f"flips, {len(cut_ports)} cut nets, {len(point_ports)} pins to rewire ({time.time() - started:.0f} s)")
+
+
+def rewire_target(circuit, point):
+    """The database pin that takes the patch output, with its polarity."""
+    if point.instance is not None:
+        return point.instance, point.pin, False
+    # An output port is reached through the buffer or inverter that drives it
+    net = point.inputs["A"]
+    node = circuit.nodes.get(net)
+    if node is None or len(node.inputs) != 1:
+        return None
+    (pin,) = node.inputs
+    if node.tree == ("var", pin):
+        return node.instance, pin, False
+    if node.tree == ("not", ("var", pin)):
+        return node.instance, pin, True
+    return None
+
+
+def database_pin_net(module, circuit, instance, pin):
+    for each in module.instances:
+        if each.name == instance:
+            base = pin.split("[")[0]
+            bits = each.pins.get(base, [])
+            if "[" in pin:
+                index = int(pin.split("[")[1].rstrip("]"))
+                return circuit.alias(bits[len(bits) - 1 - index])
+            return circuit.alias(bits[0]) if bits else None
+    return None
+
+
+def write_report(folder, notes, changed, failures, connections, started):
+    with open(os.path.join(folder, "logic_diff.rpt"), "w") as handle:
+        handle.write(f"changed points      {len(changed)}\n")
+        for key in changed:
+            handle.write(f"  {key}\n")
+        handle.write(f"failures            {len(failures)}\n")
+        for failure in failures:
+            handle.write(f"  {failure}\n")
+        if connections is not None:
+            handle.write(f"new-netlist gates   {connections['gates_in_new_netlist']}\n")
+            handle.write(f"cut nets            {len(connections['cuts'])}\n")
+            for entry in connections["cuts"]:
+                handle.write(f"  {entry['port']:10s} {entry['net']}\n")
+            handle.write(f"pins rewired        {len(connections['points'])}\n")
+            for entry in connections["points"]:
+                handle.write(f"  {entry['port']:10s} {entry['form']:5s} {entry['instance']}/{entry['pin']} "
+                             f"(was {entry['old_net']})\n")
+        for note in notes:
+            handle.write(f"note: {note}\n")
+        handle.write(f"time                {time.time() - started:.0f} s\n")
+
+
+if __name__ == "__main__":
+    main()
