@@ -159,6 +159,120 @@ final: $(FINAL_ODB)
 gds: $(GDS)
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO on the released database
+# ----------------------------------------------------------------------------
+#   make eco-metal ECO_PATCH=eco/NAME.patch
+# The committed tree is copied to build/eco/NAME/src and patched there, the
+# copy is synthesised with its own flow/synth.tcl, and only the logic that
+# differs is mapped onto free spare gates of the released database, which
+# keeps every cell in place. ECO_BASE names the released final folder, and
+# the released cell list is read from CELL_DIR.
+ECO_PATCH   ?=
+ECO_NAME    ?= $(basename $(notdir $(ECO_PATCH)))
+ECO_DIR     := build/eco/$(ECO_NAME)
+ECO_BASE    ?= $(FINAL)
+ECO_THREADS ?= 4
+ECO_ROUTE   ?= flow/eco_route.tcl
+ECO_SPLICE  ?= $(dir $(ECO_ROUTE))eco_splice.tcl
+ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,L R SL,\
+                   $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+               $(PLATFORM)/lib/NLDM/$(MACROS).lib
+ECO_SPARE_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+ECO_DIFF    := python3 scripts/eco_metal/logic_diff.py $(foreach path,$(ECO_LIBERTY),--liberty $(path)) \
+               --clock core_clk --clock apb_clk --hold scan_en=0 --hold test_mode=0 --skip-output 'scan_out*' \
+               --skip-register 'spare_*' --avoid-net 'spare_*'
+ECO_SESSION := ECO_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco_metal.tcl
+ECO_LOGS    := $(ECO_DIR)/logs
+
+.PHONY: eco-metal eco-metal-check
+
+eco-metal-check:
+	@test -n "$(ECO_PATCH)" || { echo "eco-metal: set ECO_PATCH to a patch in eco/"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "eco-metal: $(ECO_PATCH) does not exist"; exit 1; }
+	@test -f $(ECO_BASE)/hawkbit_pqe.odb || { echo "eco-metal: no released database in $(ECO_BASE)"; exit 1; }
+	@test -f $(ECO_ROUTE) || { echo "eco-metal: no held-net route script $(ECO_ROUTE)"; exit 1; }
+	@test -f $(CELL_DIR)/dont_use.txt || { echo "eco-metal: no cell list in $(CELL_DIR)"; exit 1; }
+
+# Patched copy of the committed tree
+$(ECO_DIR)/src/design.json: $(ECO_PATCH) | eco-metal-check
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src $(ECO_LOGS)
+	git archive HEAD | tar -x -C $(ECO_DIR)/src
+	patch -p1 -d $(ECO_DIR)/src < $(ECO_PATCH) | tee $(ECO_LOGS)/patch.log
+
+# Resynthesis of the copy, by its own scripts
+$(ECO_DIR)/flow/synth/hawkbit_pqe.v: $(ECO_DIR)/src/design.json
+	cd $(ECO_DIR)/src && FLOW_DIR=$(abspath $(ECO_DIR)/flow) CELL_DIR=$(abspath $(CELL_DIR)) \
+	    DESIGN_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+	    $(YOSYS) flow/synth.tcl > $(abspath $(ECO_LOGS))/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+
+# Changed points and the patch behind them
+$(ECO_DIR)/diff/patch.json: $(ECO_DIR)/flow/synth/hawkbit_pqe.v
+	$(ECO_DIFF) --database $(ECO_BASE)/hawkbit_pqe.v --new $< --out $(ECO_DIR)/diff \
+	    2>&1 | tee $(ECO_LOGS)/logic_diff.log
+
+# Mapping onto the free spare masters
+$(ECO_DIR)/map/plan.txt: $(ECO_DIR)/diff/patch.json scripts/eco_metal/map_spares.tcl
+	python3 scripts/eco_metal/spare_plan.py masters $(foreach path,$(ECO_SPARE_LIBERTY),--liberty $(path)) \
+	    --database $(ECO_BASE)/hawkbit_pqe.v --out $(ECO_DIR)/map | tee $(ECO_LOGS)/spares.log
+	ECO_DIR=$(ECO_DIR) $(YOSYS) scripts/eco_metal/map_spares.tcl > $(ECO_LOGS)/map.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/map.log; exit 1; }
+	python3 scripts/eco_metal/spare_plan.py plan --mapped $(ECO_DIR)/map/mapped.v --patch $< \
+	    --masters $(ECO_DIR)/map/spare_masters.txt --out $@ | tee -a $(ECO_LOGS)/spares.log
+
+# Patched database, proved against the resynthesised netlist
+$(ECO_DIR)/flow/patched.odb: $(ECO_DIR)/map/plan.txt flow/eco_metal.tcl
+	ECO_STEP=patch ECO_START=$(ECO_BASE)/hawkbit_pqe.odb $(ECO_SESSION) > $(ECO_LOGS)/patch.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }
+	$(ECO_DIFF) --check-only --database $(ECO_DIR)/flow/patched.v --new $(ECO_DIR)/flow/synth/hawkbit_pqe.v \
+	    --out $(ECO_DIR)/check 2>&1 | tee $(ECO_LOGS)/check.log
+	cat $(ECO_DIR)/reports/spares.rpt
+
+# Timing before routing: changed nets on placement estimates, the rest on
+# the released parasitics
+$(ECO_DIR)/reports/timing_placed_func.rpt: $(ECO_DIR)/flow/patched.odb
+	python3 scripts/eco_metal/spef_drop.py $(ECO_BASE)/hawkbit_pqe.spef $(ECO_DIR)/flow/changed_nets.txt \
+	    $(ECO_DIR)/flow/held.spef
+	for mode in func shift; do \
+	    ECO_STEP=timing MODE=$$mode ECO_TIMING_TAG=placed ECO_ODB=$< ECO_SPEF=$(ECO_DIR)/flow/held.spef \
+	        $(ECO_SESSION) > $(ECO_LOGS)/timing_placed_$$mode.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/timing_placed_$$mode.log; exit 1; }; \
+	    head -4 $(ECO_DIR)/reports/timing_placed_$$mode.rpt; \
+	done
+
+# Held-net route of the changed nets
+$(ECO_DIR)/route/spliced.def: $(ECO_DIR)/flow/patched.odb $(ECO_ROUTE)
+	ECO_ROUTE_DEF=$(ECO_DIR)/flow/patched.def ECO_ROUTE_NETS=$(ECO_DIR)/flow/changed_nets.txt \
+	    ECO_ROUTE_DIR=$(ECO_DIR)/route FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) $(ECO_ROUTE) \
+	    > $(ECO_LOGS)/route.log 2>&1 || { tail -20 $(ECO_LOGS)/route.log; exit 1; }
+	tclsh $(ECO_SPLICE) compare $(ECO_DIR)/flow/patched.def $@ $(ECO_DIR)/flow/changed_nets.txt \
+	    | tee $(ECO_LOGS)/route_compare.log
+	cat $(ECO_DIR)/route/route.rpt
+
+# Final database with its fill, views, parasitics and timing
+$(ECO_DIR)/final/hawkbit_pqe.odb: $(ECO_DIR)/route/spliced.def
+	ECO_STEP=final ECO_SPLICE=$(ECO_SPLICE) $(ECO_SESSION) > $(ECO_LOGS)/final.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/final.log; exit 1; }
+	for mode in func shift; do \
+	    ECO_STEP=timing MODE=$$mode ECO_TIMING_TAG=final ECO_ODB=$@ ECO_SPEF=$(ECO_DIR)/final/hawkbit_pqe.spef \
+	        $(ECO_SESSION) > $(ECO_LOGS)/timing_final_$$mode.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/timing_final_$$mode.log; exit 1; }; \
+	    head -4 $(ECO_DIR)/reports/timing_final_$$mode.rpt; \
+	done
+
+$(ECO_DIR)/final/hawkbit_pqe.gds: $(ECO_DIR)/final/hawkbit_pqe.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(ECO_DIR)/final/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(ECO_DIR)/final
+	GDS_ALLOW_EMPTY='$(MACROS)' klayout -zz -rd design_name=hawkbit_pqe -rd in_def=$(ECO_DIR)/final/hawkbit_pqe.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(ECO_DIR)/final/partial.gds \
+	    -rd tech_file=$(ECO_DIR)/final/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	mv $(ECO_DIR)/final/partial.gds $@
+
+eco-metal: eco-metal-check $(ECO_DIR)/reports/timing_placed_func.rpt $(ECO_DIR)/final/hawkbit_pqe.gds
+	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $(ECO_DIR)/final/hawkbit_pqe.v $(ECO_DIR)/reports/cells.rpt $(MACROS)
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, netlist and SPEF as signed off, an SDC per mode and corner, Liberty
