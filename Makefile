@@ -199,6 +199,7 @@ $(ECO_DIR)/src/design.json: $(ECO_PATCH) | eco-metal-check
 	mkdir -p $(ECO_DIR)/src $(ECO_LOGS)
 	git archive HEAD | tar -x -C $(ECO_DIR)/src
 	patch -p1 -d $(ECO_DIR)/src < $(ECO_PATCH) | tee $(ECO_LOGS)/patch.log
+	python3 scripts/eco_metal/design_copy.py $(ECO_DIR)/src/design.json $(ECO_DIR)/src $(ECO_DIR)/design.json
 
 # Resynthesis of the copy, by its own scripts
 $(ECO_DIR)/flow/synth/hawkbit_pqe.v: $(ECO_DIR)/src/design.json
