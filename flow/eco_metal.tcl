@@ -281,7 +281,7 @@ if {$eco_step eq "timing"} {
         if {$line ne ""} { lappend names $line }
     }
     close $handle
-    set nets [get_nets -quiet [lmap name $names {string map {[ \\[ ] \\]} $name}]]
+    set nets [get_nets -quiet $names]
 
     set report [open $eco_dir/reports/timing_${::env(ECO_TIMING_TAG)}_$mode.rpt w]
     puts $report [format "%-6s %-6s %10s %10s %10s %12s %12s" mode corner setup_ps tns_ps hold_ps \
@@ -292,18 +292,18 @@ if {$eco_step eq "timing"} {
         set patch_hold ""
         if {[llength $nets] > 0} {
             foreach path [find_timing_paths -through $nets -path_delay max -corner $corner -group_path_count 1] {
-                set patch_setup [expr {[get_property $path slack] * 1e12}]
+                set patch_setup [expr {[get_property $path slack]}]
             }
             foreach path [find_timing_paths -through $nets -path_delay min -corner $corner -group_path_count 1] {
-                set patch_hold [expr {[get_property $path slack] * 1e12}]
+                set patch_hold [expr {[get_property $path slack]}]
             }
         }
         foreach value [list $patch_setup $patch_hold] {
             if {$value ne ""} { set worst_patch [expr {min($worst_patch, $value)}] }
         }
         puts $report [format "%-6s %-6s %10.1f %10.1f %10.1f %12s %12s" $mode $corner \
-            [expr {[worst_slack -max -corner $corner] * 1e12}] [expr {[total_negative_slack -max -corner $corner] * 1e12}] \
-            [expr {[worst_slack -min -corner $corner] * 1e12}] \
+            [expr {[worst_slack -max -corner $corner]}] [expr {[total_negative_slack -max -corner $corner]}] \
+            [expr {[worst_slack -min -corner $corner]}] \
             [expr {$patch_setup eq "" ? "-" : [format %.1f $patch_setup]}] \
             [expr {$patch_hold eq "" ? "-" : [format %.1f $patch_hold]}]]
     }

@@ -7,6 +7,7 @@ import argparse
 import glob
 import json
 import os
+import random
 import sys
 import time
 
@@ -32,7 +33,9 @@ def arguments():
                         help="database nets never taken as cut points (globs)")
     parser.add_argument("--width", type=int, default=2048, help="random patterns")
     parser.add_argument("--rounds", type=int, default=40, help="proof rounds before giving up")
-    parser.add_argument("--flip-tries", type=int, default=12, help="proof rounds for the flip form of a point")
+    parser.add_argument("--flip-tries", type=int, default=20, help="proof rounds for the flip form of a point")
+    parser.add_argument("--seeded", type=int, default=16, help="changed points whose patterns are seeded")
+    parser.add_argument("--flips", type=int, default=4096, help="inputs flipped one by one around a seed")
     parser.add_argument("--check-only", action="store_true",
                         help="compare only; exit 1 on any changed point")
     return parser.parse_args()
@@ -144,6 +147,29 @@ def main():
         sys.exit(f"logic_diff: FAIL, the unchanged points are not proved after {args.rounds} rounds")
 
     changed = sorted(changed)
+
+    # A change often shows in few random patterns (one register address, a
+    # reset). Patterns around one where each point differs sharpen the
+    # signatures that the patch forms are chosen by.
+    keys = sorted(set(database.variables.values()) | set(new.variables.values()))
+    generator = random.Random(args.width)
+    for key in changed[:args.seeded]:
+        difference = database.point_value(database_points[key], database_values, mask) ^ \
+            new.point_value(new.points[key], new_values, mask)
+        index = (difference & -difference).bit_length() - 1
+        support = set()
+        for net in new.points[key].inputs.values():
+            support |= new.support(net)
+        for net in database_points[key].inputs.values():
+            support |= database.support(net)
+        support = sorted(support)
+        if len(support) > args.flips:
+            support = sorted(generator.sample(support, args.flips))
+        patterns.add({variable: (patterns(variable) >> index) & 1 for variable in keys}, neighbours=63,
+                     flips=support)
+    if changed:
+        database_values, new_values, mask = simulate()
+
     with open(os.path.join(args.out, "changed_points.txt"), "w") as handle:
         for key in changed:
             handle.write(key + "\n")
@@ -307,6 +333,12 @@ def main():
             outputs.append((left, blif.net(new, "b", net), inverted))
             checks.append(("cut", net))
         verdict, detail = nl.prove(blif, outputs, os.path.join(args.out, "proofs"), f"cuts_{round_number}")
+        if os.environ.get("LOGIC_DIFF_DEBUG"):
+            for key in changed:
+                if forms[key][0] == "flip":
+                    old_value = database_values[old_nets[key]]
+                    delta = new_values[roots[key]] ^ old_value
+                    log(f"  flip {key}: cover {forms[key][2]}, delta ones {bin(delta).count('1')} of {mask.bit_length()}")
         shapes = {shape: sum(form[0] == shape for form in forms.values()) for shape in ("wire", "flip", "cone")}
         log(f"patch round {round_number}: {shapes['wire']} wired, {shapes['flip']} flipped, {shapes['cone']} by "
             f"cone of {len(gates)} gates above {len(cuts)} cut nets: {verdict}")

@@ -308,8 +308,12 @@ def read_verilog(path, top=None):
     position = 0
     count = len(tokens)
 
+    # Escaped identifiers take odb's form, brackets escaped, so that
+    # cfg[7] (a scalar) stays apart from bit 7 of a bus cfg
     def name_of(token):
-        return token[1:] if token.startswith("\\") else token
+        if token.startswith("\\"):
+            return token[1:].replace("[", "\\[").replace("]", "\\]")
+        return token
 
     while position < count:
         if tokens[position] != "module":
@@ -670,6 +674,22 @@ class Circuit:
             values[node.output] = node.function(node_inputs, mask)
         return values
 
+    def support(self, net):
+        """Variables in the cone of a net."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.variables:
+                found.add(self.variables[current])
+            elif current in self.nodes:
+                stack.extend(self.nodes[current].inputs.values())
+        return found
+
     def point_value(self, point, values, mask):
         return evaluate_tree(point.tree, {pin: values[net] for pin, net in point.inputs.items()}, mask)
 
@@ -687,6 +707,7 @@ class Patterns:
         self.seed = seed
         self.extra = []         # list of {key: 0/1}
         self.cache = {}
+        self.lookup = None
 
     @property
     def mask(self):
@@ -694,16 +715,20 @@ class Patterns:
 
     def __call__(self, key):
         if key not in self.cache:
+            if self.lookup is None:
+                self.lookup = {}
+                for index, pattern in enumerate(self.extra):
+                    for name, bit in pattern.items():
+                        if bit:
+                            self.lookup[name] = self.lookup.get(name, 0) | 1 << (self.width + index)
             value = random.Random(f"{self.seed}:{key}").getrandbits(self.width)
-            for index, pattern in enumerate(self.extra):
-                if pattern.get(key, 0):
-                    value |= 1 << (self.width + index)
-            self.cache[key] = value
+            self.cache[key] = value | self.lookup.get(key, 0)
         return self.cache[key]
 
-    def add(self, pattern, neighbours=63):
+    def add(self, pattern, neighbours=63, flips=()):
         # A counterexample and copies of it with a few inputs flipped
-        # separate most of the false pairs near it in one round.
+        # separate most of the false pairs near it in one round. Copies with
+        # one named input flipped each show which inputs a function needs.
         self.extra.append(pattern)
         keys = sorted(pattern)
         generator = random.Random(f"{self.seed}:{len(self.extra)}")
@@ -712,7 +737,12 @@ class Patterns:
             for key in generator.sample(keys, min(len(keys), generator.randint(1, 3))):
                 copy[key] ^= 1
             self.extra.append(copy)
+        for key in flips:
+            copy = dict(pattern)
+            copy[key] = copy.get(key, 0) ^ 1
+            self.extra.append(copy)
         self.cache = {}
+        self.lookup = None
 
 
 # ----------------------------------------------------------------------------

@@ -42,7 +42,7 @@ def masters(args):
         if cell is None or cell.kind != "comb" or len(cell.outputs) != 1:
             continue
         (pin, tree), = cell.outputs.items()
-        if any(instance.pins.get(pin)):
+        if instance.pins.get(pin):
             continue
         if tree[0] == "const":
             continue
@@ -166,7 +166,7 @@ def plan(args):
     for entry in patch["points"]:
         lines.append(f"point {entry['instance']} {entry['pin']} {token(entry['port'])} {entry['old_net']}")
     for line in lines:
-        if re.search(r"[{}\\\s]", "".join(line.split())):
+        if re.search(r"[{}\"]", line):
             sys.exit(f"spare_plan: a name in '{line}' cannot be passed on")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -15,7 +15,7 @@ def main():
         sys.exit("usage: spef_drop.py IN.spef NET_LIST OUT.spef")
     source, net_list, target = sys.argv[1:]
     with open(net_list) as handle:
-        dropped = {line.strip() for line in handle if line.strip()}
+        dropped = {unescape(line.strip()) for line in handle if line.strip()}
     indices = set()
     found = set()
     section = None
