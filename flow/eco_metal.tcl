@@ -10,6 +10,7 @@ set eco_dir   $::env(ECO_DIR)
 set eco_name  $::env(ECO_NAME)
 set eco_step  $::env(ECO_STEP)
 set spare_prefix spare_
+set eco_repair_rounds 4
 file mkdir $eco_dir/flow $eco_dir/reports
 
 # Returns the instance whose name ends a token's tie net: the nearest spare
@@ -199,13 +200,18 @@ if {$eco_step eq "patch"} {
         error "eco_metal: unread token $token"
     }
 
+    set eco_loads {}
     dict for {gate words} $gates {
         set inst [dict get $placed $gate]
         lassign [center [$inst getBBox]] x y
         foreach {pin token} [lrange $words 1 end] {
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} { error "eco_metal: [$inst getName] has no pin $pin" }
-            reconnect $iterm [token_net $token $x $y]
+            set net [token_net $token $x $y]
+            reconnect $iterm $net
+            if {[string match cut:* $token] && [$iterm getIoType] eq "INPUT"} {
+                lappend eco_loads "[$net getName] [$inst getName] $pin"
+            }
         }
     }
     set rewired 0
@@ -217,9 +223,14 @@ if {$eco_step eq "patch"} {
             error "eco_metal: $instance/$pin is not on $old as the patch expects"
         }
         lassign [center [$inst getBBox]] x y
-        reconnect $iterm [token_net $token $x $y]
+        set net [token_net $token $x $y]
+        reconnect $iterm $net
+        if {![string match new:* $token]} { lappend eco_loads "[$net getName] $instance $pin" }
         incr rewired
     }
+    set handle [open $eco_dir/flow/eco_loads.txt w]
+    puts $handle [join $eco_loads "\n"]
+    close $handle
 
     # ------------------------------------------------------------------------
     # Nets to route
@@ -241,6 +252,9 @@ if {$eco_step eq "patch"} {
     set handle [open $eco_dir/flow/changed_nets.txt w]
     puts $handle [join $route_names "\n"]
     close $handle
+    set handle [open $eco_dir/flow/touched_nets.txt w]
+    puts $handle [join [lsort [dict keys $changed]] "\n"]
+    close $handle
 
     puts $report ""
     puts $report [format "%-34s %8d" "spare gates used" [dict size $placed]]
@@ -259,6 +273,210 @@ if {$eco_step eq "patch"} {
 }
 
 # ============================================================================
+# Repair: timing misses through the changed nets closed with spare buffers
+# ============================================================================
+# A setup miss takes the free spare buffer (BUF*, strongest first) nearest
+# to the middle of the failing sink's net, a hold miss the spare delay cell
+# (HB*, longest first) nearest to the sink. Every other cell stays as it is.
+proc read_net_list {path} {
+    set names {}
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {$line ne ""} { lappend names $line }
+    }
+    close $handle
+    return $names
+}
+
+proc load_timing {spef} {
+    global flow_corners
+    estimate_parasitics -placement
+    if {$spef eq ""} return
+    foreach corner $flow_corners { read_spef -corner $corner $spef }
+}
+
+proc free_spares {pattern} {
+    global block spare_prefix
+    set result {}
+    foreach inst [$block getInsts] {
+        if {![string match ${spare_prefix}* [$inst getName]]} continue
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { set used 1 }
+        }
+        if {!$used} { lappend result $inst }
+    }
+    return $result
+}
+
+# Puts a spare of one of the masters (in order of preference) between sink
+# pins and their net, nearest to the point at the given fraction of the way
+# from the net's driver to the first sink. Returns the spare or "".
+proc insert_spare {sinks patterns tag fraction} {
+    global block eco_name spare_report dbu
+    set sink_iterm [lindex $sinks 0]
+    lassign [center [[$sink_iterm getInst] getBBox]] tx ty
+    lassign [driver_point [$sink_iterm getNet]] dx dy
+    set sx [expr {round($dx + $fraction * ($tx - $dx))}]
+    set sy [expr {round($dy + $fraction * ($ty - $dy))}]
+    foreach pattern $patterns {
+        set best ""
+        foreach inst [free_spares $pattern] {
+            lassign [center [$inst getBBox]] x y
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+        }
+        if {$best eq ""} continue
+        lassign $best distance spare
+        set old [$sink_iterm getNet]
+        set net [odb::dbNet_create $block eco_${eco_name}_${tag}]
+        set input ""
+        set output ""
+        foreach iterm [$spare getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set output $iterm }
+            if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { set input $iterm }
+        }
+        reconnect $input $old
+        reconnect $output $net
+        foreach sink $sinks { reconnect $sink $net }
+        lassign [center [$spare getBBox]] x y
+        puts $spare_report [format "%-6s %-24s %-28s %10.3f %10.3f %10.3f" $tag [[$spare getMaster] getName] \
+            [$spare getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
+        return $spare
+    }
+    return ""
+}
+
+if {$eco_step eq "repair"} {
+    read_db $eco_dir/flow/patched.odb
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    apply_dont_use
+    load_parasitics
+    set ::clock_tree_built 1
+    load_constraints func
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set spef $::env(ECO_SPEF)
+    load_timing $spef
+
+    set changed {}
+    foreach name [read_net_list $eco_dir/flow/changed_nets.txt] { dict set changed $name 1 }
+    set spare_report [open $eco_dir/reports/spares.rpt a]
+    puts $spare_report ""
+    puts $spare_report "Timing repair with spare buffers"
+    set inserted 0
+    # Trials may ask for a margin (ECO_REPAIR_MARGIN, ps)
+    set margin [expr {[info exists ::env(ECO_REPAIR_MARGIN)] ? $::env(ECO_REPAIR_MARGIN) : 0}]
+    set slow_corner [lindex $flow_corners 0]
+    set fast_corner [lindex $flow_corners end]
+
+    # Pins that the patch added to nets of the release
+    set eco_loads {}
+    foreach line [read_net_list $eco_dir/flow/eco_loads.txt] {
+        lassign [regexp -all -inline {\S+} $line] net instance pin
+        dict lappend eco_loads $net [list $instance $pin]
+    }
+
+    # Failing paths through the changed nets, read at once, since a path
+    # object lives only until the next search: {delay slack endpoint stage},
+    # where stage is the changed net of a setup path with the longest stage
+    # (from the input before its driver to its sink) and that sink.
+    proc failing_paths {} {
+        global changed slow_corner fast_corner margin
+        set nets [get_nets -quiet [dict keys $changed]]
+        set result {}
+        foreach {delay corner} [list max $slow_corner min $fast_corner] {
+            foreach path [find_timing_paths -through $nets -path_delay $delay -corner $corner \
+                              -group_path_count 10 -endpoint_path_count 1 -slack_max $margin] {
+                set best ""
+                set previous ""
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin direction] ne "input"} continue
+                    set arrival [get_property $point arrival]
+                    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+                    if {$previous ne "" && $net ne "NULL" && [dict exists $changed [$net getName]]} {
+                        set stage [expr {$arrival - $previous}]
+                        if {$best eq "" || $stage > [lindex $best 0]} {
+                            set best [list $stage $net [sta::sta_to_db_pin $pin]]
+                        }
+                    }
+                    set previous $arrival
+                }
+                lappend result [list $delay [get_property $path slack] \
+                    [sta::sta_to_db_pin [get_property $path endpoint]] $best]
+            }
+        }
+        return $result
+    }
+
+    for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+        set failing [failing_paths]
+        if {[llength $failing] == 0} break
+        set done {}
+        foreach item $failing {
+            lassign $item delay slack iterm stage
+            if {$delay eq "min"} {
+                set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                if {[dict exists $done $key]} continue
+                dict set done $key 1
+                puts "eco_metal: hold slack [format %.1f $slack] ps at $key"
+                if {[insert_spare [list $iterm] {HB3* HB2* HB1*} delay_[incr inserted] 1.0] eq ""} {
+                    error "eco_metal: no free spare delay cell left for $key"
+                }
+                continue
+            }
+            if {$stage eq ""} continue
+            lassign $stage length net iterm
+            set name [$net getName]
+            if {[dict exists $done $name]} continue
+            dict set done $name 1
+            puts "eco_metal: setup slack [format %.1f $slack] ps, slowest changed stage [format %.1f $length] ps on $name"
+            if {[dict exists $eco_loads $name]} {
+                # A net of the release that the patch loads: the patch's pins
+                # go behind a buffer beside the driver
+                set sinks {}
+                foreach load [dict get $eco_loads $name] {
+                    lassign $load instance pin
+                    set sink [[$block findInst $instance] findITerm $pin]
+                    if {[$sink getNet] eq $net} { lappend sinks $sink }
+                }
+                set fraction 0.0
+            } else {
+                set sinks [list $iterm]
+                set fraction 0.5
+            }
+            if {[llength $sinks] == 0} continue
+            if {[insert_spare $sinks {BUFx4* BUFx3* BUFx2*} buffer_[incr inserted] $fraction] eq ""} {
+                error "eco_metal: no free spare buffer left for $name"
+            }
+        }
+        load_timing $spef
+    }
+    set failing [failing_paths]
+    if {[llength $failing] > 0} {
+        error "eco_metal: [llength $failing] paths through the changed nets still miss after $eco_repair_rounds rounds"
+    }
+    puts $spare_report [format "%-34s %8d" "spare buffers inserted" $inserted]
+    close $spare_report
+
+    if {$inserted > 0} {
+        set handle [open $eco_dir/flow/changed_nets.txt w]
+        puts $handle [join [lsort [dict keys $changed]] "\n"]
+        close $handle
+        set handle [open $eco_dir/flow/touched_nets.txt a]
+        puts $handle [join [lsort [dict keys $changed]] "\n"]
+        close $handle
+        write_db $eco_dir/flow/patched.odb
+        write_def $eco_dir/flow/patched.def
+        write_verilog $eco_dir/flow/patched.v
+    }
+    puts "eco_metal: $inserted spare buffers inserted for timing"
+    exit
+}
+
+# ============================================================================
 # Timing: patched database, changed nets estimated, the rest extracted
 # ============================================================================
 if {$eco_step eq "timing"} {
@@ -272,18 +490,14 @@ if {$eco_step eq "timing"} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
     # Nets absent from the SPEF keep their placement estimates
-    estimate_parasitics -placement
-    foreach corner $flow_corners { read_spef -corner $corner $::env(ECO_SPEF) }
+    load_timing $::env(ECO_SPEF)
 
-    set names {}
-    set handle [open $eco_dir/flow/changed_nets.txt]
-    foreach line [split [read $handle] "\n"] {
-        if {$line ne ""} { lappend names $line }
-    }
-    close $handle
-    set nets [get_nets -quiet $names]
+    set nets [get_nets -quiet [read_net_list $eco_dir/flow/changed_nets.txt]]
 
     set report [open $eco_dir/reports/timing_${::env(ECO_TIMING_TAG)}_$mode.rpt w]
+    if {$::env(ECO_SPEF) eq ""} {
+        puts $report "No parasitics of the base database: every net is estimated from placement."
+    }
     puts $report [format "%-6s %-6s %10s %10s %10s %12s %12s" mode corner setup_ps tns_ps hold_ps \
         patch_setup_ps patch_hold_ps]
     set worst_patch 1e9
@@ -332,12 +546,7 @@ if {$eco_step eq "final"} {
     set ::clock_tree_built 1
     load_constraints flow
 
-    set names {}
-    set handle [open $eco_dir/flow/changed_nets.txt]
-    foreach line [split [read $handle] "\n"] {
-        if {$line ne ""} { lappend names $line }
-    }
-    close $handle
+    set names [read_net_list $eco_dir/flow/changed_nets.txt]
     set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
     foreach tag {L R SL} { lappend lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
     lappend lefs $platform_dir/lef/$macro_master.lef
