@@ -349,6 +349,12 @@ proc insert_spare {sinks patterns tag fraction} {
 }
 
 if {$eco_step eq "repair"} {
+    # A base without parasitics is a placed one without a clock tree, whose
+    # slack says nothing about the patch
+    if {$::env(ECO_SPEF) eq ""} {
+        puts "eco_metal: the base has no parasitics, so timing is not repaired"
+        exit
+    }
     read_db $eco_dir/flow/patched.odb
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -485,7 +491,7 @@ if {$eco_step eq "timing"} {
     set block [ord::get_db_block]
     apply_dont_use
     load_parasitics
-    set ::clock_tree_built 1
+    if {$::env(ECO_SPEF) ne ""} { set ::clock_tree_built 1 }
     load_constraints $mode
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -496,7 +502,7 @@ if {$eco_step eq "timing"} {
 
     set report [open $eco_dir/reports/timing_${::env(ECO_TIMING_TAG)}_$mode.rpt w]
     if {$::env(ECO_SPEF) eq ""} {
-        puts $report "No parasitics of the base database: every net is estimated from placement."
+        puts $report "No parasitics of the base database: every net is estimated from placement, clocks are ideal."
     }
     puts $report [format "%-6s %-6s %10s %10s %10s %12s %12s" mode corner setup_ps tns_ps hold_ps \
         patch_setup_ps patch_hold_ps]
