@@ -277,7 +277,7 @@ def main():
                     continue
             if net in new.nodes:
                 node = new.nodes[net]
-                if node.instance in new.registers:
+                if node.instance in new.registers.values():
                     sys.exit(f"logic_diff: FAIL, no database net equals the output of register {node.instance}")
                 gates.append(net)
                 queue.extend(node.inputs.values())

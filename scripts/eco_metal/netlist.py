@@ -475,7 +475,7 @@ class Circuit:
         self.points = {}        # key -> Point
         self.constants = {}     # net -> 0/1
         self.clock_nets = set()
-        self.registers = {}     # instance -> master
+        self.registers = {}     # register -> instance
         self.clock_source = {}  # register -> description of its clock
         self.loads = {}         # net -> [(instance, pin)]
         self.drivers = {}       # net -> (instance, pin)
@@ -555,9 +555,12 @@ class Circuit:
                 if pin in pins and pins[pin] not in CONSTANTS:
                     self.nodes[pins[pin]] = Node(pins[pin], tree, inputs, name, pin)
         elif cell.kind == "flop":
-            self.registers[name] = instance.master
+            # Yosys appends the flop's type to its name ($_SDFFE_PP0P_),
+            # which a new reset value changes, so registers pair by the rest
+            register = re.sub(r"\$_[A-Z0-9_]+$", "", name)
+            self.registers[register] = name
             state, inverse = cell.state
-            key = "V:" + name
+            key = "V:" + register
             inputs = {pin: pins[pin] for pin in cell.inputs if pin in pins and pin not in cell.clock_pins}
             value = ("not", ("var", key)) if cell.inverted else ("var", key)
             bindings = {state: value, inverse: ("not", value)}
@@ -566,10 +569,10 @@ class Circuit:
                     node = Node(pins[pin], substitute(tree, bindings), {key: key}, name, pin)
                     self.nodes[pins[pin]] = node
             next_tree = cell.next_state if not cell.inverted else ("not", cell.next_state)
-            self.points["R:" + name] = Point("R:" + name, next_tree, inputs, name, "D", pins.get("D"))
+            self.points["R:" + register] = Point("R:" + register, next_tree, inputs, name, "D", pins.get("D"))
             self.variables[key] = key
             clock = [pins[pin] for pin in cell.clock_pins if pin in pins]
-            self.clock_source[name] = clock[0] if clock else None
+            self.clock_source[register] = clock[0] if clock else None
         elif cell.kind == "icg":
             for pin in cell.inputs:
                 if pin in cell.clock_pins or pin == "CLK" or pin not in pins:
