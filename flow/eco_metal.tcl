@@ -500,7 +500,8 @@ if {$eco_step eq "timing"} {
 
     set nets [get_nets -quiet [read_net_list $eco_dir/flow/changed_nets.txt]]
 
-    set report [open $eco_dir/reports/timing_${::env(ECO_TIMING_TAG)}_$mode.rpt w]
+    set report_path $eco_dir/reports/timing_${::env(ECO_TIMING_TAG)}_$mode.rpt
+    set report [open $report_path w]
     if {$::env(ECO_SPEF) eq ""} {
         puts $report "No parasitics of the base database: every net is estimated from placement, clocks are ideal."
     }
@@ -528,14 +529,13 @@ if {$eco_step eq "timing"} {
             [expr {$patch_hold eq "" ? "-" : [format %.1f $patch_hold]}]]
     }
     puts $report ""
+    close $report
     if {[llength $nets] > 0} {
         foreach delay {max min} {
-            puts $report "Worst $delay path through the changed nets"
-            puts $report [report_checks -through $nets -path_delay $delay -fields {slew cap fanout} -digits 1 \
-                -format full_clock_expanded]
+            report_checks -through $nets -path_delay $delay -fields {slew cap fanout} -digits 1 \
+                -format full_clock_expanded >> $report_path
         }
     }
-    close $report
     puts "eco_metal: timing in mode $mode written, worst slack through the changed nets [format %.1f $worst_patch] ps"
     exit
 }
