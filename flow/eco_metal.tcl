@@ -13,8 +13,7 @@ set spare_prefix spare_
 set eco_repair_rounds 4
 file mkdir $eco_dir/flow $eco_dir/reports
 
-# Returns the instance whose name ends a token's tie net: the nearest spare
-# tie of the value's kind.
+# Net of the spare tie cell of a value nearest to a point
 proc nearest_tie {value x y} {
     global block spare_prefix
     set pattern [expr {$value ? "${spare_prefix}*_tiehi" : "${spare_prefix}*_tielo"}]
@@ -117,7 +116,7 @@ if {$eco_step eq "patch"} {
     set anchors {}
     dict for {gate words} $gates {
         foreach {pin token} [lrange $words 1 end] {
-            if {[string match cut:* $token]} {
+            if {[string match cut:* $token] && ![dict exists $anchors $token]} {
                 set net [$block findNet [string range $token 4 end]]
                 if {$net eq "NULL"} { error "eco_metal: cut net $token not in the database" }
                 dict lappend anchors $token [driver_point $net]
