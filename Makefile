@@ -183,7 +183,6 @@ ECO_DIFF    := python3 scripts/eco_metal/logic_diff.py $(foreach path,$(ECO_LIBE
                --skip-register 'spare_*' --avoid-net 'spare_*'
 # A placed base has no parasitics, and its timing rests on estimates alone
 ECO_BASE_SPEF := $(wildcard $(ECO_BASE)/hawkbit_pqe.spef)
-ECO_HELD_SPEF := $(if $(ECO_BASE_SPEF),$(ECO_DIR)/flow/held.spef)
 ECO_SESSION := ECO_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco_metal.tcl
 ECO_LOGS    := $(ECO_DIR)/logs
 
@@ -231,9 +230,7 @@ $(ECO_DIR)/map/plan.txt: $(ECO_DIR)/diff/patch.json scripts/eco_metal/map_spares
 $(ECO_DIR)/flow/patched.odb: $(ECO_DIR)/map/plan.txt flow/eco_metal.tcl
 	ECO_STEP=patch ECO_START=$(ECO_BASE)/hawkbit_pqe.odb $(ECO_SESSION) > $(ECO_LOGS)/patch.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }
-	$(if $(ECO_BASE_SPEF),python3 scripts/eco_metal/spef_drop.py $(ECO_BASE_SPEF) $(ECO_DIR)/flow/touched_nets.txt \
-	    $(ECO_DIR)/flow/held.spef > $(ECO_LOGS)/spef_drop.log,rm -f $(ECO_DIR)/flow/held.spef)
-	ECO_STEP=repair ECO_SPEF=$(ECO_HELD_SPEF) $(ECO_SESSION) > $(ECO_LOGS)/repair.log 2>&1 \
+	ECO_STEP=repair ECO_SPEF=$(ECO_BASE_SPEF) $(ECO_SESSION) > $(ECO_LOGS)/repair.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/repair.log; exit 1; }
 	$(ECO_DIFF) --check-only --database $(ECO_DIR)/flow/patched.v --new $(ECO_DIR)/flow/synth/hawkbit_pqe.v \
 	    --out $(ECO_DIR)/check 2>&1 | tee $(ECO_LOGS)/check.log
@@ -242,7 +239,7 @@ $(ECO_DIR)/flow/patched.odb: $(ECO_DIR)/map/plan.txt flow/eco_metal.tcl
 # Timing before routing
 $(ECO_DIR)/reports/timing_placed_func.rpt: $(ECO_DIR)/flow/patched.odb
 	for mode in func shift; do \
-	    ECO_STEP=timing MODE=$$mode ECO_TIMING_TAG=placed ECO_ODB=$< ECO_SPEF=$(ECO_HELD_SPEF) \
+	    ECO_STEP=timing MODE=$$mode ECO_TIMING_TAG=placed ECO_ODB=$< ECO_SPEF=$(ECO_BASE_SPEF) \
 	        $(ECO_SESSION) > $(ECO_LOGS)/timing_placed_$$mode.log 2>&1 \
 	        || { tail -20 $(ECO_LOGS)/timing_placed_$$mode.log; exit 1; }; \
 	    head -4 $(ECO_DIR)/reports/timing_placed_$$mode.rpt; \

@@ -11,6 +11,7 @@ set eco_name  $::env(ECO_NAME)
 set eco_step  $::env(ECO_STEP)
 set spare_prefix spare_
 set eco_repair_rounds 4
+set spef_tool [file normalize [file dirname [info script]]/../scripts/eco_metal/spef_drop.py]
 file mkdir $eco_dir/flow $eco_dir/reports
 
 # Net of the spare tie cell of a value nearest to a point
@@ -287,11 +288,32 @@ proc read_net_list {path} {
     return $names
 }
 
-proc load_timing {spef} {
-    global flow_corners
-    estimate_parasitics -placement
-    if {$spef eq ""} return
-    foreach corner $flow_corners { read_spef -corner $corner $spef }
+# Parasitics for timing before routing: the base's SPEF for every net that
+# keeps its pins, placement estimates for the touched nets. read_spef
+# clears the parasitics of every net that it lacks, so the estimates of the
+# touched nets are merged into a copy of the base's SPEF and read with it.
+proc load_timing {spef touched} {
+    global flow_corners eco_dir spef_tool
+    if {$spef eq ""} {
+        estimate_parasitics -placement
+        return
+    }
+    if {[llength $touched] == 0} {
+        foreach corner $flow_corners { read_spef -corner $corner $spef }
+        return
+    }
+    set names $eco_dir/flow/touched_now.txt
+    set handle [open $names w]
+    puts $handle [join $touched "\n"]
+    close $handle
+    # The estimate is written once for each corner, as estimate_CORNER.spef
+    estimate_parasitics -placement -spef_file $eco_dir/flow/estimate.spef
+    foreach corner $flow_corners {
+        set estimate $eco_dir/flow/estimate_$corner.spef
+        set merged $eco_dir/flow/merged_$corner.spef
+        puts [exec python3 $spef_tool $spef $names $merged --add $estimate]
+        read_spef -corner $corner $merged
+    }
 }
 
 proc free_spares {pattern} {
@@ -363,10 +385,11 @@ if {$eco_step eq "repair"} {
     load_constraints func
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set spef $::env(ECO_SPEF)
-    load_timing $spef
-
     set changed {}
     foreach name [read_net_list $eco_dir/flow/changed_nets.txt] { dict set changed $name 1 }
+    set touched {}
+    foreach name [read_net_list $eco_dir/flow/touched_nets.txt] { dict set touched $name 1 }
+    load_timing $spef [dict keys $touched]
     set spare_report [open $eco_dir/reports/spares.rpt a]
     puts $spare_report ""
     puts $spare_report "Timing repair with spare buffers"
@@ -457,7 +480,8 @@ if {$eco_step eq "repair"} {
                 error "eco_metal: no free spare buffer left for $name"
             }
         }
-        load_timing $spef
+        set touched [dict merge $touched $changed]
+        load_timing $spef [dict keys $touched]
     }
     set failing [failing_paths]
     if {[llength $failing] > 0} {
@@ -470,8 +494,8 @@ if {$eco_step eq "repair"} {
         set handle [open $eco_dir/flow/changed_nets.txt w]
         puts $handle [join [lsort [dict keys $changed]] "\n"]
         close $handle
-        set handle [open $eco_dir/flow/touched_nets.txt a]
-        puts $handle [join [lsort [dict keys $changed]] "\n"]
+        set handle [open $eco_dir/flow/touched_nets.txt w]
+        puts $handle [join [lsort [dict keys $touched]] "\n"]
         close $handle
         write_db $eco_dir/flow/patched.odb
         write_def $eco_dir/flow/patched.def
@@ -494,8 +518,9 @@ if {$eco_step eq "timing"} {
     load_constraints $mode
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-    # Nets absent from the SPEF keep their placement estimates
-    load_timing $::env(ECO_SPEF)
+    set touched {}
+    if {$::env(ECO_TIMING_TAG) ne "final"} { set touched [read_net_list $eco_dir/flow/touched_nets.txt] }
+    load_timing $::env(ECO_SPEF) $touched
 
     set nets [get_nets -quiet [read_net_list $eco_dir/flow/changed_nets.txt]]
 
