@@ -102,10 +102,14 @@ A miss through a changed net is closed with spares as well. On a setup miss
 the changed net with the longest stage on the path gets a spare buffer: a net
 of the release that the patch loads keeps its old loads, and the patch's
 pins go behind a buffer beside its driver, while a patch net is split at its
-middle. A hold miss takes a spare delay cell in front of the sink. Timing
-before routing reads the release's SPEF for every net that keeps its pins
-and placement estimates for the changed ones. A base without a SPEF (a placed
-database) is timed with ideal clocks and is not repaired.
+middle. A hold miss takes a spare delay cell in front of the sink.
+
+Timing before routing reads the release's SPEF for every net that keeps its
+pins and placement estimates for the nets that the patch touched. Note that
+``read_spef`` clears the parasitics of every net that the file lacks, so the
+estimates are written as SPEF, converted to the release's units and merged
+into a copy of its SPEF (``scripts/eco_metal/spef_drop.py``). A base without
+a SPEF (a placed database) is timed with ideal clocks and is not repaired.
 
 4. Routing and Final Views
 ==========================
