@@ -186,6 +186,9 @@ def main():
     if failures:
         write_report(args.out, report, changed, failures, None, started)
         sys.exit("logic_diff: FAIL, the change needs more than new wiring and spare gates")
+    if not changed:
+        write_report(args.out, report, changed, failures, None, started)
+        sys.exit("logic_diff: no compare point changed, so the database needs no ECO")
 
     # ------------------------------------------------------------------
     # Patch forms
