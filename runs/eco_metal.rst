@@ -1,0 +1,193 @@
+.. ===========================================================================
+.. eco_metal.rst : rehearsal of the metal-only ECO on spare cells
+.. ===========================================================================
+
+==================================================
+Run Record: Metal-Only ECO Rehearsal (eco_metal)
+==================================================
+
+1. Result
+=========
+
+Run eco_metal took one small RTL change through ``make eco-metal`` on the
+final database of a release 1.1 working run, which holds 53 spare clusters
+(its final folder copied to ``build/base_final``; func SS setup +5.7 ps,
+FF hold +6.4 ps on its own SPEF). The branch was at commit de815fa. The
+patch was not committed. The make target ran from the copy of the tree to
+GDS in 18 min 57 s (4 threads, 6.7 GB peak) and exited 0:
+
+- one changed register, ``u_regs.floor_q16[7]``, patched by one spare
+  XNOR2xp5 (``spare_046_xnor_0``) that flips its old data net by the reset;
+- 4 nets rerouted in 96 s with 0 router violations, and 104,764 held nets
+  equal to the patched database's (``eco_splice: PASS``);
+- the patched netlist proved equal to the resynthesised one (0 of 13,666
+  compare points changed), 0 cells outside the approved list;
+- ``signoff run signoff/hawkbit_pqe_eco.toml --only frozen,equiv,goals``:
+  ``frozen`` and ``equiv`` PASS, the four ECO goals pass, and the three
+  locked goals had no figure in that partial run (section 5).
+
+The ECO database misses setup by 5.7 ps at SS in the func mode after
+routing, on the write path into the patched register, where the timing
+before routing had read +9.7 ps (section 4). It is not signed off. A first
+attempt with another patch stopped in the procedure's own timing repair
+(section 6).
+
+2. Patch
+========
+
+The patch changes the reset value of the FLOOR register from 256 to 384,
+which sets bit 7 in reset. It edits three lines: the reset assignment of
+``floor_q16`` in ``rtl/pqe_regs.sv``, the default of setting 6 in
+``tb/pqe_tb_pkg.sv`` and ``FLOOR`` in ``model/pqe_model.py``. It was kept as
+``eco/floor_reset.patch`` in the working copy and was not committed.
+
+Yosys names each flop after its register with its type appended, and the
+new reset value renames ``u_regs.floor_q16[7]$_SDFFE_PP0P_`` to
+``...$_SDFFE_PP1P_``. The first trial on release 1.0 therefore saw a
+register only in the new netlist and stopped; registers now pair by name
+without that suffix.
+
+3. Logic Difference
+===================
+
+Before a database with spares existed, the step was run on the final
+netlist of release 1.0 against resynthesised copies of the committed tree.
+Synthesis of a copy took 1 min 46 s (0.6 GB), and an unpatched copy
+repeated the released synthesis byte for byte. The table below gives what
+the step reported.
+
+=======================================  =========================  ==================================  =======
+Copy                                     Changed points             Patch                               Time
+=======================================  =========================  ==================================  =======
+unpatched                                none of 13,666, all        none (``--check-only`` exits 0)     31 s
+                                         proved by one ABC miter
+ID revision 0x5051_4501 to 0x5051_4502   ``u_regs.ack_rdata[0]``,   each flipped by an AND of two       104 s
+                                         ``u_regs.ack_rdata[1]``    database nets (3 or 4 gates)
+FLOOR reset value 256 to 384             ``u_regs.floor_q16[7]``    flipped by the reset net (1 gate)   65 s
+=======================================  =========================  ==================================  =======
+
+With the ID revision patch, ``--check-only`` exits 1 and lists the two
+read-data bits, the failure that a wrong patch must give. The flip of the ID
+bits needed patterns seeded around the change: a read of address 0x000 is
+too rare for 2,048 random patterns, and before the seeding every flip cover
+failed its proof and the cone form took 36 gates above 71 cut nets.
+
+In the rehearsal the step read the database netlist (103,145 gates, 11,879
+flops with the 53 spare flops left out) and the new one (91,545 gates), and
+took 66 s:
+
+.. code-block:: text
+
+   logic_diff: points round 1: 1 changed by simulation, 13665 to prove: proved
+   logic_diff:   changed R:u_regs.floor_q16\[7\]
+   logic_diff: patch round 1: 0 wired, 1 flipped, 0 by cone of 0 gates above 0 cut nets: proved
+   spare_plan:    1 XNOR2xp5_ASAP7_75t_L in the patch
+
+4. Spares, Routing and Timing
+=============================
+
+The spare gate lies 11.7 um from the mean of its neighbours (the old data
+driver, the reset synchroniser's output and the register). Four nets
+changed: the old data net and the reset net, which gained the spare's
+inputs, the new data net, and the cluster's tie net, which lost them. The
+steps took the times below.
+
+=============================================  ==========
+Step                                           Time
+=============================================  ==========
+copy, patch and synthesis of the copy          1 min 45 s
+logic difference                               66 s
+spare mapping and plan                         7 s
+patch session                                  21 s
+timing repair session (nothing to repair)      1 min 46 s
+proof of the patched netlist                   61 s
+timing before routing, func and shift          3 min 52 s
+held-net route (96 s of routing) and compare   2 min 36 s
+final views, SPEF, timing after routing, GDS   6 min 15 s
+=============================================  ==========
+
+Timing before routing read the base's SPEF with the touched nets estimated,
+and after routing the ECO's own extraction, in OpenROAD with both corners.
+The table below compares the two; the patch columns are the worst paths
+through the changed nets.
+
+=================  ===============  ===============  ===============  ===============
+Figure (ps)        Before, SS       Before, FF       After, SS        After, FF
+=================  ===============  ===============  ===============  ===============
+func setup         +5.7             +200.9           -5.7             +200.9
+func hold          +15.7            +6.4             +15.7            +6.4
+func patch setup   +9.7             +225.8           -5.7             +226.1
+func patch hold    +57.4            +23.9            +56.9            +23.6
+shift setup        +57.1            +257.3           +57.1            +257.3
+shift hold         +25.6            +6.7             +25.6            +6.7
+=================  ===============  ===============  ===============  ===============
+
+The failing path runs from ``u_regs.access_addr[4]`` through the register
+write decode to the old data driver (an AOI21xp5 that now drives 5.2 fF of
+wire to the spare) and the spare XNOR (67.2 ps, 103 ps of slew) into
+``u_regs.floor_q16[7]/D``. The estimate of the two touched nets read 15.4 ps
+too well, so the repair before routing, whose margin is 0, did nothing.
+
+A first version of the timing before routing read the base's SPEF after the
+estimate. ``read_spef`` clears the parasitics of every net that the file
+lacks, so the changed nets had no wire at all: on a trial database that
+version reported +57.0 ps through the patch, and +20.3 ps after routing. The
+estimates are now merged into a copy of the SPEF (+17.9 ps on that trial).
+
+5. Sign-Off
+===========
+
+``signoff run signoff/hawkbit_pqe_eco.toml -D eco=floor_reset -D
+base=build/base_final --only frozen,equiv,goals`` on the ECO's final
+database and GDS gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 78 s
+         note: compared only with scan_en = 0, test_mode = 0
+         note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  frozen       3 of 3 items passed, 130 s
+   ERROR goals        4 of 7 items passed, 0 s
+         error pixel_rate_per_lane: this run measured no figure bench_pixels_per_kcycle; ...
+         error bench_max_score_latency: this run measured no figure bench_max_score_latency; ...
+         error die_area_um2: this run measured no figure die_area_um2; ...
+   SIGNOFF FAIL hawkbit_pqe_eco-floor_reset (not signed off): 2 passed; failed: goals; not run: ...
+
+``equiv`` proved all 11,879 registers' next states, 102 outputs and 1,752
+SRAM inputs of the ECO's netlist equal to the resynthesised copy. ``frozen``
+found 0 changes in the base layers, pins and outline against the base
+database, with the figures cells_added, cells_removed, cells_resized and
+cells_moved all 0 and nets_rerouted 4. The four goals of the ECO (no cell
+added, removed, moved or resized) passed. The three locked goals need the
+bench and the placement check, which this partial run left out, so
+``goals`` ended in error and the verdict is FAIL, as a run with ``--only``
+that leaves out a goal's figure must end.
+
+6. First Attempt
+================
+
+The first rehearsal used the ID revision patch. The difference step and the
+mapping worked as on release 1.0 (4 spare gates), but the read-data path
+into ``u_regs.ack_rdata[1]`` had only +17.4 ps in the base, and the flip puts
+an XNOR on its late end. The repair session saw -118.5 ps and put 8 spare
+buffers on the slowest changed stages in four rounds, which made it worse
+(-208.4 ps), and it stopped with ``eco_metal: 2 paths through the changed
+nets still miss after 4 rounds``. No database was written (10 min 21 s).
+
+7. Not Checked
+==============
+
+- The bench and gate simulation were not run on the patched RTL or the ECO
+  netlist, and ``design``, ``rtl``, ``slack``, ``routing``, ``drc`` and
+  ``lvs`` were not run on the ECO database. Timing is OpenROAD's, not the
+  sign-off's.
+- The setup miss of 5.7 ps is open. The repair before routing needs a
+  setup margin for the estimates' error, or a repair after routing, and a
+  round that makes the slack worse should be undone.
+- The flip form puts its gate on the end of the old path, so a change on a
+  path with less slack than a spare stage (the ID register read) needs
+  another form.
+- On the trial database, where spare cells had been put into the fill of
+  the routed release 1.0, a 62-gate cone patch left 11 router violations
+  after 20 minutes and was stopped. Spares placed before routing, as in
+  release 1.1, routed clean in both runs here.
