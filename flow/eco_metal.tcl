@@ -11,6 +11,7 @@ set eco_name  $::env(ECO_NAME)
 set eco_step  $::env(ECO_STEP)
 set spare_prefix spare_
 set eco_repair_rounds 4
+set eco_setup_margin_ps 20
 set spef_tool [file normalize [file dirname [info script]]/../scripts/eco_metal/spef_drop.py]
 file mkdir $eco_dir/flow $eco_dir/reports
 
@@ -394,8 +395,10 @@ if {$eco_step eq "repair"} {
     puts $spare_report ""
     puts $spare_report "Timing repair with spare buffers"
     set inserted 0
-    # Trials may ask for a margin (ECO_REPAIR_MARGIN, ps)
-    set margin [expr {[info exists ::env(ECO_REPAIR_MARGIN)] ? $::env(ECO_REPAIR_MARGIN) : 0}]
+    # Setup is repaired to a margin, since the estimates of the touched nets
+    # read 15 ps better than their routed wires on one rehearsal path.
+    # Hold keeps none, so that only real misses take delay cells.
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $eco_setup_margin_ps}]
     set slow_corner [lindex $flow_corners 0]
     set fast_corner [lindex $flow_corners end]
 
@@ -411,13 +414,17 @@ if {$eco_step eq "repair"} {
     # where stage is the changed net of a setup path with the longest stage
     # (from the input before its driver to its sink) and that sink.
     proc failing_paths {} {
-        global changed slow_corner fast_corner margin
+        global changed slow_corner fast_corner setup_margin eco_loads
         set nets [get_nets -quiet [dict keys $changed]]
         set result {}
-        foreach {delay corner} [list max $slow_corner min $fast_corner] {
+        foreach {delay corner margin} [list max $slow_corner $setup_margin min $fast_corner 0] {
             foreach path [find_timing_paths -through $nets -path_delay $delay -corner $corner \
                               -group_path_count 10 -endpoint_path_count 1 -slack_max $margin] {
+                # A net of the release that the patch loads is preferred:
+                # its driver then sees its old load again, and the patch's
+                # far pins get a sharp edge.
                 set best ""
+                set loaded ""
                 set previous ""
                 foreach point [get_property $path points] {
                     set pin [get_property $point pin]
@@ -425,13 +432,14 @@ if {$eco_step eq "repair"} {
                     set arrival [get_property $point arrival]
                     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
                     if {$previous ne "" && $net ne "NULL" && [dict exists $changed [$net getName]]} {
-                        set stage [expr {$arrival - $previous}]
-                        if {$best eq "" || $stage > [lindex $best 0]} {
-                            set best [list $stage $net [sta::sta_to_db_pin $pin]]
-                        }
+                        set stage [list [expr {$arrival - $previous}] $net [sta::sta_to_db_pin $pin]]
+                        if {$best eq "" || [lindex $stage 0] > [lindex $best 0]} { set best $stage }
+                        if {[dict exists $eco_loads [$net getName]] && \
+                            ($loaded eq "" || [lindex $stage 0] > [lindex $loaded 0])} { set loaded $stage }
                     }
                     set previous $arrival
                 }
+                if {$loaded ne ""} { set best $loaded }
                 lappend result [list $delay [get_property $path slack] \
                     [sta::sta_to_db_pin [get_property $path endpoint]] $best]
             }
@@ -439,9 +447,25 @@ if {$eco_step eq "repair"} {
         return $result
     }
 
+    # Worst setup slack among failing paths, or "" when none fails setup
+    proc worst_setup {failing} {
+        set worst ""
+        foreach item $failing {
+            lassign $item delay slack
+            if {$delay eq "max" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+        }
+        return $worst
+    }
+
+    set previous ""
     for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
         set failing [failing_paths]
         if {[llength $failing] == 0} break
+        set worst [worst_setup $failing]
+        if {$previous ne "" && $worst ne "" && $worst < $previous - 1.0} {
+            error "eco_metal: spare buffers made setup worse ([format %.1f $previous] to [format %.1f $worst] ps)"
+        }
+        set previous $worst
         set done {}
         foreach item $failing {
             lassign $item delay slack iterm stage
@@ -483,9 +507,15 @@ if {$eco_step eq "repair"} {
         set touched [dict merge $touched $changed]
         load_timing $spef [dict keys $touched]
     }
+    # Only a real miss stops the session; one inside the margin is reported
+    set margin_left [worst_setup [failing_paths]]
+    set setup_margin 0
     set failing [failing_paths]
     if {[llength $failing] > 0} {
         error "eco_metal: [llength $failing] paths through the changed nets still miss after $eco_repair_rounds rounds"
+    }
+    if {$margin_left ne ""} {
+        puts "eco_metal: setup through the changed nets [format %.1f $margin_left] ps, inside the margin"
     }
     puts $spare_report [format "%-34s %8d" "spare buffers inserted" $inserted]
     close $spare_report
