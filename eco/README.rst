@@ -98,11 +98,16 @@ inputs leave the cluster's tie net, and the rewired pins leave their old nets,
 whose logic stays in place unread. Dont_touch is lifted only while a pin is
 moved.
 
-A miss through a changed net is closed with spares as well. On a setup miss
-the changed net with the longest stage on the path gets a spare buffer: a net
-of the release that the patch loads keeps its old loads, and the patch's
-pins go behind a buffer beside its driver, while a patch net is split at its
-middle. A hold miss takes a spare delay cell in front of the sink.
+A miss through a changed net is closed with spares as well. Setup is
+repaired to a margin of 20 ps, since the estimates before routing read
+15.4 ps better than the routed wires on one rehearsal path, and hold to
+none. On a setup path the net of the release that the patch loads with the
+longest stage gets a spare buffer beside its driver, which takes over the
+patch's pins, so the driver sees its old load again. A path with no such net
+has its slowest patch net split at the middle. A hold miss takes a spare
+delay cell in front of the sink. A round that makes setup worse stops the
+session, and so does a real miss left after four rounds; a path left inside
+the margin is only reported.
 
 Timing before routing reads the release's SPEF for every net that keeps its
 pins and placement estimates for the nets that the patch touched. Note that
