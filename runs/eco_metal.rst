@@ -29,8 +29,9 @@ GDS in 18 min 57 s (4 threads, 6.7 GB peak) and exited 0:
 The ECO database misses setup by 5.7 ps at SS in the func mode after
 routing, on the write path into the patched register, where the timing
 before routing had read +9.7 ps (section 4). It is not signed off. A first
-attempt with another patch stopped in the procedure's own timing repair
-(section 6).
+attempt with another patch stopped in the procedure's own timing repair,
+and a repeat of this patch with a setup margin stopped because its spare
+buffer made the path worse (section 6).
 
 2. Patch
 ========
@@ -163,8 +164,8 @@ bench and the placement check, which this partial run left out, so
 ``goals`` ended in error and the verdict is FAIL, as a run with ``--only``
 that leaves out a goal's figure must end.
 
-6. First Attempt
-================
+6. Other Attempts
+=================
 
 The first rehearsal used the ID revision patch. The difference step and the
 mapping worked as on release 1.0 (4 spare gates), but the read-data path
@@ -174,6 +175,25 @@ buffers on the slowest changed stages in four rounds, which made it worse
 (-208.4 ps), and it stopped with ``eco_metal: 2 paths through the changed
 nets still miss after 4 rounds``. No database was written (10 min 21 s).
 
+After the run of section 1, the repair took a setup margin of 20 ps (the
+estimate's error seen in section 4), preference for a loaded net of the
+release, and a stop on a round that worsens setup (commit a111b06). The same
+patch then ran again up to the repair (6 min 31 s). The repair put the
+nearest spare BUFx4 beside the old data driver, and the estimate fell from
++9.7 to -25.8 ps:
+
+.. code-block:: text
+
+   eco_metal: setup slack 9.7 ps, slowest changed stage 55.1 ps on _014028_
+   Error: eco_metal.tcl, 536 eco_metal: spare buffers made setup worse (9.7 to -25.8 ps)
+
+The nearest free XNOR2xp5 to ``u_regs.floor_q16[7]`` lies 14.4 um away
+(Manhattan), and the nearest XOR2xp5 14.6 um, so no choice of spare brings
+the gate nearer to this register. With clusters that far apart, a change on
+a path with less than about 20 ps of slack cannot be made by spares alone,
+and the procedure now stops before routing on it. The database of section 1
+remains in ``build/eco/floor_reset/final``.
+
 7. Not Checked
 ==============
 
@@ -181,9 +201,9 @@ nets still miss after 4 rounds``. No database was written (10 min 21 s).
   netlist, and ``design``, ``rtl``, ``slack``, ``routing``, ``drc`` and
   ``lvs`` were not run on the ECO database. Timing is OpenROAD's, not the
   sign-off's.
-- The setup miss of 5.7 ps is open. The repair before routing needs a
-  setup margin for the estimates' error, or a repair after routing, and a
-  round that makes the slack worse should be undone.
+- The setup miss of 5.7 ps is open. A round of the repair that makes setup
+  worse stops the session but is not undone, and there is no repair after
+  routing.
 - The flip form puts its gate on the end of the old path, so a change on a
   path with less slack than a spare stage (the ID register read) needs
   another form.
