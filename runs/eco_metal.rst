@@ -11,8 +11,9 @@ Run Record: Metal-Only ECO Rehearsal (eco_metal)
 
 Run eco_metal took one small RTL change through ``make eco-metal`` on the
 final database of a release 1.1 working run, which holds 53 spare clusters
-(its final folder copied to ``build/base_final``; func SS setup +5.7 ps,
-FF hold +6.4 ps on its own SPEF). The branch was at commit de815fa. The
+(its final folder copied to ``build/base_final``), and whose worst func
+setup at SS is +5.7 ps on its own SPEF in OpenROAD. The branch was at commit
+de815fa. The
 patch was not committed. The make target ran from the copy of the tree to
 GDS in 18 min 57 s (4 threads, 6.7 GB peak) and exited 0:
 
@@ -103,8 +104,8 @@ patch session                                  21 s
 timing repair session (nothing to repair)      1 min 46 s
 proof of the patched netlist                   61 s
 timing before routing, func and shift          3 min 52 s
-held-net route (96 s of routing) and compare   2 min 36 s
-final views, SPEF, timing after routing, GDS   6 min 15 s
+held-net route (96 s of routing) and compare   2 min 48 s
+final views, SPEF, timing after routing, GDS   6 min 11 s
 =============================================  ==========
 
 Timing before routing read the base's SPEF with the touched nets estimated,
