@@ -33,12 +33,13 @@ Step   Tool                                Result in build/eco/NAME
 3      scripts/eco_metal/logic_diff.py     ``diff/``: changed points, ``patch.v``, proofs
 4      Yosys and ABC on the spare masters  ``map/mapped.v`` and ``map/plan.txt``
 5      OpenROAD, flow/eco_metal.tcl        ``flow/patched.odb``, ``.def``, ``.v`` and the
-                                           list of changed nets
+                                           list of changed nets, with spare buffers where
+                                           timing needs them
 6      logic_diff.py --check-only          ``check/``: the patched netlist proved equal to
                                            the resynthesised one
 7      flow/eco_metal.tcl (timing)         ``reports/timing_placed_*.rpt``
 8      flow/eco_route.tcl                  ``route/spliced.def``, every other net unchanged
-9      flow/eco_metal.tcl (final), KLayout ``final/``: database with its fill, DEF, netlists,
+9      flow/eco_metal.tcl, KLayout         ``final/``: database with its fill, DEF, netlists,
                                            SPEF, GDS, and ``reports/timing_final_*.rpt``
 =====  ==================================  ===================================================
 
