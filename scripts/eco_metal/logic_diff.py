@@ -336,12 +336,6 @@ def main():
             outputs.append((left, blif.net(new, "b", net), inverted))
             checks.append(("cut", net))
         verdict, detail = nl.prove(blif, outputs, os.path.join(args.out, "proofs"), f"cuts_{round_number}")
-        if os.environ.get("LOGIC_DIFF_DEBUG"):
-            for key in changed:
-                if forms[key][0] == "flip":
-                    old_value = database_values[old_nets[key]]
-                    delta = new_values[roots[key]] ^ old_value
-                    log(f"  flip {key}: cover {forms[key][2]}, delta ones {bin(delta).count('1')} of {mask.bit_length()}")
         shapes = {shape: sum(form[0] == shape for form in forms.values()) for shape in ("wire", "flip", "cone")}
         log(f"patch round {round_number}: {shapes['wire']} wired, {shapes['flip']} flipped, {shapes['cone']} by "
             f"cone of {len(gates)} gates above {len(cuts)} cut nets: {verdict}")
