@@ -96,7 +96,7 @@ endef
 $(eval $(call stage,scan,$(SYNTH_NETLIST),flow/scan.tcl,Scan))
 $(eval $(call stage,floorplan,$(FLOW_DIR)/scan.odb,flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl,Floorplan))
 $(eval $(call stage,pdn,$(FLOW_DIR)/floorplan.odb,flow/pdn.tcl,Floorplan Power))
-$(eval $(call stage,global_place,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl flow/geometry.tcl flow/pins.tcl flow/stitch.tcl constraints/hawkbit_pqe.sdc,Scan Floorplan Placement))
+$(eval $(call stage,global_place,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl flow/geometry.tcl flow/pins.tcl flow/stitch.tcl flow/spares.tcl constraints/hawkbit_pqe.sdc,Scan Floorplan Placement Spares))
 $(eval $(call stage,place,$(FLOW_DIR)/global_place.odb,flow/place.tcl constraints/hawkbit_pqe.sdc,Placement))
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb,flow/cts.tcl constraints/hawkbit_pqe.sdc,Placement Clocks))
 $(eval $(call stage,grt,$(FLOW_DIR)/cts.odb,flow/grt.tcl constraints/hawkbit_pqe.sdc,Placement Clocks Routing))
@@ -241,14 +241,16 @@ reports: $(REPORTS)/place_func.rpt $(REPORTS)/place_cells.rpt $(REPORTS)/grt_fun
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# Cells coloured by unit, from the final DEF of a finished run, named after
-# the run. The DEF is read where it lies and never rebuilt, so a run kept in
+# Cells coloured by unit (PICTURE_MODE units) or with the spare clusters
+# marked (spares), from the final DEF of a finished run, named after the run. The DEF is read where it lies and never rebuilt, so a run kept in
 # another folder is drawn with PICTURE_DEF.
 PICTURE_DEF ?= $(FINAL)/hawkbit_pqe.def
 
+PICTURE_MODE ?= units
+
 picture:
 	@test -n "$(PICTURE_RUN)" || { echo "picture: set PICTURE_RUN to the name of the run"; exit 1; }
-	scripts/layout_picture.sh --units $(PICTURE_DEF) runs/pictures/units_$(PICTURE_RUN).png
+	scripts/layout_picture.sh --$(PICTURE_MODE) $(PICTURE_DEF) runs/pictures/$(PICTURE_MODE)_$(PICTURE_RUN).png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -809,3 +809,51 @@ sign-off in run closure.
 The port budgets count from the mean clock arrival at the registers, so the
 SDC is read again once the tree is built, and the registers on port paths
 must lie within 5% of the period of that mean.
+
+14.5 Spare cells
+----------------
+
+Spare cells let a functional fix made after the base layers be built in metal
+alone. They stand in clusters of 19 cells, and each cluster holds what a
+small fix needs. Every master is LVT, because a metal fix cannot swap
+thresholds afterwards. The following table lists one cluster.
+
+==================  ========  ====================================================
+Master              Count     Use in a fix
+==================  ========  ====================================================
+INVx1               2         polarity, and the inverted input of a mux or reset
+NAND2xp5            2         AND and OR functions, with the inverters
+NOR2xp67            2         the synchronous reset of a spare flop (D and reset)
+AOI21xp5, OAI21xp5  1 each    a register enable or a two-input mux term
+AOI22xp5, OAI22xp5  1 each    a two-input mux in one cell
+XOR2xp5, XNOR2xp5   1 each    parity, compare and toggle logic
+BUFx2, BUFx4        1 each    a long new wire, or a repeater on it
+HB1xp67, HB3xp67    1 each    hold on a new short path
+TIEHIx1, TIELOx1    1 each    constants; every spare input rests on the low tie
+SDFHx1              1         a new register on core_clk, in a scan chain
+==================  ========  ====================================================
+
+No gate has more than two transistors in series, so each one is on the
+approved list (section 11). The kit has no scan flop with a reset, so a spare
+register's synchronous reset is built from a spare NOR2 or AOI21 ahead of its
+D. The spare flop is stitched into one of the eight chains like every other
+core_clk flop, with only its D tied, so the block stays full scan and each
+chain stays balanced.
+
+The number of spares is 1% of the logic cells, which is the usual share. The
+scan netlist holds 91,671 logic cells, so the flow builds 48 clusters, or 912
+cells with 83 um2 of cell area (0.4% of the free area). Every unit with at
+least 300 cells gets clusters in proportion to its cells. The evaluator and
+the pool count twice, since every timing repair of the run records so far
+fell in their paths. Within a unit the clusters sit at the centres of a
+k-means split of its cells after the first placement, each on two rows clear
+of the macro halos. They are fixed through global placement and legalised
+with the other cells. Each cluster has its own ties, so no tie net crosses
+the block. Spare gates, ties and tie nets carry dont_touch, which keeps repair
+off them. The flop does not, since the tree builder stops on a dont_touch
+sink.
+
+Every spare instance is named ``spare_NNN_KIND_I`` (ties ``spare_NNN_tiehi``
+and ``spare_NNN_tielo`` on nets ``spare_NNN_one`` and ``spare_NNN_zero``, the
+flop ``spare_NNN_flop``), where NNN is the cluster. ``reports/spares.rpt``
+of the global placement stage lists each cluster's unit and place.

@@ -6,6 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/geometry.tcl
 source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/stitch.tcl
+source [file dirname [info script]]/spares.tcl
 
 read_db $flow_dir/pdn.odb
 apply_dont_use
@@ -40,6 +41,15 @@ stitch_chains [expr {$scan_chains - 1}] $scan_apb_chain
 # same placement did not confirm (no overflow, 22% of the tracks used).
 global_placement -timing_driven -density $place_density \
     -pad_left $global_padding -pad_right $global_padding
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Spare clusters go in once the logic is placed, so that they leave its
+# global placement as it was. The chains are then stitched again by the
+# final locations, with the spare flops among them.
+create_spares
+stitch_chains [expr {$scan_chains - 1}] $scan_apb_chain
 
 # Legal cells sit on their rails, so the checks that CI runs on this
 # database see the supplies and keep-outs as placement will leave them.

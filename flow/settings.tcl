@@ -119,6 +119,40 @@ set max_fanout       32
 set place_slew_pct   40
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# One cluster holds what a small fix in metal needs: inverters, two-input
+# NAND and NOR, AOI and OAI of at most two in series, XOR and XNOR, buffers
+# of two strengths and two delay cells for hold, ties of both polarities and
+# one scan flop. LVT, since a metal fix cannot swap thresholds later.
+set spare_prefix     spare_
+set spare_gates {
+    inv   INVx1_ASAP7_75t_L     2
+    nand  NAND2xp5_ASAP7_75t_L  2
+    nor   NOR2xp67_ASAP7_75t_L  2
+    aoi21 AOI21xp5_ASAP7_75t_L  1
+    oai21 OAI21xp5_ASAP7_75t_L  1
+    aoi22 AOI22xp5_ASAP7_75t_L  1
+    oai22 OAI22xp5_ASAP7_75t_L  1
+    xor   XOR2xp5_ASAP7_75t_L   1
+    xnor  XNOR2xp5_ASAP7_75t_L  1
+    buf   BUFx2_ASAP7_75t_L     1
+    bufx4 BUFx4_ASAP7_75t_L     1
+    hb1   HB1xp67_ASAP7_75t_L   1
+    hb3   HB3xp67_ASAP7_75t_L   1
+}
+set spare_flop       SDFHx1_ASAP7_75t_L
+set spare_tie_high   TIEHIx1_ASAP7_75t_L
+set spare_tie_low    TIELOx1_ASAP7_75t_L
+
+# Spare cells as a share of the logic cells, and the units where the run
+# records place most fixes (the evaluator's and the pool's timing paths)
+set spare_share_pct  1.0
+set spare_weights    {g_eval* 2.0  u_pool 2.0}
+set spare_min_unit_cells 300
+set spare_label_pins 8
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 # SLVT buffers on M5 keep the insertion delay, and with it the OCV share of

@@ -1,7 +1,7 @@
 # ============================================================================
 # layout_picture.py : PNG of a placed or routed DEF
 # ============================================================================
-# Usage: $PYTHON_EXE scripts/layout_picture.py [--units] DESIGN.def OUT.png
+# Usage: $PYTHON_EXE scripts/layout_picture.py [--units|--spares] DESIGN.def OUT.png
 
 import collections
 import os
@@ -11,8 +11,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-units_mode = "--units" in sys.argv[1:]
-def_path, png_path = [arg for arg in sys.argv[1:] if arg != "--units"]
+spares_mode = "--spares" in sys.argv[1:]
+units_mode = "--units" in sys.argv[1:] or spares_mode
+def_path, png_path = [arg for arg in sys.argv[1:] if arg not in ("--units", "--spares")]
+spare_prefix = "spare_"
+spare_colour = 0xd00000
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_files = [
     os.path.join(lef_dir, name)
@@ -212,6 +215,16 @@ def units_picture():
     add_layer(db.Region(notch), 0xa0a0a0, 0xa0a0a0, 5, 0)
     add_layer(outline.edges(), 0x000000, 0x000000, 0, 2)
 
+    # Spare clusters, drawn 1.5 um larger so that they show at this scale
+    if spares_mode:
+        spares = db.Region()
+        for name, box in cells:
+            if name.startswith(spare_prefix):
+                spares.insert(box)
+        if spares.is_empty():
+            sys.exit(f"layout_picture: no cell named {spare_prefix}* in {def_path}")
+        add_layer(spares.sized(1500).merged(), spare_colour, 0x000000, 0, 1)
+
     # Legend below the die, in three columns
     generator = db.TextGenerator.default_generator()
     text_height = 3.6
@@ -220,6 +233,8 @@ def units_picture():
     legend_top = die.bottom / 1000.0 - 5.0
     entries = [(label, colour) for label, colour, prefixes in unit_groups]
     entries += [other_label, ("SRAM macro", macro_colour)]
+    if spares_mode:
+        entries.append(("spare cluster", spare_colour))
     text = db.Region()
     for number, (label, colour) in enumerate(entries):
         column, row = number % 3, number // 3

@@ -2,17 +2,17 @@
 # ============================================================================
 # layout_picture.sh : layout picture of a flow database
 # ============================================================================
-# Usage: scripts/layout_picture.sh [--units] DESIGN.odb|DESIGN.def OUT.png
+# Usage: scripts/layout_picture.sh [--units|--spares] DESIGN.odb|DESIGN.def OUT.png
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 mode=()
-if [[ ${1:-} == --units ]]; then
-    mode=(--units)
+if [[ ${1:-} == --units || ${1:-} == --spares ]]; then
+    mode=($1)
     shift
 fi
 if [[ $# -ne 2 ]]; then
-    echo "usage: scripts/layout_picture.sh [--units] DESIGN.odb|DESIGN.def OUT.png" >&2
+    echo "usage: scripts/layout_picture.sh [--units|--spares] DESIGN.odb|DESIGN.def OUT.png" >&2
     exit 2
 fi
 design=$1
