@@ -108,9 +108,11 @@ $(FLOW_DIR)/grt.guide: $(FLOW_DIR)/grt.odb ;
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # Extraction rewrites the routed wires in memory, so the routed database is
-# extracted in a session of its own ahead of the repair session. The audit
+# extracted in a session of its own ahead of the repair session. The repair
+# session starts the held-net route of flow/eco_route.tcl itself. The audit
 # of the approved list fails the stage.
-ECO_INPUTS := $(FLOW_DIR)/route.odb flow/eco.tcl constraints/hawkbit_pqe.sdc $(SETUP)
+ECO_INPUTS := $(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_splice.tcl \
+              constraints/hawkbit_pqe.sdc $(SETUP)
 
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb $(CELL_DIR)/dont_use.txt FORCE
 	$(call stamp,$@,$(ECO_INPUTS),$(call settings,Design Placement Clocks Routing ECO))

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/settings.tcl
 set flow_corners $cts_corners
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_splice.tcl
 
 # A last session (ECO_SWAP set) reads the stage's own eco.odb with the SPEF
 # of its wires and takes any setup that rerouting lost by threshold swaps
@@ -31,6 +32,13 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     exit
+}
+
+# DEF of route.odb, against which the held nets are compared
+if {!$eco_swap} {
+    file delete -force $flow_dir/eco
+    file mkdir $flow_dir/eco
+    write_def $flow_dir/eco/route.def
 }
 
 apply_dont_use
@@ -103,9 +111,16 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set locations [$inst getName] [$inst getLocation]
 }
-set pin_counts {}
+
+# Returns the pins of a net as a sorted list of names
+proc net_pins {net} {
+    set pins [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]
+    foreach port [$net getBTerms] { lappend pins [list PIN [$port getName]] }
+    return [lsort $pins]
+}
+set net_pins {}
 foreach net [$block getNets] {
-    dict set pin_counts [$net getName] [llength [$net getITerms]]
+    if {![$net isSpecial]} { dict set net_pins [$net getName] [net_pins $net] }
 }
 
 # Global routing tracks the nets that the repairs and legalisation change
@@ -125,13 +140,83 @@ if {"hold" in $eco_repairs} {
     set_dont_use [get_lib_cells $hold_cells]
 }
 
+set inserted {}
+set resized {}
+set removed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend inserted $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    }
+}
+foreach name [dict keys $masters] {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation of the changed cells
+# ----------------------------------------------------------------------------
+# Unchanged cells are locked, so that only inserted and resized cells move.
+set moved {}
+set changed_nets {}
+set wires_changed [expr {[llength $inserted] + [llength $resized] + $removed > 0}]
+if {$wires_changed} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {$inst in $inserted || $inst in $resized} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -global -left $detail_padding -right $detail_padding
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    foreach inst $resized {
+        if {[$inst getLocation] ne [dict get $locations [$inst getName]]} { lappend moved $inst }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+# Every net on an inserted or resized cell, and every net whose pins
+# changed, loses its wires, so that the router connects its new pins.
+if {$wires_changed} {
+    foreach inst [concat $inserted $resized] {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $changed_nets $name]} continue
+        if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [net_pins $net]} continue
+        dict set changed_nets $name $net
+    }
+    dict for {name net} $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
+# Global routing of the changed nets
+global_route -end_incremental
+
 # ----------------------------------------------------------------------------
 # Threshold swap on setup paths
 # ----------------------------------------------------------------------------
 # Cells on failing setup paths take the SLVT master of the same footprint,
-# so that no wire changes. The swaps come last, because the resizer's
-# repairs stop with EST-0104 once a master has been swapped under them. Sequential cells stay, since the list bars SLVT
-# flops, and so does any master that the list bars.
+# so that no wire changes. The swaps come after the resizer's repairs, which
+# stop with EST-0104 once a master has been swapped under them, and after
+# the incremental global route, which removes the wires of every net on a
+# cell swapped while it runs (48 nets in run eco_held). Sequential cells
+# stay, since the list bars SLVT flops, and so does any master that the
+# list bars.
 proc slvt_master {master} {
     global barred
     set name [$master getName]
@@ -177,23 +262,6 @@ if {"vt_swap" in $eco_repairs} {
     }
 }
 
-set inserted {}
-set resized {}
-set removed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        lappend inserted $inst
-    } elseif {[dict exists $swaps $name] && [lindex [dict get $swaps $name] 1] eq [[$inst getMaster] getName]} {
-        continue
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend resized $inst
-    }
-}
-foreach name [dict keys $masters] {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-
 if {$eco_swap && [dict size $swaps] == 0} {
     puts $report "No setup path below the margin that a swap can serve: eco.odb stays as written."
     close $report
@@ -221,6 +289,7 @@ foreach master [lsort [dict keys $added_masters]] {
 # The routed database passes on unchanged, so that its wires stay exactly
 # as routed.
 if {[llength $inserted] + [llength $resized] + $removed == 0 && [dict size $swaps] == 0} {
+    puts $report [format "%-34s %s" "route method" none]
     puts $report [format "%-34s %8d" "nets rerouted" 0]
     puts $report ""
     puts $report "Nothing left to repair: eco.odb is route.odb unchanged, not rerouted."
@@ -239,6 +308,7 @@ if {[llength $inserted] + [llength $resized] + $removed == 0 && [dict size $swap
 # A swapped master keeps its footprint and pins, so the wires and the
 # extracted parasitics stay valid and nothing is rerouted.
 if {[llength $inserted] + [llength $resized] + $removed == 0} {
+    puts $report [format "%-34s %s" "route method" none]
     puts $report [format "%-34s %8d" "nets rerouted" 0]
     puts $report ""
     write_figures after
@@ -251,123 +321,100 @@ if {[llength $inserted] + [llength $resized] + $removed == 0} {
     exit
 }
 
-# ----------------------------------------------------------------------------
-# Legalisation of the changed cells
-# ----------------------------------------------------------------------------
-# Unchanged cells are locked, so that only inserted and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {$inst in $inserted || $inst in $resized} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set_placement_padding -global -left $detail_padding -right $detail_padding
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Wires of changed nets
-# ----------------------------------------------------------------------------
-# Every net on an inserted or resized cell, or whose pins changed, loses its
-# wires, so that the router connects its new pins. So do the nets of every
-# cell within eco_halo_um of a cell on those nets. The router gives access
-# points only to pins of unrouted nets, and when it later rips up a routed
-# neighbour to clear a spacing miss along a new wire, it stops with
-# DRT-1231 (seen 3 um below the sinks of a split net).
-set moved {}
-foreach inst $resized {
-    if {[$inst getLocation] ne [dict get $locations [$inst getName]]} { lappend moved $inst }
-}
-
-set changed_nets {}
-foreach inst [concat $inserted $resized] {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || [dict exists $changed_nets $name]} continue
-    if {[dict exists $pin_counts $name] && [dict get $pin_counts $name] == [llength [$net getITerms]]} continue
-    dict set changed_nets $name $net
-}
-
-# Halo areas in bins of ten halos. SRAMs take no halo of their own.
-set seeds {}
-dict for {name net} $changed_nets {
-    foreach pin [$net getITerms] {
-        set inst [$pin getInst]
-        if {![[$inst getMaster] isBlock]} { dict set seeds [$inst getName] $inst }
-    }
-}
-set dbu  [$block getDbUnitsPerMicron]
-set halo [expr {round($eco_halo_um * $dbu)}]
-set bin  [expr {10 * $halo}]
-set areas {}
-dict for {name inst} $seeds {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-            dict lappend areas $bx,$by [list $x0 $y0 $x1 $y1]
-        }
-    }
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-    if {[dict exists $seeds [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
-    if {![dict exists $areas $key]} continue
-    foreach area [dict get $areas $key] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        lappend neighbours $inst
-        break
-    }
-}
-
-set rerouted $changed_nets
-foreach inst $neighbours {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
-    }
-}
-
-# Full reroute on the stored guides
-if {$eco_reroute eq "all"} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} { dict set rerouted [$net getName] $net }
-    }
-}
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
 puts $report [format "%-34s %8d" "resized cells moved" [llength $moved]]
 puts $report [format "%-34s %8d" "nets changed" [dict size $changed_nets]]
-puts $report [format "%-34s %8d" "cells within the halo" [llength $neighbours]]
-puts $report [format "%-34s %8d" "nets rerouted" [dict size $rerouted]]
 flush $report
 
 # ----------------------------------------------------------------------------
-# Detailed routing
+# Routing with every other net held
 # ----------------------------------------------------------------------------
-# Trials outside make keep their own thread count (FLOW_THREADS)
-if {![info exists ::env(FLOW_THREADS)]} { set_thread_count $route_threads }
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
-set violations [detailed_route_num_drvs]
+# The changed nets are routed in a session of their own (flow/eco_route.tcl)
+# in which every other net is a fixed special net, and their new wires are
+# copied back from its spliced DEF. A failed route of any kind (router
+# stop, crash, time limit, violations) falls back to the full reroute below.
+set eco_dir $flow_dir/eco
+set route_threads_used [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $route_threads}]
+set rerouted [lsort [dict keys $changed_nets]]
+set method ""
+set held_failure ""
+if {$eco_reroute eq "held"} {
+    set handle [open $eco_dir/nets.txt w]
+    puts $handle [join $rerouted "\n"]
+    close $handle
+    write_def $eco_dir/patched.def
+
+    set ::env(ECO_ROUTE_DEF)  $eco_dir/patched.def
+    set ::env(ECO_ROUTE_NETS) $eco_dir/nets.txt
+    set ::env(ECO_ROUTE_DIR)  $eco_dir/route
+    set ::env(FLOW_THREADS)   $route_threads_used
+    set script [file join [file dirname [info script]] eco_route.tcl]
+    set log $flow_dir/logs/eco_route.log
+    set start [clock seconds]
+    if {[catch {exec timeout [expr {$eco_route_limit_min * 60}] openroad -no_init -exit $script >& $log} message]} {
+        set held_failure "[lindex [split $message \n] 0] (logs/eco_route.log)"
+        if {[file exists $eco_dir/route/route.rpt]} {
+            set handle [open $eco_dir/route/route.rpt]
+            regexp {router violations\s+([0-9]+)} [read $handle] -> held_violations
+            close $handle
+            if {[info exists held_violations] && $held_violations > 0} {
+                set held_failure "$held_violations router violations (eco/route/drc.rpt)"
+            }
+        }
+        puts "eco: held-net route failed: $held_failure"
+    } else {
+        set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+        foreach tag {L R SL} { lappend lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
+        lappend lefs $platform_dir/lef/$macro_master.lef
+        if {[catch {eco_copy_routes $eco_dir/route/spliced.def $rerouted $lefs} message]} {
+            set held_failure "copy from spliced.def: $message"
+            puts "eco: held-net route failed: $held_failure"
+        } else {
+            set handle [open $eco_dir/route/route.rpt]
+            regexp {routing time \(s\)\s+([0-9.]+)} [read $handle] -> route_seconds
+            close $handle
+            set violations 0
+            set method "held nets"
+        }
+    }
+    set session_seconds [expr {[clock seconds] - $start}]
+}
+
+# ----------------------------------------------------------------------------
+# Full reroute on the stored guides
+# ----------------------------------------------------------------------------
+# Every signal wire is removed and the block is routed again on the guides
+# of route.odb and of the incremental global route above.
+if {$method eq ""} {
+    set rerouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        lappend rerouted [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set_thread_count $route_threads_used
+    set start [clock seconds]
+    detailed_route -output_drc $flow_dir/reports/eco_drc.rpt \
+        -droute_end_iter $route_iterations -verbose 1
+    set route_seconds [expr {[clock seconds] - $start}]
+    set violations [detailed_route_num_drvs]
+    set method "full reroute"
+}
+
+puts $report [format "%-34s %s" "route method" $method]
+if {$held_failure ne ""} {
+    puts $report "  held-net route failed: $held_failure"
+}
+puts $report [format "%-34s %8d" "nets rerouted" [llength $rerouted]]
+if {[llength $rerouted] <= 10} {
+    foreach name $rerouted { puts $report "  $name" }
+}
 puts $report [format "%-34s %8d" "router violations" $violations]
+puts $report [format "%-34s %8.1f" "routing time (s)" $route_seconds]
+if {$method eq "held nets"} {
+    puts $report [format "%-34s %8d" "held-net session (s)" $session_seconds]
+}
+flush $report
 
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
 global_connect
@@ -376,6 +423,24 @@ check_placement -verbose
 # Written ahead of extraction, which drops the router's patches
 write_db $flow_dir/eco.odb
 write_verilog $flow_dir/eco.v
+
+# ----------------------------------------------------------------------------
+# Held nets unchanged
+# ----------------------------------------------------------------------------
+# Every net outside the rerouted list, and every special net, must read in
+# eco.odb's DEF exactly as in route.odb's.
+if {$method eq "held nets"} {
+    write_def $eco_dir/eco.def
+    set held [eco_compare $eco_dir/route.def $eco_dir/eco.def $eco_dir/nets.txt]
+    set held_bad [concat [dict get $held differ] [dict get $held missing] [dict get $held added]]
+    puts $report [format "%-34s %8d" "held nets compared" [dict get $held held]]
+    puts $report [format "%-34s %8d" "held nets differing" [llength $held_bad]]
+    foreach item [lrange $held_bad 0 9] { puts $report "  $item" }
+} else {
+    set held_bad {}
+    puts $report "Held nets not compared: every signal net was rerouted."
+}
+flush $report
 
 # ----------------------------------------------------------------------------
 # Figures on the new wires
@@ -390,4 +455,8 @@ close $report
 if {$violations > 0} {
     file delete $flow_dir/eco.odb
     error "eco: $violations router violations left (reports/eco_drc.rpt)"
+}
+if {[llength $held_bad] > 0} {
+    file delete $flow_dir/eco.odb
+    error "eco: [llength $held_bad] held nets differ from route.odb (reports/eco.rpt)"
 }

@@ -161,12 +161,12 @@ set route_iterations 64
 # real misses alone and keeps delay cells out of a routed block. Nets that a
 # repair changes are judged on placement estimates, which read some long nets
 # low, so design repair keeps a slew and capacitance margin.
-# Incremental detailed routing of the changed nets and a halo around them
-# stopped with DRT-1231 in every trial (runs/eco_trial.rst), because the
-# router gives access points only to pins of unrouted nets. When a repair
-# changes anything, every signal wire is therefore removed and the block is
-# routed again on its stored guides (eco_reroute all). The halo mode stays
-# for small trials.
+# Changed nets are routed in a session in which every other net is a fixed
+# special net (eco_reroute held), since incremental detailed routing of a
+# routed block stopped with DRT-1231 on untouched neighbours in every trial
+# (runs/eco_trial.rst). When that route fails, or does not end within
+# eco_route_limit_min minutes, every signal wire is removed and the block is
+# routed again on its stored guides, which eco_reroute all does directly.
 # The block's detailed routing leaves one M4 spacing miss against the notch
 # blockage (run closure), which would stop a rerouting ECO stage, so the
 # repairs that change footprints (design, setup) are left out. Setup is taken by threshold swaps of the
@@ -178,8 +178,8 @@ set eco_slew_margin_pct  10
 set eco_cap_margin_pct   10
 set eco_setup_margin_ps  0
 set eco_hold_margin_ps   0
-set eco_reroute          all
-set eco_halo_um          3.0
+set eco_reroute          held
+set eco_route_limit_min  30
 
 # ----------------------------------------------------------------------------
 # Final
