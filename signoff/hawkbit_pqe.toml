@@ -11,6 +11,14 @@ odb   = "build/flow/final/hawkbit_pqe.odb"
 gds   = "build/flow/final/hawkbit_pqe.gds"
 
 # ----------------------------------------------------------------------------
+# ECO start
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/route.odb"
+keep   = ["placement", "pins", "outline"]
+reason = "the ECO stage repairs the routed database: it inserts cells and swaps masters of the same footprint, and moves no routed cell, pin or edge"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
