@@ -149,10 +149,7 @@ proc eco_compare {reference result net_file} {
         set old [dict get $before $section]
         set new [dict get $after $section]
         dict for {name text} $old {
-            if {$section eq "NETS" && [info exists rerouted($name)]} {
-                dict incr figures rerouted
-                continue
-            }
+            if {$section eq "NETS" && [info exists rerouted($name)]} continue
             dict incr figures held
             if {![dict exists $new $name]} {
                 dict lappend figures missing "$section $name"
@@ -165,6 +162,9 @@ proc eco_compare {reference result net_file} {
                 dict lappend figures added "$section $name"
             }
         }
+    }
+    foreach name [array names rerouted] {
+        if {[dict exists $before NETS $name] || [dict exists $after NETS $name]} { dict incr figures rerouted }
     }
     return $figures
 }
