@@ -341,6 +341,7 @@ if {$eco_reroute eq "held"} {
     set handle [open $eco_dir/nets.txt w]
     puts $handle [join $rerouted "\n"]
     close $handle
+    global_connect
     write_def $eco_dir/patched.def
 
     set ::env(ECO_ROUTE_DEF)  $eco_dir/patched.def
@@ -350,8 +351,15 @@ if {$eco_reroute eq "held"} {
     set script [file join [file dirname [info script]] eco_route.tcl]
     set log $flow_dir/logs/eco_route.log
     set start [clock seconds]
-    if {[catch {exec timeout [expr {$eco_route_limit_min * 60}] openroad -no_init -exit $script >& $log} message]} {
-        set held_failure "[lindex [split $message \n] 0] (logs/eco_route.log)"
+    if {[catch {exec timeout [expr {$eco_route_limit_min * 60}] openroad -no_init -exit $script >& $log} message options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
+            set held_failure "no end within $eco_route_limit_min min (logs/eco_route.log)"
+        } elseif {[lindex $code 0] eq "CHILDSTATUS"} {
+            set held_failure "exit status [lindex $code 2] (logs/eco_route.log)"
+        } else {
+            set held_failure "[lindex [split $message \n] 0] (logs/eco_route.log)"
+        }
         if {[file exists $eco_dir/route/route.rpt]} {
             set handle [open $eco_dir/route/route.rpt]
             regexp {router violations\s+([0-9]+)} [read $handle] -> held_violations
