@@ -176,9 +176,12 @@ detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_iterations -
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 set violations [detailed_route_num_drvs]
 
+# A net with fewer than two pins needs no wire
 set unrouted {}
 foreach name $names {
-    if {[[$block findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
+    set net [$block findNet $name]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
 }
 write_def $out_dir/routed.def
 

@@ -191,8 +191,13 @@ proc eco_copy_routes {def_path names lef_paths} {
         set net [$block findNet $name]
         if {$source_net eq "NULL" || $net eq "NULL"} { error "eco_splice: net $name missing" }
         set source_wire [$source_net getWire]
-        if {$source_wire eq "NULL"} { error "eco_splice: net $name has no wire in $def_path" }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {$source_wire eq "NULL"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                error "eco_splice: net $name has no wire in $def_path"
+            }
+            continue
+        }
 
         set wire [odb::dbWire_create $net]
         set encoder [odb::dbWireEncoder]
