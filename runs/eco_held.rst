@@ -1,0 +1,223 @@
+.. ===========================================================================
+.. eco_held.rst : ECO stage that reroutes only the nets it changes
+.. ===========================================================================
+
+================================================
+Run Record: ECO Stage with Held Nets (eco_held)
+================================================
+
+1. Result
+=========
+
+Run eco_held took the routed database of release 1.0 (``route.odb``,
+``grt.odb``, ``grt.guide``, ``eco_route.spef`` and the cell list of commit
+13c2920, copied with their stamps, so that make rebuilt the ECO stage
+alone) through ``make eco`` and ``make final`` at commit 444bfd5, on 4
+threads (``FLOW_THREADS=4``). The stage made the ECO of release 1.0: 19
+threshold swaps and one HB3xp67_ASAP7_75t_R on the hold miss from
+``scan_in[0]`` to the first register of chain 0. It rerouted the 2 nets
+that the hold cell changed and held the wires of every other net. The
+stage report (``build/flow/reports/eco.rpt``) reads:
+
+.. code-block:: text
+
+   route method                       held nets
+   nets rerouted                             2
+     net33658
+     scan_in[0]
+   router violations                         0
+   routing time (s)                       35.8
+   held-net session (s)                     93
+   held nets compared                   104680
+   held nets differing                       0
+
+``signoff run signoff/hawkbit_pqe.toml --only frozen --out
+build/signoff/frozen`` then compared the final database with
+``build/flow/route.odb`` under the new ``[frozen]`` table (placement, pins,
+outline) and passed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 142 s
+   cells_added 1, cells_removed 0, cells_resized 19, cells_moved 0, nets_rerouted 2
+
+The 19 resized cells are the threshold swaps, and the sign-off's own count
+of rerouted nets equals the stage's. ``signoff run ... --only
+routing,parasitics,slack -j 4 --out build/signoff/timing`` on the same
+final database passed all three (0 of 104,678 signal nets open, 0 shorts, 0
+rule violations; setup +0.41 ps at SS, hold +5.89 ps at FF). The stage ran
+twice with the same result: at commit 6ccac0a, after which ``make final``
+and the frozen check ran, and at commit 444bfd5, which wrote a
+byte-identical ``eco.odb``, so make rebuilt nothing after it. The figures
+below are those of the second run.
+
+2. Method
+=========
+
+Incremental detailed routing of a routed block stops with DRT-1231 on
+this design (``runs/eco_trial.rst``), because the router rips up routed
+neighbours whose pins it has given no access point. The repair session of
+``flow/eco.tcl`` therefore removes the wires of the changed nets alone,
+writes the patched design as DEF (``build/flow/eco/patched.def``) with the
+list of those nets, and starts ``flow/eco_route.tcl`` in a session of its
+own, built from the DEF since the router crashes on a database read from
+the routed ``.odb``. That session turns every other signal net into a
+special net, with each wire segment, via and patch redrawn as a special
+shape of the same geometry, so that the router treats them as fixed. It
+then runs global and detailed routing (64 iterations at most), which see
+only the changed nets, and writes its DEF. ``flow/eco_splice.tcl`` puts the
+NETS entries of the changed nets, and any new via, into the patched DEF
+(``spliced.def``). The repair session reads ``spliced.def`` into a second
+database and copies the changed nets' wires into its own block, which
+keeps every object that a DEF cannot carry (global connection rules,
+guides, properties), and writes ``eco.odb``.
+
+The redrawn shapes were checked once on the whole routed database: for
+all 104,674 routed nets of release 1.0 the special shapes equal the wire
+shapes that odb's own path iterator gives, and the 178,489 patches, which
+that iterator leaves out, are all present.
+
+Before extraction the stage writes the DEF of ``eco.odb`` and compares it
+with the DEF of ``route.odb``: every NETS entry outside the rerouted list
+and every special net must be the same text, connections and wiring, and
+no net may appear outside the list. Any difference fails the stage.
+
+When the held-net route fails in any way (an error or a crash of its
+session, a router violation, a wire missing, no end within
+``eco_route_limit_min`` = 30 minutes, or a failed copy), the stage falls
+back to the full reroute on the stored guides that release 1.0 used, and
+its report names the method and the cause.
+
+The interface of the held-net route, for the stage and any other caller:
+
+==================  =========================================================
+Item                Content
+==================  =========================================================
+``ECO_ROUTE_DEF``   Patched DEF; every net that keeps its wires is routed
+``ECO_ROUTE_NETS``  File with the nets to route, one odb name a line
+``ECO_ROUTE_DIR``   Output folder: ``routed.def`` (the router's own DEF),
+                    ``spliced.def`` (the patched DEF with the new wiring),
+                    ``route.rpt``, ``drc.rpt``
+``FLOW_THREADS``    Thread count (default ``route_threads``)
+Exit status         Non-zero on any failure, router violations included
+Read back           ``eco_copy_routes`` of ``flow/eco_splice.tcl`` in the
+                    session that holds the patched database
+Held-net check      ``tclsh flow/eco_splice.tcl compare START.def RESULT.def
+                    NETS``
+==================  =========================================================
+
+3. Before and After
+===================
+
+The ECO of release 1.0 (``runs/release_1_0.rst``, 8 threads, routing on
+12) and that of run eco_held (4 threads) are compared below.
+
+=======================================  ====================  ====================
+Item                                     Release 1.0           eco_held
+=======================================  ====================  ====================
+Route method                             full reroute on the   held nets
+                                         stored guides
+Nets rerouted                            104,678               2
+Routing step                             28 min 25 s           35.8 s (session
+                                                               93 s)
+Router peak memory                       32.7 GB               3.3 GB (held-net
+                                                               session)
+Largest process of ``make eco``          not measured          5.9 GB
+``make eco`` (three sessions)            37 min                8 min 45 s
+Router violations                        0                     0
+Setup, SS (stage)                        +8.6 ps               +0.4 ps
+Hold, SS / FF (stage)                    +16.5 / +6.8 ps       +14.1 / +5.9 ps
+Setup SS, hold FF (``make final``)       +8.6 / +6.8 ps        +0.4 / +5.9 ps
+Setup SS, hold FF (sign-off)             +8.6 / +6.8 ps        +0.41 / +5.89 ps
+Sign-off routing (opens, shorts, rules)  0, 0, 0               0, 0, 0
+Wire length (sign-off)                   515,807 um            515,830 um
+Frozen check                             not configured        PASS, 2 nets
+                                                               rerouted
+=======================================  ====================  ====================
+
+Setup comes out lower because the held nets keep the wires on which the
+routed database read -17.1 ps, and the swaps (``eco_setup_margin_ps`` = 0)
+take it just above zero. The full reroute of release 1.0 moved every wire
+and ended 8.2 ps higher by chance.
+
+4. Failure on the First Trial
+=============================
+
+The first trial, with a draft of the held-net stage that was not committed,
+swapped the cells inside the incremental global route, as the stage had
+always done. At ``global_route -end_incremental`` the global router removed
+the detailed wires of every net on a swapped cell, so 48 nets of the 19
+swapped cells reached ``eco.odb`` without wires. The full reroute of
+release 1.0 had hidden this. The held-net comparison found them and failed
+the stage, which deleted ``eco.odb``:
+
+.. code-block:: text
+
+   held nets compared                   104680
+   held nets differing                      48
+     NETS _011853_
+     NETS _011854_
+   Error: eco.tcl, 453 eco: 48 held nets differ from route.odb (reports/eco.rpt)
+   make: *** [Makefile:122: build/flow/eco.odb] Error 1
+
+A swap of ``_111105_`` inside and one of ``_165512_`` outside the
+incremental global route, on a copy of ``route.odb``, confirmed the cause:
+only the nets of the first lost their wires. The swaps now follow the
+incremental global route, and the second trial compared all 104,680 held
+nets equal.
+
+5. Checks on Bad Input
+======================
+
+**Altered held wire.** In a copy of the trial's ``eco.odb`` the first
+segment of the held net ``_000001_`` was made to start 36 nm further west,
+every other opcode re-encoded as read, and the copy was written as DEF.
+The stage's comparison fails it:
+
+.. code-block:: text
+
+   $ tclsh flow/eco_splice.tcl compare build/flow/eco/route.def build/exp/bad/eco_bad.def build/flow/eco/nets.txt
+   eco_splice: 104680 held nets compared, 2 rerouted, 1 differ, 0 missing, 0 added
+     NETS _000001_
+   eco_splice: FAIL
+
+   <       + ROUTED M2 ( 44325 54855 ) ( 44433 * )
+   >       + ROUTED M2 ( 44289 54855 ) ( 44433 * )
+
+The same command on the trial's own DEF passes.
+
+**Fallback.** In a scratch copy of the flow with ``eco_route_limit_min``
+set to 0.1, the repair session stopped the held-net session after 6 s and
+went on to the full reroute of all signal nets:
+
+.. code-block:: text
+
+   eco: held-net route failed: child process exited abnormally (logs/eco_route.log)
+   [INFO DRT-0150] Reading design.
+   Number of nets:           104678
+
+The router went through pin access of all 108,245 instances and read
+973,297 guides, the count of release 1.0's full reroute, and the session
+was stopped by hand at the start of iteration 0, 10 minutes in, since the
+reroute on 4 threads would have taken over an hour at about 30 GB. This
+ran on commit 8558517; commit 444bfd5 reports the cause as ``no end
+within 0.1 min``.
+
+6. Not Checked
+==============
+
+- The full reroute was not run to its end in this record; its code is the
+  one of release 1.0, whose run routed the block clean in 28 minutes.
+- Sign-off ran ``frozen``, ``routing``, ``parasitics`` and ``slack``
+  alone. DRC, LVS, antennas, electrical limits, power and IR drop of the
+  trial's final database were not judged, and the GDS was not written.
+  Setup at SS has 0.41 ps of margin, against 8.6 ps after the full reroute
+  of release 1.0, since the swaps stop at a margin of 0 ps.
+- Held nets with a non-default rule (20 clock nets) keep their width as
+  special shapes, but the router does not give new wires their wider
+  spacing from them.
+- A changed net with a non-default rule, a resized cell that moves, a
+  removed cell and a listed net with fewer than two pins were not
+  exercised, since this ECO has none. Commit 0b9b4bc, made after the runs
+  above, changes only the handling of the last, and the stage was not run
+  again on it.
