@@ -12,7 +12,7 @@ Run Record: ECO Stage with Held Nets (eco_held)
 Run eco_held took the routed database of release 1.0 (``route.odb``,
 ``grt.odb``, ``grt.guide``, ``eco_route.spef`` and the cell list of commit
 13c2920, copied with their stamps, so that make rebuilt the ECO stage
-alone) through ``make eco`` and ``make final`` at commit 444bfd5, on 4
+alone) through ``make eco`` at commit 444bfd5 and ``make final``, on 4
 threads (``FLOW_THREADS=4``). The stage made the ECO of release 1.0: 19
 threshold swaps and one HB3xp67_ASAP7_75t_R on the hold miss from
 ``scan_in[0]`` to the first register of chain 0. It rerouted the 2 nets
@@ -46,10 +46,11 @@ of rerouted nets equals the stage's. ``signoff run ... --only
 routing,parasitics,slack -j 4 --out build/signoff/timing`` on the same
 final database passed all three (0 of 104,678 signal nets open, 0 shorts, 0
 rule violations; setup +0.41 ps at SS, hold +5.89 ps at FF). The stage ran
-twice with the same result: at commit 6ccac0a, after which ``make final``
-and the frozen check ran, and at commit 444bfd5, which wrote a
-byte-identical ``eco.odb``, so make rebuilt nothing after it. The figures
-below are those of the second run.
+three times with the same result: at commit 6ccac0a, after which ``make
+final`` and the sign-off checks ran, and at commits 444bfd5 and 0b9b4bc,
+which wrote a byte-identical ``eco.odb``, so make rebuilt nothing after
+them. The figures below are those of the run at 444bfd5; the one at
+0b9b4bc took 35.1 s to route.
 
 2. Method
 =========
@@ -218,6 +219,4 @@ within 0.1 min``.
   spacing from them.
 - A changed net with a non-default rule, a resized cell that moves, a
   removed cell and a listed net with fewer than two pins were not
-  exercised, since this ECO has none. Commit 0b9b4bc, made after the runs
-  above, changes only the handling of the last, and the stage was not run
-  again on it.
+  exercised, since this ECO has none.
