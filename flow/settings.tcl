@@ -206,11 +206,14 @@ set route_iterations 64
 # repairs that change footprints (design, setup) are left out. Setup is taken by threshold swaps of the
 # same footprint (vt_swap), which keep every wire, and hold repair acts only
 # on a real miss.
+# Swaps take every path below 10 ps of setup slack, because the held wires
+# keep the routed timing, and on release 1.0's database swaps to 0 ps left
+# +0.41 ps at sign-off (runs/eco_held.rst).
 set eco_repairs          {vt_swap hold}
 set eco_vt_passes        4
 set eco_slew_margin_pct  10
 set eco_cap_margin_pct   10
-set eco_setup_margin_ps  0
+set eco_setup_margin_ps  10
 set eco_hold_margin_ps   0
 set eco_reroute          held
 set eco_route_limit_min  30
