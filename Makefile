@@ -39,7 +39,7 @@ settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { titl
 .DELETE_ON_ERROR:
 .PHONY: all cells synth scan floorplan pdn global_place place cts grt route eco final gds reports check-floorplan \
         check-floorplan-final cells-routed xcheck formal unit scan-shift ci-flow early signoff handoff \
-        handoff-compare cell-report picture clean FORCE
+        handoff-compare handoff-fault cell-report picture clean FORCE
 all: gds reports
 
 # ----------------------------------------------------------------------------
@@ -177,9 +177,11 @@ $(HANDOFF)/hawkbit_pqe_$(1)_$(2).sdc: $(FINAL_ODB) flow/handoff.tcl constraints/
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# One session writes both views of a corner: max (setup) and min (hold)
+# One session writes both views of a corner: max (setup) and min (hold).
+# It starts sta on the nominal model for the pin arrivals at chip level.
 $(HANDOFF)/hawkbit_pqe_%.lib $(HANDOFF)/hawkbit_pqe_%_min.lib: $(HANDOFF)/hawkbit_pqe_func_%.sdc flow/handoff.tcl
 	VIEW=lib CORNER=$* $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_lib_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_lib_$*.log; exit 1; }
+	grep '^handoff:' $(LOGS)/handoff_lib_$*.log
 
 $(HANDOFF)/hawkbit_pqe.lef: $(FINAL_ODB) flow/handoff.tcl scripts/check_abstract.tcl
 	@mkdir -p $(LOGS)
@@ -196,10 +198,13 @@ handoff: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF)/hawkbit_pqe.lef \
          $(HANDOFF)/hawkbit_pqe.gds $(HANDOFF)/hawkbit_pqe.v $(HANDOFF)/hawkbit_pqe.spef
 	ls -l $(HANDOFF)
 
-# Model against the block's own timing on the port paths, per corner
+# Model against the block's own timing on the port paths, per corner. The
+# report ends on a PASS or FAIL line, and a report without a PASS line fails
+# the target.
 $(REPORTS)/handoff_compare_%.rpt: $(HANDOFF)/hawkbit_pqe_%.lib $(HANDOFF)/hawkbit_pqe_%_min.lib $(HANDOFF)/hawkbit_pqe_func_%.sdc \
                                   scripts/handoff_compare.tcl
 	@mkdir -p $(REPORTS)
+	rm -f $@ $@.signoff $@.block $@.model
 	for side in signoff block; do \
 	    SIDE=$$side CORNER=$* REPORT=$@ $(OPENROAD) scripts/handoff_compare.tcl > $(LOGS)/handoff_compare_$${side}_$*.log 2>&1 \
 	        || { tail -20 $(LOGS)/handoff_compare_$${side}_$*.log; exit 1; }; \
@@ -207,8 +212,17 @@ $(REPORTS)/handoff_compare_%.rpt: $(HANDOFF)/hawkbit_pqe_%.lib $(HANDOFF)/hawkbi
 	SIDE=model CORNER=$* REPORT=$@ sta -no_init -exit scripts/handoff_compare.tcl > $(LOGS)/handoff_compare_model_$*.log 2>&1 \
 	    || { tail -20 $(LOGS)/handoff_compare_model_$*.log; exit 1; }
 
-handoff-compare: $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_compare_$(corner).rpt)
-	cat $^
+HANDOFF_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_compare_$(corner).rpt)
+
+handoff-compare: $(HANDOFF_REPORTS)
+	for report in $^; do sed -n '1,/^$$/d; /^port /q; p' $$report; tail -n1 $$report; done
+	for report in $^; do tail -n1 $$report | grep -q '^handoff_compare: PASS ' || exit 1; done
+
+# The comparison must fail on a model with one optimistic arc, and on block
+# results without a section, with a line that does not parse or with a port
+# given twice
+handoff-fault: $(REPORTS)/handoff_compare_SS.rpt
+	tclsh tests/handoff_fault/handoff_fault.tcl $(FLOW_DIR) SS | tee $(LOGS)/handoff_fault.log
 
 # ----------------------------------------------------------------------------
 # Cell-list report of the routed netlist

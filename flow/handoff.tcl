@@ -4,13 +4,122 @@
 
 # VIEW is sdc (MODE, CORNER), lib (CORNER) or lef. Each corner is timed in a
 # session of its own, since with both loaded the fast model takes the slow
-# clock-to-output and would hide hold misses at the chip level.
+# clock-to-output and would hide hold misses at the chip level. VIEW=pins
+# runs in sta, started by the lib session.
 source [file dirname [info script]]/settings.tcl
 set view $::env(VIEW)
 if {$view ne "lef"} {
     set corner $::env(CORNER)
     set flow_corners [list $corner]
 }
+
+# ----------------------------------------------------------------------------
+# Pin arrivals of the model at chip level
+# ----------------------------------------------------------------------------
+# Times the nominal model in a wrapper with the hand-off SDC, as chip-level
+# analysis will, and writes the arrival at each pin of the model: at the
+# inputs the SDC's driving cell into the pin's lumped capacitance, derated
+# early and late (and without derates at the clock pins), at the outputs the
+# nominal clock-to-output at the SDC's load.
+if {$view eq "pins"} {
+    set flow_dir    $::env(FLOW_DIR)
+    set handoff_dir $flow_dir/handoff
+    set model_dir   $handoff_dir/model
+
+    foreach vt $vt_order {
+        foreach group $lib_groups {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        }
+    }
+    read_liberty $lib_dir/$macro_master.lib
+    read_liberty $model_dir/${design_name}_$corner.nominal.lib
+
+    # Wrapper with the block's own port declarations
+    set handle [open $flow_dir/final/$design_name.v]
+    set declarations {}
+    set names {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
+            lappend declarations " $direction $range$name;"
+            lappend names $name
+        } elseif {[llength $names] && ![regexp {^\s*$} $line]} {
+            break
+        }
+    }
+    close $handle
+    if {[llength $names] < 20} { error "handoff: only [llength $names] ports read from $design_name.v" }
+    set wrapper $model_dir/${design_name}_wrapper.v
+    set handle [open $wrapper w]
+    puts $handle "module ${design_name}_wrapper ([join $names {, }]);"
+    puts $handle [join $declarations "\n"]
+    puts $handle " $design_name u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+    puts $handle "endmodule"
+    close $handle
+    read_verilog $wrapper
+    link_design ${design_name}_wrapper
+
+    # The exceptions name registers inside the block, which the model does
+    # not have, and current_design names the block, not the wrapper. The
+    # input delays are set to 0, so that each input pin's arrival is the
+    # delay of its driving cell alone.
+    foreach command {set_max_delay set_false_path current_design} {
+        rename $command hidden_$command
+        proc $command {args} {}
+    }
+    suppress_msg 349
+    set handle [open $handoff_dir/${design_name}_func_$corner.sdc]
+    set text [read $handle]
+    close $handle
+    if {![regsub -all -line {^set_input_delay .*$} $text "" text]} { error "handoff: no input delay in the SDC of func at $corner" }
+    set probe_sdc $model_dir/${design_name}_func_$corner.pins.sdc
+    set handle [open $probe_sdc w]
+    puts -nonewline $handle $text
+    close $handle
+    read_sdc $probe_sdc
+    set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+    set data_ports {}
+    foreach object [all_inputs] {
+        set port [get_full_name $object]
+        if {$port ni $clock_ports} { lappend data_ports $port }
+    }
+    set_input_delay 0.0 -clock [lindex [all_clocks] 0] [get_ports $data_ports]
+    sta::find_timing 1
+
+    proc arrival {pin limit edge} {
+        set value [get_property [get_pins u_block/$pin] arrival_${limit}_$edge]
+        if {![string is double -strict $value] || abs($value) > 1e9} { return "" }
+        return $value
+    }
+    set arrivals {}
+    foreach derate {derated nominal} {
+        if {$derate eq "nominal"} { unset_timing_derate }
+        foreach clock [all_clocks] {
+            set port [get_full_name [lindex [get_property $clock sources] 0]]
+            foreach edge {rise fall} time [$clock waveform] {
+                foreach limit {min max} {
+                    set value [arrival $port $limit $edge]
+                    if {$value eq ""} { error "handoff: no $limit $edge arrival at u_block/$port" }
+                    dict set arrivals $port $derate $limit $edge [expr {$value - [sta::time_sta_ui $time]}]
+                }
+            }
+        }
+        set ports [expr {$derate eq "derated" ? $data_ports : [lmap object [all_outputs] { get_full_name $object }]}]
+        foreach port $ports {
+            foreach edge {rise fall} {
+                foreach limit {min max} {
+                    set value [arrival $port $limit $edge]
+                    if {$value ne ""} { dict set arrivals $port $derate $limit $edge $value }
+                }
+            }
+        }
+    }
+    set handle [open $model_dir/${design_name}_$corner.pins w]
+    puts $handle $arrivals
+    close $handle
+    puts "handoff: pin arrivals of the model at $corner written for [dict size $arrivals] pins"
+    exit
+}
+
 source [file dirname [info script]]/setup.tcl
 
 set final_dir   $flow_dir/final
@@ -100,63 +209,35 @@ if {$view eq "sdc"} {
     puts -nonewline $handle "$header\n$text"
     close $handle
     puts "handoff: reference arrivals folded into the $mode SDC at $corner: $references"
-
-    # Transitions that the SDC's driving cells give at the input ports, for
-    # the model, which is written without driving cells
-    if {$mode eq "func"} {
-        set handle [open $model_dir/${design_name}_$corner.transitions.tcl w]
-        foreach port [lsort [lmap object [all_inputs] { get_full_name $object }]] {
-            foreach edge {rise fall} {
-                foreach limit {max min} {
-                    set slew [get_property [get_ports $port] slew_${limit}_$edge]
-                    puts $handle [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" $edge $limit $slew $port]
-                }
-            }
-        }
-        close $handle
-    }
     exit
 }
 
 # ----------------------------------------------------------------------------
 # Timing model of one corner
 # ----------------------------------------------------------------------------
-# write_timing_model counts a driving cell into every arc, the clock port's
-# too, although the chip-level analysis times the real driver in front of
-# the pin. The model is therefore written from the hand-off SDC of the func
-# mode without its driving cells, and each input instead gets the transition
-# that its driving cell gives there.
+# The model is written from the hand-off SDC of the func mode, driving cells
+# included, and write_timing_model counts each input's driving cell into
+# that input's arcs. Chip-level analysis then times its own driver in front
+# of the model's pin, into the pin's lumped capacitance, so the arrival that
+# it puts on each pin is taken off each arc again below. Written without
+# driving cells, with the driver's transition as an ideal ramp at each port,
+# the model gave the core_clk tree 5.5 ps more latency at SS than the block
+# has behind its driver, since the ramp meets the resistance of the port net
+# (0.57 kohm to the first tree buffer) differently.
 if {$view eq "lib"} {
     read_spef $final_dir/$design_name.spef
-
-    set handle [open $handoff_dir/${design_name}_func_$corner.sdc]
-    set text [read $handle]
-    close $handle
-    set removed [regsub -all -line {^set_driving_cell .*$} $text "" text]
-    if {$removed == 0} { error "handoff: no driving cell in the SDC of func at $corner" }
-    set undriven $model_dir/${design_name}_func_$corner.undriven.sdc
-    set handle [open $undriven w]
-    puts -nonewline $handle $text
-    close $handle
-
-    read_sdc $undriven
-    source $model_dir/${design_name}_$corner.transitions.tcl
-
-    set nominal $model_dir/${design_name}_$corner.nominal.lib
-    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $nominal
+    read_sdc $handoff_dir/${design_name}_func_$corner.sdc
+    set clock_ports [lmap object [all_clocks] { get_full_name [lindex [get_property $object sources] 0] }]
 
     # write_timing_model leaves out the derates, and gives each output only
-    # its latest clock-to-output, which hides hold misses behind it. Each arc
-    # is moved by what the block's own timing gives with the SDC's derates:
-    # the change of worst slack on input checks, and on outputs the latest
-    # (max view) or earliest (min view) derated arrival against the nominal
-    # latest one.
+    # its latest clock-to-output, which hides hold misses behind it. The
+    # block's worst slack at each input and arrival at each output are
+    # therefore measured with the SDC's derates and without them.
     proc worst {args} {
         set paths [find_timing_paths {*}$args]
         if {![llength $paths]} { return "" }
         return [lindex $paths 0]
     }
-    set clock_ports [lmap object [all_clocks] { get_full_name [lindex [get_property $object sources] 0] }]
     proc measure {} {
         global clock_ports
         set result {}
@@ -185,51 +266,97 @@ if {$view eq "lib"} {
     unset_timing_derate
     set plain [measure]
 
-    # Shift of one table of an arc, for the max or the min view. The clock
-    # tree arcs, which serve the chip's clock tree only, stay nominal.
-    proc shift {pin type table view} {
+    # Measured ahead of the model, since the session times the output nets
+    # without their loads after write_timing_model (1.9 ps early on
+    # score_tvalid at SS)
+    set nominal $model_dir/${design_name}_$corner.nominal.lib
+    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $nominal
+
+    # Pin arrivals of the nominal model at chip level, in a session of sta
+    set pins_log $model_dir/${design_name}_$corner.pins.log
+    set ::env(VIEW) pins
+    if {[catch { exec sta -no_init -exit [info script] > $pins_log 2>@1 } message]} {
+        error "handoff: pin arrivals at $corner failed ($message), see $pins_log"
+    }
+    set ::env(VIEW) lib
+    set handle [open $model_dir/${design_name}_$corner.pins]
+    set arrivals [read $handle]
+    close $handle
+
+    # Move of one table of an arc, for the max or the min view. Each check
+    # takes the block's derated slack, less the pin arrivals that the chip
+    # adds: the data pin's late and the clock pin's early arrival for setup,
+    # the other way round for hold. Each output table is moved so that, at
+    # the SDC's load, it gives the block's latest (max view) or earliest (min
+    # view) derated arrival after the clock pin's late or early arrival. The
+    # level of write_timing_model's output tables depends on what the session
+    # timed before (up to 28 ps at SS), so only their slope over the load is
+    # kept. The clock tree arcs lose the nominal clock pin arrival and stay
+    # otherwise nominal.
+    proc pin_arrival {pin derate limit edge} {
+        global arrivals
+        if {![dict exists $arrivals $pin $derate $limit $edge]} { error "handoff: no $derate $limit $edge arrival at model pin $pin" }
+        return [dict get $arrivals $pin $derate $limit $edge]
+    }
+    proc shift {pin related type table view} {
         global derated plain
         set edge [expr {$table in {rise_constraint cell_rise} ? "rise" : "fall"}]
         switch -- $type {
             setup_rising { set delay max }
             hold_rising  { set delay min }
             rising_edge  { set delay $view }
-            default      { return "" }
+            min_clock_tree_path -
+            max_clock_tree_path { return [expr {-[pin_arrival $pin nominal [string range $type 0 2] $edge]}] }
+            default      { error "handoff: $type arc at $pin, which the model moves do not cover" }
         }
-        if {![dict exists $derated $pin $delay $edge] || ![dict exists $plain $pin max $edge]} {
+        set plain_delay [expr {$type eq "rising_edge" ? "max" : $delay}]
+        if {![dict exists $derated $pin $delay $edge] || ![dict exists $plain $pin $plain_delay $edge]} {
             error "handoff: no $delay path at $pin ($edge) for its $type arc"
         }
-        if {$type eq "rising_edge"} {
-            return [expr {[dict get $derated $pin $delay $edge] - [dict get $plain $pin max $edge]}]
+        switch -- $type {
+            setup_rising {
+                return [expr {[dict get $plain $pin max $edge] - [dict get $derated $pin max $edge] \
+                    - [pin_arrival $pin derated max $edge] + [pin_arrival $related derated min rise]}]
+            }
+            hold_rising {
+                return [expr {[dict get $plain $pin min $edge] - [dict get $derated $pin min $edge] \
+                    + [pin_arrival $pin derated min $edge] - [pin_arrival $related derated max rise]}]
+            }
+            rising_edge {
+                set table_value [expr {[pin_arrival $pin nominal max $edge] - [pin_arrival $related nominal max rise]}]
+                return [expr {[dict get $derated $pin $delay $edge] - $table_value - [pin_arrival $related derated $view rise]}]
+            }
         }
-        return [expr {[dict get $plain $pin $delay $edge] - [dict get $derated $pin $delay $edge]}]
     }
 
     set handle [open $nominal]
     set lines [split [read $handle] "\n"]
     close $handle
+    set moves {}
     foreach view {max min} {
         set name [expr {$view eq "max" ? "${design_name}_$corner" : "${design_name}_${corner}_min"}]
         set output {}
         set shifted 0
-        set largest 0.0
+        set related ""
         foreach line $lines {
             if {[regexp {^\s*library\s*\(} $line]} {
                 set line "library ($name) \{"
             } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
                 set type ""
+            } elseif {[regexp {^\s*timing\(\)} $line]} {
+                set related ""
+                set type ""
+            } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
             } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
             } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
             } elseif {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
                 set table ""
             } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail] && $table ne ""} {
-                set amount [shift $pin $type $table $view]
-                if {$amount ne ""} {
-                    set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $amount}] }] ,]
-                    set line "$head$numbers$tail"
-                    incr shifted
-                    if {abs($amount) > abs($largest)} { set largest $amount }
-                }
+                set amount [shift $pin $related $type $table $view]
+                set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $amount}] }] ,]
+                set line "$head$numbers$tail"
+                incr shifted
+                dict lappend moves "$view view $type" $amount
                 set table ""
             }
             lappend output $line
@@ -237,7 +364,11 @@ if {$view eq "lib"} {
         set handle [open $handoff_dir/$name.lib w]
         puts -nonewline $handle [join $output "\n"]
         close $handle
-        puts [format "handoff: %s view at %s, %d tables moved by derates, largest %.1f ps" $view $corner $shifted $largest]
+        puts [format "handoff: %s view at %s, %d tables moved" $view $corner $shifted]
+    }
+    foreach {key amounts} $moves {
+        set amounts [lsort -real $amounts]
+        puts [format "handoff: %-28s %4d tables moved by %8.2f to %8.2f ps" $key [llength $amounts] [lindex $amounts 0] [lindex $amounts end]]
     }
     exit
 }
