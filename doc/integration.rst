@@ -393,9 +393,11 @@ STATUS bits are cleared by writing 1 to them in STATUS_CLR.
 =======================
 
 The Liberty views are written by the timing tool's ``write_timing_model`` from
-the final database, its SPEF and the func constraints, one corner per
-session, and then moved by the derates of the constraints into a setup view
-and a hold view. They carry the following and no more.
+the final database, its SPEF and the func constraints with their driving
+cells, one corner per session. Each arc is then moved to the block's own
+derated timing, less the arrival that chip-level analysis puts on the
+model's pin in front of it, into a setup view and a hold view. They carry
+the following and no more.
 
 * Each input has one setup and one hold value against its clock, with no
   dependence on the input or clock transition. The reset pins have a setup
@@ -413,14 +415,33 @@ and a hold view. They carry the following and no more.
   the block.
 * The model has no power data and no transition or capacitance limits on
   its pins, and its area attribute is not the area of the outline.
-* Every input, the clock ports included, is modelled with the transition
-  that the BUFx2 driver of the constraints gives at that corner, in place of
-  the driver itself (core_clk 167.9 ps rising at SS, late). A chip driver
-  with another slew is not reflected in the setup and hold values.
-* The clock-tree paths of section 3 stay nominal and include no derate.
+* The values hold for the BUFx2 driver of the constraints on every input,
+  the clock ports included, and for the loads of section 5. A chip driver of
+  another strength or slew is not reflected in the setup and hold values,
+  and at another load the clock-to-output follows the slope of the nominal
+  table, without its own derate share.
+* The clock-tree paths of section 3 count from the clock pin, stay nominal
+  and include no derate.
 
-The hand-off record ``runs/handoff.rst`` gives the checks run on these views.
-On the views of release 1.0, the model differs from the block by at most
-7.3 ps at any port at SS and 6.1 ps at FF. The model is optimistic by up to
-7.2 ps for hold on the outputs, so chip-level hold on paths from the score,
-stream-ready and APB outputs should keep 8 ps of margin, or be timed flat.
+The hand-off record ``runs/handoff.rst`` (section 9) gives the checks run on
+the model. They compare the model, read in a wrapper with the hand-off
+constraints, with the block's own timing at every port, data edge and check,
+and fail when the model is optimistic by more than 1 ps or pessimistic by
+more than 10 ps. The results below come from release 1.0's database, with
+the views rebuilt by the current flow (run handoff_model), and from the
+views delivered with release 1.0, judged the same way.
+
+=============================  ======  ===========  ===================  ===================
+Views                          Corner  Arcs failed  Most optimistic      Most pessimistic
+=============================  ======  ===========  ===================  ===================
+delivered with release 1.0     SS      445 of 896   +7.34 ps             -4.82 ps
+delivered with release 1.0     FF      278 of 896   +6.06 ps             -5.53 ps
+rebuilt from its database      SS      0 of 896     within 0.005 ps      within 0.005 ps
+rebuilt from its database      FF      0 of 896     within 0.005 ps      within 0.005 ps
+=============================  ======  ===========  ===================  ===================
+
+The delivered views are optimistic by up to 7.2 ps for hold on the outputs,
+so with them chip-level hold on paths from the score, stream-ready and APB
+outputs should keep 8 ps of margin, or be timed flat. The rebuilt views give
+the block's slack with the constraints' driver and loads, and need no such
+margin there.

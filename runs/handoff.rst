@@ -162,9 +162,10 @@ same at every port. The model's clock pin is a lumped 19.4 fF, so the
 chip's driver sees neither the resistance of the block's clock input net nor
 its effect on the slew into the first tree buffer. In the wrapper the clock
 reaches the pin at 61.2 ps early and 67.6 ps late, against 59.4 and 69.1 ps
-at the block's port. The cause was not analysed further. Until it is, hold
-at the chip on paths from the score, stream-ready and APB outputs should
-keep 8 ps of margin, or be timed flat.
+at the block's port. The cause was not analysed further then. Until it is,
+hold at the chip on paths from the score, stream-ready and APB outputs
+should keep 8 ps of margin, or be timed flat. Section 9 gives the cause and
+the fix.
 
 5. Abstract
 ===========
@@ -317,19 +318,195 @@ closure      FF      apb_clk   +0.8       -0.1      +0.6       +0.4
 The smallest model slack at a port is src_t* input hold at FF, 3.8 ps
 against 9.3 ps in the block, so the model is pessimistic there by 5.5 ps.
 
-9. Not Checked
-==============
+9. Model Without Optimism (run handoff_model)
+=============================================
+
+The views were rebuilt from the final database of release 1.0 (run
+release_1_0, commit 13c2920). Its ``final/`` folder (database, SPEF, netlist,
+DEF) and its ``handoff/`` folder were copied with their dates into a build
+folder of their own, and ``make handoff``, ``make handoff-compare`` and
+``make handoff-fault`` ran there with ``FLOW_THREADS=2`` and ``-j2``. The
+first two took 6 and 4 minutes. The constraints came out byte for byte
+as those of release 1.0, and the abstract passed
+``scripts/check_abstract.tcl``.
+
+9.1 Cause
+---------
+
+The release model was written without the SDC's driving cells, with the
+transition of each input's driver set as an ideal ramp at the port (section
+3). On core_clk that ramp drives a port net of 16 fF with 0.57 kohm up to
+the first tree buffer. OpenSTA put 33.8 ps between the port and the output
+of ``delaybuf_2_core_clk`` that way, against 28.4 ps behind the BUFx2
+driver in the block (SS, early), so the model's clock latency was 5.5 ps
+long. At chip level the driver sees the model's clock pin as a lumped
+20.9 fF and reaches it 1.8 ps later (early) and 1.4 ps earlier (late) than
+it reaches the block's port. Together the clock reached the model's
+registers about 7.3 ps late for setup capture and hold launch, and 4.6 ps
+late for the other two checks. This is the constant offset of section 4.
+
+Two smaller errors lay under it. The derated output arrivals were measured
+after ``write_timing_model``, and by then the session timed the output nets
+without their loads. score_tvalid arrived at 680.34 ps there, against
+682.29 ps in the block, so outputs were up to 1.9 ps optimistic for setup.
+On the data inputs the lumped pin also makes the chip's driver slower than
+in the block, by 0.65 ps on the early edge of src_tdata[0] (3.00 against
+2.35 ps), which made input hold optimistic by that much.
+
+9.2 Correction
+--------------
+
+The model is now written from the hand-off SDC as it stands, driving cells
+included, so that every arc holds the block's own clock and data timing
+behind the constraints' driver. The block's worst slack at each input and
+its arrival at each output are measured with and without the derates before
+``write_timing_model`` runs. A session of ``sta`` then times the nominal
+model in a wrapper with the hand-off SDC, as chip-level analysis will, and
+reads the arrival at every pin of the model: the driver into the pin's
+lumped capacitance at each input (early and late), and the nominal
+clock-to-output at the SDC's load at each output. Each arc is then moved as
+listed below, separately for the setup view and the hold view.
+
+==================  ==========  ================================================================
+Arc                 View        Value
+==================  ==========  ================================================================
+setup               both        nominal, plus the slack lost to the derates, less the data pin's
+                                late and plus the clock pin's early arrival
+hold                both        nominal, plus the slack lost to the derates, plus the data pin's
+                                early and less the clock pin's late arrival
+clock-to-output     setup       table moved to give the block's latest derated arrival at the
+                                SDC's load, less the clock pin's late arrival
+clock-to-output     hold        table moved to give the block's earliest derated arrival at the
+                                SDC's load, less the clock pin's early arrival
+clock tree path     both        nominal, less the nominal clock pin arrival
+==================  ==========  ================================================================
+
+Every move is computed by the lib session from the block's timing on each
+run, and no figure is typed in. The level of the nominal clock-to-output
+tables depends on what the session timed before (up to 28 ps at SS), so
+only their slope over the load is kept. The clock pin arrivals of this run
+were 65.49 ps early and 72.39 ps late on core_clk at SS (28.66 and 31.68 ps
+at FF). No correction per arc group was needed on top. Note that each arc is
+set from the block's own slack under the hand-off SDC, so the model gives
+exactly the block's slack with the constraints' BUFx2 driver and loads.
+The comparison below therefore checks that the views were written and are
+read as intended. It does not test another driver or load.
+
+9.3 Comparison
+--------------
+
+``scripts/handoff_compare.tcl`` now judges every port, data edge and check.
+An arc fails when the model's slack exceeds the block's by more than 1 ps
+(optimistic) or falls short of it by more than 10 ps (pessimistic), or when
+it is timed on one side only. A side file with a missing section, a line
+that does not parse or a port given twice also fails the report. The report
+lists the group summary, every arc with its sign-off, block and model slack,
+the difference and a verdict, and ends on one PASS or FAIL line.
+``make handoff-compare`` fails unless both reports end on PASS.
+
+The release 1.0 views, judged by the same script on the same block results,
+failed. The rebuilt views passed. The final lines are listed below.
+
+.. code-block:: text
+
+   release 1.0 views   handoff_compare: FAIL at SS, 445 of 896 arcs outside -10.0 to +1.0 ps, 0 read errors
+   release 1.0 views   handoff_compare: FAIL at FF, 278 of 896 arcs outside -10.0 to +1.0 ps, 0 read errors
+   rebuilt views       handoff_compare: PASS at SS, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
+   rebuilt views       handoff_compare: PASS at FF, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
+
+The 12 untimed arcs belong to the three apb_pprot pins, which have no path
+in the block. The table below gives, for each interface, direction and
+check, the port and data edge with the largest difference of the release
+views at SS, with the block's slack and the difference (model minus block)
+of both views at both corners, in ps.
+
+==================  ===  =====  ========  =======  =======  ========  =======  =======
+Port and edge       Dir  Check  SS block  SS 1.0   SS new   FF block  FF 1.0   FF new
+==================  ===  =====  ========  =======  =======  ========  =======  =======
+src_tdata[4] rise   in   setup  289.42    +7.34    0.00     412.35    +6.05    0.00
+src_tdata[26] rise  in   hold   81.90     -4.35    0.00     33.03     -5.36    0.00
+src_tready rise     out  setup  179.66    -4.59    0.00     351.21    -5.23    0.00
+src_tready fall     out  hold   173.33    +7.09    0.00     89.34     +5.77    0.00
+rec_tdata[26] rise  in   setup  283.08    +7.34    0.00     411.67    +6.05    0.00
+rec_tdata[1] rise   in   hold   59.47     -4.38    0.00     21.81     -5.38    0.00
+rec_tready rise     out  setup  181.78    -4.78    0.00     350.29    -5.42    0.00
+rec_tready fall     out  hold   178.81    +7.23    0.00     92.46     +5.91    0.00
+score_tready rise   in   setup  21.43     +7.33    0.00     204.83    +6.04    0.00
+score_tready rise   in   hold   74.99     -4.59    0.00     31.35     -5.51    0.00
+score_tdata[39] r.  out  setup  196.04    -4.12    0.00     320.71    -4.80    0.00
+score_tdata[57] f.  out  hold   201.30    +7.03    0.00     103.16    +5.72    0.00
+apb_paddr[9] rise   in   setup  2466.40   +1.80    0.00     2560.77   +0.83    0.00
+apb_pwdata[22] rise in   hold   120.89    +0.44    0.00     54.67     +0.02    0.00
+apb_prdata[8] rise  out  setup  2476.97   +0.97    0.00     2562.74   +0.83    0.00
+apb_prdata[15] fall out  hold   136.06    +1.47    0.00     68.20     +0.46    0.00
+==================  ===  =====  ========  =======  =======  ========  =======  =======
+
+Every one of the 896 arcs of the rebuilt views lies within 0.005 ps of the
+block at both corners. The smallest model slack at a port is now that of
+the block, src_t* input hold at FF with 9.34 ps (3.82 ps in the release
+model). The summary of the SS report begins as follows.
+
+.. code-block:: text
+
+   group     dir  check      block     model    lowest   highest failed
+   src_t*    in   setup      78.19     78.19     -0.00      0.00      0
+   src_t*    in   hold       35.31     35.31     -0.00      0.00      0
+   ...
+   port               dir  edge  check    signoff     block     model difference  verdict
+   src_tdata[0]       in   rise  setup     262.65    262.65    262.65      0.00  PASS
+   src_tdata[0]       in   rise  hold       83.10     83.10     83.10     -0.00  PASS
+
+9.4 Planted Faults
+------------------
+
+``make handoff-fault`` runs ``tests/handoff_fault/handoff_fault.tcl`` on the
+SS views and the block results of the comparison. It copies the views and
+side files into five cases and runs the model side of the comparison on
+each. The control case is left as it is. One case lowers the setup
+constraint of src_tdata[3] (rising data) by 3 ps in the setup view. The
+others change the block results: the score_t* output section is removed, a
+value of apb_pready is written with a decimal comma, or a line of
+src_tdata[0] is repeated. The target passed, since every case ended as
+expected.
+
+.. code-block:: text
+
+   handoff_fault: src_tdata[3] setup_rising rise_constraint lowered from 13.98662 to 10.98662 ps
+   handoff_fault: control, as expected
+     handoff_compare: PASS at SS, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
+   handoff_fault: optimistic, as expected
+     src_tdata[3]       in   rise  setup     284.50    284.49    287.49      3.00  FAIL
+     handoff_compare: FAIL at SS, 1 of 896 arcs outside -10.0 to +1.0 ps, 0 read errors
+   handoff_fault: missing, as expected
+     ERROR block: section score_t out missing
+     handoff_compare: FAIL at SS, 264 of 896 arcs outside -10.0 to +1.0 ps, 1 read errors
+   handoff_fault: garbled, as expected
+     ERROR block line 467: cannot parse 'apb_pready rise 2475,82 143.182'
+     handoff_compare: FAIL at SS, 2 of 896 arcs outside -10.0 to +1.0 ps, 1 read errors
+   handoff_fault: twice, as expected
+     ERROR block line 4: src_tdata[0] rise given twice
+     handoff_compare: FAIL at SS, 0 of 896 arcs outside -10.0 to +1.0 ps, 1 read errors
+   handoff_fault: PASS, 5 cases as expected
+
+The faults were planted at SS only. No chip-level run has read the rebuilt
+views, and the model was not compared with the block under another driver
+or load.
+
+10. Not Checked
+===============
 
 The views were not read by any tool other than OpenROAD and OpenSTA, and no
 chip-level run has used them. The points below were left out or remain open.
 
 - The model covers the func mode only. Shift mode has its SDCs but no model.
-- Check arcs are scalar at the transition of the SDC's BUFx2 driver. A chip
-  driver with another slew is not reflected in the setup and hold values.
-- Each output table is moved by one amount, measured at the SDC's load
-  (4 or 10 fF), so the derate share of other loads is approximate.
+- Check arcs are scalar and exact for the SDC's BUFx2 driver. A chip driver
+  of another strength or slew is not reflected in the setup and hold values.
+- Each output table is moved by one amount, so that it gives the block's
+  arrival at the SDC's load (4 or 10 fF). Other loads follow the slope of
+  the nominal table, so the derate share there is approximate.
 - The clock-tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``)
-  stay nominal and include no derate.
+  count from the clock pin, without the driver's nominal arrival, and
+  otherwise stay nominal and include no derate.
 - The model has no power or leakage data, and no internal paths.
 - The SDC values hold only for this routed database. They are written again
   with every run, from the arrivals of that run.
