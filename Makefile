@@ -179,8 +179,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # One session writes both views of a corner: max (setup) and min (hold).
 # It starts sta on the nominal model for the pin arrivals at chip level.
+# Every arc holds for the SDC's driving cells and for HANDOFF_DRIVER.
+HANDOFF_DRIVER := BUFx12f_ASAP7_75t_R
+
 $(HANDOFF)/hawkbit_pqe_%.lib $(HANDOFF)/hawkbit_pqe_%_min.lib: $(HANDOFF)/hawkbit_pqe_func_%.sdc flow/handoff.tcl
-	VIEW=lib CORNER=$* $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_lib_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_lib_$*.log; exit 1; }
+	VIEW=lib CORNER=$* DRIVER=$(HANDOFF_DRIVER) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_lib_$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_lib_$*.log; exit 1; }
 	grep '^handoff:' $(LOGS)/handoff_lib_$*.log
 
 $(HANDOFF)/hawkbit_pqe.lef: $(FINAL_ODB) flow/handoff.tcl scripts/check_abstract.tcl
@@ -198,21 +202,28 @@ handoff: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF)/hawkbit_pqe.lef \
          $(HANDOFF)/hawkbit_pqe.gds $(HANDOFF)/hawkbit_pqe.v $(HANDOFF)/hawkbit_pqe.spef
 	ls -l $(HANDOFF)
 
-# Model against the block's own timing on the port paths, per corner. The
+# Model against the block's own timing on the port paths, per corner, with
+# the SDC's driving cells and with HANDOFF_DRIVER on every input. Each
 # report ends on a PASS or FAIL line, and a report without a PASS line fails
 # the target.
-$(REPORTS)/handoff_compare_%.rpt: $(HANDOFF)/hawkbit_pqe_%.lib $(HANDOFF)/hawkbit_pqe_%_min.lib $(HANDOFF)/hawkbit_pqe_func_%.sdc \
-                                  scripts/handoff_compare.tcl
-	@mkdir -p $(REPORTS)
-	rm -f $@ $@.signoff $@.block $@.model
-	for side in signoff block; do \
-	    SIDE=$$side CORNER=$* REPORT=$@ $(OPENROAD) scripts/handoff_compare.tcl > $(LOGS)/handoff_compare_$${side}_$*.log 2>&1 \
-	        || { tail -20 $(LOGS)/handoff_compare_$${side}_$*.log; exit 1; }; \
-	done
-	SIDE=model CORNER=$* REPORT=$@ sta -no_init -exit scripts/handoff_compare.tcl > $(LOGS)/handoff_compare_model_$*.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_compare_model_$*.log; exit 1; }
 
-HANDOFF_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_compare_$(corner).rpt)
+define handoff_compare
+$(REPORTS)/handoff_compare_$(1)$(3).rpt: $(HANDOFF)/hawkbit_pqe_$(1).lib $(HANDOFF)/hawkbit_pqe_$(1)_min.lib \
+        $(HANDOFF)/hawkbit_pqe_func_$(1).sdc scripts/handoff_compare.tcl
+	@mkdir -p $(REPORTS)
+	rm -f $$@ $$@.signoff $$@.block $$@.model
+	for side in signoff block; do \
+	    SIDE=$$$$side CORNER=$(1) DRIVER=$(2) REPORT=$$@ $(OPENROAD) scripts/handoff_compare.tcl \
+	        > $(LOGS)/handoff_compare_$$$${side}_$(1)$(3).log 2>&1 || { tail -20 $(LOGS)/handoff_compare_$$$${side}_$(1)$(3).log; exit 1; }; \
+	done
+	SIDE=model CORNER=$(1) DRIVER=$(2) REPORT=$$@ sta -no_init -exit scripts/handoff_compare.tcl \
+	    > $(LOGS)/handoff_compare_model_$(1)$(3).log 2>&1 || { tail -20 $(LOGS)/handoff_compare_model_$(1)$(3).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare,$(corner),,)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare,$(corner),$(HANDOFF_DRIVER),_$(HANDOFF_DRIVER))))
+
+HANDOFF_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_compare_$(corner).rpt \
+                     $(REPORTS)/handoff_compare_$(corner)_$(HANDOFF_DRIVER).rpt)
 
 handoff-compare: $(HANDOFF_REPORTS)
 	for report in $^; do sed -n '1,/^$$/d; /^port /q; p' $$report; tail -n1 $$report; done

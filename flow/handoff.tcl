@@ -2,7 +2,7 @@
 # handoff.tcl : hand-off constraints, timing model and abstract
 # ============================================================================
 
-# VIEW is sdc (MODE, CORNER), lib (CORNER) or lef. Each corner is timed in a
+# VIEW is sdc (MODE, CORNER), lib (CORNER, DRIVER) or lef. Each corner is timed in a
 # session of its own, since with both loaded the fast model takes the slow
 # clock-to-output and would hide hold misses at the chip level. VIEW=pins
 # runs in sta, started by the lib session.
@@ -17,10 +17,10 @@ if {$view ne "lef"} {
 # Pin arrivals of the model at chip level
 # ----------------------------------------------------------------------------
 # Times the nominal model in a wrapper with the hand-off SDC, as chip-level
-# analysis will, and writes the arrival at each pin of the model: at the
-# inputs the SDC's driving cell into the pin's lumped capacitance, derated
-# early and late (and without derates at the clock pins), at the outputs the
-# nominal clock-to-output at the SDC's load.
+# analysis will, and writes to PINS the arrival at each pin of the model: at
+# the inputs the SDC's driving cell (or DRIVER on every input) into the
+# pin's lumped capacitance, derated early and late, and nominal at the clock
+# pins, at the outputs the nominal clock-to-output at the SDC's load.
 if {$view eq "pins"} {
     set flow_dir    $::env(FLOW_DIR)
     set handoff_dir $flow_dir/handoff
@@ -76,6 +76,9 @@ if {$view eq "pins"} {
     puts -nonewline $handle $text
     close $handle
     read_sdc $probe_sdc
+    if {$::env(DRIVER) ne ""} {
+        set_driving_cell -lib_cell $::env(DRIVER) -pin Y -input_transition_rise 0 -input_transition_fall 0 [all_inputs]
+    }
     set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
     set data_ports {}
     foreach object [all_inputs] {
@@ -113,7 +116,7 @@ if {$view eq "pins"} {
             }
         }
     }
-    set handle [open $model_dir/${design_name}_$corner.pins w]
+    set handle [open $::env(PINS) w]
     puts $handle $arrivals
     close $handle
     puts "handoff: pin arrivals of the model at $corner written for [dict size $arrivals] pins"
@@ -224,6 +227,14 @@ if {$view eq "sdc"} {
 # the model gave the core_clk tree 5.5 ps more latency at SS than the block
 # has behind its driver, since the ramp meets the resistance of the port net
 # (0.57 kohm to the first tree buffer) differently.
+#
+# The check arcs are scalar and hold for one clock transition at the pin. A
+# strong chip clock driver gives the block less clock latency than the
+# SDC's BUFx2, and a model worked out for the BUFx2 alone was optimistic by
+# up to 4.1 ps for input setup and 4.9 ps for output hold at SS with a
+# BUFx12f on every input. Every arc is therefore worked out for both drivers
+# and takes the more pessimistic value.
+
 if {$view eq "lib"} {
     read_spef $final_dir/$design_name.spef
     read_sdc $handoff_dir/${design_name}_func_$corner.sdc
@@ -232,7 +243,8 @@ if {$view eq "lib"} {
     # write_timing_model leaves out the derates, and gives each output only
     # its latest clock-to-output, which hides hold misses behind it. The
     # block's worst slack at each input and arrival at each output are
-    # therefore measured with the SDC's derates and without them.
+    # therefore measured with the SDC's derates, for both drivers, and
+    # without them.
     proc worst {args} {
         set paths [find_timing_paths {*}$args]
         if {![llength $paths]} { return "" }
@@ -262,7 +274,18 @@ if {$view eq "lib"} {
         }
         return $result
     }
-    set derated [measure]
+    set strong_driver $::env(DRIVER)
+    set drivers [list sdc $strong_driver]
+    set derated [dict create sdc [measure]]
+    set_driving_cell -lib_cell $strong_driver -pin Y -input_transition_rise 0 -input_transition_fall 0 [all_inputs]
+    dict set derated $strong_driver [measure]
+
+    # SDC's driving cells back for the nominal model
+    set handle [open $handoff_dir/${design_name}_func_$corner.sdc]
+    set driving_lines [regexp -all -inline -line {^set_driving_cell .*$} [read $handle]]
+    close $handle
+    if {![llength $driving_lines]} { error "handoff: no driving cell in the SDC of func at $corner" }
+    foreach line $driving_lines { eval $line }
     unset_timing_derate
     set plain [measure]
 
@@ -272,33 +295,42 @@ if {$view eq "lib"} {
     set nominal $model_dir/${design_name}_$corner.nominal.lib
     write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $nominal
 
-    # Pin arrivals of the nominal model at chip level, in a session of sta
-    set pins_log $model_dir/${design_name}_$corner.pins.log
-    set ::env(VIEW) pins
-    if {[catch { exec sta -no_init -exit [info script] > $pins_log 2>@1 } message]} {
-        error "handoff: pin arrivals at $corner failed ($message), see $pins_log"
+    # Pin arrivals of the nominal model at chip level, for each driver, in
+    # sessions of sta
+    set arrivals {}
+    foreach driver $drivers {
+        set pins $model_dir/${design_name}_${corner}_$driver.pins
+        set ::env(VIEW)   pins
+        set ::env(PINS)   $pins
+        set ::env(DRIVER) [expr {$driver eq "sdc" ? "" : $driver}]
+        if {[catch { exec sta -no_init -exit [info script] > $pins.log 2>@1 } message]} {
+            error "handoff: pin arrivals at $corner with the $driver driver failed ($message), see $pins.log"
+        }
+        set handle [open $pins]
+        dict set arrivals $driver [read $handle]
+        close $handle
     }
     set ::env(VIEW) lib
-    set handle [open $model_dir/${design_name}_$corner.pins]
-    set arrivals [read $handle]
-    close $handle
 
-    # Move of one table of an arc, for the max or the min view. Each check
-    # takes the block's derated slack, less the pin arrivals that the chip
-    # adds: the data pin's late and the clock pin's early arrival for setup,
-    # the other way round for hold. Each output table is moved so that, at
-    # the SDC's load, it gives the block's latest (max view) or earliest (min
-    # view) derated arrival after the clock pin's late or early arrival. The
-    # level of write_timing_model's output tables depends on what the session
-    # timed before (up to 28 ps at SS), so only their slope over the load is
-    # kept. The clock tree arcs lose the nominal clock pin arrival and stay
-    # otherwise nominal.
-    proc pin_arrival {pin derate limit edge} {
+    # Move of one table of an arc, for the max or the min view and one
+    # driver. Each check takes the block's derated slack, less the pin
+    # arrivals that the chip adds: the data pin's late and the clock pin's
+    # early arrival for setup, the other way round for hold. Each output
+    # table is moved so that, at the SDC's load, it gives the block's latest
+    # (max view) or earliest (min view) derated arrival after the clock
+    # pin's late or early arrival. The level of write_timing_model's output
+    # tables depends on what the session timed before (up to 28 ps at SS), so
+    # only their slope over the load is kept. The clock tree arcs lose the
+    # nominal clock pin arrival of the SDC's driver and stay otherwise
+    # nominal.
+    proc pin_arrival {driver pin derate limit edge} {
         global arrivals
-        if {![dict exists $arrivals $pin $derate $limit $edge]} { error "handoff: no $derate $limit $edge arrival at model pin $pin" }
-        return [dict get $arrivals $pin $derate $limit $edge]
+        if {![dict exists $arrivals $driver $pin $derate $limit $edge]} {
+            error "handoff: no $derate $limit $edge arrival at model pin $pin with the $driver driver"
+        }
+        return [dict get $arrivals $driver $pin $derate $limit $edge]
     }
-    proc shift {pin related type table view} {
+    proc shift {driver pin related type table view} {
         global derated plain
         set edge [expr {$table in {rise_constraint cell_rise} ? "rise" : "fall"}]
         switch -- $type {
@@ -306,27 +338,37 @@ if {$view eq "lib"} {
             hold_rising  { set delay min }
             rising_edge  { set delay $view }
             min_clock_tree_path -
-            max_clock_tree_path { return [expr {-[pin_arrival $pin nominal [string range $type 0 2] $edge]}] }
+            max_clock_tree_path { return [expr {-[pin_arrival sdc $pin nominal [string range $type 0 2] $edge]}] }
             default      { error "handoff: $type arc at $pin, which the model moves do not cover" }
         }
         set plain_delay [expr {$type eq "rising_edge" ? "max" : $delay}]
-        if {![dict exists $derated $pin $delay $edge] || ![dict exists $plain $pin $plain_delay $edge]} {
-            error "handoff: no $delay path at $pin ($edge) for its $type arc"
+        if {![dict exists $derated $driver $pin $delay $edge] || ![dict exists $plain $pin $plain_delay $edge]} {
+            error "handoff: no $delay path at $pin ($edge) for its $type arc with the $driver driver"
         }
+        set block [dict get $derated $driver $pin $delay $edge]
         switch -- $type {
             setup_rising {
-                return [expr {[dict get $plain $pin max $edge] - [dict get $derated $pin max $edge] \
-                    - [pin_arrival $pin derated max $edge] + [pin_arrival $related derated min rise]}]
+                return [expr {[dict get $plain $pin max $edge] - $block \
+                    - [pin_arrival $driver $pin derated max $edge] + [pin_arrival $driver $related derated min rise]}]
             }
             hold_rising {
-                return [expr {[dict get $plain $pin min $edge] - [dict get $derated $pin min $edge] \
-                    + [pin_arrival $pin derated min $edge] - [pin_arrival $related derated max rise]}]
+                return [expr {[dict get $plain $pin min $edge] - $block \
+                    + [pin_arrival $driver $pin derated min $edge] - [pin_arrival $driver $related derated max rise]}]
             }
             rising_edge {
-                set table_value [expr {[pin_arrival $pin nominal max $edge] - [pin_arrival $related nominal max rise]}]
-                return [expr {[dict get $derated $pin $delay $edge] - $table_value - [pin_arrival $related derated $view rise]}]
+                set table_value [expr {[pin_arrival sdc $pin nominal max $edge] - [pin_arrival sdc $related nominal max rise]}]
+                return [expr {$block - $table_value - [pin_arrival $driver $related derated $view rise]}]
             }
         }
+    }
+
+    # The more pessimistic move of the two drivers: the larger for checks and
+    # for the max view's clock-to-output, the smaller for the min view's
+    proc envelope {pin related type table view} {
+        global drivers
+        set amounts [lmap driver $drivers { shift $driver $pin $related $type $table $view }]
+        if {$type eq "rising_edge" && $view eq "min"} { return [tcl::mathfunc::min {*}$amounts] }
+        return [tcl::mathfunc::max {*}$amounts]
     }
 
     set handle [open $nominal]
@@ -352,7 +394,7 @@ if {$view eq "lib"} {
             } elseif {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
                 set table ""
             } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail] && $table ne ""} {
-                set amount [shift $pin $related $type $table $view]
+                set amount [envelope $pin $related $type $table $view]
                 set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $amount}] }] ,]
                 set line "$head$numbers$tail"
                 incr shifted
