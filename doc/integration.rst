@@ -396,8 +396,10 @@ The Liberty views are written by the timing tool's ``write_timing_model`` from
 the final database, its SPEF and the func constraints with their driving
 cells, one corner per session. Each arc is then moved to the block's own
 derated timing, less the arrival that chip-level analysis puts on the
-model's pin in front of it, into a setup view and a hold view. They carry
-the following and no more.
+model's pin in front of it, into a setup view and a hold view. This is done
+for the BUFx2 driver of the constraints and for a BUFx12f on every input,
+and each arc keeps the more pessimistic value. They carry the following and
+no more.
 
 * Each input has one setup and one hold value against its clock, with no
   dependence on the input or clock transition. The reset pins have a setup
@@ -415,33 +417,42 @@ the following and no more.
   the block.
 * The model has no power data and no transition or capacitance limits on
   its pins, and its area attribute is not the area of the outline.
-* The values hold for the BUFx2 driver of the constraints on every input,
-  the clock ports included, and for the loads of section 5. A chip driver of
-  another strength or slew is not reflected in the setup and hold values,
-  and at another load the clock-to-output follows the slope of the nominal
-  table, without its own derate share.
+* The values hold for a BUFx2 or a BUFx12f driving every input, the clock
+  ports included, and for the loads of section 5. The other drivers were
+  not compared, and at another load the clock-to-output follows the slope
+  of the nominal table, without its own derate share.
+* The input delays of the constraints hold the clock arrival behind the
+  BUFx2. A stronger chip clock driver makes the block's clock earlier, which
+  takes from the input setup budget (score_tready input setup at SS goes
+  from 14.1 to -39.4 ps with a BUFx12f), unless the chip clock tree is
+  balanced for it.
 * The clock-tree paths of section 3 count from the clock pin, stay nominal
   and include no derate.
 
 The hand-off record ``runs/handoff.rst`` (section 9) gives the checks run on
 the model. They compare the model, read in a wrapper with the hand-off
 constraints, with the block's own timing at every port, data edge and check,
-and fail when the model is optimistic by more than 1 ps or pessimistic by
-more than 10 ps. The results below come from release 1.0's database, with
-the views rebuilt by the current flow (run handoff_model), and from the
-views delivered with release 1.0, judged the same way.
+with each of the two drivers, and fail when the model is optimistic by more
+than 1 ps or pessimistic by more than 10 ps. The results below come from
+release 1.0's database, with the views rebuilt by the current flow (run
+handoff_model), and from the views delivered with release 1.0, judged the
+same way. The difference is model minus block slack.
 
-=============================  ======  ===========  ===================  ===================
-Views                          Corner  Arcs failed  Most optimistic      Most pessimistic
-=============================  ======  ===========  ===================  ===================
-delivered with release 1.0     SS      445 of 896   +7.34 ps             -4.82 ps
-delivered with release 1.0     FF      278 of 896   +6.06 ps             -5.53 ps
-rebuilt from its database      SS      0 of 896     within 0.005 ps      within 0.005 ps
-rebuilt from its database      FF      0 of 896     within 0.005 ps      within 0.005 ps
-=============================  ======  ===========  ===================  ===================
+==========================  ========  ======  ===========  ========  ========
+Views                       Driver    Corner  Arcs failed  Lowest    Highest
+==========================  ========  ======  ===========  ========  ========
+delivered with release 1.0  BUFx2     SS      445 of 896   -4.82     +7.34
+delivered with release 1.0  BUFx2     FF      278 of 896   -5.53     +6.06
+delivered with release 1.0  BUFx12f   SS      726 of 896   -13.03    +12.15
+delivered with release 1.0  BUFx12f   FF      317 of 896   -6.17     +5.77
+rebuilt from its database   BUFx2     SS      0 of 896     -4.92     +0.00
+rebuilt from its database   BUFx2     FF      0 of 896     -0.66     +0.00
+rebuilt from its database   BUFx12f   SS      0 of 896     -8.21     +0.00
+rebuilt from its database   BUFx12f   FF      0 of 896     -1.33     +0.00
+==========================  ========  ======  ===========  ========  ========
 
-The delivered views are optimistic by up to 7.2 ps for hold on the outputs,
-so with them chip-level hold on paths from the score, stream-ready and APB
-outputs should keep 8 ps of margin, or be timed flat. The rebuilt views give
-the block's slack with the constraints' driver and loads, and need no such
-margin there.
+The delivered views are optimistic by up to 7.2 ps for hold on the outputs
+with the BUFx2, so with them chip-level hold on paths from the score,
+stream-ready and APB outputs should keep 8 ps of margin, or be timed flat.
+The rebuilt views are not optimistic at any port with either driver, and
+need no such margin there.

@@ -326,9 +326,9 @@ release_1_0, commit 13c2920). Its ``final/`` folder (database, SPEF, netlist,
 DEF) and its ``handoff/`` folder were copied with their dates into a build
 folder of their own, and ``make handoff``, ``make handoff-compare`` and
 ``make handoff-fault`` ran there with ``FLOW_THREADS=2`` and ``-j2``. The
-first two took 6 and 4 minutes. The constraints came out byte for byte
-as those of release 1.0, and the abstract passed
-``scripts/check_abstract.tcl``.
+first two took 6.5 and 7 minutes on a machine shared with other runs. The
+constraints and the abstract came out byte for byte as those of release
+1.0, and the abstract passed ``scripts/check_abstract.tcl``.
 
 9.1 Cause
 ---------
@@ -353,22 +353,33 @@ On the data inputs the lumped pin also makes the chip's driver slower than
 in the block, by 0.65 ps on the early edge of src_tdata[0] (3.00 against
 2.35 ps), which made input hold optimistic by that much.
 
+A model written this way holds for one clock transition at the pin, since
+write_timing_model gives scalar check arcs. A strong chip clock driver
+gives the block less clock latency than the BUFx2 of the SDC. With a
+BUFx12f on every input, a model fitted to the BUFx2 alone was optimistic by
+up to 4.1 ps for input setup and 4.9 ps for output hold at SS (section
+9.3).
+
 9.2 Correction
 --------------
 
 The model is now written from the hand-off SDC as it stands, driving cells
 included, so that every arc holds the block's own clock and data timing
-behind the constraints' driver. The block's worst slack at each input and
-its arrival at each output are measured with and without the derates before
-``write_timing_model`` runs. A session of ``sta`` then times the nominal
-model in a wrapper with the hand-off SDC, as chip-level analysis will, and
-reads the arrival at every pin of the model: the driver into the pin's
-lumped capacitance at each input (early and late), and the nominal
-clock-to-output at the SDC's load at each output. Each arc is then moved as
-listed below, separately for the setup view and the hold view.
+behind the constraints' driver. Before ``write_timing_model`` runs, the
+block's worst slack at each input and its arrival at each output are
+measured with the derates, once with the SDC's driving cells and once with
+a BUFx12f (``HANDOFF_DRIVER`` of the Makefile) on every input, and without
+the derates. Two sessions of ``sta`` then time the nominal model in a
+wrapper with the hand-off SDC, as chip-level analysis will, one with each
+driver. They read the arrival at every pin of the model, which is the
+driver into the pin's lumped capacitance at each input (early and late) and
+the nominal clock-to-output at the SDC's load at each output. Each arc is
+then worked out for each driver as listed below, and takes the more
+pessimistic of the two values: the larger setup and hold value, the later
+clock-to-output in the setup view and the earlier one in the hold view.
 
 ==================  ==========  ================================================================
-Arc                 View        Value
+Arc                 View        Value for one driver
 ==================  ==========  ================================================================
 setup               both        nominal, plus the slack lost to the derates, less the data pin's
                                 late and plus the clock pin's early arrival
@@ -378,19 +389,17 @@ clock-to-output     setup       table moved to give the block's latest derated a
                                 SDC's load, less the clock pin's late arrival
 clock-to-output     hold        table moved to give the block's earliest derated arrival at the
                                 SDC's load, less the clock pin's early arrival
-clock tree path     both        nominal, less the nominal clock pin arrival
+clock tree path     both        nominal, less the nominal clock pin arrival of the SDC's driver
 ==================  ==========  ================================================================
 
 Every move is computed by the lib session from the block's timing on each
 run, and no figure is typed in. The level of the nominal clock-to-output
 tables depends on what the session timed before (up to 28 ps at SS), so
 only their slope over the load is kept. The clock pin arrivals of this run
-were 65.49 ps early and 72.39 ps late on core_clk at SS (28.66 and 31.68 ps
-at FF). No correction per arc group was needed on top. Note that each arc is
-set from the block's own slack under the hand-off SDC, so the model gives
-exactly the block's slack with the constraints' BUFx2 driver and loads.
-The comparison below therefore checks that the views were written and are
-read as intended. It does not test another driver or load.
+with the SDC's driver were 65.49 ps early and 72.39 ps late on core_clk at
+SS (28.66 and 31.68 ps at FF). No further correction per arc group was
+needed. With either driver, each arc equals the block where that driver
+governs it and is pessimistic where the other one does.
 
 9.3 Comparison
 --------------
@@ -402,80 +411,109 @@ it is timed on one side only. A side file with a missing section, a line
 that does not parse or a port given twice also fails the report. The report
 lists the group summary, every arc with its sign-off, block and model slack,
 the difference and a verdict, and ends on one PASS or FAIL line.
-``make handoff-compare`` fails unless both reports end on PASS.
+``make handoff-compare`` writes four reports, SS and FF with the SDC's
+driving cells and with the BUFx12f on every input, and fails unless each
+ends on PASS.
 
-The release 1.0 views, judged by the same script on the same block results,
-failed. The rebuilt views passed. The final lines are listed below.
+The same script judged three sets of views against block results of the
+same database and constraints: the views delivered with release 1.0, a
+model fitted to the SDC's BUFx2 alone (commit db71cd1), and the rebuilt
+views. The BUFx2-alone rows with the SDC's driving cells come from the
+comparison run at that commit. The results are listed below, with the
+difference as model minus block slack in ps.
+
+===============  ======  ======================  ===========  ========  ========
+Driver           Corner  Views                   Arcs failed  Lowest    Highest
+===============  ======  ======================  ===========  ========  ========
+SDC (BUFx2)      SS      release 1.0             445 of 896   -4.82     +7.34
+SDC (BUFx2)      SS      BUFx2 alone             0 of 896     -0.00     +0.00
+SDC (BUFx2)      SS      rebuilt                 0 of 896     -4.92     +0.00
+SDC (BUFx2)      FF      release 1.0             278 of 896   -5.53     +6.06
+SDC (BUFx2)      FF      BUFx2 alone             0 of 896     -0.00     +0.00
+SDC (BUFx2)      FF      rebuilt                 0 of 896     -0.66     +0.00
+BUFx12f          SS      release 1.0             726 of 896   -13.03    +12.15
+BUFx12f          SS      BUFx2 alone             346 of 896   -8.21     +4.92
+BUFx12f          SS      rebuilt                 0 of 896     -8.21     +0.00
+BUFx12f          FF      release 1.0             317 of 896   -6.17     +5.77
+BUFx12f          FF      BUFx2 alone             0 of 896     -1.33     +0.66
+BUFx12f          FF      rebuilt                 0 of 896     -1.33     +0.00
+===============  ======  ======================  ===========  ========  ========
+
+The 12 untimed arcs of each report belong to the three apb_pprot pins,
+which have no path in the block. The final lines of the rebuilt views'
+reports are listed below.
 
 .. code-block:: text
 
-   release 1.0 views   handoff_compare: FAIL at SS, 445 of 896 arcs outside -10.0 to +1.0 ps, 0 read errors
-   release 1.0 views   handoff_compare: FAIL at FF, 278 of 896 arcs outside -10.0 to +1.0 ps, 0 read errors
-   rebuilt views       handoff_compare: PASS at SS, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
-   rebuilt views       handoff_compare: PASS at FF, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
+   handoff_compare: PASS at SS, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
+   handoff_compare: PASS at SS, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
+   handoff_compare: PASS at FF, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
+   handoff_compare: PASS at FF, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
 
-The 12 untimed arcs belong to the three apb_pprot pins, which have no path
-in the block. The table below gives, for each interface, direction and
-check, the port and data edge with the largest difference of the release
-views at SS, with the block's slack and the difference (model minus block)
-of both views at both corners, in ps.
+The table below gives, for each interface, direction and check, the port
+and data edge with the largest difference of the release views at SS, with
+the SDC's driving cells. It lists the block's slack and the difference of
+the release and the rebuilt views at both corners, in ps.
 
-==================  ===  =====  ========  =======  =======  ========  =======  =======
-Port and edge       Dir  Check  SS block  SS 1.0   SS new   FF block  FF 1.0   FF new
-==================  ===  =====  ========  =======  =======  ========  =======  =======
-src_tdata[4] rise   in   setup  289.42    +7.34    0.00     412.35    +6.05    0.00
-src_tdata[26] rise  in   hold   81.90     -4.35    0.00     33.03     -5.36    0.00
-src_tready rise     out  setup  179.66    -4.59    0.00     351.21    -5.23    0.00
-src_tready fall     out  hold   173.33    +7.09    0.00     89.34     +5.77    0.00
-rec_tdata[26] rise  in   setup  283.08    +7.34    0.00     411.67    +6.05    0.00
-rec_tdata[1] rise   in   hold   59.47     -4.38    0.00     21.81     -5.38    0.00
-rec_tready rise     out  setup  181.78    -4.78    0.00     350.29    -5.42    0.00
-rec_tready fall     out  hold   178.81    +7.23    0.00     92.46     +5.91    0.00
-score_tready rise   in   setup  21.43     +7.33    0.00     204.83    +6.04    0.00
-score_tready rise   in   hold   74.99     -4.59    0.00     31.35     -5.51    0.00
-score_tdata[39] r.  out  setup  196.04    -4.12    0.00     320.71    -4.80    0.00
-score_tdata[57] f.  out  hold   201.30    +7.03    0.00     103.16    +5.72    0.00
-apb_paddr[9] rise   in   setup  2466.40   +1.80    0.00     2560.77   +0.83    0.00
-apb_pwdata[22] rise in   hold   120.89    +0.44    0.00     54.67     +0.02    0.00
-apb_prdata[8] rise  out  setup  2476.97   +0.97    0.00     2562.74   +0.83    0.00
-apb_prdata[15] fall out  hold   136.06    +1.47    0.00     68.20     +0.46    0.00
-==================  ===  =====  ========  =======  =======  ========  =======  =======
+====================  ===  =====  ========  =======  =======  ========  =======  =======
+Port and edge         Dir  Check  SS block  SS 1.0   SS new   FF block  FF 1.0   FF new
+====================  ===  =====  ========  =======  =======  ========  =======  =======
+src_tdata[4] rise     in   setup  289.42    +7.34    -3.50    412.35    +6.05    0.00
+src_tdata[26] rise    in   hold   81.90     -4.35    0.00     33.03     -5.36    0.00
+src_tready rise       out  setup  179.66    -4.59    0.00     351.21    -5.23    0.00
+src_tready fall       out  hold   173.33    +7.09    -4.92    89.34     +5.77    0.00
+rec_tdata[26] rise    in   setup  283.08    +7.34    -3.49    411.67    +6.05    0.00
+rec_tdata[1] rise     in   hold   59.47     -4.38    0.00     21.81     -5.38    0.00
+rec_tready rise       out  setup  181.78    -4.78    0.00     350.29    -5.42    0.00
+rec_tready fall       out  hold   178.81    +7.23    -4.92    92.46     +5.91    0.00
+score_tready rise     in   setup  21.43     +7.33    -3.65    204.83    +6.04    0.00
+score_tready rise     in   hold   74.99     -4.59    0.00     31.35     -5.51    0.00
+score_tdata[39] rise  out  setup  196.04    -4.12    0.00     320.71    -4.80    0.00
+score_tdata[57] fall  out  hold   201.30    +7.03    -4.92    103.16    +5.72    0.00
+apb_paddr[9] rise     in   setup  2466.40   +1.80    -0.35    2560.77   +0.83    -0.13
+apb_pwdata[22] rise   in   hold   120.89    +0.44    0.00     54.67     +0.02    0.00
+apb_prdata[8] rise    out  setup  2476.97   +0.97    0.00     2562.74   +0.83    0.00
+apb_prdata[15] fall   out  hold   136.06    +1.47    -1.85    68.20     +0.46    -0.66
+====================  ===  =====  ========  =======  =======  ========  =======  =======
 
-Every one of the 896 arcs of the rebuilt views lies within 0.005 ps of the
-block at both corners. The smallest model slack at a port is now that of
-the block, src_t* input hold at FF with 9.34 ps (3.82 ps in the release
-model). The summary of the SS report begins as follows.
+With the SDC's driving cells the smallest model slack at a port is now
+that of the block, src_t* input hold at FF with 9.34 ps (3.82 ps in the
+release model). With the BUFx12f the block itself has -39.38 ps of setup
+slack at score_tready at SS, since the hand-off SDC holds the clock arrival
+behind the BUFx2 in its input delays, and the model gives the same figure.
+The summary of the SS report begins as follows.
 
 .. code-block:: text
 
    group     dir  check      block     model    lowest   highest failed
-   src_t*    in   setup      78.19     78.19     -0.00      0.00      0
+   src_t*    in   setup      78.19     74.84     -4.12     -2.69      0
    src_t*    in   hold       35.31     35.31     -0.00      0.00      0
    ...
    port               dir  edge  check    signoff     block     model difference  verdict
-   src_tdata[0]       in   rise  setup     262.65    262.65    262.65      0.00  PASS
+   src_tdata[0]       in   rise  setup     262.65    262.65    259.42     -3.23  PASS
    src_tdata[0]       in   rise  hold       83.10     83.10     83.10     -0.00  PASS
 
 9.4 Planted Faults
 ------------------
 
 ``make handoff-fault`` runs ``tests/handoff_fault/handoff_fault.tcl`` on the
-SS views and the block results of the comparison. It copies the views and
-side files into five cases and runs the model side of the comparison on
-each. The control case is left as it is. One case lowers the setup
-constraint of src_tdata[3] (rising data) by 3 ps in the setup view. The
-others change the block results: the score_t* output section is removed, a
-value of apb_pready is written with a decimal comma, or a line of
-src_tdata[0] is repeated. The target passed, since every case ended as
-expected.
+SS views and the block results of the comparison with the SDC's driving
+cells. It copies the views and side files into five cases and runs the
+model side of the comparison on each. The control case is left as it is.
+One case lowers the setup constraint of src_tdata[3] (rising data) in the
+setup view by the 3.61 ps that the model holds over the block there, and by
+3 ps more. The others change the block results: the score_t*
+output section is removed, a value of apb_pready is written with a decimal
+comma, or a line of src_tdata[0] is repeated. The target passed, since
+every case ended as expected.
 
 .. code-block:: text
 
-   handoff_fault: src_tdata[3] setup_rising rise_constraint lowered from 13.98662 to 10.98662 ps
+   handoff_fault: src_tdata[3] setup_rising rise_constraint lowered from 17.59338 to 10.98338 ps
    handoff_fault: control, as expected
      handoff_compare: PASS at SS, 896 arcs within -10.0 to +1.0 ps, 12 untimed on both sides
    handoff_fault: optimistic, as expected
-     src_tdata[3]       in   rise  setup     284.50    284.49    287.49      3.00  FAIL
+     src_tdata[3]       in   rise  setup     284.50    284.49    287.50      3.00  FAIL
      handoff_compare: FAIL at SS, 1 of 896 arcs outside -10.0 to +1.0 ps, 0 read errors
    handoff_fault: missing, as expected
      ERROR block: section score_t out missing
@@ -489,8 +527,8 @@ expected.
    handoff_fault: PASS, 5 cases as expected
 
 The faults were planted at SS only. No chip-level run has read the rebuilt
-views, and the model was not compared with the block under another driver
-or load.
+views, and drivers between the BUFx2 and the BUFx12f, or loads other than
+the SDC's, were not compared.
 
 10. Not Checked
 ===============
@@ -499,8 +537,8 @@ The views were not read by any tool other than OpenROAD and OpenSTA, and no
 chip-level run has used them. The points below were left out or remain open.
 
 - The model covers the func mode only. Shift mode has its SDCs but no model.
-- Check arcs are scalar and exact for the SDC's BUFx2 driver. A chip driver
-  of another strength or slew is not reflected in the setup and hold values.
+- Check arcs are scalar, and each holds the more pessimistic value of a
+  BUFx2 and a BUFx12f driving every input. Other drivers were not compared.
 - Each output table is moved by one amount, so that it gives the block's
   arrival at the SDC's load (4 or 10 fF). Other loads follow the slope of
   the nominal table, so the derate share there is approximate.

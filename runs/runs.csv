@@ -32,4 +32,4 @@ tap_cts,cts,2,,11826,259.74x129.87,51.4,,-0.7,-3.0,10.0,,,tap.rst,placement of r
 tap_grt,grt,2,,11826,259.74x129.87,51.4,,-13.6,-58.1,9.7,0,,tap.rst,worst u_pool.head_select to shared_part; SRAM reads no longer among the worst
 tap,signoff,2,104346,11826,259.74x129.87,51.4,9.3,8.6,0.0,6.8,0,0,tap.rst,commit e369ef9; route -17.1 ps and hold -8.4 ps (scan_in[0] to chain 0's first register); ECO 19 swaps and 1 hold cell with a full reroute on the guides (0 violations); SIGNOFF PASS 27 passed and all six own checks
 release_1_0,signoff,2,104346,11826,259.74x129.87,51.4,9.3,8.6,0.0,6.8,0,0,release_1_0.rst,"release 1.0: make signoff from a clean clone of commit 13c2920; SIGNOFF PASS 29 passed (lock and record included) and all six own checks; signoff run --release PASS; every figure equals run tap's"
-handoff_model,handoff,2,,,259.74x129.87,,,,,,,,handoff.rst,"hand-off views rebuilt from the final database of release 1.0 with driving cells in the model and each arc moved by its pin arrival at chip level; model against block at 896 port arcs per corner: 0 outside -10/+1 ps at SS and FF (release 1.0 views 445 and 278); planted optimistic arc and broken result files fail the comparison"
+handoff_model,handoff,2,,,259.74x129.87,,,,,,,,handoff.rst,"hand-off views rebuilt from the final database of release 1.0 with driving cells in the model, each arc moved by its pin arrival at chip level and kept at the more pessimistic of a BUFx2 and a BUFx12f driver; model against block at 896 port arcs: 0 outside -10/+1 ps at SS and FF with either driver (release 1.0 views 445 and 278 with the BUFx2); planted optimistic arc and broken result files fail the comparison"

@@ -10,7 +10,7 @@ set report   $flow_dir/reports/handoff_compare_$corner.rpt
 set work_dir $flow_dir/handoff_fault
 set design   hawkbit_pqe
 
-# Planted fault: setup of one input made optimistic in the max view
+# Planted fault: setup of one input made optimistic by 3 ps in the max view
 set fault_port  {src_tdata[3]}
 set fault_type  setup_rising
 set fault_table rise_constraint
@@ -43,7 +43,10 @@ foreach case {control optimistic missing garbled twice} {
     }
 }
 
-# One arc lowered
+# One arc lowered by what it holds over the block now, and 3 ps more
+set pattern "^[string map {[ \\[ ] \\]} $fault_port] +in +rise +setup +\\S+ +\\S+ +\\S+ +(\\S+) +PASS$"
+if {![regexp -line -- $pattern [read_file $report] -> margin]} { error "handoff_fault: no passing $fault_port rise setup line in $report" }
+set lowering [expr {$fault_ps - $margin}]
 set lines {}
 set pin ""
 set type ""
@@ -56,8 +59,8 @@ foreach line [split [read_file $work_dir/optimistic/${design}_$corner.lib] "\n"]
     } elseif {[regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table]} {
     } elseif {$pin eq $fault_port && $type eq $fault_type && $table eq $fault_table
               && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
-        set line $head[format %.5f [expr {$value - $fault_ps}]]$tail
-        puts "handoff_fault: $fault_port $fault_type $fault_table lowered from $value to [format %.5f [expr {$value - $fault_ps}]] ps"
+        set line $head[format %.5f [expr {$value - $lowering}]]$tail
+        puts "handoff_fault: $fault_port $fault_type $fault_table lowered from $value to [format %.5f [expr {$value - $lowering}]] ps"
         incr lowered
     }
     lappend lines $line
@@ -85,7 +88,7 @@ write_file $work_dir/twice/[file tail $report].block $text
 # ----------------------------------------------------------------------------
 set expected {
     control    {PASS {}}
-    optimistic {FAIL {src_tdata\[3\] +in +rise +setup .* FAIL$}}
+    optimistic {FAIL {src_tdata\[3\] +in +rise +setup .* (?:2\.99|3\.00|3\.01)  FAIL$}}
     missing    {FAIL {^ERROR block: section score_t out missing$}}
     garbled    {FAIL {^ERROR block line \d+: cannot parse 'apb_pready rise 2475,82 }}
     twice      {FAIL {^ERROR block line \d+: src_tdata\[0\] rise given twice$}}
