@@ -46,10 +46,12 @@ global_placement -timing_driven -density $place_density \
 # Spares
 # ----------------------------------------------------------------------------
 # Spare clusters go in once the logic is placed, so that they leave its
-# global placement as it was. The chains are then stitched again by the
-# final locations, with the spare flops among them.
+# global placement as it was, and each spare flop joins the chain link
+# nearest to it. Created ahead of the chains, they cost 28 ps of setup at
+# global route; stitched again with them, 1,100 more hold buffers at the
+# tree (runs/spares.rst).
 create_spares
-stitch_chains [expr {$scan_chains - 1}] $scan_apb_chain
+splice_spare_flops $scan_chains $scan_apb_chain
 
 # Legal cells sit on their rails, so the checks that CI runs on this
 # database see the supplies and keep-outs as placement will leave them.

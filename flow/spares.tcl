@@ -294,3 +294,149 @@ proc create_spares {} {
     close $report
     puts "spares: $number clusters of [llength $masters] cells for $logic logic cells"
 }
+
+# Scan input or scan_out port that a link net reaches, through any buffers
+# and inverters that repair put on it
+proc link_end {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return $bterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return ""
+}
+
+# Flops of each chain from its scan_in port, in shift order
+proc trace_chains {block chains} {
+    set traced {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set end [link_end [[$block findBTerm [format {scan_in[%d]} $chain]] getNet]]
+        set flops {}
+        while {$end ne "" && [string match *dbITerm* $end]} {
+            set flop [$end getInst]
+            lappend flops $flop
+            if {[llength $flops] > 100000} { error "spares: chain $chain does not end" }
+            set end [link_end [[$flop findITerm QN] getNet]]
+        }
+        if {$end eq ""} { error "spares: chain $chain ends without a scan_out port" }
+        dict set traced $chain $flops
+    }
+    return $traced
+}
+# Each spare flop joins the core_clk chain link nearest to it, between a
+# flop and its successor, so the links stitched before global placement stay
+# as they are. Chains take spares up to equal lengths, nearest pairs first.
+proc splice_spare_flops {chains apb_chain} {
+    global spare_prefix
+    set block [ord::get_db_block]
+    set traced [trace_chains $block $chains]
+
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}*_flop [$inst getName]]} { lappend spares $inst }
+    }
+    set total [llength $spares]
+    set lengths {}
+    dict for {chain flops} $traced {
+        if {$chain != $apb_chain} {
+            lappend lengths [list $chain [llength $flops]]
+            incr total [llength $flops]
+        }
+    }
+    set count [llength $lengths]
+    set quota {}
+    set index 0
+    foreach entry [lsort -integer -decreasing -index 1 $lengths] {
+        lassign $entry chain length
+        set target [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
+        if {$target < $length} { error "spares: chain $chain holds $length flops, more than $target" }
+        dict set quota $chain [expr {$target - $length}]
+        incr index
+    }
+
+    # Nearest flop of every chain for every spare
+    set pairs {}
+    foreach spare $spares {
+        lassign [$spare getLocation] sx sy
+        dict for {chain flops} $traced {
+            if {$chain == $apb_chain} continue
+            set best ""
+            set best_distance 1e30
+            foreach flop $flops {
+                lassign [$flop getLocation] x y
+                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$distance < $best_distance} { set best $flop; set best_distance $distance }
+            }
+            lappend pairs [list $spare $chain $best $best_distance]
+        }
+    }
+
+    # Nearest pairs first, then pairwise exchanges while they shorten the
+    # links, so that a strip with few spares draws them from its neighbours
+    set nearest {}
+    foreach pair $pairs {
+        lassign $pair spare chain flop distance
+        dict set nearest $spare,$chain [list $flop $distance]
+    }
+    set joined {}
+    foreach pair [lsort -real -index 3 $pairs] {
+        lassign $pair spare chain flop distance
+        if {[dict exists $joined $spare] || [dict get $quota $chain] == 0} continue
+        dict set joined $spare $chain
+        dict incr quota $chain -1
+    }
+    for {set pass 0} {$pass < 100} {incr pass} {
+        set changed 0
+        foreach first $spares {
+            foreach second $spares {
+                set a [dict get $joined $first]
+                set b [dict get $joined $second]
+                if {$a == $b} continue
+                set now [expr {[lindex [dict get $nearest $first,$a] 1] + [lindex [dict get $nearest $second,$b] 1]}]
+                set swapped [expr {[lindex [dict get $nearest $first,$b] 1] + [lindex [dict get $nearest $second,$a] 1]}]
+                if {$swapped < $now} {
+                    dict set joined $first $b
+                    dict set joined $second $a
+                    incr changed
+                }
+            }
+        }
+        if {!$changed} break
+    }
+
+    set longest 0
+    foreach spare $spares {
+        set chain [dict get $joined $spare]
+        lassign [dict get $nearest $spare,$chain] flop distance
+        set longest [expr {max($longest, $distance)}]
+
+        # The spare takes the net that fed the flop's successor
+        set end [link_end [[$flop findITerm QN] getNet]]
+        if {$end eq ""} { error "spares: [$flop getName] has no successor in chain $chain" }
+        set link [$end getNet]
+        [$spare findITerm SI] connect $link
+        set output [odb::dbNet_create $block "[$spare getName].scan_qn"]
+        [$spare findITerm QN] connect $output
+        $end disconnect
+        $end connect $output
+    }
+    if {[dict size $joined] != [llength $spares]} { error "spares: [dict size $joined] of [llength $spares] spare flops have a chain" }
+    dict for {chain left} $quota {
+        if {$left} { error "spares: chain $chain left $left places" }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "spares: %d spare flops joined chains %s, the farthest %.1f um from its link" \
+        [llength $spares] [lsort -integer -unique [dict values $joined]] [expr {$longest / double($dbu)}]]
+}
