@@ -34,3 +34,6 @@ tap,signoff,2,104346,11826,259.74x129.87,51.4,9.3,8.6,0.0,6.8,0,0,tap.rst,commit
 release_1_0,signoff,2,104346,11826,259.74x129.87,51.4,9.3,8.6,0.0,6.8,0,0,release_1_0.rst,"release 1.0: make signoff from a clean clone of commit 13c2920; SIGNOFF PASS 29 passed (lock and record included) and all six own checks; signoff run --release PASS; every figure equals run tap's"
 eco_held,eco,2,104346,11826,259.74x129.87,51.4,9.3,0.4,0.0,5.9,,,eco_held.rst,"ECO of release 1.0's route.odb with held nets: 19 swaps and 1 HB3xp67, 2 nets rerouted in 35.8 s (3.3 GB), 0 router violations, all 104,680 held and special nets equal to route.odb; frozen PASS (cells_added 1, cells_resized 19, cells_moved 0, nets_rerouted 2); sign-off routing and slack PASS (setup +0.41 ps SS, hold +5.89 ps FF); DRC, LVS and the other checks not run"
 handoff_model,handoff,2,,,259.74x129.87,,,,,,,,handoff.rst,"hand-off views rebuilt from the final database of release 1.0 with driving cells in the model, each arc moved by its pin arrival at chip level and kept at the more pessimistic of a BUFx2 and a BUFx12f driver; model against block at 896 port arcs: 0 outside -10/+1 ps at SS and FF with either driver (release 1.0 views 445 and 278 with the BUFx2); planted optimistic arc and broken result files fail the comparison"
+spares_early,grt,2,,11874,259.74x129.87,51.4,,-41.9,-2330.5,10.0,0,,spares.rst,"48 spare clusters created after the first placement, fixed through global placement and stitched with every flop; placement -69.8 ps, tree -17.4 ps with 908 hold buffers; not taken"
+spares_restitch,cts,2,,11879,259.74x129.87,51.4,,-7.7,-12.5,10.0,,,spares.rst,"53 spare clusters created after global placement, every chain stitched again; 1339 hold buffers at the tree; stopped after the tree"
+spares,grt,2,,11879,259.74x129.87,51.4,,-13.8,-57.2,10.0,0,,spares.rst,"53 spare clusters created after global placement (global placement as in release 1.0), spare flops spliced into the nearest chain links; 788 hold buffers at the tree; taken"

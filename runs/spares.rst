@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. spares.rst : spare cell clusters and where they enter the flow
+.. ===========================================================================
+
+==========================================
+Run Record: Spare Cells (spares_early, spares_restitch, spares)
+==========================================
+
+1. Result
+=========
+
+The global placement stage builds 53 spare clusters of 19 cells, 1,007
+cells with 92 um2 of cell area, for the 100,496 logic cells that it holds
+after global placement (specification 14.5). The evaluator takes 13
+clusters and the pool 18. The spare flops join the core_clk chains, which
+come out at 1,683 and 1,684 flops. Three ways of putting the spares into
+the flow were run to global route, from the synthesis, floorplan and grid
+of release 1.0 (commit 13c2920), on 8 threads.
+
+===============  ==========================================================
+Run              Spares
+===============  ==========================================================
+spares_early     created after the first placement and fixed through the
+                 timing-driven global placement, then stitched with every
+                 other flop (commit f221ac9 before its last change)
+spares_restitch  created after the timing-driven global placement, every
+                 chain stitched again by the final locations (commit f221ac9)
+spares           created after the timing-driven global placement, each
+                 spare flop put into the nearest link of a core_clk chain
+                 (commit 8ccf153, the flow as released)
+===============  ==========================================================
+
+The following table compares them with release 1.0 at each stage (setup
+WNS and TNS at SS in the flow's own timing, ps).
+
+========================  ==============  ==============  ==============  ==============
+Stage                     release 1.0     spares_early    spares_restitch spares
+========================  ==============  ==============  ==============  ==============
+placement, WNS / TNS      -38.7 / -9,531  -69.8 / -35,368 -29.6 / -8,001  -39.2 / -9,868
+clock tree, WNS / TNS     -0.7 / -3.0     -17.4 / -228    -7.7 / -12.5    -6.6 / -31.4
+hold buffers at the tree  237             908             1,339           788
+global route, WNS / TNS   -13.6 / -58.1   -41.9 / -2,331  not run         -13.8 / -57.2
+========================  ==============  ==============  ==============  ==============
+
+2. Cause and Fix
+================
+
+In spares_early the fixed clusters changed the input of the timing-driven
+global placement, whose result is chaotic in its input, and 27 of its 48
+clusters stood in the evaluator and the pool, where the critical paths lie.
+Global route ended 28 ps worse than release 1.0.
+
+Creating the spares once the logic is placed leaves the global placement of
+every other cell exactly as in release 1.0 (the same overflow and HPWL at
+every iteration, 399,798 um before legalisation). Stitching the chains
+again by the final locations then put neighbouring flops on each link, and
+the tree's hold repair inserted 1,339 buffers, so the run was stopped after
+the tree.
+
+The released flow keeps the chains stitched before global placement and
+splices each spare flop into a link of a core_clk chain: it takes the net
+that fed a flop's successor and drives that successor itself. Chains take
+spares up to equal lengths, nearest pairs first, and pairwise exchanges
+then shorten the links. The farthest spare flop is 29.1 um from its link.
+Global route ends within 0.2 ps of release 1.0.
+
+.. code-block:: text
+
+   spares: 53 clusters of 19 cells for 100496 logic cells
+   spares: 53 spare flops joined chains 0 1 2 3 4 5 6, the farthest 29.1 um from its link
+
+The tree's hold repair found 1,028 endpoints (1,026 in release 1.0) and
+added the same area (+0.5%), but as 788 buffers instead of 237. The cause
+was not traced.
+
+3. Checks on the Placed Database
+================================
+
+``scripts/check_floorplan.tcl`` passed on the placed database of run spares
+(utilisation 51.4% of the free area at the start, 8 chains of 1,684, 1,684,
+1,684, 1,684, 1,684, 1,683, 1,684 and 92 flops), and on those of the two
+other runs. The scan shift simulation passed on the placed netlist of
+spares_early (8 chains, 11,874 scan flops). ``signoff run --early`` on the
+global placement of spares_restitch passed (lock, placement, constrained,
+exceptions, sdc; 50,074 timed endpoints against release 1.0's 49,968), and
+``structure``, ``equiv`` and ``crossings`` passed on the same database
+through a scratch configuration with that database as ``files.odb``. The
+CI flow check (``flow/ci_check.tcl``, flow, func and shift modes) passed on
+it.
+
+4. Not Checked
+==============
+
+The tree's larger count of hold buffers was not traced to a cause. No spare
+has yet carried a fix through the flow's own ECO stage, which leaves them
+alone (they are dont_touch).
+
+.. image:: pictures/spares_place.png
