@@ -836,22 +836,24 @@ SDFHx1              1         a new register on core_clk, in a scan chain
 No gate has more than two transistors in series, so each one is on the
 approved list (section 11). The kit has no scan flop with a reset, so a spare
 register's synchronous reset is built from a spare NOR2 or AOI21 ahead of its
-D. The spare flop is stitched into one of the eight chains like every other
-core_clk flop, with only its D tied, so the block stays full scan and each
-chain stays balanced.
+D. The spare flop sits in one of the seven core_clk chains with only its D
+tied, so the block stays full scan and the chains stay balanced.
 
-The number of spares is 1% of the logic cells, which is the usual share. The
-scan netlist holds 91,671 logic cells, so the flow builds 48 clusters, or 912
-cells with 83 um2 of cell area (0.4% of the free area). Every unit with at
-least 300 cells gets clusters in proportion to its cells. The evaluator and
-the pool count twice, since every timing repair of the run records so far
-fell in their paths. Within a unit the clusters sit at the centres of a
-k-means split of its cells after the first placement, each on two rows clear
-of the macro halos. They are fixed through global placement and legalised
-with the other cells. Each cluster has its own ties, so no tie net crosses
-the block. Spare gates, ties and tie nets carry dont_touch, which keeps repair
-off them. The flop does not, since the tree builder stops on a dont_touch
-sink.
+The number of spares is 1% of the logic cells, which is the usual share.
+Global placement leaves 100,496 logic cells, so the flow builds 53 clusters,
+or 1,007 cells with 92 um2 of cell area (0.4% of the free area). Every unit
+with at least 300 cells gets clusters in proportion to its cells. The
+evaluator and the pool count twice, since every timing repair of the run
+records so far fell in their paths, and they take 13 and 18 clusters.
+Within a unit the clusters sit at the centres of a k-means split of its
+cells, each on two rows clear of the macro halos, and are legalised with
+the other cells. They go in after global placement, which therefore places
+the logic exactly as in release 1.0 (``runs/spares.rst``). Each spare flop
+then joins the nearest link of a core_clk chain, and the chains take spares
+up to equal lengths. Each cluster has its own ties, so no tie net crosses
+the block. Spare gates, ties and tie nets carry dont_touch, which keeps
+repair off them. The flop does not, since the tree builder stops on a
+dont_touch sink.
 
 Every spare instance is named ``spare_NNN_KIND_I`` (ties ``spare_NNN_tiehi``
 and ``spare_NNN_tielo`` on nets ``spare_NNN_one`` and ``spare_NNN_zero``, the
