@@ -204,8 +204,62 @@ reroute on 4 threads would have taken over an hour at about 30 GB. This
 ran on commit 8558517; commit 444bfd5 reports the cause as ``no end
 within 0.1 min``.
 
-6. Not Checked
+6. Trial on Release 1.1's Routed Database
+=========================================
+
+The routed database of the release 1.1 flow (commit e13cfb1, spare cells
+included) met hold at FF with 6.4 ps and setup at SS with 5.7 ps, so the
+ECO stage of ``make`` had nothing to repair and passed ``route.odb`` on
+unchanged. To try the held-net route on that database, the stage ran in a
+scratch copy of the flow whose only change was a hold margin of 9 ps
+(``eco_hold_margin_ps``), on 4 threads. Its report reads:
+
+.. code-block:: text
+
+   cells inserted                           34
+     HB3xp67_ASAP7_75t_R                    34
+   nets changed                             68
+   route method                       held nets
+   nets rerouted                            68
+   router violations                         0
+   routing time (s)                      318.7
+   held-net session (s)                    385
+   held nets compared                   104733
+   held nets differing                       0
+
+   after    corner  setup_ps    tns_ps   hold_ps
+            SS           5.8       0.0      17.3
+            FF         200.9       0.0       9.0
+
+The stage took 10 min 57 s with a peak of 8.3 GB (``/usr/bin/time -v``).
+``flow/final.tcl`` then wrote the final database, and ``signoff run
+--only frozen,routing`` judged it. ``frozen`` passed, and ``routing``
+failed on corner spacing:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 173 s
+   FAIL  routing      5 of 7 items passed, 743 s
+           fail rules/Corner_Spacing/M2: 6 in build/signoff/frozen/routing/violations.txt
+           fail rules/Corner_Spacing/M3: 3 in build/signoff/frozen/routing/violations.txt
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+   cells_added 34, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 68
+
+Each of the nine misses lies between a rerouted net and a held one (for
+example ``_001552_``, rerouted, against ``net25767``, held, on M2 at
+77.532, 44.685 um). The router counts no violation there, because it does
+not apply the corner-spacing rule against the special wires that stand for
+the held nets. The 2-net ECO of section 1 had no such miss. The stage
+therefore cannot yet tell a clean held-net route from one that breaks
+corner spacing, and only the sign-off's ``routing`` check finds it. The
+release 1.1 database needs no repair, so its run is not affected.
+
+7. Not Checked
 ==============
+
+- The held-net route leaves corner-spacing misses between new and held
+  wires that its router does not count (section 6). No fix has been tried.
 
 - The full reroute was not run to its end in this record; its code is the
   one of release 1.0, whose run routed the block clean in 28 minutes.
