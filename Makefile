@@ -39,7 +39,7 @@ settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { titl
 .DELETE_ON_ERROR:
 .PHONY: all cells synth scan floorplan pdn global_place place cts grt route eco final gds reports check-floorplan \
         check-floorplan-final cells-routed xcheck formal unit scan-shift ci-flow early signoff handoff \
-        handoff-compare cell-report picture clean FORCE
+        handoff-compare handoff-fault cell-report picture clean FORCE
 all: gds reports
 
 # ----------------------------------------------------------------------------
@@ -96,7 +96,7 @@ endef
 $(eval $(call stage,scan,$(SYNTH_NETLIST),flow/scan.tcl,Scan))
 $(eval $(call stage,floorplan,$(FLOW_DIR)/scan.odb,flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl,Floorplan))
 $(eval $(call stage,pdn,$(FLOW_DIR)/floorplan.odb,flow/pdn.tcl,Floorplan Power))
-$(eval $(call stage,global_place,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl flow/geometry.tcl flow/pins.tcl flow/stitch.tcl constraints/hawkbit_pqe.sdc,Scan Floorplan Placement))
+$(eval $(call stage,global_place,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl flow/geometry.tcl flow/pins.tcl flow/stitch.tcl flow/spares.tcl constraints/hawkbit_pqe.sdc,Scan Floorplan Placement Spares))
 $(eval $(call stage,place,$(FLOW_DIR)/global_place.odb,flow/place.tcl constraints/hawkbit_pqe.sdc,Placement))
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb,flow/cts.tcl constraints/hawkbit_pqe.sdc,Placement Clocks))
 $(eval $(call stage,grt,$(FLOW_DIR)/cts.odb,flow/grt.tcl constraints/hawkbit_pqe.sdc,Placement Clocks Routing))
@@ -108,9 +108,11 @@ $(FLOW_DIR)/grt.guide: $(FLOW_DIR)/grt.odb ;
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # Extraction rewrites the routed wires in memory, so the routed database is
-# extracted in a session of its own ahead of the repair session. The audit
+# extracted in a session of its own ahead of the repair session. The repair
+# session starts the held-net route of flow/eco_route.tcl itself. The audit
 # of the approved list fails the stage.
-ECO_INPUTS := $(FLOW_DIR)/route.odb flow/eco.tcl constraints/hawkbit_pqe.sdc $(SETUP)
+ECO_INPUTS := $(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_splice.tcl \
+              constraints/hawkbit_pqe.sdc $(SETUP)
 
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb $(CELL_DIR)/dont_use.txt FORCE
 	$(call stamp,$@,$(ECO_INPUTS),$(call settings,Design Placement Clocks Routing ECO))
@@ -298,9 +300,15 @@ $(HANDOFF)/hawkbit_pqe_$(1)_$(2).sdc: $(FINAL_ODB) flow/handoff.tcl constraints/
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# One session writes both views of a corner: max (setup) and min (hold)
+# One session writes both views of a corner: max (setup) and min (hold).
+# It starts sta on the nominal model for the pin arrivals at chip level.
+# Every arc holds for the SDC's driving cells and for HANDOFF_DRIVER.
+HANDOFF_DRIVER := BUFx12f_ASAP7_75t_R
+
 $(HANDOFF)/hawkbit_pqe_%.lib $(HANDOFF)/hawkbit_pqe_%_min.lib: $(HANDOFF)/hawkbit_pqe_func_%.sdc flow/handoff.tcl
-	VIEW=lib CORNER=$* $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_lib_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_lib_$*.log; exit 1; }
+	VIEW=lib CORNER=$* DRIVER=$(HANDOFF_DRIVER) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_lib_$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_lib_$*.log; exit 1; }
+	grep '^handoff:' $(LOGS)/handoff_lib_$*.log
 
 $(HANDOFF)/hawkbit_pqe.lef: $(FINAL_ODB) flow/handoff.tcl scripts/check_abstract.tcl
 	@mkdir -p $(LOGS)
@@ -317,19 +325,38 @@ handoff: $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF)/hawkbit_pqe.lef \
          $(HANDOFF)/hawkbit_pqe.gds $(HANDOFF)/hawkbit_pqe.v $(HANDOFF)/hawkbit_pqe.spef
 	ls -l $(HANDOFF)
 
-# Model against the block's own timing on the port paths, per corner
-$(REPORTS)/handoff_compare_%.rpt: $(HANDOFF)/hawkbit_pqe_%.lib $(HANDOFF)/hawkbit_pqe_%_min.lib $(HANDOFF)/hawkbit_pqe_func_%.sdc \
-                                  scripts/handoff_compare.tcl
-	@mkdir -p $(REPORTS)
-	for side in signoff block; do \
-	    SIDE=$$side CORNER=$* REPORT=$@ $(OPENROAD) scripts/handoff_compare.tcl > $(LOGS)/handoff_compare_$${side}_$*.log 2>&1 \
-	        || { tail -20 $(LOGS)/handoff_compare_$${side}_$*.log; exit 1; }; \
-	done
-	SIDE=model CORNER=$* REPORT=$@ sta -no_init -exit scripts/handoff_compare.tcl > $(LOGS)/handoff_compare_model_$*.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_compare_model_$*.log; exit 1; }
+# Model against the block's own timing on the port paths, per corner, with
+# the SDC's driving cells and with HANDOFF_DRIVER on every input. Each
+# report ends on a PASS or FAIL line, and a report without a PASS line fails
+# the target.
 
-handoff-compare: $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_compare_$(corner).rpt)
-	cat $^
+define handoff_compare
+$(REPORTS)/handoff_compare_$(1)$(3).rpt: $(HANDOFF)/hawkbit_pqe_$(1).lib $(HANDOFF)/hawkbit_pqe_$(1)_min.lib \
+        $(HANDOFF)/hawkbit_pqe_func_$(1).sdc scripts/handoff_compare.tcl
+	@mkdir -p $(REPORTS)
+	rm -f $$@ $$@.signoff $$@.block $$@.model
+	for side in signoff block; do \
+	    SIDE=$$$$side CORNER=$(1) DRIVER=$(2) REPORT=$$@ $(OPENROAD) scripts/handoff_compare.tcl \
+	        > $(LOGS)/handoff_compare_$$$${side}_$(1)$(3).log 2>&1 || { tail -20 $(LOGS)/handoff_compare_$$$${side}_$(1)$(3).log; exit 1; }; \
+	done
+	SIDE=model CORNER=$(1) DRIVER=$(2) REPORT=$$@ sta -no_init -exit scripts/handoff_compare.tcl \
+	    > $(LOGS)/handoff_compare_model_$(1)$(3).log 2>&1 || { tail -20 $(LOGS)/handoff_compare_model_$(1)$(3).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare,$(corner),,)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare,$(corner),$(HANDOFF_DRIVER),_$(HANDOFF_DRIVER))))
+
+HANDOFF_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_compare_$(corner).rpt \
+                     $(REPORTS)/handoff_compare_$(corner)_$(HANDOFF_DRIVER).rpt)
+
+handoff-compare: $(HANDOFF_REPORTS)
+	for report in $^; do sed -n '1,/^$$/d; /^port /q; p' $$report; tail -n1 $$report; done
+	for report in $^; do tail -n1 $$report | grep -q '^handoff_compare: PASS ' || exit 1; done
+
+# The comparison must fail on a model with one optimistic arc, and on block
+# results without a section, with a line that does not parse or with a port
+# given twice
+handoff-fault: $(REPORTS)/handoff_compare_SS.rpt
+	tclsh tests/handoff_fault/handoff_fault.tcl $(FLOW_DIR) SS | tee $(LOGS)/handoff_fault.log
 
 # ----------------------------------------------------------------------------
 # Cell-list report of the routed netlist
@@ -362,14 +389,16 @@ reports: $(REPORTS)/place_func.rpt $(REPORTS)/place_cells.rpt $(REPORTS)/grt_fun
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# Cells coloured by unit, from the final DEF of a finished run, named after
-# the run. The DEF is read where it lies and never rebuilt, so a run kept in
+# Cells coloured by unit (PICTURE_MODE units) or with the spare clusters
+# marked (spares), from the final DEF of a finished run, named after the run. The DEF is read where it lies and never rebuilt, so a run kept in
 # another folder is drawn with PICTURE_DEF.
 PICTURE_DEF ?= $(FINAL)/hawkbit_pqe.def
 
+PICTURE_MODE ?= units
+
 picture:
 	@test -n "$(PICTURE_RUN)" || { echo "picture: set PICTURE_RUN to the name of the run"; exit 1; }
-	scripts/layout_picture.sh --units $(PICTURE_DEF) runs/pictures/units_$(PICTURE_RUN).png
+	scripts/layout_picture.sh --$(PICTURE_MODE) $(PICTURE_DEF) runs/pictures/$(PICTURE_MODE)_$(PICTURE_RUN).png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -119,6 +119,40 @@ set max_fanout       32
 set place_slew_pct   40
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# One cluster holds what a small fix in metal needs: inverters, two-input
+# NAND and NOR, AOI and OAI of at most two in series, XOR and XNOR, buffers
+# of two strengths and two delay cells for hold, ties of both polarities and
+# one scan flop. LVT, since a metal fix cannot swap thresholds later.
+set spare_prefix     spare_
+set spare_gates {
+    inv   INVx1_ASAP7_75t_L     2
+    nand  NAND2xp5_ASAP7_75t_L  2
+    nor   NOR2xp67_ASAP7_75t_L  2
+    aoi21 AOI21xp5_ASAP7_75t_L  1
+    oai21 OAI21xp5_ASAP7_75t_L  1
+    aoi22 AOI22xp5_ASAP7_75t_L  1
+    oai22 OAI22xp5_ASAP7_75t_L  1
+    xor   XOR2xp5_ASAP7_75t_L   1
+    xnor  XNOR2xp5_ASAP7_75t_L  1
+    buf   BUFx2_ASAP7_75t_L     1
+    bufx4 BUFx4_ASAP7_75t_L     1
+    hb1   HB1xp67_ASAP7_75t_L   1
+    hb3   HB3xp67_ASAP7_75t_L   1
+}
+set spare_flop       SDFHx1_ASAP7_75t_L
+set spare_tie_high   TIEHIx1_ASAP7_75t_L
+set spare_tie_low    TIELOx1_ASAP7_75t_L
+
+# Spare cells as a share of the logic cells, and the units where the run
+# records place most fixes (the evaluator's and the pool's timing paths)
+set spare_share_pct  1.0
+set spare_weights    {g_eval* 2.0  u_pool 2.0}
+set spare_min_unit_cells 300
+set spare_label_pins 8
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 # SLVT buffers on M5 keep the insertion delay, and with it the OCV share of
@@ -161,25 +195,28 @@ set route_iterations 64
 # real misses alone and keeps delay cells out of a routed block. Nets that a
 # repair changes are judged on placement estimates, which read some long nets
 # low, so design repair keeps a slew and capacitance margin.
-# Incremental detailed routing of the changed nets and a halo around them
-# stopped with DRT-1231 in every trial (runs/eco_trial.rst), because the
-# router gives access points only to pins of unrouted nets. When a repair
-# changes anything, every signal wire is therefore removed and the block is
-# routed again on its stored guides (eco_reroute all). The halo mode stays
-# for small trials.
+# Changed nets are routed in a session in which every other net is a fixed
+# special net (eco_reroute held), since incremental detailed routing of a
+# routed block stopped with DRT-1231 on untouched neighbours in every trial
+# (runs/eco_trial.rst). When that route fails, or does not end within
+# eco_route_limit_min minutes, every signal wire is removed and the block is
+# routed again on its stored guides, which eco_reroute all does directly.
 # The block's detailed routing leaves one M4 spacing miss against the notch
 # blockage (run closure), which would stop a rerouting ECO stage, so the
 # repairs that change footprints (design, setup) are left out. Setup is taken by threshold swaps of the
 # same footprint (vt_swap), which keep every wire, and hold repair acts only
 # on a real miss.
+# Swaps take every path below 10 ps of setup slack, because the held wires
+# keep the routed timing, and on release 1.0's database swaps to 0 ps left
+# +0.41 ps at sign-off (runs/eco_held.rst).
 set eco_repairs          {vt_swap hold}
 set eco_vt_passes        4
 set eco_slew_margin_pct  10
 set eco_cap_margin_pct   10
-set eco_setup_margin_ps  0
+set eco_setup_margin_ps  10
 set eco_hold_margin_ps   0
-set eco_reroute          all
-set eco_halo_um          3.0
+set eco_reroute          held
+set eco_route_limit_min  30
 
 # ----------------------------------------------------------------------------
 # Final
