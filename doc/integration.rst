@@ -17,19 +17,16 @@ asynchronous clocks, and connects to the fetch unit on its west edge, to rate
 control on its south edge and to the chip's APB bus. The chip carries eight
 instances, one for each encode pipe.
 
-These notes describe release 1.0 of the block, commit 13c2920. Its run,
-release_1_0 (``make signoff`` from a clean checkout, ``runs/release_1_0.rst``),
-ended ``SIGNOFF PASS`` with every own check passing, and ``signoff run
---release`` passed on its build. Every figure in these notes comes from that
-run, from the views that ``make handoff`` built from its final database, or
-from its final DEF, unless it names another run.
+RELEASE_PARAGRAPH
 
-The picture below shows the placed cells of run tap coloured by unit (the
-released database draws the same picture byte for byte),
+The picture below shows the placed cells of release 1.0 coloured by unit,
 with the L outline, the notch and the six macro columns. It is drawn by
-``make picture``. About 11% of the cells carry their unit in their name, and
-every other cell takes the most common unit of its neighbours on small
-nets.
+``make picture`` from run tap, and the database of release 1.0 draws the
+same picture byte for byte. About 11% of the cells carry their unit in
+their name, and every other cell takes the most common unit of its
+neighbours on small nets. The picture was not drawn again for release 1.1,
+whose logic has the global placement of release 1.0, with the spare
+clusters of section 12 added after it.
 
 .. image:: ../runs/pictures/units_tap.png
    :width: 800
@@ -39,9 +36,10 @@ nets.
 
 ``make handoff`` writes the views below into ``build/flow/handoff`` from the
 final database, with ``flow/handoff.tcl`` for the abstract, the constraints
-and the timing models. The views of release 1.0 were built this way from the
-final database of run release_1_0, and the abstract passed
-``scripts/check_abstract.tcl``.
+and the timing models. The views of release 1.1 were built this way, and
+checked with ``make handoff-compare``, by the scripts of commit e13cfb1
+from the final database of run release_1_1. The abstract passed
+``scripts/check_abstract.tcl`` and is byte for byte that of release 1.0.
 
 ==============================  ========================================  ======================
 File                            View                                      Corner or mode
@@ -81,56 +79,58 @@ cell again.
 The two clocks are asynchronous to each other, and the chip must not balance
 them against each other. Their figures are listed below. The insertion delay
 is the range of the minimum and maximum clock-tree path of the timing
-models of release 1.0, from the block's clock pin, for rising and falling
+models of release 1.1, from the block's clock pin, for rising and falling
 edges and without derates.
 
 =========  ===========  =========  ====================  =============  =============
 Clock      Period func  Period     Uncertainty           Insertion SS   Insertion FF
                         shift      setup, hold           (ps)           (ps)
 =========  ===========  =========  ====================  =============  =============
-core_clk   943 ps       10 ns      28 ps, 8 ps           143 to 258     97 to 176
-apb_clk    5 ns         10 ns      150 ps, 8 ps          44 to 51       28 to 33
+core_clk   943 ps       10 ns      28 ps, 8 ps           133 to 250     90 to 168
+apb_clk    5 ns         10 ns      150 ps, 8 ps          42 to 51       27 to 32
 =========  ===========  =========  ====================  =============  =============
 
 The port budgets of section 5 count from the mean clock arrival at the
-block's registers. The sign-off of release 1.0 gave a mean core_clk
-arrival of 278.3 ps at SS, and the registers on port paths lay within
-20.6 ps of it on core_clk (1,194 registers) and within 0.7 ps on apb_clk (85
-registers). These arrivals count from the clock source through the BUFx2
-driver of the constraints and carry the derates, so they exceed the
-clock-tree paths of the models.
+block's registers. In release 1.1 the mean core_clk arrival is 277.23 ps at
+SS (table below). The spread of the port registers around the mean is a
+figure of the sign-off of release 1.0, in which the registers on port paths
+lay within 20.6 ps of it on core_clk (1,194 registers) and within 0.7 ps on
+apb_clk (85 registers). These arrivals count from the clock source through
+the BUFx2 driver of the constraints and carry the derates, so they exceed
+the clock-tree paths of the models.
 
 The hand-off SDCs take the arrival at one register near the mean, late for
 ``-max`` and early for ``-min``, and hold it in every port delay. Their
-headers give the arrivals of release 1.0 in the func mode as follows (ps).
+headers give the arrivals of release 1.1 in the func mode as follows (ps).
 
 ======  ========  ========  ========  ========  ==================================================
 Corner  Clock     Mean      Early     Late      Register pin
 ======  ========  ========  ========  ========  ==================================================
-SS      core_clk  278.32    257.21    299.43    ``g_eval[0].u_eval.product_high_s8[0]/CLK``
-SS      apb_clk   59.97     54.24     65.71     ``u_apb.req_wdata[22]/CLK``
-FF      core_clk  166.19    154.19    178.21    ``g_eval[0].u_eval.numerator_s7[6]/CLK``
-FF      apb_clk   36.23     33.20     39.30     ``u_apb.req_wdata[18]/CLK``
+SS      core_clk  277.23    256.08    298.40    ``u_pool.info_store[2][53]/CLK``
+SS      apb_clk   59.72     54.03     65.41     ``u_apb.req_wdata[24]/CLK``
+FF      core_clk  165.72    153.11    178.34    ``u_bsum.full_window[47]/CLK``
+FF      apb_clk   36.14     33.13     39.16     ``u_apb.prdata[9]/CLK``
 ======  ========  ========  ========  ========  ==================================================
 
 Register names are shortened (``$_DFFE_PP_`` and similar suffixes left
 out). In the shift mode the core_clk register differs, with a mean of
-282.20 ps at SS and 169.59 ps at FF, and the apb_clk figures are those of
-the func mode. The values hold for the database of release 1.0 only and are
+281.09 ps at SS and 169.08 ps at FF, and the apb_clk figures are those of
+the func mode. The values hold for the database of release 1.1 only and are
 written again with every run.
 
 The setup and hold values of the timing models refer to the edge at the
 block's clock pin and contain the insertion delay. The chip clock tree must
 therefore reach the block's clock pins earlier than the neighbours' port
 registers by the block's insertion delay, or the large input hold values of
-the models (up to 149 ps at SS and 112 ps at FF, both on ``src_tuser``) will
-show as hold misses.
+the models will show as hold misses. The largest are 163 ps at SS and
+103 ps at FF on ``scan_in[0]``, and 126 ps at SS and 103 ps at FF on
+``rec_tdata[26]``.
 
 Each pyramid scale has its own clock gate inside the block, and the SRAMs are
 clocked ahead of the registers by their own branch. Neither needs anything
-at chip level. On the final database of release 1.0 with the func SDC at SS,
-the SRAM clock pins see 208 to 212 ps (midway between early and late), 66 to
-70 ps ahead of the mean register arrival.
+at chip level. On the final database of release 1.1 with the func SDC at SS,
+the 24 SRAM clock pins (``wclk`` and ``rclk``) see 206 to 211 ps (midway
+between early and late), 67 to 72 ps ahead of the mean register arrival.
 
 4. Resets
 =========
@@ -198,7 +198,7 @@ on the east edge of the south-east arm or on the notch edges. West pins are
 on M4 (0.084 x 0.024 um) and south pins on M5 (0.024 x 0.084 um), with a
 minimum pitch of 0.096 um. core_clk is a fixed pin of 0.024 x 0.288 um at
 0.43 of the width. The groups below give the span of the pin centres in the
-final DEF of release 1.0. The order of the bits within a group is the pin
+final DEF of release 1.1. The order of the bits within a group is the pin
 placer's, so the exact positions must be taken from the abstract.
 
 =====  =====  ==============================  =====  ========================
@@ -217,11 +217,8 @@ south  M5     score_t*                        67     x 157.740 to 164.076
 =====  =====  ==============================  =====  ========================
 
 The pin placer runs again in every run, so the positions can move between
-runs. Against run closure, the source group moved 5.7 um north and the
-reconstructed group 1.6 um south, so their spans now overlap, and
-core_rst_n and test_mode moved about 11 um east, next to each other. The
-APB, scan, score and clock pins, the layers, the pin sizes and the 0.096 um
-minimum pitch did not change. Run tap placed every pin as release 1.0.
+runs. Release 1.1 placed every pin exactly as release 1.0, with the same
+layers and sizes.
 
 7. Outline and Notch
 ====================
@@ -241,10 +238,10 @@ metal layer.
 The band between the block's core and the notch, 1.08 um wide, holds no cell
 and gets no global-route capacity, so the block's wires keep clear of the
 notch edges. In run closure, before that rule, one M4 line end stood 0.061 um
-from the notch blockage, where the rule for wide metal asks 0.072 um; runs
-tap and release_1_0 routed with no violation. The chip DRC should still be run with the
-neighbour in place, since the block's abstract does not show how near its
-own wires come to the notch edge.
+from the notch blockage, where the rule for wide metal asks 0.072 um. Runs
+tap and release_1_0 routed without a violation there. The chip DRC should
+still be run with the neighbour in place, since the block's abstract does
+not show how near its own wires come to the notch edge.
 
 8. Supplies and Layers
 ======================
@@ -256,8 +253,8 @@ VDD and VSS are pins on M9 of twelve vertical straps each, 1.6 um wide at a
 pitch of 21.6 um. The seven straps of each net over the west arm run the full
 height, and the five over the south-east arm stop below the notch. The
 straps are listed below by the x of their west edge, with ``k`` counting
-from the west, as read from the abstract of release 1.0. They are the
-same as in runs release and closure.
+from the west, as read from the abstract of release 1.1, which is that of
+release 1.0.
 
 =====  =====  ================  =======  ==================
 Net    Layer  West edge x (um)  k        y (um)
@@ -288,8 +285,8 @@ and the connection onto the pin shapes must be allowed explicitly.
 The block's IR drop is analysed from its M9 pins, which are held at the
 supply over their whole length, down to every cell, at the power of the
 bench workload at TT (146 mW, of which the SRAMs take 112 mW with the
-3.5 mW each of the specification). The static drop of release 1.0 (run
-release_1_0) is listed below.
+3.5 mW each of the specification). The static drop listed below is that of
+release 1.0 (run release_1_0), whose grid release 1.1 keeps.
 
 =====  ==============  ===============  ================================================
 Rail   Worst drop      Of 0.7 V supply  Worst place, at (x, y) um
@@ -317,23 +314,23 @@ shape over the L, because the abstract obstructs M1 to M9 and Pad there.
 9. Scan
 =======
 
-The block has full scan in eight chains, 11,826 scan flops in all. Chains 0
-to 6 shift on core_clk and chain 7 on apb_clk, and no chain mixes the clocks.
-Each chain starts and ends near the south edge. The chains are listed below,
-as checked on the final netlist of release 1.0 by ``make scan-shift``, which
-shifted every chain and passed. An inverting chain gives the complement of
-its input at scan_out.
+The block has full scan in eight chains, 11,879 scan flops in all, the 53
+spare flops of section 12 included. Chains 0 to 6 shift on core_clk and
+chain 7 on apb_clk, and no chain mixes the clocks. Each chain starts and
+ends near the south edge. The chains are listed below, as traced through
+the final netlist of release 1.1 from each scan_out back to its scan_in. An
+inverting chain gives the complement of its input at scan_out.
 
 =====  ========  ======  =========
 Chain  Clock     Flops   Inversion
 =====  ========  ======  =========
-0      core_clk  1,676   none
-1      core_clk  1,676   none
-2      core_clk  1,676   none
-3      core_clk  1,677   inverting
-4      core_clk  1,676   none
-5      core_clk  1,676   none
-6      core_clk  1,677   inverting
+0      core_clk  1,684   none
+1      core_clk  1,684   none
+2      core_clk  1,684   none
+3      core_clk  1,684   none
+4      core_clk  1,684   none
+5      core_clk  1,683   inverting
+6      core_clk  1,684   none
 7      apb_clk   92      none
 =====  ========  ======  =========
 
@@ -424,35 +421,106 @@ no more.
 * The input delays of the constraints hold the clock arrival behind the
   BUFx2. A stronger chip clock driver makes the block's clock earlier, which
   takes from the input setup budget (score_tready input setup at SS goes
-  from 14.1 to -39.4 ps with a BUFx12f), unless the chip clock tree is
+  from 18.5 to -34.0 ps with a BUFx12f), unless the chip clock tree is
   balanced for it.
 * The clock-tree paths of section 3 count from the clock pin, stay nominal
   and include no derate.
 
-The hand-off record ``runs/handoff.rst`` (section 9) gives the checks run on
-the model. They compare the model, read in a wrapper with the hand-off
-constraints, with the block's own timing at every port, data edge and check,
-with each of the two drivers, and fail when the model is optimistic by more
-than 1 ps or pessimistic by more than 10 ps. The results below come from
-release 1.0's database, with the views rebuilt by the current flow (run
-handoff_model), and from the views delivered with release 1.0, judged the
-same way. The difference is model minus block slack.
+The hand-off record ``runs/handoff.rst`` (section 9) gives the method of
+the checks run on the model. They compare the model, read in a wrapper with
+the hand-off constraints, with the block's own timing at every port, data
+edge and check, with each of the two drivers, and fail when the model is
+optimistic by more than 1 ps or pessimistic by more than 10 ps. The views of
+release 1.1 gave the results below, as model minus block slack in ps. Each
+report also counts 12 arcs as untimed on both sides, those of the three
+apb_pprot pins, which have no path in the block.
 
-==========================  ========  ======  ===========  ========  ========
-Views                       Driver    Corner  Arcs failed  Lowest    Highest
-==========================  ========  ======  ===========  ========  ========
-delivered with release 1.0  BUFx2     SS      445 of 896   -4.82     +7.34
-delivered with release 1.0  BUFx2     FF      278 of 896   -5.53     +6.06
-delivered with release 1.0  BUFx12f   SS      726 of 896   -13.03    +12.15
-delivered with release 1.0  BUFx12f   FF      317 of 896   -6.17     +5.77
-rebuilt from its database   BUFx2     SS      0 of 896     -4.92     +0.00
-rebuilt from its database   BUFx2     FF      0 of 896     -0.66     +0.00
-rebuilt from its database   BUFx12f   SS      0 of 896     -8.21     +0.00
-rebuilt from its database   BUFx12f   FF      0 of 896     -1.33     +0.00
-==========================  ========  ======  ===========  ========  ========
+========  ======  ===========  ========  ========
+Driver    Corner  Arcs failed  Lowest    Highest
+========  ======  ===========  ========  ========
+BUFx2     SS      0 of 896     -4.88     +0.00
+BUFx2     FF      0 of 896     -0.65     +0.00
+BUFx12f   SS      0 of 896     -8.21     +0.00
+BUFx12f   FF      0 of 896     -1.32     +0.00
+========  ======  ===========  ========  ========
 
-The delivered views are optimistic by up to 7.2 ps for hold on the outputs
-with the BUFx2, so with them chip-level hold on paths from the score,
-stream-ready and APB outputs should keep 8 ps of margin, or be timed flat.
-The rebuilt views are not optimistic at any port with either driver, and
-need no such margin there.
+The views of release 1.1 are not optimistic at any port with either
+driver, so chip-level timing needs no margin of its own for the model. The
+views delivered with release 1.0 were optimistic by up to 7.34 ps at SS
+with the BUFx2 and 12.15 ps with the BUFx12f, and chip timing that was
+closed with them must be repeated with the views of release 1.1.
+
+12. Spare Cells and Metal-Only ECOs
+===================================
+
+12.1 Spare cells
+----------------
+
+Release 1.1 contains 53 spare clusters of 19 cells, 1,007 cells in all with
+92 um2 of cell area, so that a functional fix can be made in metal once the
+base layers are final. The clusters are spread over the units in
+proportion to their cells. The evaluator and the pool are weighted twice,
+since the timing repairs of the block fell in their paths, and take 13 and
+18 clusters. The masters are listed below without their common suffix,
+``_ASAP7_75t_L``, since every one is LVT. All are on the approved list.
+
+====================  =========  =====  =====================================
+Master                Per        Total  Use in a fix
+                      cluster
+====================  =========  =====  =====================================
+INVx1                 2          106    polarity
+NAND2xp5              2          106    AND and OR functions
+NOR2xp67              2          106    AND and OR functions
+AOI21xp5, OAI21xp5    1 each     106    a register enable or a mux term
+AOI22xp5, OAI22xp5    1 each     106    a two-input mux
+XOR2xp5, XNOR2xp5     1 each     106    parity and compare logic
+BUFx2, BUFx4          1 each     106    a long new wire
+HB1xp67, HB3xp67      1 each     106    hold on a new short path
+TIEHIx1, TIELOx1      1 each     106    constants
+SDFHx1                1          53     a register on core_clk
+====================  =========  =====  =====================================
+
+Every spare instance is named ``spare_NNN_KIND_I``, where NNN counts the
+clusters from 000 to 052 (for example ``spare_017_nand_1``). The ties are
+``spare_NNN_tiehi`` and ``spare_NNN_tielo`` on the nets ``spare_NNN_one``
+and ``spare_NNN_zero``, and the flop is ``spare_NNN_flop``. The inputs of
+every spare gate rest on its cluster's low tie, and its output drives no
+net, so a chip tool that trims unloaded cells must leave the block's
+netlist as delivered. Each spare flop has its D pin tied low and sits in
+one of the core_clk scan chains of section 9. The report
+``reports/spares.rpt`` of the global placement stage lists each cluster's
+unit and place.
+
+12.2 Metal-only ECO
+-------------------
+
+A functional fix after release is mapped onto free spare gates of the
+released database by ``make eco-metal`` (``eco/README.rst``). It changes
+only metal and vias. Every cell, the fill included, stays in its place, so
+the base layers are those of the release, and the pins and the outline do
+not change. ``make eco-metal`` refuses a fix that needs a new register,
+clock or clock gate, and it does not use the spare flops yet.
+
+The ECO's views are written to ``build/eco/NAME/final``: the database, DEF,
+netlists, SPEF and GDS. They are judged by the ECO's own sign-off
+configuration, ``signoff/hawkbit_pqe_eco.toml``, which holds the block's
+limits. Its ``[frozen]`` table compares the ECO with the released database
+and fails when the base layers, a pin or the outline differ, and its goals
+allow no cell to be added, removed, moved or resized. Its equivalence check
+compares the ECO's netlist with the synthesised netlist of the patched RTL.
+The views of an ECO are ready for the chip when that sign-off passes. Note
+that the routing of the changed nets can leave corner-spacing misses
+against held wires that the router does not count (``runs/eco_held.rst``,
+section 6), so only the sign-off's routing check finds them.
+
+The SDCs and timing models hold the database's own clock arrivals and port
+timing, so they must be written again from the ECO's final database, with
+``make handoff`` and ``make handoff-compare`` on a build folder whose
+``final/`` holds the ECO's views. The abstract does not change, because
+the pins and the outline are held and every layer is obstructed over the
+whole L.
+
+After an ECO the chip must read the block's netlist, SPEF, GDS, SDCs and
+timing models again, and then repeat its timing, DRC and LVS. The chains
+keep their order and length, since the ECO moves no flop and uses no spare
+flop, but the test patterns must be generated again from the new netlist.
