@@ -15,7 +15,8 @@ taken into the specification, and the test or run that covers it. The result
 column names the run and commit of its last outcome. Run release_1_0 is
 the ``make signoff`` from a clean checkout of commit 13c2920, release 1.0,
 that ended SIGNOFF PASS, followed by ``signoff run --release``, which also
-passed (``runs/release_1_0.rst``).
+passed (``runs/release_1_0.rst``). The findings of section 2 name run
+release_1_1, release 1.1 (commit e13cfb1, ``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,87 @@ passed (``runs/release_1_0.rst``).
        refused)
      - pass (sign-off bench of run release_1_0, commit 13c2920)
 
-2. Rejected Finding
+2. Release 1.1 Plan
+===================
+
+The plan for release 1.1 (spare cells, an ECO stage that keeps the routed
+wires, a metal-only ECO procedure and a timing model that is never
+optimistic) was reviewed in the same way. The following table gives its
+findings, with the same columns as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - Spare flops outside the chains fail the floorplan and scan-shift
+       checks at the end of a full run and break full scan, and the kit has
+       no scan flop with a reset.
+     - high
+     - Spare flops are SDFHx1 on core_clk with only D tied, put into the
+       core_clk chains at global placement, with a reset built from a spare
+       gate when one is used (specification 14.5).
+     - ``make check-floorplan`` and ``make scan-shift`` on the placed and
+       the final database
+     - pass: ``check-floorplan-final`` and
+       ``scan-shift`` of run release_1_1 (8 chains, 11,879 flops, 53 of
+       them spare)
+   * - E2
+     - A metal-only change made by editing ``rtl/`` reruns synthesis and
+       placement through make, so ``base_layers`` fails on every cell.
+     - high
+     - The change is a patch in ``eco/`` that ``make eco-metal`` applies to
+       a copy of the tree; only the logical difference is mapped onto spare
+       cells of the released database, under a configuration of its own
+       (``signoff/hawkbit_pqe_eco.toml``, ``eco/README.rst``).
+     - rehearsal ``runs/eco_metal.rst`` (``frozen`` with base_layers,
+       ``equiv`` against the resynthesised copy)
+     - partial: in run eco_metal ``frozen`` (base
+       layers) and ``equiv`` pass, but setup at SS misses by 5.7 ps after
+       routing, so the rehearsal is not signed off
+   * - E3
+     - The ECO stage's threshold swaps and hold cells change the base
+       layers, so they cannot serve a metal-only fix.
+     - medium
+     - The metal-only procedure only routes and repairs timing with spare
+       buffers and delay cells, which each cluster carries.
+     - rehearsal ``runs/eco_metal.rst``
+     - partial: run eco_metal used one spare XNOR2
+       and added, removed, moved or resized no cell; a spare-buffer repair
+       of a late path made it worse and the procedure stopped
+   * - E4
+     - Destroying the neighbours' wires moved the DRT-1231 stop outward in
+       the ECO trial, so every ECO would reroute the whole block.
+     - high
+     - The changed nets are routed in a session in which every other net is
+       a fixed special net, and spliced back; the full reroute on the
+       stored guides stays as the fallback (``flow/eco_route.tcl``).
+     - ``runs/eco_held.rst``; the ECO stage and ``frozen`` of run release_1_1
+     - partial: 2 nets rerouted in 36 s on release
+       1.0's database and 68 in 5 min on release 1.1's, held nets equal and
+       ``frozen`` passing; on the second, sign-off ``routing`` found 9
+       corner-spacing misses that the router did not count
+   * - E5
+     - At SS the model's input-setup and output-hold arcs were optimistic
+       and its input-hold and output-setup arcs pessimistic, so one
+       clock-side shift cannot bound both within 1 ps.
+     - medium
+     - Setup and hold views are fitted separately from the block's own
+       timing with the SDC's driving cells in place, for two drivers, and
+       ``make handoff-compare`` judges each port and sign (-10 to +1 ps).
+     - ``make handoff-compare``, ``make handoff-fault`` (``runs/handoff.rst``
+       section 9)
+     - pass: 0 of 896 arcs outside the bounds at SS
+       and FF with both drivers on the release 1.1 views; ``make
+       handoff-fault`` passes
+
+3. Rejected Finding
 ===================
 
 One finding was not taken. It charged an estimated 320 ps of clock insertion

@@ -12,23 +12,28 @@ Hawkbit-PQE Integration Notes
 Hawkbit-PQE is delivered as one flat hard block, ``hawkbit_pqe``, in ASAP7.
 Its outline is an L in a box of 259.74 x 129.87 um, with the north-east
 corner left to the motion-search partition's SRAMs. It contains twelve
-``fakeregfile_128x64`` SRAM macros and 104,346 placed cells, runs on two
+``fakeregfile_128x64`` SRAM macros and 105,279 placed cells, 1,007 of them
+spare cells (section 12), runs on two
 asynchronous clocks, and connects to the fetch unit on its west edge, to rate
 control on its south edge and to the chip's APB bus. The chip carries eight
 instances, one for each encode pipe.
 
-RELEASE_PARAGRAPH
+These notes describe release 1.1 of the block, commit e13cfb1. Its run,
+release_1_1 (``make signoff`` from a clean checkout, ``runs/release_1_1.rst``),
+ended ``SIGNOFF PASS`` with every own check passing, and ``signoff run
+--release`` passed on its build. Every figure in these notes comes from that
+run, from the views that ``make handoff`` built from its final database, or
+from its final DEF, unless it names another release. Release 1.0 (commit
+13c2920) has the same RTL, pins and outline.
 
-The picture below shows the placed cells of release 1.0 coloured by unit,
-with the L outline, the notch and the six macro columns. It is drawn by
-``make picture`` from run tap, and the database of release 1.0 draws the
-same picture byte for byte. About 11% of the cells carry their unit in
-their name, and every other cell takes the most common unit of its
-neighbours on small nets. The picture was not drawn again for release 1.1,
-whose logic has the global placement of release 1.0, with the spare
-clusters of section 12 added after it.
+The picture below shows the placed cells of release 1.1 coloured by unit,
+with the L outline, the notch, the six macro columns and the 53 spare
+clusters, drawn enlarged in red. It is drawn by ``make picture
+PICTURE_MODE=spares`` from the final DEF of run release_1_1. About 11% of
+the cells carry their unit in their name, and every other cell takes the
+most common unit of its neighbours on small nets.
 
-.. image:: ../runs/pictures/units_tap.png
+.. image:: ../runs/pictures/spares_release_1_1.png
    :width: 800
 
 2. Hand-off Views
@@ -92,10 +97,9 @@ apb_clk    5 ns         10 ns      150 ps, 8 ps          42 to 51       27 to 32
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. In release 1.1 the mean core_clk arrival is 277.23 ps at
-SS (table below). The spread of the port registers around the mean is a
-figure of the sign-off of release 1.0, in which the registers on port paths
-lay within 20.6 ps of it on core_clk (1,194 registers) and within 0.7 ps on
-apb_clk (85 registers). These arrivals count from the clock source through
+SS (table below). In the sign-off of release 1.1 the registers on port
+paths lay within 19.9 ps of the mean on core_clk (1,194 registers) and
+within 0.8 ps on apb_clk (85 registers), at SS. These arrivals count from the clock source through
 the BUFx2 driver of the constraints and carry the derates, so they exceed
 the clock-tree paths of the models.
 
@@ -286,12 +290,12 @@ The block's IR drop is analysed from its M9 pins, which are held at the
 supply over their whole length, down to every cell, at the power of the
 bench workload at TT (146 mW, of which the SRAMs take 112 mW with the
 3.5 mW each of the specification). The static drop listed below is that of
-release 1.0 (run release_1_0), whose grid release 1.1 keeps.
+the sign-off of run release_1_1.
 
 =====  ==============  ===============  ================================================
 Rail   Worst drop      Of 0.7 V supply  Worst place, at (x, y) um
 =====  ==============  ===============  ================================================
-VDD    9.42 mV         1.35%            ``clkbuf_sram_u_upv_u_line_ram_0_u_macro``,
+VDD    9.41 mV         1.34%            ``clkbuf_sram_u_upv_u_line_ram_0_u_macro``,
                                         (14.094, 127.17)
 VSS    11.6 mV         1.66%            ``clkbuf_sram_u_upv_u_line_ram_0_u_macro``,
                                         (14.094, 126.9)

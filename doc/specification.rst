@@ -623,6 +623,15 @@ Release 1.0 is commit 13c2920. ``make signoff`` from a clean checkout of it
 ``runs/release_1_0.rst`` (setup +8.6 ps at SS, hold +6.8 ps at FF, static IR
 drop 1.35% on VDD and 1.66% on VSS, 104,346 placed cells).
 
+Release 1.1 is commit e13cfb1. It keeps the RTL and the outline, and adds
+the spare cells of section 14.5, an ECO stage that reroutes only the nets
+that it changes, a metal-only ECO procedure (``eco/README.rst``) and timing
+models fitted separately for setup and hold. ``make signoff`` from a clean
+checkout of it (run release_1_1) ended SIGNOFF PASS with the ``frozen``
+check and every own check passing, and ``signoff run --release`` passed on
+its build (``runs/release_1_1.rst``: setup +5.7 ps at SS, hold +6.4 ps at
+FF, 105,279 placed cells of which 1,007 are spares).
+
 ===========================================  ===============
 Figure                                       Value
 ===========================================  ===============
