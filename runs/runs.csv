@@ -38,3 +38,5 @@ spares_early,grt,2,,11874,259.74x129.87,51.4,,-41.9,-2330.5,10.0,0,,spares.rst,"
 spares_restitch,cts,2,,11879,259.74x129.87,51.4,,-7.7,-12.5,10.0,,,spares.rst,"53 spare clusters created after global placement, every chain stitched again; 1339 hold buffers at the tree; stopped after the tree"
 spares,grt,2,,11879,259.74x129.87,51.4,,-13.8,-57.2,10.0,0,,spares.rst,"53 spare clusters created after global placement (global placement as in release 1.0), spare flops spliced into the nearest chain links; 788 hold buffers at the tree; taken"
 eco_metal,eco,2,105279,11879,259.74x129.87,,9.1,-5.7,-5.7,6.4,,0,eco_metal.rst,"metal-only ECO of the FLOOR reset value on a release 1.1 working database: 1 spare XNOR2xp5, 4 nets rerouted in 96 s with 0 violations and every held net equal; frozen and equiv PASS, 0 cells added, removed, moved or resized; setup -5.7 ps func SS after routing against +9.7 ps estimated before"
+eco_held_1_1,eco,2,105313,11879,259.74x129.87,51.4,,5.8,0.0,9.0,,,eco_held.rst,"held-net ECO trial on release 1.1's routed database with a 9 ps hold margin: 34 HB3xp67, 68 nets rerouted in 5 min 19 s (8.3 GB), 0 router violations, held nets equal; frozen PASS; sign-off routing FAIL on 9 corner-spacing misses between rerouted and held wires"
+release_1_1,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,0,0,release_1_1.rst,"release 1.1: make signoff from a clean clone of commit e13cfb1 (spare cells, held-net ECO stage, rebuilt models); SIGNOFF PASS 30 passed (lock, record and frozen included) and all six own checks; ECO stage had nothing to repair"

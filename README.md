@@ -7,29 +7,34 @@ luma and returns a multi-scale SSIM score and a Haar detail-loss ratio for every
 ASAP7 block (`hawkbit_pqe`) at 1.06 GHz, built on a yield-approved cell list,
 with twelve `fakeregfile_128x64` SRAM macros.
 
-![Placed units of run tap](runs/pictures/units_tap.png)
+![Placed units and spare clusters of run release_1_1](runs/pictures/spares_release_1_1.png)
 
-The picture shows the final database of run tap without wires or grid (the
-released database of run release_1_0 draws it byte for byte the same): the
-L outline with its north-east notch, the twelve SRAMs in three facing column
-pairs against the north edge of the west arm, and the standard cells coloured
-by the unit that they belong to (cells with generated names take the unit of
-their neighbours). The routed layout is `runs/pictures/route_tap.png`.
+The picture shows the final database of run release_1_1 without wires or
+grid: the L outline with its north-east notch, the twelve SRAMs in three
+facing column pairs against the north edge of the west arm, the standard
+cells coloured by the unit that they belong to (cells with generated names
+take the unit of their neighbours), and the 53 spare cell clusters drawn
+enlarged in red. The routed layout of release 1.1 is
+`runs/pictures/route_release_1_1.png`.
 
-**Status: released 1.0 at commit 13c2920.** Run release_1_0, `make signoff`
-in a fresh clone of commit 13c2920 with an empty build folder
-(`runs/release_1_0.rst`), ended `SIGNOFF PASS hawkbit_pqe: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, with `lock` and
-`record` among the passed checks, and all six own checks passed. `signoff
+**Status: released 1.1 at commit e13cfb1.** Run release_1_1, `make
+signoff` in a fresh clone of commit e13cfb1 with an empty build folder
+(`runs/release_1_1.rst`), ended `SIGNOFF PASS hawkbit_pqe: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`, with `lock`, `record` and
+`frozen` among the passed checks, and all six own checks passed. `signoff
 run signoff/hawkbit_pqe.toml --release` then passed on the same build
-folder. Later commits change only documents and records.
+folder. Release 1.1 keeps the RTL of release 1.0 (commit 13c2920,
+`runs/release_1_0.rst`) and adds spare cells, an ECO stage that keeps the
+routed wires, a metal-only ECO procedure and timing models that are never
+optimistic. Later commits change documents and records, and the
+metal-only ECO procedure (`flow/eco_metal.tcl`, `scripts/eco_metal/` and
+its make rule), which `make signoff` does not run.
 
 ## Targets and results
 
-The figures come from run release_1_0 (commit 13c2920) unless the last
-column names another source. Every one of them equals run tap's (commit
-e369ef9, `runs/tap.rst`), since the flow repeats exactly. Timing is the
-sign-off's, on extracted parasitics with propagated clocks and 5% OCV.
+The figures come from run release_1_1 (commit e13cfb1) unless the last
+column names another source. Timing is the sign-off's, on extracted
+parasitics with propagated clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
@@ -38,20 +43,22 @@ sign-off's, on extracted parasitics with propagated clocks and 5% OCV.
 | Score latency | <= 60 core cycles | 45 in the workload run, 49 worst over all runs | `signoff` goals, bench |
 | Coverage | 90% of lines and branches | 100% and 100% (3 exclusions with reasons) | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 110 proved without port effect) | `signoff` mutants, `make formal` |
-| Setup, func and shift, SS/TT/FF | >= 0 | +8.6 ps func SS, +137 ps func TT, +205 ps func FF, +75 ps shift SS | `signoff` slack |
-| Hold, func and shift, SS/TT/FF | >= 0 | +6.8 ps (FF), +10.8 ps (TT), +16.5 ps (SS) | `signoff` slack |
-| Port budgets from the mean clock arrival | registers within 5% of the period | 21 ps of skew at the port registers | `signoff` clocks |
-| Clock-pin slew (typical) | <= 60 ps | 47.6 ps | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 288 ps against 320) | `signoff` electrical |
-| Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed`, `runs/cell_list_report.txt` (run release_1_0) |
-| SLVT share | <= 32% | 9.3% | `make cells-routed` |
+| Setup, func and shift, SS/TT/FF | >= 0 | +5.7 ps func SS, +142 ps func TT, +202 ps func FF, +57 ps shift SS (release 1.0: +8.6 ps func SS) | `signoff` slack |
+| Hold, func and shift, SS/TT/FF | >= 0 | +6.4 ps (FF), +11.0 ps (TT), +15.7 ps (SS) (release 1.0: +6.8 ps FF) | `signoff` slack |
+| Port budgets from the mean clock arrival | registers within 5% of the period | 19.9 ps of skew at the port registers | `signoff` clocks |
+| Clock-pin slew (typical) | <= 60 ps | 24.7 ps | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 300 ps against 320) | `signoff` electrical |
+| Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed`, `runs/cell_list_report.txt` (run release_1_1) |
+| SLVT share | <= 32% | 9.1% | `make cells-routed` |
 | Starting utilisation | 52% of the area left by macros and halos | 51.4% (the check allows 3 points) | `make check-floorplan` |
-| Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.35% VDD, 1.66% VSS | `signoff` ir |
+| Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.34% VDD, 1.66% VSS | `signoff` ir |
 | DRC, LVS, routing | clean | 0 markers beyond the stock ones, LVS pass, 0 router violations | `signoff` drc, lvs, routing |
 | Antennas | clean | no rules in the kit (N/A) | `signoff` antenna |
-| Scan | 8 chains, shift through every chain | 11,826 flops in 8 chains, all shift | `make scan-shift` |
-| Placed cells | about 50,000 | 104,346 | `signoff` placement |
+| Scan | 8 chains, shift through every chain | 11,879 flops in 8 chains (53 of them spare), all shift | `make scan-shift` |
+| Placed cells | about 50,000 | 105,279, of which 1,007 spare cells | `signoff` placement |
 | Power (workload, TT) | reported | 146 mW, of which the SRAMs 112 mW | `signoff` power |
+| ECO stage | reroutes only what it changed | nothing to repair in release 1.1; 2 nets held-routed in 36 s on release 1.0's database (`runs/eco_held.rst`) | `make eco`, `signoff` frozen |
+| Timing model against the block | optimistic by at most 1 ps, pessimistic by at most 10 ps, per port and sign | 0 of 896 arcs outside at SS and FF with a BUFx2 and a BUFx12f driver (-8.2 to 0.0 ps) | `make handoff-compare` |
 
 The cell count is about twice the requirements' estimate. LANES is the only
 sizing parameter, and only LANES = 2 meets the stated two pixels a cycle; the
@@ -87,19 +94,49 @@ Closed:
 * own checks in `make signoff`: cell list on the routed netlist, scan shift
   through every chain, four-state reset check, stripe-count proof, score FIFO
   unit test, floorplan check
-* setup at SS in the func mode (+8.6 ps), with the pool's weight factor
-  clocked one buffer late and the SRAM branch moved up the tree until the
-  SRAMs lead the registers (specification 14.4, `runs/tap.rst`)
+* setup at SS in the func mode, with the pool's weight factor clocked one
+  buffer late and the SRAM branch moved up the tree until the SRAMs lead the
+  registers (specification 14.4, `runs/tap.rst`)
 * routing with no violation, since the band between the core and the notch
-  gets no global-route capacity; the ECO stage's full reroute on the stored
-  guides completed in run tap (0 violations, 28 minutes)
+  gets no global-route capacity
 * release 1.0: `make signoff` from a clean checkout of commit 13c2920,
+  then `signoff run --release`, both SIGNOFF PASS (`runs/release_1_0.rst`)
+* spare cells: 53 clusters of 19 cells over every unit, weighted to the
+  evaluator and the pool, with one SDFHx1 scan flop each in the chains,
+  placed after global placement so that the logic is placed as in release
+  1.0 (specification 14.5, `runs/spares.rst`)
+* an ECO stage that reroutes only the nets that it changed and holds every
+  other wire, checks that every held net is unchanged, and falls back to a
+  full reroute on the stored guides; sign-off's `frozen` check compares the
+  final database with the routed one before the stage (`runs/eco_held.rst`)
+* a metal-only ECO procedure on the spare cells of a release: a patch in
+  `eco/`, `make eco-metal`, and a sign-off configuration of its own
+  (`eco/README.rst`, `signoff/hawkbit_pqe_eco.toml`), rehearsed once on the
+  released database (`runs/eco_metal.rst`; its timing is open, below)
+* timing models fitted separately for setup and hold from the block's own
+  timing, for two drivers, with `make handoff-compare` judging every port
+  and sign against -10 to +1 ps, and `make handoff-fault` showing it fail on
+  planted faults (`runs/handoff.rst` section 9)
+* release 1.1: `make signoff` from a clean checkout of commit e13cfb1,
   then `signoff run --release`, both SIGNOFF PASS; hand-off views, model
   comparison, cell-list report and integration notes from its database
-  (`runs/release_1_0.rst`, `doc/integration.rst`)
+  (`runs/release_1_1.rst`, `doc/integration.rst`)
 
-Open: no check. `signoff/pending` is empty. The known weaknesses below are
-not fixed.
+Open in the release's own sign-off: no check. `signoff/pending` is empty.
+
+Open beyond it:
+
+* The metal-only ECO rehearsal (an uncommitted patch that changes one
+  register's reset value) passed `frozen` (base layers, pins, outline) and
+  `equiv` under `signoff/hawkbit_pqe_eco.toml`, but its routed database
+  misses setup at SS by 5.7 ps, so that ECO is not signed off, and the
+  configuration's other checks were not run on it (`runs/eco_metal.rst`).
+* The held-net route of an ECO can leave corner-spacing misses that only
+  the sign-off's `routing` check finds (9 in a 68-net trial on the released
+  database, `runs/eco_held.rst` section 6). The release itself is not
+  affected, since its ECO stage routed nothing.
+
+The known weaknesses below are not fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply. The SDC
 sets no slew limit on clock paths (`set_max_transition -clock_path`), so no
@@ -152,29 +189,52 @@ fixed yet.
 * Synthesis keeps equal registers of different units as separate flops
   (114 more flops than a merging synthesis), so that the sign-off's `rtl`
   check can pair each with its RTL register (`runs/rtl_names.rst`).
-* The clock tree spreads register arrivals over about 70 ps (skew 65 ps in
-  run release_1_0). The SRAM branch's own two stages take about 115 ps, so
-  its tap ends near the clock port, and on the tree stage's placement
-  estimates the SRAMs came 2.7 ps later than the 30 ps lead that the flow
-  aims for. Routed and extracted, the latest SRAM clock (late) leads the
-  mean register arrival by 51.6 ps (SS, run release_1_0), so the walk works
-  from estimates that differ from the routed clock by tens of ps.
+* The clock tree spreads register arrivals over about 70 ps. The SRAM
+  branch's own two stages take about 115 ps, so its tap ends near the clock
+  port, and the walk that places it works on the tree stage's placement
+  estimates. Routed and extracted, the latest SRAM clock (late) led the
+  mean register arrival by 51.6 ps in release 1.0 (SS), against about 30 ps
+  on the estimates.
 * The route stage does not fail on router violations; a miss is found by the
-  sign-off's `routing` check, and the ECO stage fails on any after its
-  reroute.
-* Setup at SS has 8.6 ps of margin and hold at FF 6.8 ps. In runs tap and
-  release_1_0 the input path from `scan_in[0]` to the first register of
-  chain 0 read +9.7 ps of hold at global route and -8.4 ps once routed, so
-  one hold cell cost a full reroute (28 minutes at 33 GB), since incremental detailed
-  routing stops with DRT-1231 on this block (`runs/eco_trial.rst`).
+  sign-off's `routing` check.
+* Setup at SS has 5.7 ps of margin and hold at FF 6.4 ps in release 1.1,
+  against 8.6 and 6.8 ps in release 1.0. The spare clusters change the
+  detailed routing, which now ends at +5.7 ps (release 1.0: -17.1 ps), so
+  the ECO stage has nothing to repair and keeps every routed wire, and no
+  cell on a path below its 10 ps margin can take a faster threshold.
+  Release 1.0's margins came after 19 threshold swaps and a full reroute
+  for one hold cell.
+* The held-net route of the ECO stage leaves corner-spacing misses between
+  new and held wires that its router does not count: a trial with 34 hold
+  cells on the routed database of release 1.1 rerouted 68 nets with 0
+  router violations, and the sign-off's `routing` check then found 9
+  (`runs/eco_held.rst` section 6). Clock nets with a non-default rule keep
+  their width when held, but new wires keep only the LEF's spacing from
+  them. An ECO that changes many nets (149 in one trial) may not converge
+  with every other wire held and then falls back to the full reroute (28
+  minutes at 33 GB in release 1.0).
+* The tree's hold repair inserted 788 buffers in release 1.1 against 237 in
+  release 1.0, for the same 1,028 endpoints and the same added area; the
+  cause was not traced (`runs/spares.rst`).
 * The scan shift simulation takes about 30 minutes in Icarus. Capture is not
   simulated, and has no timing mode of its own.
-* The hand-off timing model is about 7 ps optimistic at SS for input setup
-  and output hold, and carries the block's derates, so the chip must not
-  derate the `hawkbit_pqe` cell again. The abstract gives the L by
+* The timing models take the more pessimistic of a BUFx2 and a BUFx12f
+  driver for each arc, so they are up to 4.9 ps (BUFx2) and 8.2 ps
+  (BUFx12f) pessimistic at SS; drivers in between and loads other than the
+  SDC's were not compared. They carry the block's derates, so the chip must
+  not derate the `hawkbit_pqe` cell again. The abstract gives the L by
   obstructions (the kit's technology LEF has no overlap layer), has no
   antenna data, and obstructs M9 and Pad over the whole L, strap ends
   included (`runs/handoff.rst`, `doc/integration.rst`).
+* The metal-only ECO rehearsal is not signed off on timing: one spare XNOR2
+  set a new reset value in `u_regs.floor_q16[7]`, `frozen` and `equiv`
+  passed, and setup at SS then missed by 5.7 ps after routing (+9.7 ps on
+  the estimates before routing). The nearest free spare of a kind can be 15
+  um away, so spares alone cannot close a path with less than about 20 ps
+  of slack, and the procedure has no repair after routing. It refuses a
+  change that needs a new register (the spare flops are not used yet), and
+  it does not run the bench or gate simulation on the patched RTL
+  (`runs/eco_metal.rst`).
 
 ## Tools
 
@@ -191,11 +251,13 @@ project. The ASAP7 platform is read in place from
 |---|---|
 | `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
 | `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks: cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, score FIFO unit test, floorplan check |
-| `make gds` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, fill and GDS |
+| `make gds` | synthesis, scan, floorplan, power grid, placement with the spare cells, clock tree, routing, ECO, fill and GDS |
 | `make handoff` | GDS, netlist, SPEF, SDC per mode and corner, abstract LEF and Liberty models at SS and FF, in `build/flow/handoff` |
-| `make handoff-compare` | the Liberty models against the block's own timing at its ports |
+| `make handoff-compare` | the Liberty models against the block's own timing at every port, arc and sign, at SS and FF with a BUFx2 and a BUFx12f driver; fails outside -10 to +1 ps |
+| `make handoff-fault` | the comparison on copies of the models with planted faults, each of which must fail |
+| `make eco-metal ECO_PATCH=eco/NAME.patch` | metal-only ECO of a patch on the spare cells of the released database, in `build/eco/NAME` (`eco/README.rst`) |
 | `make cell-report RUN_NAME=...` | instances by cell of the routed netlist |
-| `make picture PICTURE_RUN=...` | the unit picture of the final database |
+| `make picture PICTURE_RUN=... [PICTURE_MODE=spares]` | the unit picture of the final database, or with the spare clusters marked |
 | `make reports` | timing reports of the placed, globally routed and final databases |
 | `make check-floorplan ODB=...` | the floorplan and scan targets on a database |
 | `make scan-shift` | shift through every chain of the routed netlist in Icarus |
@@ -205,12 +267,12 @@ project. The ASAP7 platform is read in place from
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
 `build/` holds every result and is rebuilt from the committed files. From a
-clean clone of commit 13c2920, `bash .ci/run` with an empty HOME took 18
-minutes on 8 threads (beside the first stages of run release_1_0) and ended
-with `ci: 9 passed, 0 failed`; from a clean clone of commit 4531985, which
-adds the release documents, it took 23 minutes alone on the machine, with
-the same verdict (its flow step took 16 minutes against 13). `make signoff`
-from a clean clone of that commit took 142 minutes on 8 threads (run
-release_1_0), of which 28 minutes are the ECO stage's full reroute for one
-hold cell, and `signoff run --release` 20 minutes more. Detailed routing
-needs 30 to 33 GB of memory, so nothing else large should run beside it.
+clean clone of commit e13cfb1, `bash .ci/run` with an empty HOME took 23
+minutes beside the routing and sign-off of run release_1_1 and ended with
+`ci: 9 passed, 0 failed`. `make signoff` from a clean clone of that commit
+took 129 minutes on 8 threads (run release_1_1), and `signoff run
+--release` 20 minutes more. Detailed routing needs about 30 GB of
+memory, so nothing else large should run beside it. An ECO stage that has
+something to repair reroutes only the changed nets (minutes and a few GB),
+unless that fails and it falls back to the full reroute (about 30 minutes
+at 33 GB).
