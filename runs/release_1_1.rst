@@ -61,25 +61,24 @@ netlist.
 
 The following table compares the sign-off figures of the two releases.
 
-=======================================  =================  =================
-Figure                                   release_1_0        release_1_1
-=======================================  =================  =================
-setup, func SS / TT / FF (ps)            +8.6 / +137 / +205 +5.7 / +142 / +202
-setup, shift SS (ps)                     +74.6              +57.2
-hold, FF / TT / SS (ps)                  +6.8 / +10.8 / +16.5 +6.4 / +11.0 / +15.7
-clock latency, skew (ps)                 278.3, 65.4        277.2, 63.9
-port-register skew, core_clk SS (ps)     20.6               19.9
-placed cells                             104,346            105,279
-scan flops                               11,826             11,879
-cell area (um2)                          12,517.6           12,609.6
-SLVT share                               9.3%               9.1%
-wire length (um), vias                   515,807, 1,036,830 519,212, 1,042,960
-power, TT workload (mW)                  145.9              146.1
-static IR drop VDD / VSS                 1.35% / 1.66%      1.34% / 1.66%
-router violations, DRC beyond stock      0, 0               0, 0
-ECO stage                                19 swaps, 1 hold   nothing to repair
-                                         cell, full reroute
-=======================================  =================  =================
+=======================================  ====================================  ======================
+Figure                                   release_1_0                           release_1_1
+=======================================  ====================================  ======================
+setup, func SS / TT / FF (ps)            +8.6 / +137 / +205                    +5.7 / +142 / +202
+setup, shift SS (ps)                     +74.6                                 +57.2
+hold, FF / TT / SS (ps)                  +6.8 / +10.8 / +16.5                  +6.4 / +11.0 / +15.7
+clock latency, skew (ps)                 278.3, 65.4                           277.2, 63.9
+port-register skew, core_clk SS (ps)     20.6                                  19.9
+placed cells                             104,346                               105,279
+scan flops                               11,826                                11,879
+cell area (um2)                          12,517.6                              12,609.6
+SLVT share                               9.3%                                  9.1%
+wire length (um), vias                   515,807, 1,036,830                    519,212, 1,042,960
+power, TT workload (mW)                  145.9                                 146.1
+static IR drop VDD / VSS                 1.35% / 1.66%                         1.34% / 1.66%
+router violations, DRC beyond stock      0, 0                                  0, 0
+ECO stage                                19 swaps, 1 hold cell, full reroute   nothing to repair
+=======================================  ====================================  ======================
 
 Setup at SS moved from +8.6 to +5.7 ps and hold at FF from +6.8 to +6.4 ps.
 The logic has the global placement of release 1.0 (``runs/spares.rst``),
