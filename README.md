@@ -269,7 +269,8 @@ project. The ASAP7 platform is read in place from
 `build/` holds every result and is rebuilt from the committed files. From a
 clean clone of commit e13cfb1, `bash .ci/run` with an empty HOME took 23
 minutes beside the routing and sign-off of run release_1_1 and ended with
-`ci: 9 passed, 0 failed`. `make signoff` from a clean clone of that commit
+`ci: 9 passed, 0 failed`; from a clean clone of commit ea06351, which adds
+the release documents, it took 23 minutes with the same verdict. `make signoff` from a clean clone of that commit
 took 129 minutes on 8 threads (run release_1_1), and `signoff run
 --release` 20 minutes more. Detailed routing needs about 30 GB of
 memory, so nothing else large should run beside it. An ECO stage that has
