@@ -188,24 +188,30 @@ ECO_BASE_SPEF := $(wildcard $(ECO_BASE)/hawkbit_pqe.spef)
 ECO_SESSION := ECO_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco_metal.tcl
 ECO_LOGS    := $(ECO_DIR)/logs
 
-.PHONY: eco-metal eco-metal-check
+.PHONY: eco-metal eco-metal-check eco-copy eco-copy-check
 
-eco-metal-check:
+eco-copy-check:
 	@test -n "$(ECO_PATCH)" || { echo "eco-metal: set ECO_PATCH to a patch in eco/"; exit 1; }
 	@test -f "$(ECO_PATCH)" || { echo "eco-metal: $(ECO_PATCH) does not exist"; exit 1; }
+
+eco-metal-check: eco-copy-check
 	@test -f $(ECO_BASE)/hawkbit_pqe.odb || { echo "eco-metal: no released database in $(ECO_BASE)"; exit 1; }
 	@test -f $(ECO_ROUTE) || { echo "eco-metal: no held-net route script $(ECO_ROUTE)"; exit 1; }
 	@test -f $(CELL_DIR)/dont_use.txt || { echo "eco-metal: no cell list in $(CELL_DIR)"; exit 1; }
 
 # Patched copy of the committed tree. git archive gives each file the
 # commit's date, so the copy is stamped by touch.
-$(ECO_DIR)/src/design.json: $(ECO_PATCH) | eco-metal-check
+$(ECO_DIR)/src/design.json: $(ECO_PATCH) | eco-copy-check
 	rm -rf $(ECO_DIR)/src
 	mkdir -p $(ECO_DIR)/src $(ECO_LOGS)
 	git archive HEAD | tar -x -C $(ECO_DIR)/src
 	patch -p1 -d $(ECO_DIR)/src < $(ECO_PATCH) | tee $(ECO_LOGS)/patch.log
 	python3 scripts/eco_metal/design_copy.py $(ECO_DIR)/src/design.json $(ECO_DIR)/src $(ECO_DIR)/design.json
 	touch $@
+
+# The patched copy and its design.json alone, for the function checks of
+# the revision's sign-off configuration without a database
+eco-copy: $(ECO_DIR)/src/design.json
 
 # Resynthesis of the copy, by its own scripts
 $(ECO_DIR)/flow/synth/hawkbit_pqe.v: $(ECO_DIR)/src/design.json

@@ -25,6 +25,9 @@ def main():
     for key in ("files", "inc", "data"):
         if key in design["bench"]:
             design["bench"][key] = moved(design["bench"][key])
+    # The bench opens its cases by a path from the project's root
+    defines = design["bench"].setdefault("defines", {})
+    defines["PQE_CASE_ROOT"] = '"' + folder + 'tests/cases/"'
     design["flow"]["config"] = moved(design["flow"]["config"])
     design["flow"]["sdc"] = moved(design["flow"]["sdc"])
     with open(target, "w") as handle:
