@@ -430,10 +430,11 @@ unit:
 	scripts/unit/run.sh
 
 SCAN_NETLIST ?= $(FLOW_DIR)/final/hawkbit_pqe.v
+SCAN_OUT     ?= $(FLOW_DIR)/scan_shift
 
 scan-shift:
-	@mkdir -p $(LOGS)
-	SCAN_SHIFT_DIR=$(FLOW_DIR)/scan_shift tclsh scripts/scan_shift/scan_shift.tcl $(SCAN_NETLIST) 2>&1 | tee $(LOGS)/scan_shift.log
+	@mkdir -p $(SCAN_OUT)
+	SCAN_SHIFT_DIR=$(SCAN_OUT) tclsh scripts/scan_shift/scan_shift.tcl $(SCAN_NETLIST) 2>&1 | tee $(SCAN_OUT)/scan_shift.log
 
 ci-flow: $(FLOW_DIR)/global_place.odb $(REPORTS)/synth_cells.rpt
 	for mode in flow func shift; do \
@@ -451,6 +452,38 @@ early: $(FLOW_DIR)/global_place.odb
 # verdict and each own check land in reports/signoff_summary.txt.
 signoff: $(FINAL_ODB) $(GDS) $(SYNTH_NETLIST)
 	scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Metal revision of the release
+# ----------------------------------------------------------------------------
+# The revision is the metal-only ECO of eco/$(REVISION).patch on the
+# database that make builds. Its own checks read the revision's copy,
+# netlist and database.
+REVISION     := release_1_2
+REVISION_DIR := build/eco/$(REVISION)
+
+.PHONY: revision revision-copy revision-cells revision-xcheck revision-floorplan revision-scan-shift
+
+revision:
+	$(MAKE) --no-print-directory eco-metal ECO_PATCH=eco/$(REVISION).patch
+
+revision-copy:
+	$(MAKE) --no-print-directory eco-copy ECO_PATCH=eco/$(REVISION).patch
+
+revision-cells:
+	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $(REVISION_DIR)/final/hawkbit_pqe.v \
+	    $(REVISION_DIR)/reports/final_cells.rpt $(MACROS)
+
+revision-xcheck:
+	cd $(REVISION_DIR)/src && XCHECK_DIR=$(abspath $(REVISION_DIR)/xcheck) scripts/xcheck/run.sh
+
+revision-floorplan:
+	$(MAKE) --no-print-directory check-floorplan ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \
+	    REPORTS=$(REVISION_DIR)/reports LOGS=$(REVISION_DIR)/logs
+
+revision-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_DIR)/final/hawkbit_pqe.v \
+	    SCAN_OUT=$(REVISION_DIR)/scan_shift
 
 clean:
 	rm -rf $(FLOW_DIR)

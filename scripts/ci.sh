@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
+revision_jobs=${CI_REVISION_JOBS:-7}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -31,11 +32,26 @@ step() {
 
 # A signoff run counts as passed only on its own verdict line
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/hawkbit_pqe.toml "$@" -j "$jobs" | tee "$log"
+  local config=$1 log=$2
+  shift 2
+  signoff run "$config" "$@" | tee "$log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+# A step started earlier in the background, counted when it has ended
+finish() {
+  local name=$1 pid=$2 start=$3
+  echo "ci: $name"
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -25 "$out/$name.log"
+  fi
 }
 
 # ----------------------------------------------------------------------------
@@ -48,8 +64,16 @@ step tables_current python3 model/gen_tables.py --check
 # ----------------------------------------------------------------------------
 # Sign-off function groups
 # ----------------------------------------------------------------------------
-step signoff_function signoff_step "$out/signoff_function.txt" \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+# The release's RTL is release 1.1's, whose mutants and coverage stand. The
+# revision's patched copy gets every function check, beside the flow.
+step signoff_function signoff_step signoff/hawkbit_pqe.toml "$out/signoff_function.txt" \
+  --only lock,design,bench -j "$jobs" --out build/signoff/ci_function
+step revision_copy make revision-copy
+revision_start=$SECONDS
+signoff_step signoff/hawkbit_pqe_eco.toml "$out/signoff_revision.txt" -D eco=release_1_2 \
+  --only lock,design,bench,mutants,coverage -j "$revision_jobs" --out build/signoff/ci_revision \
+  > "$out/signoff_revision.log" 2>&1 &
+revision_pid=$!
 step xcheck scripts/xcheck/run.sh
 step formal scripts/formal/run.sh
 step unit scripts/unit/run.sh
@@ -58,8 +82,9 @@ step unit scripts/unit/run.sh
 # Flow through global placement
 # ----------------------------------------------------------------------------
 step flow make ci-flow
-step signoff_early signoff_step "$out/signoff_early.txt" \
-  --early build/flow/global_place.odb --out build/signoff/ci_early
+step signoff_early signoff_step signoff/hawkbit_pqe.toml "$out/signoff_early.txt" \
+  --early build/flow/global_place.odb -j "$jobs" --out build/signoff/ci_early
+finish signoff_revision "$revision_pid" "$revision_start"
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -gt 0 ]; then
