@@ -80,7 +80,7 @@ than CTRL.
 =======  ===========  ====  ============  ==================================================
 Offset   Name         Type  Reset         Fields
 =======  ===========  ====  ============  ==================================================
-0x000    ID           RO    0x50514501    block identifier
+0x000    ID           RO    see below     block identifier and revision
 0x004    CTRL         W     0             bit 0 ARM, bit 1 ABORT (write 1 to act, read 0)
 0x008    STATUS       RO    0             see 2.3
 0x00C    STATUS_CLR   W     0             write 1 to clear the sticky bits of STATUS
@@ -108,6 +108,17 @@ Offset   Name         Type  Reset         Fields
 ...      ...          ...   ...           ...
 0x0BC    COEF15       RW    see 2.4       phase 15
 =======  ===========  ====  ============  ==================================================
+
+The ID register reads a fixed value for each release, listed below. Every
+metal revision changes it, so that software can tell the parts apart.
+
+=======  ================================  ==========
+Release  Base layers                       ID
+=======  ================================  ==========
+1.0      release 1.0                       0x50514501
+1.1      release 1.1                       0x50514501
+1.2      release 1.1, metal revision       0x50514502
+=======  ================================  ==========
 
 2.3 STATUS
 ----------
