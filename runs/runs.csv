@@ -40,3 +40,5 @@ spares,grt,2,,11879,259.74x129.87,51.4,,-13.8,-57.2,10.0,0,,spares.rst,"53 spare
 eco_metal,eco,2,105279,11879,259.74x129.87,,9.1,-5.7,-5.7,6.4,,0,eco_metal.rst,"metal-only ECO of the FLOOR reset value on a release 1.1 working database: 1 spare XNOR2xp5, 4 nets rerouted in 96 s with 0 violations and every held net equal; frozen and equiv PASS, 0 cells added, removed, moved or resized; setup -5.7 ps func SS after routing against +9.7 ps estimated before"
 eco_held_1_1,eco,2,105313,11879,259.74x129.87,51.4,,5.8,0.0,9.0,,,eco_held.rst,"held-net ECO trial on release 1.1's routed database with a 9 ps hold margin: 34 HB3xp67, 68 nets rerouted in 5 min 19 s (8.3 GB), 0 router violations, held nets equal; frozen PASS; sign-off routing FAIL on 9 corner-spacing misses between rerouted and held wires"
 release_1_1,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,0,0,release_1_1.rst,"release 1.1: make signoff from a clean clone of commit e13cfb1 (spare cells, held-net ECO stage, rebuilt models); SIGNOFF PASS 30 passed (lock, record and frozen included) and all six own checks; ECO stage had nothing to repair"
+hold_tree_1_0,cts,2,,11826,259.74x129.87,51.4,,-0.7,-2.5,10.0,,,hold_tree.rst,"tree-stage repair of release 1.0 replayed on a copy of its cts_tree.odb on 2 threads: RSZ-0032 reports 237 hold buffers, the session holds 1023 (three backed-out insertions, each clearing the tool's count); 1026 endpoints below 10 ps before repair; setup TNS without the last detailed placement"
+hold_tree_1_1,cts,2,,11879,259.74x129.87,51.4,,-6.6,-31.4,10.0,,,hold_tree.rst,"tree-stage repair of release 1.1 replayed on a copy of its cts_tree.odb on 2 threads: RSZ-0032 reports 788 hold buffers, the session holds 998 (one backed-out insertion, hold32559); 1028 endpoints below 10 ps before repair; every stage figure repeated"
