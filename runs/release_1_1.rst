@@ -83,8 +83,8 @@ ECO stage                                19 swaps, 1 hold cell, full reroute   n
 Setup at SS moved from +8.6 to +5.7 ps and hold at FF from +6.8 to +6.4 ps.
 The logic has the global placement of release 1.0 (``runs/spares.rst``),
 but the spare clusters move cells in legalisation, and the tree's hold
-repair added 788 buffers against 237 (the cause was not traced), so the
-detailed routing differs: it
+repair placed 998 buffers against 1,023 (its log reports 788 against 237,
+``runs/hold_tree.rst``), so the detailed routing differs: it
 ends at +5.7 ps, where release 1.0's ended at -17.1 ps and reached +8.6 ps
 only after 19 threshold swaps and a full reroute for one hold cell. The ECO
 stage then found no hold miss and no path below its 10 ps setup margin with

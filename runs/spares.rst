@@ -38,7 +38,8 @@ Stage                     release 1.0      spares_early     spares_restitch  spa
 ========================  ===============  ===============  ===============  ===============
 placement, WNS / TNS      -38.7 / -9,531   -69.8 / -35,368  -29.6 / -8,001   -39.2 / -9,868
 clock tree, WNS / TNS     -0.7 / -3.0      -17.4 / -228     -7.7 / -12.5     -6.6 / -31.4
-hold buffers at the tree  237              908              1,339            788
+hold buffers, tree log    237              908              1,339            788
+hold buffers, cts.odb     1,023            908              not kept         998
 global route, WNS / TNS   -13.6 / -58.1    -41.9 / -2,331   not run          -13.8 / -57.2
 ========================  ===============  ===============  ===============  ===============
 
@@ -54,8 +55,8 @@ Creating the spares once the logic is placed leaves the global placement of
 every other cell exactly as in release 1.0 (the same overflow and HPWL at
 every iteration, 399,798 um before legalisation). Stitching the chains
 again by the final locations then put neighbouring flops on each link, and
-the tree's hold repair inserted 1,339 buffers, so the run was stopped after
-the tree.
+the tree's hold repair reported 1,339 buffers (at least that many,
+``runs/hold_tree.rst``), so the run was stopped after the tree.
 
 The released flow keeps the chains stitched before global placement and
 splices each spare flop into a link of a core_clk chain: it takes the net
@@ -70,8 +71,9 @@ Global route ends within 0.2 ps of release 1.0.
    spares: 53 spare flops joined chains 0 1 2 3 4 5 6, the farthest 29.1 um from its link
 
 The tree's hold repair found 1,028 endpoints (1,026 in release 1.0) and
-added the same area (+0.5%), but as 788 buffers instead of 237. The cause
-was not traced.
+added the same area (+0.5%). Its log reports 788 buffers against 237, but
+the databases hold 998 against 1,023, because the tool clears its count at
+every insertion that it backs out (``runs/hold_tree.rst``).
 
 3. Checks on the Placed Database
 ================================
@@ -91,9 +93,8 @@ it.
 4. Not Checked
 ==============
 
-The tree's larger count of hold buffers was not traced to a cause. No spare
-has yet carried a fix through the flow's own ECO stage, which leaves them
-alone (they are dont_touch).
+No spare has yet carried a fix through the flow's own ECO stage, which
+leaves them alone (they are dont_touch).
 
 5. Cluster Places
 =================

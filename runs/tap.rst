@@ -101,8 +101,10 @@ that makes it later is undone:
    cts: SRAM clocks at 269.5 ps on delaynet_2_core_clk, 278.9 ps on core_clk, target 266.8 ps
    cts: SRAM branch on delaynet_2_core_clk after 3 moves, latest SRAM clock 269.5 ps, target 266.8 ps
 
-The earlier SRAM clock also took the hold buffers of the tree stage from 650
-to 237, since the SRAM input pins need about 50 ps of hold.
+The tree stage's log reported 237 hold buffers against 650 in run band, but
+both are the tool's count after its last backed-out insertion. The tree
+database of run tap, which is that of release 1.0, holds 1,023
+(``runs/hold_tree.rst``), and only one of them drives an SRAM pin.
 
 **Early evaluator registers.** Hung on the net that feeds their leaf, two of
 the six registers saw 67.75 ps of clock slew at TT in run band, through

@@ -213,9 +213,12 @@ fixed yet.
   them. An ECO that changes many nets (149 in one trial) may not converge
   with every other wire held and then falls back to the full reroute (28
   minutes at 33 GB in release 1.0).
-* The tree's hold repair inserted 788 buffers in release 1.1 against 237 in
-  release 1.0, for the same 1,028 endpoints and the same added area; the
-  cause was not traced (`runs/spares.rst`).
+* OpenROAD's hold repair clears its own count of inserted buffers whenever
+  it backs out an insertion, so the stage logs under-report them (788 in
+  release 1.1 and 237 in release 1.0, against 998 and 1,023 hold buffers in
+  their tree databases). The same reset can end the repair early with no
+  more than a warning (`RSZ-0064`), which the stages do not act on
+  (`runs/hold_tree.rst`).
 * The scan shift simulation takes about 30 minutes in Icarus. Capture is not
   simulated, and has no timing mode of its own.
 * The timing models take the more pessimistic of a BUFx2 and a BUFx12f
