@@ -16,19 +16,20 @@ resizer's own count, which OpenROAD 26Q2 sets back to zero whenever it
 backs out a hold buffer that hurt setup or slew. Each log therefore counts
 only the buffers inserted after the last backed-out one. Release 1.1 backed
 out one insertion and release 1.0 three. The two trees carry the same hold
-work (1,026 and 1,028 endpoints below the 10 ps margin) and the same added
-area. Nothing in the layout needs a fix.
+work (1,026 and 1,028 endpoints below the 10 ps margin) and add about the
+same area (+0.6% and +0.5%). Nothing in the layout needs a fix.
 
 2. Cause
 ========
 
 ``repair_timing -hold`` inserts a buffer on a path and then checks it. When
-the driver's slew grows by more than 20%, or the worst setup slack falls
-below the margin, the insertion is undone from the resizer's journal and
-the resizer clears its count of inserted buffers instead of taking one off.
-Both the progress table and ``RSZ-0032`` print that count. The undone
-buffer keeps its name from the resizer's name counter, so every back-out
-leaves a missing name among the hold buffers (``holdN``) of the database.
+the driver's slew grows by more than 20%, or the worst setup slack gets
+worse and ends below the setup margin, the insertion is undone from the
+resizer's journal, and the resizer clears its count of inserted buffers
+instead of taking one off. Both the progress table and ``RSZ-0032`` print
+that count. The undone buffer keeps its name from the resizer's name
+counter, so every back-out leaves a missing name among the hold buffers
+(``holdN``) of the database.
 
 The progress tables of both stage logs show the count falling while the
 area column keeps growing. Release 1.1 (``logs/cts.log``):
@@ -206,6 +207,9 @@ band                     650             at least 650; database not kept
 - The corner and mode of each endpoint's worst hold slack were not split
   out. The stage times SS and FF in the flow constraints, and the replay
   reports the worst of both.
+- The resizer's handling of a back-out was read in OpenROAD's public
+  source. The installed build was judged by its logs, its databases and
+  the two replays, which agree with that source.
 - The endpoint of each back-out was inferred from the buffer that follows
   its missing name. No session was run with the resizer's debug output.
 - The replay of release 1.0 left out the ``detailed_placement`` after the
