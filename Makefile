@@ -199,13 +199,16 @@ eco-metal-check: eco-copy-check
 	@test -f $(ECO_ROUTE) || { echo "eco-metal: no held-net route script $(ECO_ROUTE)"; exit 1; }
 	@test -f $(CELL_DIR)/dont_use.txt || { echo "eco-metal: no cell list in $(CELL_DIR)"; exit 1; }
 
-# Patched copy of the committed tree. git archive gives each file the
-# commit's date, so the copy is stamped by touch.
+# Patched copy of the committed tree. The patch holds the case generator,
+# not its output, so the copy's cases are written again by its own model.
+# git archive gives each file the commit's date, so the copy is stamped by
+# touch.
 $(ECO_DIR)/src/design.json: $(ECO_PATCH) | eco-copy-check
 	rm -rf $(ECO_DIR)/src
 	mkdir -p $(ECO_DIR)/src $(ECO_LOGS)
 	git archive HEAD | tar -x -C $(ECO_DIR)/src
 	patch -p1 -d $(ECO_DIR)/src < $(ECO_PATCH) | tee $(ECO_LOGS)/patch.log
+	cd $(ECO_DIR)/src && python3 model/gen_vectors.py > $(abspath $(ECO_LOGS))/cases.log
 	python3 scripts/eco_metal/design_copy.py $(ECO_DIR)/src/design.json $(ECO_DIR)/src $(ECO_DIR)/design.json
 	touch $@
 
