@@ -38,7 +38,7 @@ settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { titl
 
 .DELETE_ON_ERROR:
 .PHONY: all cells synth scan floorplan pdn global_place place cts grt route eco final gds reports check-floorplan \
-        check-floorplan-final cells-routed xcheck formal unit scan-shift ci-flow early signoff handoff \
+        check-floorplan-final check-ndr-spacing cells-routed xcheck formal unit scan-shift ci-flow early signoff handoff \
         handoff-compare handoff-fault cell-report picture clean FORCE
 all: gds reports
 
@@ -412,6 +412,14 @@ cells-routed: $(FINAL_ODB)
 
 check-floorplan-final: $(FINAL_ODB)
 	$(MAKE) --no-print-directory check-floorplan ODB=$(FINAL_ODB)
+
+# New wires of the nets that the ECO stage rerouted, against the rule
+# spacing of held nets with a non-default rule. The database is not rebuilt.
+NETS ?= $(FLOW_DIR)/eco/nets.txt
+check-ndr-spacing: ODB = $(FINAL_ODB)
+check-ndr-spacing:
+	ODB=$(ODB) NETS=$(NETS) $(OPENROAD) scripts/check_ndr_spacing.tcl 2>&1 \
+	    | tee $(LOGS)/check_ndr_spacing.log | grep -E '^(ndr_spacing|  MISS|Error)'
 
 xcheck:
 	scripts/xcheck/run.sh

@@ -295,6 +295,7 @@ if {[llength $inserted] + [llength $resized] + $removed == 0 && [dict size $swap
     puts $report "Nothing left to repair: eco.odb is route.odb unchanged, not rerouted."
     close $report
     puts "eco: nothing left to repair, route.odb passed on unchanged"
+    close [open $flow_dir/eco/nets.txt w]
     write_verilog $flow_dir/eco.v
     file copy -force $flow_dir/route.odb $flow_dir/eco.odb
     file copy -force $spef $flow_dir/eco.spef
@@ -315,6 +316,7 @@ if {[llength $inserted] + [llength $resized] + $removed == 0} {
     puts $report "Threshold swaps alone: eco.odb keeps the wires of the database read."
     close $report
     puts "eco: [dict size $swaps] cells swapped to SLVT, nothing rerouted"
+    if {!$eco_swap} { close [open $flow_dir/eco/nets.txt w] }
     write_db $flow_dir/eco.odb
     write_verilog $flow_dir/eco.v
     if {!$eco_swap} { file copy -force $spef $flow_dir/eco.spef }
@@ -331,7 +333,9 @@ flush $report
 # The changed nets are routed in a session of their own (flow/eco_route.tcl)
 # in which every other net is a fixed special net, and their new wires are
 # copied back from its spliced DEF. A failed route of any kind (router
-# stop, crash, time limit, violations) falls back to the full reroute below.
+# stop, crash, time limit, violations) falls back to the full reroute below,
+# or stops the stage when eco_route_fallback is none.
+if {$eco_route_fallback ni {full none}} { error "eco: eco_route_fallback must be full or none, not $eco_route_fallback" }
 set eco_dir $flow_dir/eco
 set route_threads_used [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $route_threads}]
 set rerouted [lsort [dict keys $changed_nets]]
@@ -378,13 +382,24 @@ if {$eco_reroute eq "held"} {
             puts "eco: held-net route failed: $held_failure"
         } else {
             set handle [open $eco_dir/route/route.rpt]
-            regexp {routing time \(s\)\s+([0-9.]+)} [read $handle] -> route_seconds
+            set route_report [read $handle]
             close $handle
+            regexp {routing time \(s\)\s+([0-9.]+)} $route_report -> route_seconds
+            regexp {rule obstructions\s+([0-9]+)} $route_report -> rule_obstructions
             set violations 0
             set method "held nets"
         }
     }
     set session_seconds [expr {[clock seconds] - $start}]
+}
+
+# A failed held-net route stops the stage when the fallback is off
+if {$method eq "" && $eco_reroute eq "held" && $eco_route_fallback eq "none"} {
+    puts $report [format "%-34s %s" "route method" "held nets, failed"]
+    puts $report "  held-net route failed: $held_failure"
+    puts $report "  full reroute not run (eco_route_fallback none)"
+    close $report
+    error "eco: held-net route failed and the full reroute is off: $held_failure"
 }
 
 # ----------------------------------------------------------------------------
@@ -407,6 +422,9 @@ if {$method eq ""} {
     set route_seconds [expr {[clock seconds] - $start}]
     set violations [detailed_route_num_drvs]
     set method "full reroute"
+    set handle [open $eco_dir/nets.txt w]
+    puts $handle [join $rerouted "\n"]
+    close $handle
 }
 
 puts $report [format "%-34s %s" "route method" $method]
@@ -421,6 +439,7 @@ puts $report [format "%-34s %8d" "router violations" $violations]
 puts $report [format "%-34s %8.1f" "routing time (s)" $route_seconds]
 if {$method eq "held nets"} {
     puts $report [format "%-34s %8d" "held-net session (s)" $session_seconds]
+    puts $report [format "%-34s %8d" "rule obstructions" $rule_obstructions]
 }
 flush $report
 

@@ -52,115 +52,61 @@ foreach name $names {
 # ----------------------------------------------------------------------------
 # Every other signal net becomes special, its wire redrawn as special
 # shapes of the same geometry, so that the router treats it as fixed and
-# neither rips it up nor needs access points on its pins. Segment ends
-# follow the odb wire rules: an explicit extension, else half the width.
-# Nets with a non-default rule keep their width but not their wider
-# spacing, which the router does not apply to special shapes.
-proc segment_box {layer half ruled prev_x prev_y prev_ext x y ext} {
-    set wrong_half $half
-    if {!$ruled && ([$layer getDirection] eq "VERTICAL" && $x != $prev_x || \
-                    [$layer getDirection] eq "HORIZONTAL" && $y != $prev_y)} {
-        set wrong_half [expr {[$layer getWrongWayWidth] / 2}]
-    }
-    if {$prev_ext eq ""} { set prev_ext $half }
-    if {$ext eq ""} { set ext $half }
-    if {$x == $prev_x && $y == $prev_y} {
-        return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-    }
-    if {$x == $prev_x} {
-        if {$y > $prev_y} {
-            return [list [expr {$x - $wrong_half}] [expr {$prev_y - $prev_ext}] [expr {$x + $wrong_half}] [expr {$y + $ext}]]
-        }
-        return [list [expr {$x - $wrong_half}] [expr {$y - $ext}] [expr {$x + $wrong_half}] [expr {$prev_y + $prev_ext}]]
-    }
-    if {$y != $prev_y} { error "eco_route: diagonal segment ($prev_x $prev_y) ($x $y)" }
-    if {$x > $prev_x} {
-        return [list [expr {$prev_x - $prev_ext}] [expr {$y - $wrong_half}] [expr {$x + $ext}] [expr {$y + $wrong_half}]]
-    }
-    return [list [expr {$x - $ext}] [expr {$y - $wrong_half}] [expr {$prev_x + $prev_ext}] [expr {$y + $wrong_half}]]
+# neither rips it up nor needs access points on its pins.
+# The router extends a special box of shape type NONE by half its width at
+# both ends, so held wire ends looked longer than drawn and hid corner
+# spacing misses against them (runs/eco_held.rst section 8). The boxes are
+# therefore typed STRIPE, which the router reads exactly as drawn.
+# The router holds its own wires to a net's non-default rule but fixed
+# shapes only to the LEF's spacing. Every ruled shape of a held net with a
+# wider rule spacing gets a routing obstruction grown by the difference, so
+# that a new wire at the LEF's spacing from the obstruction keeps the rule's
+# spacing from the wire.
+proc ndr_halo {rule layer x1 y1 x2 y2} {
+    global block
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} { return 0 }
+    set margin [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$margin <= 0} { return 0 }
+    odb::dbObstruction_create $block $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+        [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+    return 1
 }
 
 proc hold_net {net} {
+    global halos
     set wire [$net getWire]
     $net setSpecial
     if {$wire eq "NULL"} { return 0 }
+    set rule [$net getNonDefaultRule]
     set swire [odb::dbSWire_create $net ROUTED]
-    set rects [eco_wire_rects $wire]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set shapes 0
-    set layer NULL
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        set ext ""
-        switch -- $op \
-            $odb::dbWireDecoder_PATH {
-                set layer [$decoder getLayer]
-                set half [expr {[$layer getWidth] / 2}]
-                set ruled 0
-                set points 0
-            } \
-            $odb::dbWireDecoder_RULE {
-                set half [expr {[[$decoder getRule] getWidth] / 2}]
-                set ruled 1
-            } \
-            $odb::dbWireDecoder_POINT_EXT - \
-            $odb::dbWireDecoder_POINT {
-                if {$op == $odb::dbWireDecoder_POINT_EXT} {
-                    lassign [$decoder getPoint_ext] x y ext
-                } else {
-                    lassign [$decoder getPoint] x y
-                }
-                if {[incr points] > 1} {
-                    # A repeated point with an extension only sets the
-                    # extension, and one after an extension cancels it.
-                    if {$x == $prev_x && $y == $prev_y && ($ext ne "" || $prev_ext ne "")} {
-                        set prev_ext $ext
-                        continue
-                    }
-                    odb::dbSBox_create $swire $layer \
-                        {*}[segment_box $layer $half $ruled $prev_x $prev_y $prev_ext $x $y $ext] NONE
-                    incr shapes
-                }
-                set prev_x $x
-                set prev_y $y
-                set prev_ext $ext
-            } \
-            $odb::dbWireDecoder_TECH_VIA - \
-            $odb::dbWireDecoder_VIA {
-                set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-                odb::dbSBox_create $swire $via $prev_x $prev_y NONE
-                incr shapes
-                set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
-                if {!$ruled} { set half [expr {[$layer getWidth] / 2}] }
-                set prev_ext ""
-            } \
-            $odb::dbWireDecoder_RECT {
-                lassign [lindex $rects 0] x1 y1 x2 y2
-                set rects [lrange $rects 1 end]
-                odb::dbSBox_create $swire $layer [expr {$prev_x + $x1}] [expr {$prev_y + $y1}] \
-                    [expr {$prev_x + $x2}] [expr {$prev_y + $y2}] NONE
-                incr shapes
-            } \
-            $odb::dbWireDecoder_ITERM - \
-            $odb::dbWireDecoder_BTERM {
-            } \
-            default {
-                error "eco_route: net [$net getName] has wire opcode $op, which cannot be held"
-            }
+    set shapes [eco_wire_shapes $wire]
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y ruled
+            odb::dbSBox_create $swire $via $x $y NONE
+            set boxes [eco_via_boxes $via $x $y]
+        } else {
+            lassign $shape kind layer x1 y1 x2 y2 ruled
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+            set boxes [list [list $layer $x1 $y1 $x2 $y2]]
+        }
+        if {$rule eq "NULL" || !$ruled} continue
+        foreach box $boxes { incr halos [ndr_halo $rule {*}$box] }
     }
-    if {[llength $rects] > 0} { error "eco_route: net [$net getName] has patches the decoder did not show" }
     odb::dbWire_destroy $wire
-    return $shapes
+    return [llength $shapes]
 }
 
 set held_nets 0
 set held_shapes 0
+set halos 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [info exists changed([$net getName])]} continue
     incr held_shapes [hold_net $net]
     incr held_nets
 }
-puts "eco_route: $held_nets nets held as $held_shapes special shapes, [llength $names] nets to route"
+puts "eco_route: $held_nets nets held as $held_shapes special shapes, $halos rule obstructions, [llength $names] nets to route"
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -189,6 +135,7 @@ set report [open $out_dir/route.rpt w]
 puts $report [format "%-24s %s" "patched DEF" $def_in]
 puts $report [format "%-24s %8d" "nets held" $held_nets]
 puts $report [format "%-24s %8d" "held shapes" $held_shapes]
+puts $report [format "%-24s %8d" "rule obstructions" $halos]
 puts $report [format "%-24s %8d" "nets routed" [llength $names]]
 puts $report [format "%-24s %8d" "nets left unrouted" [llength $unrouted]]
 puts $report [format "%-24s %8d" "router violations" $violations]

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_splice.tcl : DEF net splicing, comparison and wire copy
+# eco_splice.tcl : DEF net splicing, comparison, wire shapes and copy
 # ============================================================================
 #
 #   tclsh flow/eco_splice.tcl splice PATCHED_DEF ROUTED_DEF NET_FILE OUT_DEF
@@ -11,7 +11,7 @@
 # net outside the list, or a special net, differs between the two DEFs.
 # Sourced by OpenROAD, the file also gives eco_copy_routes, which reads a
 # spliced DEF into a second database and copies the listed nets' wires into
-# the current block.
+# the current block, and eco_wire_shapes, the drawn shapes of a wire.
 
 # ----------------------------------------------------------------------------
 # DEF sections
@@ -248,6 +248,117 @@ proc eco_copy_routes {def_path names lef_paths} {
         if {[llength $rects] > 0} { error "eco_splice: net $name has patches the decoder did not show" }
     }
     odb::dbDatabase_destroy $source_db
+}
+
+# ----------------------------------------------------------------------------
+# Wire shapes (OpenROAD)
+# ----------------------------------------------------------------------------
+# Segment ends follow the odb wire rules: an explicit extension, else half
+# the width.
+proc eco_segment_box {layer half ruled prev_x prev_y prev_ext x y ext} {
+    set wrong_half $half
+    if {!$ruled && ([$layer getDirection] eq "VERTICAL" && $x != $prev_x || \
+                    [$layer getDirection] eq "HORIZONTAL" && $y != $prev_y)} {
+        set wrong_half [expr {[$layer getWrongWayWidth] / 2}]
+    }
+    if {$prev_ext eq ""} { set prev_ext $half }
+    if {$ext eq ""} { set ext $half }
+    if {$x == $prev_x && $y == $prev_y} {
+        return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    }
+    if {$x == $prev_x} {
+        if {$y > $prev_y} {
+            return [list [expr {$x - $wrong_half}] [expr {$prev_y - $prev_ext}] [expr {$x + $wrong_half}] [expr {$y + $ext}]]
+        }
+        return [list [expr {$x - $wrong_half}] [expr {$y - $ext}] [expr {$x + $wrong_half}] [expr {$prev_y + $prev_ext}]]
+    }
+    if {$y != $prev_y} { error "eco_splice: diagonal segment ($prev_x $prev_y) ($x $y)" }
+    if {$x > $prev_x} {
+        return [list [expr {$prev_x - $prev_ext}] [expr {$y - $wrong_half}] [expr {$x + $ext}] [expr {$y + $wrong_half}]]
+    }
+    return [list [expr {$x - $ext}] [expr {$y - $wrong_half}] [expr {$prev_x + $prev_ext}] [expr {$y + $wrong_half}]]
+}
+
+# Returns the drawn shapes of a wire in order, one list each:
+#   wire LAYER X1 Y1 X2 Y2 RULED   a segment or a patch
+#   via  VIA X Y RULED             a via
+# RULED is 1 in a path that carries the net's non-default rule, and 0 in a
+# tapered one.
+proc eco_wire_shapes {wire} {
+    set rects [eco_wire_rects $wire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set shapes {}
+    set layer NULL
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set ext ""
+        switch -- $op \
+            $odb::dbWireDecoder_PATH {
+                set layer [$decoder getLayer]
+                set half [expr {[$layer getWidth] / 2}]
+                set ruled 0
+                set points 0
+            } \
+            $odb::dbWireDecoder_RULE {
+                set half [expr {[[$decoder getRule] getWidth] / 2}]
+                set ruled 1
+            } \
+            $odb::dbWireDecoder_POINT_EXT - \
+            $odb::dbWireDecoder_POINT {
+                if {$op == $odb::dbWireDecoder_POINT_EXT} {
+                    lassign [$decoder getPoint_ext] x y ext
+                } else {
+                    lassign [$decoder getPoint] x y
+                }
+                if {[incr points] > 1} {
+                    # A repeated point with an extension only sets the
+                    # extension, and one after an extension cancels it.
+                    if {$x == $prev_x && $y == $prev_y && ($ext ne "" || $prev_ext ne "")} {
+                        set prev_ext $ext
+                        continue
+                    }
+                    lappend shapes [list wire $layer \
+                        {*}[eco_segment_box $layer $half $ruled $prev_x $prev_y $prev_ext $x $y $ext] $ruled]
+                }
+                set prev_x $x
+                set prev_y $y
+                set prev_ext $ext
+            } \
+            $odb::dbWireDecoder_TECH_VIA - \
+            $odb::dbWireDecoder_VIA {
+                set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                lappend shapes [list via $via $prev_x $prev_y $ruled]
+                set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                if {!$ruled} { set half [expr {[$layer getWidth] / 2}] }
+                set prev_ext ""
+            } \
+            $odb::dbWireDecoder_RECT {
+                lassign [lindex $rects 0] x1 y1 x2 y2
+                set rects [lrange $rects 1 end]
+                lappend shapes [list wire $layer [expr {$prev_x + $x1}] [expr {$prev_y + $y1}] \
+                    [expr {$prev_x + $x2}] [expr {$prev_y + $y2}] $ruled]
+            } \
+            $odb::dbWireDecoder_ITERM - \
+            $odb::dbWireDecoder_BTERM {
+            } \
+            default {
+                error "eco_splice: net [[$wire getNet] getName] has wire opcode $op, which is not decoded"
+            }
+    }
+    if {[llength $rects] > 0} { error "eco_splice: net [[$wire getNet] getName] has patches the decoder did not show" }
+    return $shapes
+}
+
+# Returns the metal boxes of a via placed at X Y: LAYER X1 Y1 X2 Y2 each
+proc eco_via_boxes {via x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
 }
 
 # Patches of a wire in order, as offsets from their point. The decoder

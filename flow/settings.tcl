@@ -200,7 +200,8 @@ set route_iterations 64
 # routed block stopped with DRT-1231 on untouched neighbours in every trial
 # (runs/eco_trial.rst). When that route fails, or does not end within
 # eco_route_limit_min minutes, every signal wire is removed and the block is
-# routed again on its stored guides, which eco_reroute all does directly.
+# routed again on its stored guides (eco_route_fallback full), which
+# eco_reroute all does directly.
 # The block's detailed routing leaves one M4 spacing miss against the notch
 # blockage (run closure), which would stop a rerouting ECO stage, so the
 # repairs that change footprints (design, setup) are left out. Setup is taken by threshold swaps of the
@@ -217,6 +218,8 @@ set eco_setup_margin_ps  10
 set eco_hold_margin_ps   0
 set eco_reroute          held
 set eco_route_limit_min  30
+# Trials set none, so that a failed held-net route stops the stage
+set eco_route_fallback   full
 
 # ----------------------------------------------------------------------------
 # Final
