@@ -52,17 +52,14 @@ foreach name $names {
 # ----------------------------------------------------------------------------
 # Every other signal net becomes special, its wire redrawn as special
 # shapes of the same geometry, so that the router treats it as fixed and
-# neither rips it up nor needs access points on its pins.
-# The router extends a special box of shape type NONE by half its width at
-# both ends, so held wire ends looked longer than drawn and hid corner
-# spacing misses against them (runs/eco_held.rst section 8). The boxes are
-# therefore typed STRIPE, which the router reads exactly as drawn.
-# The router holds its own wires to a net's non-default rule but fixed
-# shapes only to the LEF's spacing. Every ruled shape of a held net with a
-# wider rule spacing gets a routing obstruction grown by the difference, so
-# that a new wire at the LEF's spacing from the obstruction keeps the rule's
-# spacing from the wire.
-proc ndr_halo {rule layer x1 y1 x2 y2} {
+# neither rips it up nor needs access points on its pins. Wire boxes are
+# typed STRIPE, because the router extends a box of type NONE by half its
+# width at both ends, which hid corner-spacing misses against held wire
+# ends (runs/eco_held.rst section 8).
+# The router holds fixed shapes to the LEF's spacing alone, so each ruled
+# shape of a held net with a non-default rule gets a routing obstruction
+# grown by the rule's extra spacing.
+proc rule_obstruction {rule layer x1 y1 x2 y2} {
     global block
     set layer_rule [$rule getLayerRule $layer]
     if {$layer_rule eq "NULL"} { return 0 }
@@ -74,7 +71,7 @@ proc ndr_halo {rule layer x1 y1 x2 y2} {
 }
 
 proc hold_net {net} {
-    global halos
+    global obstructions
     set wire [$net getWire]
     $net setSpecial
     if {$wire eq "NULL"} { return 0 }
@@ -92,7 +89,7 @@ proc hold_net {net} {
             set boxes [list [list $layer $x1 $y1 $x2 $y2]]
         }
         if {$rule eq "NULL" || !$ruled} continue
-        foreach box $boxes { incr halos [ndr_halo $rule {*}$box] }
+        foreach box $boxes { incr obstructions [rule_obstruction $rule {*}$box] }
     }
     odb::dbWire_destroy $wire
     return [llength $shapes]
@@ -100,13 +97,13 @@ proc hold_net {net} {
 
 set held_nets 0
 set held_shapes 0
-set halos 0
+set obstructions 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [info exists changed([$net getName])]} continue
     incr held_shapes [hold_net $net]
     incr held_nets
 }
-puts "eco_route: $held_nets nets held as $held_shapes special shapes, $halos rule obstructions, [llength $names] nets to route"
+puts "eco_route: $held_nets nets held as $held_shapes special shapes, $obstructions rule obstructions, [llength $names] nets to route"
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -135,7 +132,7 @@ set report [open $out_dir/route.rpt w]
 puts $report [format "%-24s %s" "patched DEF" $def_in]
 puts $report [format "%-24s %8d" "nets held" $held_nets]
 puts $report [format "%-24s %8d" "held shapes" $held_shapes]
-puts $report [format "%-24s %8d" "rule obstructions" $halos]
+puts $report [format "%-24s %8d" "rule obstructions" $obstructions]
 puts $report [format "%-24s %8d" "nets routed" [llength $names]]
 puts $report [format "%-24s %8d" "nets left unrouted" [llength $unrouted]]
 puts $report [format "%-24s %8d" "router violations" $violations]

@@ -259,7 +259,8 @@ release 1.1 database needs no repair, so its run is not affected.
 ==============
 
 - The held-net route leaves corner-spacing misses between new and held
-  wires that its router does not count (section 6). No fix has been tried.
+  wires that its router does not count (section 6). Section 8 gives the
+  cause and the fix.
 
 - The full reroute was not run to its end in this record; its code is the
   one of release 1.0, whose run routed the block clean in 28 minutes.
@@ -274,3 +275,187 @@ release 1.1 database needs no repair, so its run is not affected.
 - A changed net with a non-default rule, a resized cell that moves, a
   removed cell and a listed net with fewer than two pins were not
   exercised, since this ECO has none.
+
+8. Held Wire Ends and Rule Spacing (eco_held_fix)
+=================================================
+
+**Cause of the corner-spacing misses.** The router's own checker
+(``drt::check_drc``) was run on small boxes around three of the nine
+misses of section 6. On the final DEF, where every net is a routed net, it
+reports each of them. On the held-net session's DEF (``routed.def``), where
+the neighbour is a special net, it reports none:
+
+.. code-block:: text
+
+   final DEF     violation type: Corner Spacing
+                   srcs: net:_001552_ net:net25767
+                   bbox = (77.5310, 44.6760) - (77.5340, 44.6940) on Layer M2
+   routed.def    (no marker)
+
+The router reads a special wire box of shape type NONE as a path whose
+ends are extended by half its width (its reader of special wiring in
+``io::Parser::updateNetRouting``, OpenROAD source). ``eco_route.tcl`` drew
+every held segment, patch and square as a box of type NONE, so in the
+router's view every held wire end lay 9 nm (M2, M3) further out than
+drawn. At the miss above the held via pad of ``net25767`` ends at
+x = 77.531 um and the new patch of ``_001552_`` starts at 77.534 um, one
+track higher. The true shapes meet corner to corner with 3 x 18 nm against
+the 20 nm of the M2 corner-spacing rule, and the extended shapes run side
+by side at the 18 nm line spacing, which is legal. Rebuilding the held
+boxes of the three neighbours as type STRIPE in the same database made the
+router's checker report all three misses (M2 twice, M3 once), so the
+extension alone hid them.
+
+**Cause of the rule spacing.** The router holds a routed wire of a net
+with a non-default rule at that rule's spacing, but a fixed shape only at
+the LEF's, whatever its net's rule (the rule spacing is taken only from
+shapes that are not fixed, ``FlexGCWorker::checkMetalSpacing_prl``). A held
+clock net is fixed, so new wires could come to 24 nm (M4) of a ruled clock
+wire that needs 48 nm. The 68-net trial of section 6 happened to leave no
+such case (0 misses when measured later with the script below).
+
+**Fix.** ``flow/eco_route.tcl`` now draws the held boxes as type STRIPE,
+which the router reads exactly as drawn (vias stay vias). Every ruled shape
+(a path that carries the rule, not a tapered one) of a held net with a
+non-default rule gets a routing obstruction on its layer, grown by the rule
+spacing less the layer's spacing (18 nm on M2 and M3, 24 nm on M4 and M5,
+32 nm on M6 and M7). A new wire at the LEF's spacing from the obstruction
+is then at the rule's spacing from the clock wire. The obstructions exist
+only in the held-net session, whose DEF supplies the new nets' wiring
+alone. The wire decoder moved into ``flow/eco_splice.tcl``
+(``eco_wire_shapes``), so that the held-net session and the new check read
+wires the same way.
+
+To show the obstructions at work, a segment of the rerouted net
+``_000693_`` was added in a scratch copy of the session's DEF on M4, 24 nm
+from a ruled M4 wire of ``g_scale_gate[4].u_gate.gclk`` (rule CTS_NDR_2,
+48 nm). The router's checker then reports it against the obstruction, and
+with the obstructions removed it reports nothing:
+
+.. code-block:: text
+
+   with obstructions      violation type: Short
+                            srcs: obstruction:  net:_000693_
+                            bbox = (106.3750, 107.0390) - (106.7990, 107.0410) on Layer M4
+   without obstructions   (no marker)
+
+**Fallback switch.** ``eco_route_fallback`` (ECO section of
+``flow/settings.tcl``) is ``full`` by default, and the stage still falls
+back to the full reroute. With ``none`` a failed held-net route stops the
+stage with its cause in ``eco.rpt`` and no ``eco.odb``, so a trial cannot
+turn into a 30 GB reroute. A scratch copy of the flow with
+``eco_route_fallback`` none, a 9 ps hold margin and ``eco_route_limit_min``
+0.1 stopped that way on the copy of release 1.1's routed database (exit
+status 1, no ``eco.odb``):
+
+.. code-block:: text
+
+   route method                       held nets, failed
+     held-net route failed: no end within 0.1 min (logs/eco_route.log)
+     full reroute not run (eco_route_fallback none)
+   Error: eco.tcl, 403 eco: held-net route failed and the full reroute is off: no end within 0.1 min (logs/eco_route.log)
+
+**Trial.** The trial of section 6 was repeated on a copy of release 1.1's
+routed database with a scratch setting (``eco_hold_margin_ps`` 9,
+``eco_route_fallback`` none, neither committed) at commit 6ea747b, on 4
+threads: ``make final``, then ``signoff run signoff/hawkbit_pqe.toml
+--only frozen,routing -j 4 --out build/so_held`` and ``make
+check-ndr-spacing``. The router ended at 0 violations after three
+iterations, as in section 6, and the stage report reads:
+
+.. code-block:: text
+
+   nets rerouted                            68
+   router violations                         0
+   routing time (s)                      285.5
+   held-net session (s)                    360
+   rule obstructions                       648
+   held nets compared                   104733
+   held nets differing                       0
+
+   PASS  frozen       3 of 3 items passed, 154 s
+   PASS  routing      6 of 6 items passed, 432 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+   ndr_spacing: 68 rerouted nets, 1692 shapes of new wiring
+   ndr_spacing: 20 nets with a non-default rule, 20 held, 648 ruled shapes measured, 254 tapered shapes at the default rule
+   ndr_spacing: PASS
+
+The route script was then given its final names and comments, and run
+alone on the trial's ``patched.def`` and ``nets.txt``. It wrote a
+``spliced.def`` byte for byte equal to the trial's (routing 290.0 s, 0
+violations, 648 rule obstructions).
+
+At the first miss of section 6 the router now draws the patch of
+``_001552_`` from x = 77.530 um (``RECT ( -23 -9 -14 9 )`` in place of
+``( -19 -9 -14 9 )``), so the two ends overlap by 1 nm and run side by
+side at 18 nm.
+
+The two trials are compared in the following table.
+
+==================================  ====================  ====================
+Item                                eco_held_1_1          eco_held_fix
+                                    (section 6)
+==================================  ====================  ====================
+Held boxes                          type NONE             type STRIPE
+Rule obstructions                   none                  648
+Cells inserted, nets rerouted       34, 68                34, 68
+Router passes, violations after     42, 7, 9, 0           40, 8, 6, 0
+Routing time, held-net session      318.7 s, 385 s        285.5 s, 360 s
+Peak memory                         8.3 GB                8.3 GB
+Setup SS, hold FF (stage)           +5.8 / +9.0 ps        +5.8 / +9.0 ps
+Held nets differing                 0                     0
+Sign-off ``frozen``                 PASS                  PASS
+Sign-off ``routing`` rules          9 (Corner_Spacing     0
+                                    M2 6, M3 3)
+Wire length (sign-off)              519,242 um            519,241 um
+New wires closer than rule spacing  0                     0
+(``check-ndr-spacing``)
+==================================  ====================  ====================
+
+**Rule spacing check.** ``scripts/check_ndr_spacing.tcl`` (``make
+check-ndr-spacing ODB=... NETS=...``, by default the final database and
+``build/flow/eco/nets.txt``) measures every shape of the rerouted nets
+against every ruled shape of the held nets with a non-default rule on the
+same layer, and fails on any closer than the rule's spacing. The stage now
+writes ``nets.txt`` on every path (empty when nothing is rerouted, every
+signal net after a full reroute). On a scratch copy of the trial's final
+database with a 400 nm M4 segment added to ``_000693_`` 24 nm from the
+clock wire above, it fails:
+
+.. code-block:: text
+
+   ndr_spacing: 68 rerouted nets, 1693 shapes of new wiring
+     MISS M4   _000693_                 g_scale_gate\[4\].u_gate.gclk at   106.587   107.028 um   24.0 nm, CTS_NDR_2 needs 48
+   ndr_spacing: FAIL 1 shapes closer than their rule's spacing
+   make: *** [Makefile:421: check-ndr-spacing] Error 1
+
+**Release 1.1 unchanged.** With the committed settings, ``make final`` on
+the copy of release 1.1's routed database rebuilt the ECO stage (nothing
+to repair, ``route.odb`` passed on) and the final stage, in 6 min 46 s (4.2 GB),
+and the final DEF and netlist kept release 1.1's sha256:
+
+.. code-block:: text
+
+   d80e4c397cf2cb5cfa43600d3dc739601af287192dbaa02da9dafa47550148d0  build/flow/final/hawkbit_pqe.def
+   5b8fb3eb9f11e38e3e403b4f08f1d76bef4d78bf566029a130847d4d071d3c3d  build/flow/final/hawkbit_pqe.v
+
+``make check-ndr-spacing`` on that database reads ``0 rerouted nets, 0
+shapes of new wiring`` and passes.
+
+Restoring the committed settings alone left ``make final`` with nothing to
+do, because the Makefile's checksum of the ECO section covers none of its
+values (the section reader takes the comment that opens the section for a
+new title). ``build/flow/eco.sum`` was deleted to rerun the stage.
+
+**Not checked.** Sign-off ran ``frozen`` and ``routing`` alone. DRC, LVS,
+timing on extracted parasitics and the other checks were not run on the
+trial, and no GDS was written. The obstructions were exercised only where
+no new wire came near a clock wire, so the trial does not show the router
+detouring around one, only the checker seeing one. A rerouted net whose
+pin lies within a rule obstruction (an input next to a clock wire) could
+lose its pin access, and the stage would then fail or fall back to the
+full reroute. No case of it was tried. A changed net that carries a rule itself, and held wires of
+tapered clock paths, are held at the default spacing, as the router drew
+them. Metal-only ECOs use the same route script, but ``make eco-metal`` was
+not rerun.

@@ -40,3 +40,5 @@ spares,grt,2,,11879,259.74x129.87,51.4,,-13.8,-57.2,10.0,0,,spares.rst,"53 spare
 eco_metal,eco,2,105279,11879,259.74x129.87,,9.1,-5.7,-5.7,6.4,,0,eco_metal.rst,"metal-only ECO of the FLOOR reset value on a release 1.1 working database: 1 spare XNOR2xp5, 4 nets rerouted in 96 s with 0 violations and every held net equal; frozen and equiv PASS, 0 cells added, removed, moved or resized; setup -5.7 ps func SS after routing against +9.7 ps estimated before"
 eco_held_1_1,eco,2,105313,11879,259.74x129.87,51.4,,5.8,0.0,9.0,,,eco_held.rst,"held-net ECO trial on release 1.1's routed database with a 9 ps hold margin: 34 HB3xp67, 68 nets rerouted in 5 min 19 s (8.3 GB), 0 router violations, held nets equal; frozen PASS; sign-off routing FAIL on 9 corner-spacing misses between rerouted and held wires"
 release_1_1,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,0,0,release_1_1.rst,"release 1.1: make signoff from a clean clone of commit e13cfb1 (spare cells, held-net ECO stage, rebuilt models); SIGNOFF PASS 30 passed (lock, record and frozen included) and all six own checks; ECO stage had nothing to repair"
+eco_held_fix,eco,2,105313,11879,259.74x129.87,51.4,9.1,5.8,0.0,9.0,,0,eco_held.rst,"held-net ECO trial repeated on release 1.1's routed database (9 ps hold margin, full reroute off): held boxes typed STRIPE and 648 rule obstructions, 34 HB3xp67, 68 nets rerouted in 4 min 46 s with 0 router violations, held nets equal; frozen PASS, sign-off routing PASS with 0 rule violations; check-ndr-spacing PASS"
+eco_held_default,final,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,,eco_held.rst,"ECO and final stages rerun with the committed settings on release 1.1's routed database: nothing to repair, final DEF and netlist equal to release 1.1 by sha256; check-ndr-spacing PASS with 0 rerouted nets"

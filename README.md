@@ -131,10 +131,15 @@ Open beyond it:
   `equiv` under `signoff/hawkbit_pqe_eco.toml`, but its routed database
   misses setup at SS by 5.7 ps, so that ECO is not signed off, and the
   configuration's other checks were not run on it (`runs/eco_metal.rst`).
-* The held-net route of an ECO can leave corner-spacing misses that only
-  the sign-off's `routing` check finds (9 in a 68-net trial on the released
-  database, `runs/eco_held.rst` section 6). The release itself is not
-  affected, since its ECO stage routed nothing.
+* The held-net route of an ECO left corner-spacing misses that only the
+  sign-off's `routing` check found (9 in a 68-net trial on the released
+  database, `runs/eco_held.rst` section 6), because the router read every
+  held wire end half a width longer than drawn. With the held shapes drawn
+  exactly and rule obstructions around held clock wires, the same trial
+  passed `frozen` and `routing` with 0 misses and `make check-ndr-spacing`
+  (`runs/eco_held.rst` section 8). The release itself is not affected,
+  since its ECO stage routed nothing, and its final DEF and netlist are
+  unchanged by the fix.
 
 The known weaknesses below are not fixed.
 
@@ -204,15 +209,19 @@ fixed yet.
   cell on a path below its 10 ps margin can take a faster threshold.
   Release 1.0's margins came after 19 threshold swaps and a full reroute
   for one hold cell.
-* The held-net route of the ECO stage leaves corner-spacing misses between
-  new and held wires that its router does not count: a trial with 34 hold
-  cells on the routed database of release 1.1 rerouted 68 nets with 0
-  router violations, and the sign-off's `routing` check then found 9
-  (`runs/eco_held.rst` section 6). Clock nets with a non-default rule keep
-  their width when held, but new wires keep only the LEF's spacing from
-  them. An ECO that changes many nets (149 in one trial) may not converge
-  with every other wire held and then falls back to the full reroute (28
-  minutes at 33 GB in release 1.0).
+* The held-net route keeps new wires at the rule spacing of held clock
+  wires by routing obstructions, which were not yet met by a new wire in a
+  trial, and a rerouted pin inside one could lose its access
+  (`runs/eco_held.rst` section 8). An ECO that changes many nets (149 in
+  one trial) may not converge with every other wire held and then falls
+  back to the full reroute (28 minutes at 33 GB in release 1.0), unless
+  `eco_route_fallback` is none.
+* A stage's checksum stamp misses most of its settings: the Makefile's
+  section reader takes a comment that opens a section's body for a new
+  title, so the Scan, Floorplan, Spares, Clocks, Routing, ECO and Final
+  sections add no value to any stamp, and a changed setting there reruns
+  nothing until a script or an input changes (found when a restored ECO
+  setting left `make final` idle, `runs/eco_held.rst` section 8).
 * The tree's hold repair inserted 788 buffers in release 1.1 against 237 in
   release 1.0, for the same 1,028 endpoints and the same added area; the
   cause was not traced (`runs/spares.rst`).
@@ -260,6 +269,7 @@ project. The ASAP7 platform is read in place from
 | `make picture PICTURE_RUN=... [PICTURE_MODE=spares]` | the unit picture of the final database, or with the spare clusters marked |
 | `make reports` | timing reports of the placed, globally routed and final databases |
 | `make check-floorplan ODB=...` | the floorplan and scan targets on a database |
+| `make check-ndr-spacing [ODB=... NETS=...]` | the ECO's new wires against the rule spacing of held clock wires, on the final database and the stage's `build/flow/eco/nets.txt` by default |
 | `make scan-shift` | shift through every chain of the routed netlist in Icarus |
 | `make formal` | proof that the stripe count is reloaded wherever it is used (SymbiYosys) |
 | `make unit` | score FIFO unit test in Verilator, on the unit and on a copy whose indices wrap to 1, which must fail |
