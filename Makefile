@@ -33,8 +33,10 @@ SETUP := flow/setup.tcl $(CELL_DIR)/dont_use.txt
 
 # $(call settings,TITLES) is a checksum of those ruled sections of
 # flow/settings.tcl, so a stage reruns only when its own settings change.
-settings = $(shell awk -v want=" $(1) " 'prev ~ /^\# -+$$/ && /^\# [A-Z]/ { title = $$2 } \
-                   { prev = $$0 } index(want, " " title " ")' flow/settings.tcl | md5sum | cut -c1-32)
+# A title is the comment line between two rulers.
+settings = $(shell awk -v want=" $(1) " '/^\# -+$$/ && above ~ /^\# [A-Z]/ && twice ~ /^\# -+$$/ \
+                   { split(above, word, " "); title = word[2] } \
+                   { twice = above; above = $$0 } index(want, " " title " ")' flow/settings.tcl | md5sum | cut -c1-32)
 
 .DELETE_ON_ERROR:
 .PHONY: all cells synth scan floorplan pdn global_place place cts grt route eco final gds reports check-floorplan \

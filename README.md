@@ -216,12 +216,6 @@ fixed yet.
   one trial) may not converge with every other wire held and then falls
   back to the full reroute (28 minutes at 33 GB in release 1.0), unless
   `eco_route_fallback` is none.
-* A stage's checksum stamp misses most of its settings: the Makefile's
-  section reader takes a comment that opens a section's body for a new
-  title, so the Scan, Floorplan, Spares, Clocks, Routing, ECO and Final
-  sections add no value to any stamp, and a changed setting there reruns
-  nothing until a script or an input changes (found when a restored ECO
-  setting left `make final` idle, `runs/eco_held.rst` section 8).
 * OpenROAD's hold repair clears its own count of inserted buffers whenever
   it backs out an insertion, so the stage logs under-report them (788 in
   release 1.1 and 237 in release 1.0, against 998 and 1,023 hold buffers in
