@@ -475,7 +475,8 @@ signoff: $(FINAL_ODB) $(GDS) $(SYNTH_NETLIST)
 REVISION     := release_1_2
 REVISION_DIR := build/eco/$(REVISION)
 
-.PHONY: revision revision-copy revision-cells revision-xcheck revision-floorplan revision-scan-shift
+.PHONY: revision revision-copy revision-cells revision-xcheck revision-floorplan revision-ndr-spacing \
+        revision-scan-shift
 
 revision:
 	$(MAKE) --no-print-directory eco-metal ECO_PATCH=eco/$(REVISION).patch
@@ -493,6 +494,10 @@ revision-xcheck:
 revision-floorplan:
 	$(MAKE) --no-print-directory check-floorplan ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \
 	    REPORTS=$(REVISION_DIR)/reports LOGS=$(REVISION_DIR)/logs
+
+revision-ndr-spacing:
+	$(MAKE) --no-print-directory check-ndr-spacing ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \
+	    NETS=$(REVISION_DIR)/flow/changed_nets.txt LOGS=$(REVISION_DIR)/logs
 
 revision-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_DIR)/final/hawkbit_pqe.v \

@@ -41,7 +41,7 @@ verdict() {
 # ----------------------------------------------------------------------------
 # Release database
 # ----------------------------------------------------------------------------
-checks=(cells-routed xcheck formal unit check-floorplan-final scan-shift)
+checks=(cells-routed xcheck formal unit check-floorplan-final check-ndr-spacing scan-shift)
 own_checks "$logs/own_checks.txt" "${checks[@]}" &
 own=$!
 
@@ -76,7 +76,7 @@ else
 fi
 tail -20 "$logs/revision.log"
 
-revision_checks=(revision-cells revision-xcheck revision-floorplan revision-scan-shift)
+revision_checks=(revision-cells revision-xcheck revision-floorplan revision-ndr-spacing revision-scan-shift)
 own_checks "$logs/own_revision_checks.txt" "${revision_checks[@]}" &
 own=$!
 
