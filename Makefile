@@ -213,10 +213,21 @@ $(ECO_DIR)/flow/synth/hawkbit_pqe.v: $(ECO_DIR)/src/design.json
 	    DESIGN_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
 	    $(YOSYS) flow/synth.tcl > $(abspath $(ECO_LOGS))/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 
-# Changed points and the patch behind them
-$(ECO_DIR)/diff/patch.json: $(ECO_DIR)/flow/synth/hawkbit_pqe.v
+# Changed points and the pins that can take each change
+$(ECO_DIR)/diff/candidates.txt: $(ECO_DIR)/flow/synth/hawkbit_pqe.v
 	$(ECO_DIFF) --database $(ECO_BASE)/hawkbit_pqe.v --new $< --out $(ECO_DIR)/diff \
-	    2>&1 | tee $(ECO_LOGS)/logic_diff.log
+	    --candidates $(ECO_DIR)/diff/candidates.json 2>&1 | tee $(ECO_LOGS)/candidates.log
+
+# Candidates ordered by the base's timing
+$(ECO_DIR)/diff/ranked.txt: $(ECO_DIR)/diff/candidates.txt flow/eco_metal.tcl
+	ECO_STEP=rank ECO_START=$(ECO_BASE)/hawkbit_pqe.odb ECO_SPEF=$(ECO_BASE_SPEF) $(ECO_SESSION) \
+	    > $(ECO_LOGS)/rank.log 2>&1 || { tail -20 $(ECO_LOGS)/rank.log; exit 1; }
+	head -5 $@
+
+# The patch behind the changed points, at the best candidates that ABC proves
+$(ECO_DIR)/diff/patch.json: $(ECO_DIR)/diff/ranked.txt
+	$(ECO_DIFF) --database $(ECO_BASE)/hawkbit_pqe.v --new $(ECO_DIR)/flow/synth/hawkbit_pqe.v \
+	    --out $(ECO_DIR)/diff --ranked $< 2>&1 | tee $(ECO_LOGS)/logic_diff.log
 
 # Mapping onto the free spare masters
 $(ECO_DIR)/map/plan.txt: $(ECO_DIR)/diff/patch.json scripts/eco_metal/map_spares.tcl
@@ -259,14 +270,49 @@ $(ECO_DIR)/route/spliced.def: $(ECO_DIR)/flow/patched.odb $(ECO_ROUTE)
 	cat $(ECO_DIR)/route/route.rpt
 
 # Final database with its fill, views, parasitics and timing
-$(ECO_DIR)/final/hawkbit_pqe.odb: $(ECO_DIR)/route/spliced.def
-	ECO_STEP=final ECO_SPLICE=$(ECO_SPLICE) $(ECO_SESSION) > $(ECO_LOGS)/final.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/final.log; exit 1; }
-	for mode in func shift; do \
-	    ECO_STEP=timing MODE=$$mode ECO_TIMING_TAG=final ECO_ODB=$@ ECO_SPEF=$(ECO_DIR)/final/hawkbit_pqe.spef \
-	        $(ECO_SESSION) > $(ECO_LOGS)/timing_final_$$mode.log 2>&1 \
+define eco_final_timing
+for mode in func shift; do \
+	    ECO_STEP=timing MODE=$$mode ECO_TIMING_TAG=final ECO_ODB=$(ECO_DIR)/final/hawkbit_pqe.odb \
+	        ECO_SPEF=$(ECO_DIR)/final/hawkbit_pqe.spef $(ECO_SESSION) > $(ECO_LOGS)/timing_final_$$mode.log 2>&1 \
 	        || { tail -20 $(ECO_LOGS)/timing_final_$$mode.log; exit 1; }; \
 	    head -4 $(ECO_DIR)/reports/timing_final_$$mode.rpt; \
+	done
+endef
+
+# Repair after routing, on the ECO's own extraction. Each round reroutes
+# the nets that it changed with every other wire held, and a round whose
+# worst slack (func mode, both corners, the whole block and the paths
+# through the ECO's nets) comes out lower is taken back whole.
+ECO_POST_ROUNDS ?= 2
+
+$(ECO_DIR)/final/hawkbit_pqe.odb: $(ECO_DIR)/route/spliced.def
+	rm -rf $(ECO_DIR)/final $(ECO_DIR)/post_*
+	ECO_STEP=final ECO_SPLICE=$(ECO_SPLICE) $(ECO_SESSION) > $(ECO_LOGS)/final.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/final.log; exit 1; }
+	$(eco_final_timing)
+	for round in $$(seq 1 $(ECO_POST_ROUNDS)); do \
+	    post=$(ECO_DIR)/post_$$round; \
+	    ECO_STEP=repair ECO_REPAIR_FROM=$(ECO_DIR)/final/hawkbit_pqe.odb ECO_REPAIR_TO=$$post ECO_ESTIMATED= \
+	        ECO_NETS=$(ECO_DIR)/final/eco_nets.txt ECO_SETUP_MARGIN=0 ECO_SPEF=$(ECO_DIR)/final/hawkbit_pqe.spef \
+	        $(ECO_SESSION) > $(ECO_LOGS)/post_$$round.log 2>&1 || { tail -20 $(ECO_LOGS)/post_$$round.log; exit 1; }; \
+	    grep '^eco_metal:' $(ECO_LOGS)/post_$$round.log; \
+	    test -f $$post/round_nets.txt || break; \
+	    ECO_ROUTE_DEF=$$post/patched.def ECO_ROUTE_NETS=$$post/round_nets.txt ECO_ROUTE_DIR=$$post/route \
+	        FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) $(ECO_ROUTE) > $(ECO_LOGS)/post_route_$$round.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/post_route_$$round.log; exit 1; }; \
+	    tclsh $(ECO_SPLICE) compare $$post/patched.def $$post/route/spliced.def $$post/round_nets.txt \
+	        | tee $(ECO_LOGS)/post_route_compare_$$round.log; \
+	    mkdir -p $$post/before; mv $(ECO_DIR)/final $$post/before/final; \
+	    cp $(ECO_DIR)/reports/timing_final_* $$post/before/; \
+	    ECO_STEP=final ECO_FINAL_FROM=$$post ECO_SPLICE=$(ECO_SPLICE) $(ECO_SESSION) > $(ECO_LOGS)/final_$$round.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/final_$$round.log; exit 1; }; \
+	    $(eco_final_timing); \
+	    before=$$(cat $$post/before/timing_final_func.sum); after=$$(cat $(ECO_DIR)/reports/timing_final_func.sum); \
+	    echo "eco-metal: repair round $$round after routing, worst func slack $$before to $$after ps"; \
+	    if awk "BEGIN { exit !($$after < $$before - 0.5) }"; then \
+	        echo "eco-metal: round $$round undone"; rm -rf $(ECO_DIR)/final; mv $$post/before/final $(ECO_DIR)/final; \
+	        cp $$post/before/timing_final_* $(ECO_DIR)/reports/; break; \
+	    fi; \
 	done
 
 $(ECO_DIR)/final/hawkbit_pqe.gds: $(ECO_DIR)/final/hawkbit_pqe.odb

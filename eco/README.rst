@@ -30,17 +30,24 @@ Step   Tool                                Result in build/eco/NAME
 1      git archive, patch                  ``src/``, the committed tree with the patch applied,
                                            and ``design.json`` pointing into it
 2      Yosys, the copy's flow/synth.tcl    ``flow/synth/hawkbit_pqe.v``
-3      scripts/eco_metal/logic_diff.py     ``diff/``: changed points, ``patch.v``, proofs
-4      Yosys and ABC on the spare masters  ``map/mapped.v`` and ``map/plan.txt``
-5      OpenROAD, flow/eco_metal.tcl        ``flow/patched.odb``, ``.def``, ``.v`` and the
+3      scripts/eco_metal/logic_diff.py     ``diff/candidates.txt``: changed points and the
+                                           gate pins that can take each change
+4      flow/eco_metal.tcl (rank)           ``diff/ranked.txt``: candidates ordered by the
+                                           base's timing
+5      logic_diff.py --ranked              ``diff/``: ``patch.v`` at the best candidates,
+                                           proofs
+6      Yosys and ABC on the spare masters  ``map/mapped.v`` and ``map/plan.txt``
+7      OpenROAD, flow/eco_metal.tcl        ``flow/patched.odb``, ``.def``, ``.v`` and the
                                            list of changed nets, with spare buffers where
                                            timing needs them
-6      logic_diff.py --check-only          ``check/``: the patched netlist proved equal to
+8      logic_diff.py --check-only          ``check/``: the patched netlist proved equal to
                                            the resynthesised one
-7      flow/eco_metal.tcl (timing)         ``reports/timing_placed_*.rpt``
-8      flow/eco_route.tcl                  ``route/spliced.def``, every other net unchanged
-9      flow/eco_metal.tcl, KLayout         ``final/``: database with its fill, DEF, netlists,
+9      flow/eco_metal.tcl (timing)         ``reports/timing_placed_*.rpt``
+10     flow/eco_route.tcl                  ``route/spliced.def``, every other net unchanged
+11     flow/eco_metal.tcl, KLayout         ``final/``: database with its fill, DEF, netlists,
                                            SPEF, GDS, and ``reports/timing_final_*.rpt``
+12     flow/eco_metal.tcl, eco_route.tcl   ``post_N/``: repair rounds on the ECO's own
+                                           extraction, each rerouted and judged again
 =====  ==================================  ===================================================
 
 The make variables below set the inputs. The defaults suit a checkout in
@@ -55,6 +62,7 @@ ECO_BASE         build/flow/final        the released database, its netlist and 
 CELL_DIR         build/flow/cells        the approved cell list of the release
 ECO_ROUTE        flow/eco_route.tcl      the held-net route (with eco_splice.tcl)
 ECO_THREADS      4                       threads of every OpenROAD session
+ECO_POST_ROUNDS  2                       repair rounds after routing
 ===============  ======================  ==============================================
 
 2. Logic Difference
@@ -72,14 +80,42 @@ counterexample is simulated again until every remaining point is proved.
 Each register must keep its clock (port, clock gate and polarity). A register
 that only the new netlist has, or an undecided proof, stops the procedure.
 
-Each changed point takes the first of three patch forms that ABC proves:
+Each changed point takes the first of four patch forms that ABC proves:
 
 - **wire**: the new function is already a net of the database, or its
   inverse;
+- **deep**: one gate pin in the fan-in cone of the point takes the change,
+  as described below;
 - **flip**: the old data net XOR an AND of at most four database nets, the
   usual shape of a changed constant, reset value or status bit;
 - **cone**: the new netlist's fan-in cone, cut at every net whose function a
   database net (or its inverse) already has.
+
+The flip form puts its gate on the late end of the path into the register.
+The deep form moves it to a rectification point earlier in the cone, where
+the arrival is early. Up to 400 gate pins of the database's cone, nearest
+the register first, are tried. A pin qualifies when, on every simulated
+pattern where a compare point that the pin reaches differs, inverting the
+pin fixes every such point, and where none differs, inverting it changes
+none. Its flip is then an AND of at most four database nets, none of them
+in the pin's own fan-out. Where the pin's old value is known wherever the
+flip acts, the rectified value is an OR or an AND-NOT of that value, which
+one spare NAND2 or NOR2 gives from the old net's inverse when the database
+has it. Otherwise a spare XOR takes the old net. The flip form of each
+point joins the candidates.
+
+The candidates go to an OpenROAD session on the base database
+(``diff/ranked.txt``), which gives each the setup slack it would leave:
+the smaller of the pin's slack less the gate, and the pin's required time
+less the latest cover net's arrival, an AND and the gate. The gate is
+counted as 65 ps for an XOR and 35 to 40 ps for a NAND2 or NOR2, and its
+wire as 0.8 ps for every micron to the nearest free spare of its kind and
+back. The patch takes the candidates in that order, one for each changed
+point, as long as their fan-out cones do not meet. Every deep point is
+proved by ABC on its own copy of the fan-out cone, with all the compare
+points that it reaches, beside the other forms. A deep point whose proof
+fails 20 times is dropped, and the next candidate or the flip form takes
+its place.
 
 The patterns that choose a form are seeded around an input where the point
 changes, with each input of its cone flipped in turn, so that a change that
@@ -92,23 +128,37 @@ Spares are found by the ``spare_`` prefix and their master: every
 single-output gate whose output drives no net is free. Their masters make a
 run-time Liberty library (``map/spares.lib``) in which every cell has unit
 area, so that area mapping uses the fewest spare gates. Buffers and delay
-cells stay out of the logic and serve timing. Each gate of the mapped patch
-takes the nearest free spare of its master to the mean of its fixed
-neighbours (the drivers of its cut nets and the pins it drives). The spare's
-inputs leave the cluster's tie net, and the rewired pins leave their old nets,
-whose logic stays in place unread. Dont_touch is lifted only while a pin is
-moved.
+cells stay out of the logic and serve timing.
 
-A miss through a changed net is closed with spares as well. Setup is
-repaired to a margin of 20 ps, since the estimates before routing read
-15.4 ps better than the routed wires on one rehearsal path, and hold to
-none. On a setup path the net of the release that the patch loads with the
-longest stage gets a spare buffer beside its driver, which takes over the
-patch's pins, so the driver sees its old load again. A path with no such net
-has its slowest patch net split at the middle. A hold miss takes a spare
-delay cell in front of the sink. A round that makes setup worse stops the
-session, and so does a real miss left after four rounds; a path left inside
-the margin is only reported.
+Each gate of the mapped patch, those with the most known neighbours first,
+takes the free spare of its master that adds the least wire. The cost of a
+spare is the sum of the half-perimeters of the nets that its pins would
+join, each net's box holding every pin of a cut net of the database, the
+rewired sinks and the patch gates already placed. A spare inside the box of
+a long net of the release therefore costs that net nothing, while one that
+stretches a short patch net pays for it. The spare's inputs leave the
+cluster's tie net, and the rewired pins leave their old nets, whose logic
+stays in place unread. Dont_touch is lifted only while a pin is moved.
+
+A miss through a changed net is closed with spares as well, in at most four
+rounds. Before routing, setup is repaired to a margin of 20 ps, since the
+estimates read 15.4 ps better than the routed wires on one rehearsal path,
+and hold to none. On a setup path, the longest stage whose driver has sinks
+off the path with at least 60 ps of setup slack beyond the margin gets a
+relief buffer. The buffer takes over those sinks only, the patch's pins
+among them where they qualify, and the critical sink stays on the driver,
+which then sees less load on the critical branch. A path with no such stage
+has its longest patch net split by a buffer in front of the sink. A hold
+miss takes a spare delay cell in front of the sink. Every buffer and delay
+cell is the free spare that adds the least wire, counted as for the patch
+gates on the old net without the moved sinks and on the new net.
+
+Every connection that a round makes is kept in a journal. A round after
+which the worst setup or hold slack through the ECO's nets is more than
+1 ps lower is taken back whole: the pins return to their old nets, the new
+nets are removed, and the repair ends with the database as it was before
+the round. A real miss left before routing stops the session; a path left
+inside the margin is only reported.
 
 Timing before routing reads the release's SPEF for every net that keeps its
 pins and placement estimates for the nets that the patch touched. Note that
@@ -126,6 +176,17 @@ database, which keeps the fill. ``eco_splice.tcl compare`` fails the step if
 any other net or special net differs. A net left with a single pin loses its
 wire before routing. The final session writes the database, DEF, netlists and
 SPEF, and the GDS is streamed as in the release.
+
+The repair then runs again on the final database with its own extraction,
+at a setup margin of 0, for up to ``ECO_POST_ROUNDS`` rounds
+(``post_N/``). Only the nets that a round changes are estimated, and only
+they are routed again through the held-net route and copied into the
+database, which is extracted and timed anew. A round whose worst func
+slack (both corners, the whole block and the paths through the ECO's nets,
+``reports/timing_final_func.sum``) comes out more than 0.5 ps lower is
+taken back, and the database before it is restored. After routing, a miss
+that the repair cannot close leaves the best database in ``final/`` for the
+sign-off to judge.
 
 5. Sign-Off
 ===========

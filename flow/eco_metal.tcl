@@ -13,6 +13,7 @@ set spare_prefix spare_
 set eco_repair_rounds 4
 set eco_setup_margin_ps 20
 set spef_tool [file normalize [file dirname [info script]]/../scripts/eco_metal/spef_drop.py]
+set journal {}
 file mkdir $eco_dir/flow $eco_dir/reports
 
 # Net of the spare tie cell of a value nearest to a point
@@ -48,10 +49,36 @@ proc driver_point {net} {
     error "eco_metal: net [$net getName] has no driver"
 }
 
+# Pin places of a net: its instances' centres and its ports
+proc net_points {net} {
+    set result {}
+    foreach iterm [$net getITerms] { lappend result [center [[$iterm getInst] getBBox]] }
+    foreach bterm [$net getBTerms] { lappend result [center [$bterm getBBox]] }
+    return $result
+}
+
+proc points_box {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys]]
+}
+
+# Half-perimeters of boxes, each widened to take a point
+proc boxes_cost {boxes x y} {
+    set cost 0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        incr cost [expr {max($x2, $x) - min($x1, $x) + max($y2, $y) - min($y1, $y)}]
+    }
+    return $cost
+}
+
 # Connects an instance pin to a net, lifting dont_touch on both meanwhile
 proc reconnect {iterm net} {
-    global changed
+    global changed journal
     set inst [$iterm getInst]
+    lappend journal [list pin $iterm [$iterm getNet]]
     set inst_touch [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set old [$iterm getNet]
@@ -114,14 +141,14 @@ if {$eco_step eq "patch"} {
     }
     close $handle
 
-    # Fixed ends of every patch net: cut drivers and rewired sinks
+    # Fixed ends of every patch net: every pin of a cut net, the rewired sinks
     set anchors {}
     dict for {gate words} $gates {
         foreach {pin token} [lrange $words 1 end] {
             if {[string match cut:* $token] && ![dict exists $anchors $token]} {
                 set net [$block findNet [string range $token 4 end]]
                 if {$net eq "NULL"} { error "eco_metal: cut net $token not in the database" }
-                dict lappend anchors $token [driver_point $net]
+                dict set anchors $token [net_points $net]
             }
         }
     }
@@ -135,47 +162,46 @@ if {$eco_step eq "patch"} {
     # ------------------------------------------------------------------------
     # Spare choice
     # ------------------------------------------------------------------------
-    # Each round places the gate with the most known neighbours at the
-    # nearest free spare of its master to their mean.
+    # Each round takes the gate with the most known neighbours and gives it
+    # the free spare of its master that adds the least wire: the sum of the
+    # half-perimeters of the nets that the spare's pins would join.
     set placed {}
     set report [open $eco_dir/reports/spares.rpt w]
-    puts $report [format "%-6s %-24s %-28s %10s %10s %10s" gate master spare x_um y_um from_target_um]
+    puts $report [format "%-6s %-24s %-28s %10s %10s %10s" gate master spare x_um y_um net_hpwl_um]
     while {[dict size $placed] < [dict size $gates]} {
         set best ""
         dict for {gate words} $gates {
             if {[dict exists $placed $gate]} continue
-            set known {}
+            set known 0
             foreach {pin token} [lrange $words 1 end] {
-                if {[dict exists $anchors $token]} { lappend known {*}[dict get $anchors $token] }
+                if {[dict exists $anchors $token]} { incr known [llength [dict get $anchors $token]] }
             }
-            if {$best eq "" || [llength $known] > [llength [lindex $best 1]]} { set best [list $gate $known] }
+            if {$best eq "" || $known > [lindex $best 1]} { set best [list $gate $known] }
         }
-        lassign $best gate known
+        set gate [lindex $best 0]
         set master [lindex [dict get $gates $gate] 0]
-        if {[llength $known] == 0} {
-            lassign [center [$block getCoreArea]] tx ty
-        } else {
-            set tx [expr {round([::tcl::mathop::+ {*}[lmap point $known {lindex $point 0}]] / double([llength $known]))}]
-            set ty [expr {round([::tcl::mathop::+ {*}[lmap point $known {lindex $point 1}]] / double([llength $known]))}]
-        }
         if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
             error "eco_metal: no free spare $master left for $gate"
+        }
+        set boxes {}
+        foreach {pin token} [lrange [dict get $gates $gate] 1 end] {
+            if {[dict exists $anchors $token]} { lappend boxes [points_box [dict get $anchors $token]] }
         }
         set choice ""
         foreach inst [dict get $free $master] {
             lassign [center [$inst getBBox]] x y
-            set distance [expr {abs($x - $tx) + abs($y - $ty)}]
-            if {$choice eq "" || $distance < [lindex $choice 0]} { set choice [list $distance $inst] }
+            set cost [boxes_cost $boxes $x $y]
+            if {$choice eq "" || $cost < [lindex $choice 0]} { set choice [list $cost $inst] }
         }
-        lassign $choice distance inst
+        lassign $choice cost inst
         dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
         dict set placed $gate $inst
         lassign [center [$inst getBBox]] x y
         foreach {pin token} [lrange [dict get $gates $gate] 1 end] {
-            if {[string match new:* $token]} { dict lappend anchors $token [list $x $y] }
+            if {![string match const:* $token]} { dict lappend anchors $token [list $x $y] }
         }
         puts $report [format "%-6s %-24s %-28s %10.3f %10.3f %10.3f" $gate $master [$inst getName] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cost) / $dbu}]]
     }
 
     # ------------------------------------------------------------------------
@@ -333,26 +359,32 @@ proc free_spares {pattern} {
 }
 
 # Puts a spare of one of the masters (in order of preference) between sink
-# pins and their net, nearest to the point at the given fraction of the way
-# from the net's driver to the first sink. Returns the spare or "".
-proc insert_spare {sinks patterns tag fraction} {
-    global block eco_name spare_report dbu
-    set sink_iterm [lindex $sinks 0]
-    lassign [center [[$sink_iterm getInst] getBBox]] tx ty
-    lassign [driver_point [$sink_iterm getNet]] dx dy
-    set sx [expr {round($dx + $fraction * ($tx - $dx))}]
-    set sy [expr {round($dy + $fraction * ($ty - $dy))}]
+# pins and their net. The spare that adds the least wire is taken: the
+# half-perimeter of the old net, the moved sinks left out and the spare's
+# input added, plus that of the new net from the spare to the moved sinks.
+# Returns the spare or "".
+proc insert_spare {sinks patterns tag} {
+    global block eco_name spare_report dbu journal
+    set old [[lindex $sinks 0] getNet]
+    set moved {}
+    foreach sink $sinks { dict set moved $sink 1 }
+    set kept {}
+    foreach iterm [$old getITerms] {
+        if {![dict exists $moved $iterm]} { lappend kept [center [[$iterm getInst] getBBox]] }
+    }
+    foreach bterm [$old getBTerms] { lappend kept [center [$bterm getBBox]] }
+    set boxes [list [points_box $kept] [points_box [lmap sink $sinks {center [[$sink getInst] getBBox]}]]]
     foreach pattern $patterns {
         set best ""
         foreach inst [free_spares $pattern] {
             lassign [center [$inst getBBox]] x y
-            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+            set cost [boxes_cost $boxes $x $y]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $inst] }
         }
         if {$best eq ""} continue
-        lassign $best distance spare
-        set old [$sink_iterm getNet]
+        lassign $best cost spare
         set net [odb::dbNet_create $block eco_${eco_name}_${tag}]
+        lappend journal [list net $net]
         set input ""
         set output ""
         foreach iterm [$spare getITerms] {
@@ -363,13 +395,50 @@ proc insert_spare {sinks patterns tag fraction} {
         reconnect $output $net
         foreach sink $sinks { reconnect $sink $net }
         lassign [center [$spare getBBox]] x y
-        puts $spare_report [format "%-6s %-24s %-28s %10.3f %10.3f %10.3f" $tag [[$spare getMaster] getName] \
-            [$spare getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
+        puts $spare_report [format "%-6s %-24s %-28s %10.3f %10.3f %10.3f %4d" $tag [[$spare getMaster] getName] \
+            [$spare getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cost) / $dbu}] \
+            [llength $sinks]]
         return $spare
     }
     return ""
 }
 
+# Takes back every connection and net of the journal, latest first
+proc undo_journal {} {
+    global journal
+    foreach entry [lreverse $journal] {
+        lassign $entry kind object old
+        if {$kind eq "net"} {
+            odb::dbNet_destroy $object
+            continue
+        }
+        set inst [$object getInst]
+        set inst_touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        if {[$object getNet] ne "NULL"} { $object disconnect }
+        if {$old ne "NULL"} {
+            set old_touch [$old isDoNotTouch]
+            $old setDoNotTouch 0
+            $object connect $old
+            $old setDoNotTouch $old_touch
+        }
+        $inst setDoNotTouch $inst_touch
+    }
+    set journal {}
+}
+
+proc sta_pin {iterm} {
+    return [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair session
+# ----------------------------------------------------------------------------
+# Before routing it reads the patched database with the base's SPEF and
+# estimates for the touched nets. After routing it reads the ECO's final
+# database and its own extraction, and estimates only the nets that it
+# changes itself. ECO_REPAIR_FROM, ECO_REPAIR_TO and ECO_ESTIMATED name the
+# database, the output folder and the list of estimated nets.
 if {$eco_step eq "repair"} {
     # A base without parasitics is a placed one without a clock tree, whose
     # slack says nothing about the patch
@@ -377,7 +446,12 @@ if {$eco_step eq "repair"} {
         puts "eco_metal: the base has no parasitics, so timing is not repaired"
         exit
     }
-    read_db $eco_dir/flow/patched.odb
+    set repair_from [expr {[info exists ::env(ECO_REPAIR_FROM)] ? $::env(ECO_REPAIR_FROM) : "$eco_dir/flow/patched.odb"}]
+    set repair_to   [expr {[info exists ::env(ECO_REPAIR_TO)] ? $::env(ECO_REPAIR_TO) : "$eco_dir/flow"}]
+    set estimated   [expr {[info exists ::env(ECO_ESTIMATED)] ? $::env(ECO_ESTIMATED) : "$eco_dir/flow/touched_nets.txt"}]
+    set eco_nets    [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : "$eco_dir/flow/changed_nets.txt"}]
+    file mkdir $repair_to
+    read_db $repair_from
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     apply_dont_use
@@ -387,20 +461,25 @@ if {$eco_step eq "repair"} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set spef $::env(ECO_SPEF)
     set changed {}
-    foreach name [read_net_list $eco_dir/flow/changed_nets.txt] { dict set changed $name 1 }
+    foreach name [read_net_list $eco_nets] { dict set changed $name 1 }
     set touched {}
-    foreach name [read_net_list $eco_dir/flow/touched_nets.txt] { dict set touched $name 1 }
+    if {$estimated ne ""} {
+        foreach name [read_net_list $estimated] { dict set touched $name 1 }
+    }
+    set session_nets {}
     load_timing $spef [dict keys $touched]
-    set spare_report [open $eco_dir/reports/spares.rpt a]
-    puts $spare_report ""
-    puts $spare_report "Timing repair with spare buffers"
+    set spare_report [open $repair_to/repair.rpt w]
+    puts $spare_report [format "%-6s %-24s %-28s %10s %10s %10s %4s" tag master spare x_um y_um net_hpwl_um sinks]
     set inserted 0
-    # Setup is repaired to a margin, since the estimates of the touched nets
-    # read 15 ps better than their routed wires on one rehearsal path.
-    # Hold keeps none, so that only real misses take delay cells.
+    # Before routing, setup is repaired to a margin, since the estimates of
+    # the touched nets read 15 ps better than their routed wires on one
+    # rehearsal path. Hold keeps none, so that only real misses take delay
+    # cells.
     set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $eco_setup_margin_ps}]
     set slow_corner [lindex $flow_corners 0]
     set fast_corner [lindex $flow_corners end]
+    # A sink moves behind a relief buffer only with this much setup slack
+    set relief_slack_ps [expr {$setup_margin + 60.0}]
 
     # Pins that the patch added to nets of the release
     set eco_loads {}
@@ -410,9 +489,9 @@ if {$eco_step eq "repair"} {
     }
 
     # Failing paths through the changed nets, read at once, since a path
-    # object lives only until the next search: {delay slack endpoint stage},
-    # where stage is the changed net of a setup path with the longest stage
-    # (from the input before its driver to its sink) and that sink.
+    # object lives only until the next search: {delay slack endpoint stages},
+    # where stages lists {length net sink} for each changed net of a setup
+    # path, longest first.
     proc failing_paths {} {
         global changed slow_corner fast_corner setup_margin eco_loads
         set nets [get_nets -quiet [dict keys $changed]]
@@ -420,118 +499,269 @@ if {$eco_step eq "repair"} {
         foreach {delay corner margin} [list max $slow_corner $setup_margin min $fast_corner 0] {
             foreach path [find_timing_paths -through $nets -path_delay $delay -corner $corner \
                               -group_path_count 10 -endpoint_path_count 1 -slack_max $margin] {
-                # A net of the release that the patch loads is preferred:
-                # its driver then sees its old load again, and the patch's
-                # far pins get a sharp edge.
-                set best ""
-                set loaded ""
+                set stages {}
                 set previous ""
                 foreach point [get_property $path points] {
                     set pin [get_property $point pin]
                     if {[get_property $pin direction] ne "input"} continue
                     set arrival [get_property $point arrival]
                     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-                    if {$previous ne "" && $net ne "NULL" && [dict exists $changed [$net getName]]} {
-                        set stage [list [expr {$arrival - $previous}] $net [sta::sta_to_db_pin $pin]]
-                        if {$best eq "" || [lindex $stage 0] > [lindex $best 0]} { set best $stage }
-                        if {[dict exists $eco_loads [$net getName]] && \
-                            ($loaded eq "" || [lindex $stage 0] > [lindex $loaded 0])} { set loaded $stage }
+                    if {$previous ne "" && $net ne "NULL" && ([dict exists $changed [$net getName]] || \
+                        [dict exists $eco_loads [$net getName]])} {
+                        lappend stages [list [expr {$arrival - $previous}] $net [sta::sta_to_db_pin $pin]]
                     }
                     set previous $arrival
                 }
-                if {$loaded ne ""} { set best $loaded }
                 lappend result [list $delay [get_property $path slack] \
-                    [sta::sta_to_db_pin [get_property $path endpoint]] $best]
+                    [sta::sta_to_db_pin [get_property $path endpoint]] [lsort -real -decreasing -index 0 $stages]]
             }
         }
         return $result
     }
 
-    # Worst setup slack among failing paths, or "" when none fails setup
-    proc worst_setup {failing} {
-        set worst ""
+    # Worst slack of one kind among the paths through the changed nets,
+    # the margin when none is below it
+    proc worst_of {failing kind floor} {
+        set worst $floor
         foreach item $failing {
             lassign $item delay slack
-            if {$delay eq "max" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+            if {$delay eq $kind && $slack < $worst} { set worst $slack }
         }
         return $worst
     }
 
-    set previous ""
-    for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-        set failing [failing_paths]
-        if {[llength $failing] == 0} break
-        set worst [worst_setup $failing]
-        if {$previous ne "" && $worst ne "" && $worst < $previous - 1.0} {
-            error "eco_metal: spare buffers made setup worse ([format %.1f $previous] to [format %.1f $worst] ps)"
+    # Sinks of a net that can take a buffer's delay: every sink but the
+    # path's own with enough setup slack
+    proc relievable {net critical} {
+        global relief_slack_ps
+        set result {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || $iterm eq $critical} continue
+            set pin [sta_pin $iterm]
+            if {[llength $pin] == 0} continue
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack >= $relief_slack_ps} { lappend result $iterm }
         }
-        set previous $worst
+        return $result
+    }
+
+    set failing [failing_paths]
+    set worst_setup [worst_of $failing max $setup_margin]
+    set worst_hold [worst_of $failing min 0]
+    for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+        if {[llength $failing] == 0} break
+        set journal {}
+        set saved [list $changed $touched $session_nets $inserted]
         set done {}
         foreach item $failing {
-            lassign $item delay slack iterm stage
+            lassign $item delay slack iterm stages
             if {$delay eq "min"} {
                 set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
                 if {[dict exists $done $key]} continue
                 dict set done $key 1
-                puts "eco_metal: hold slack [format %.1f $slack] ps at $key"
-                if {[insert_spare [list $iterm] {HB3* HB2* HB1*} delay_[incr inserted] 1.0] eq ""} {
+                puts "eco_metal: round $round, hold slack [format %.1f $slack] ps at $key"
+                if {[insert_spare [list $iterm] {HB3* HB2* HB1*} delay_[incr inserted]] eq ""} {
                     error "eco_metal: no free spare delay cell left for $key"
                 }
                 continue
             }
-            if {$stage eq ""} continue
-            lassign $stage length net iterm
-            set name [$net getName]
-            if {[dict exists $done $name]} continue
-            dict set done $name 1
-            puts "eco_metal: setup slack [format %.1f $slack] ps, slowest changed stage [format %.1f $length] ps on $name"
-            if {[dict exists $eco_loads $name]} {
-                # A net of the release that the patch loads: the patch's pins
-                # go behind a buffer beside the driver
-                set sinks {}
-                foreach load [dict get $eco_loads $name] {
-                    lassign $load instance pin
-                    set sink [[$block findInst $instance] findITerm $pin]
-                    if {[$sink getNet] eq $net} { lappend sinks $sink }
+            if {[llength $stages] == 0} continue
+
+            # The longest stage whose driver can shed sinks off the path
+            # takes a relief buffer for them, so the driver sees less load
+            # on the critical branch. Otherwise the longest stage of a
+            # patch net is split.
+            set action ""
+            foreach stage $stages {
+                lassign $stage length net sink
+                if {[dict exists $done [$net getName]]} continue
+                set sinks [relievable $net $sink]
+                if {[llength $sinks] > 0} {
+                    set action [list relief $length $net $sinks]
+                    break
                 }
-                set fraction 0.0
-            } else {
-                set sinks [list $iterm]
-                set fraction 0.5
             }
-            if {[llength $sinks] == 0} continue
-            if {[insert_spare $sinks {BUFx4* BUFx3* BUFx2*} buffer_[incr inserted] $fraction] eq ""} {
-                error "eco_metal: no free spare buffer left for $name"
+            if {$action eq ""} {
+                foreach stage $stages {
+                    lassign $stage length net sink
+                    if {[dict exists $done [$net getName]] || [dict exists $eco_loads [$net getName]]} continue
+                    set action [list split $length $net [list $sink]]
+                    break
+                }
+            }
+            if {$action eq ""} continue
+            lassign $action kind length net sinks
+            dict set done [$net getName] 1
+            puts "eco_metal: round $round, setup slack [format %.1f $slack] ps, $kind of [$net getName]\
+                (stage [format %.1f $length] ps, [llength $sinks] sinks moved)"
+            if {[insert_spare $sinks {BUFx4* BUFx3* BUFx2*} buffer_[incr inserted]] eq ""} {
+                error "eco_metal: no free spare buffer left for [$net getName]"
             }
         }
-        set touched [dict merge $touched $changed]
+        foreach entry $journal {
+            lassign $entry kind object old
+            if {$kind eq "net"} {
+                dict set session_nets [$object getName] 1
+                continue
+            }
+            dict set session_nets [[$object getNet] getName] 1
+            if {$old ne "NULL"} { dict set session_nets [$old getName] 1 }
+        }
+        set touched [dict merge $touched $session_nets]
         load_timing $spef [dict keys $touched]
+
+        # A round that makes setup or hold worse is taken back whole
+        set after [failing_paths]
+        set after_setup [worst_of $after max $setup_margin]
+        set after_hold [worst_of $after min 0]
+        if {$after_setup < $worst_setup - 1.0 || $after_hold < $worst_hold - 1.0} {
+            puts "eco_metal: round $round undone, setup [format %.1f $worst_setup] to [format %.1f $after_setup] ps,\
+                hold [format %.1f $worst_hold] to [format %.1f $after_hold] ps"
+            puts $spare_report "round $round undone"
+            undo_journal
+            lassign $saved changed touched session_nets inserted
+            load_timing $spef [dict keys $touched]
+            set failing [failing_paths]
+            break
+        }
+        puts "eco_metal: round $round, setup [format %.1f $worst_setup] to [format %.1f $after_setup] ps,\
+            hold [format %.1f $worst_hold] to [format %.1f $after_hold] ps"
+        set failing $after
+        set worst_setup $after_setup
+        set worst_hold $after_hold
     }
+
     # Only a real miss stops the session; one inside the margin is reported
-    set margin_left [worst_setup [failing_paths]]
+    set margin_left [worst_of $failing max $setup_margin]
     set setup_margin 0
     set failing [failing_paths]
+    puts $spare_report [format "%-34s %8d" "spare cells inserted" $inserted]
+    close $spare_report
     if {[llength $failing] > 0} {
-        error "eco_metal: [llength $failing] paths through the changed nets still miss after $eco_repair_rounds rounds"
+        foreach item $failing {
+            lassign $item delay slack iterm
+            puts "eco_metal: $delay slack [format %.1f $slack] ps at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        # After routing the best database is kept, and sign-off judges it
+        if {$repair_to eq "$eco_dir/flow"} {
+            error "eco_metal: [llength $failing] paths through the changed nets still miss after the repair"
+        }
+        puts "eco_metal: [llength $failing] paths through the changed nets still miss after the repair"
     }
-    if {$margin_left ne ""} {
+    if {$margin_left < $eco_setup_margin_ps} {
         puts "eco_metal: setup through the changed nets [format %.1f $margin_left] ps, inside the margin"
     }
-    puts $spare_report [format "%-34s %8d" "spare buffers inserted" $inserted]
-    close $spare_report
 
+    # Nets of this session, for the route; the list of every ECO net grows
+    set names {}
+    foreach name [lsort [dict keys $session_nets]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend names $name }
+    }
     if {$inserted > 0} {
-        set handle [open $eco_dir/flow/changed_nets.txt w]
-        puts $handle [join [lsort [dict keys $changed]] "\n"]
+        # Before routing the patch's own nets are routed with them
+        if {$repair_to eq "$eco_dir/flow"} {
+            set routed {}
+            foreach name [lsort [dict keys [dict merge $changed $session_nets]]] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed $name }
+            }
+            set handle [open $repair_to/changed_nets.txt w]
+            puts $handle [join $routed "\n"]
+            close $handle
+        }
+        set handle [open $repair_to/round_nets.txt w]
+        puts $handle [join $names "\n"]
         close $handle
-        set handle [open $eco_dir/flow/touched_nets.txt w]
+        set handle [open $repair_to/eco_nets.txt w]
+        puts $handle [join [lsort [dict keys [dict merge $changed $session_nets]]] "\n"]
+        close $handle
+        set handle [open $repair_to/touched_nets.txt w]
         puts $handle [join [lsort [dict keys $touched]] "\n"]
         close $handle
-        write_db $eco_dir/flow/patched.odb
-        write_def $eco_dir/flow/patched.def
-        write_verilog $eco_dir/flow/patched.v
+        write_db $repair_to/patched.odb
+        write_def $repair_to/patched.def
+        write_verilog $repair_to/patched.v
+    } else {
+        file delete $repair_to/round_nets.txt
     }
-    puts "eco_metal: $inserted spare buffers inserted for timing"
+    puts "eco_metal: $inserted spare cells inserted for timing"
+    exit
+}
+
+# ============================================================================
+# Rank: rectification candidates ordered by the timing of the database
+# ============================================================================
+# A candidate pin takes one spare gate (an XOR of its old net, or a NAND2
+# or NOR2 of that net's inverse) and the AND of its cover nets. Its score is
+# the setup slack that it would leave: the pin's own slack less the gate
+# and its wire, or the pin's required time less the latest cover net's
+# arrival, the AND and the gate.
+if {$eco_step eq "rank"} {
+    set gate_ps {xor 65.0 nand 35.0 nor 40.0}
+    set gate_masters {xor {XOR2* XNOR2*} nand {NAND2*} nor {NOR2*}}
+    set and_ps 35.0
+    set wire_ps_per_um 0.8
+    read_db $::env(ECO_START)
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    apply_dont_use
+    load_parasitics
+    if {$::env(ECO_SPEF) ne ""} { set ::clock_tree_built 1 }
+    load_constraints func
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    load_timing $::env(ECO_SPEF) {}
+
+    proc latest {pin} {
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        return [expr {max($rise, $fall)}]
+    }
+
+    set ranked {}
+    foreach line [read_net_list $eco_dir/diff/candidates.txt] {
+        set words [regexp -all -inline {\S+} $line]
+        lassign $words id instance pin kind
+        set pin_object [get_pins -quiet $instance/$pin]
+        if {[llength $pin_object] == 0} { error "eco_metal: candidate pin $instance/$pin not in the database" }
+        set slack [get_property $pin_object slack_max]
+        set required [expr {[latest $pin_object] + $slack}]
+
+        # Nearest free spare of the gate to the pin, there and back
+        lassign [center [[$block findInst $instance] getBBox]] px py
+        set nearest ""
+        set spares {}
+        foreach pattern [dict get $gate_masters $kind] { lappend spares {*}[free_spares $pattern] }
+        foreach spare $spares {
+            lassign [center [$spare getBBox]] x y
+            set distance [expr {double(abs($x - $px) + abs($y - $py)) / $dbu}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest eq ""} { error "eco_metal: no free spare for a $kind rectification" }
+        set gate [expr {[dict get $gate_ps $kind] + 2 * $wire_ps_per_um * $nearest}]
+
+        set cover_arrival 0.0
+        foreach name [lrange $words 4 end] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "eco_metal: cover net $name not in the database" }
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "OUTPUT"} continue
+                set driver [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set cover_arrival [expr {max($cover_arrival, [latest $driver])}]
+            }
+        }
+        set cover_levels [expr {[llength $words] > 5 ? $and_ps : 0.0}]
+        set score [expr {min($slack - $gate, $required - $cover_arrival - $cover_levels - $gate)}]
+        lappend ranked [list $score $id $kind $slack $cover_arrival $nearest]
+    }
+    set handle [open $eco_dir/diff/ranked.txt w]
+    foreach item [lsort -real -decreasing -index 0 $ranked] {
+        lassign $item score id kind slack cover_arrival nearest
+        puts $handle [format "%8.1f %s %s slack %.1f cover_arrival %.1f spare_um %.1f" $score $id $kind $slack \
+            $cover_arrival $nearest]
+    }
+    close $handle
+    puts "eco_metal: [llength $ranked] rectification candidates ranked"
     exit
 }
 
@@ -552,7 +782,11 @@ if {$eco_step eq "timing"} {
     if {$::env(ECO_TIMING_TAG) ne "final"} { set touched [read_net_list $eco_dir/flow/touched_nets.txt] }
     load_timing $::env(ECO_SPEF) $touched
 
-    set nets [get_nets -quiet [read_net_list $eco_dir/flow/changed_nets.txt]]
+    set net_list $eco_dir/flow/changed_nets.txt
+    if {$::env(ECO_TIMING_TAG) eq "final" && [file exists $eco_dir/final/eco_nets.txt]} {
+        set net_list $eco_dir/final/eco_nets.txt
+    }
+    set nets [get_nets -quiet [read_net_list $net_list]]
 
     set report_path $eco_dir/reports/timing_${::env(ECO_TIMING_TAG)}_$mode.rpt
     set report [open $report_path w]
@@ -562,6 +796,7 @@ if {$eco_step eq "timing"} {
     puts $report [format "%-6s %-6s %10s %10s %10s %12s %12s" mode corner setup_ps tns_ps hold_ps \
         patch_setup_ps patch_hold_ps]
     set worst_patch 1e9
+    set worst_all 1e9
     foreach corner $flow_corners {
         set patch_setup ""
         set patch_hold ""
@@ -576,6 +811,7 @@ if {$eco_step eq "timing"} {
         foreach value [list $patch_setup $patch_hold] {
             if {$value ne ""} { set worst_patch [expr {min($worst_patch, $value)}] }
         }
+        set worst_all [expr {min($worst_all, [worst_slack -max -corner $corner], [worst_slack -min -corner $corner])}]
         puts $report [format "%-6s %-6s %10.1f %10.1f %10.1f %12s %12s" $mode $corner \
             [expr {[worst_slack -max -corner $corner]}] [expr {[total_negative_slack -max -corner $corner]}] \
             [expr {[worst_slack -min -corner $corner]}] \
@@ -584,6 +820,9 @@ if {$eco_step eq "timing"} {
     }
     puts $report ""
     close $report
+    set summary [open [file rootname $report_path].sum w]
+    puts $summary [format %.1f [expr {min($worst_patch, $worst_all)}]]
+    close $summary
     if {[llength $nets] > 0} {
         foreach delay {max min} {
             report_checks -through $nets -path_delay $delay -fields {slew cap fanout} -digits 1 \
@@ -599,24 +838,30 @@ if {$eco_step eq "timing"} {
 # ============================================================================
 if {$eco_step eq "final"} {
     source $::env(ECO_SPLICE)
-    read_db $eco_dir/flow/patched.odb
+    # A repair round after routing names its own database, nets and route
+    set from_dir [expr {[info exists ::env(ECO_FINAL_FROM)] ? $::env(ECO_FINAL_FROM) : "$eco_dir/flow"}]
+    set net_file [expr {[info exists ::env(ECO_FINAL_FROM)] ? "$from_dir/round_nets.txt" : "$from_dir/changed_nets.txt"}]
+    set all_file [expr {[info exists ::env(ECO_FINAL_FROM)] ? "$from_dir/eco_nets.txt" : "$from_dir/changed_nets.txt"}]
+    set spliced [expr {[info exists ::env(ECO_FINAL_FROM)] ? "$from_dir/route/spliced.def" : "$eco_dir/route/spliced.def"}]
+    read_db $from_dir/patched.odb
     set block [ord::get_db_block]
     apply_dont_use
     load_parasitics
     set ::clock_tree_built 1
     load_constraints flow
 
-    set names [read_net_list $eco_dir/flow/changed_nets.txt]
+    set names [read_net_list $net_file]
     set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
     foreach tag {L R SL} { lappend lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
     lappend lefs $platform_dir/lef/$macro_master.lef
-    eco_copy_routes $eco_dir/route/spliced.def $names $lefs
+    eco_copy_routes $spliced $names $lefs
 
     global_connect
     check_placement -verbose
 
     set final_dir $eco_dir/final
     file mkdir $final_dir
+    file copy -force $all_file $final_dir/eco_nets.txt
     write_db $final_dir/$design_name.odb
     write_def $final_dir/$design_name.def
     write_verilog $final_dir/$design_name.v

@@ -13,6 +13,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as nl  # noqa: E402
+from netlist import evaluate_tree  # noqa: E402
 
 
 def arguments():
@@ -36,6 +37,12 @@ def arguments():
     parser.add_argument("--flip-tries", type=int, default=20, help="proof rounds for the flip form of a point")
     parser.add_argument("--seeded", type=int, default=16, help="changed points whose patterns are seeded")
     parser.add_argument("--flips", type=int, default=4096, help="inputs flipped one by one around a seed")
+    parser.add_argument("--deep-pins", type=int, default=400,
+                        help="gate pins in the fan-in cone of a changed point tried as rectification points")
+    parser.add_argument("--deep-fanout", type=int, default=3000,
+                        help="largest fan-out cone, in gates, of a rectification point")
+    parser.add_argument("--candidates", help="write the rectification candidates to this file and stop")
+    parser.add_argument("--ranked", help="candidate order from the timing of the database, best first")
     parser.add_argument("--check-only", action="store_true",
                         help="compare only; exit 1 on any changed point")
     return parser.parse_args()
@@ -227,6 +234,180 @@ def main():
         targets[key] = target
         old_nets[key] = database_pin_net(database_module, database, target[0], target[1])
 
+    # ------------------------------------------------------------------
+    # Rectification points deeper in the cone
+    # ------------------------------------------------------------------
+    # A gate pin in the fan-in cone of a changed point can take the change
+    # instead of the point's own data pin, where its arrival is earlier.
+    # The pin is a candidate when flipping it, wherever a point it reaches
+    # differs, fixes every such point and breaks none. Its new value is the
+    # old net combined with an AND of database nets.
+    register_instances = set(database.registers.values())
+    instance_nodes = {}
+    fanout_nodes = {}
+    for node in database.nodes.values():
+        instance_nodes.setdefault(node.instance, []).append(node)
+        for net in set(node.inputs.values()):
+            fanout_nodes.setdefault(net, []).append(node)
+    point_readers = {}
+    for key, point in database.points.items():
+        for net in set(point.inputs.values()):
+            point_readers.setdefault(net, []).append(key)
+    position = {node.output: index for index, node in enumerate(database_order)}
+
+    def node_inputs(node, values, overrides, flip_pin=None):
+        result = []
+        for pin, net in node.inputs.items():
+            value = overrides[net] if net in overrides else \
+                values[net] if net in values else patterns("U:" + net)
+            result.append(mask ^ value if pin == flip_pin else value)
+        return result
+
+    def flipped_points(instance, pin):
+        """Values of the points that a flip of one gate pin reaches."""
+        overrides = {}
+        for node in instance_nodes.get(instance, []):
+            if pin in node.inputs:
+                overrides[node.output] = node.function(node_inputs(node, database_values, {}, pin), mask)
+        pending = {}
+        stack = list(overrides)
+        while stack:
+            net = stack.pop()
+            for node in fanout_nodes.get(net, []):
+                if node.output not in pending and node.output not in overrides and node.instance not in register_instances:
+                    pending[node.output] = node
+                    stack.append(node.output)
+                    if len(pending) > args.deep_fanout:
+                        return None
+        for net in sorted(pending, key=lambda each: position.get(each, 0)):
+            node = pending[net]
+            overrides[net] = node.function(node_inputs(node, database_values, overrides), mask)
+        values = {}
+        for net in overrides:
+            for key in point_readers.get(net, []):
+                point = database.points[key]
+                values[key] = evaluate_tree(point.tree, {pin_name: overrides.get(each, database_values.get(each, 0))
+                                                         for pin_name, each in point.inputs.items()}, mask)
+        return values, set(overrides)
+
+    def point_target(key):
+        old = database.point_value(database.points[key], database_values, mask)
+        if key in new.points and key in database_points:
+            return old, new.point_value(new.points[key], new_values, mask)
+        return old, old
+
+    def deep_candidates(key, signatures, rejected):
+        found = []
+        seen = {old_nets[key]}
+        queue = [(old_nets[key], 0)]
+        pins = []
+        while queue and len(pins) < args.deep_pins:
+            net, depth = queue.pop(0)
+            node = database.nodes.get(net)
+            if node is None or node.instance in register_instances:
+                continue
+            for pin, source in sorted(node.inputs.items()):
+                if source in database.clock_nets or source in database.constants or source not in database_values:
+                    continue
+                pins.append((node.instance, pin, source, depth + 1))
+                if source not in seen:
+                    seen.add(source)
+                    queue.append((source, depth + 1))
+        covers = {}
+        for instance, pin, source, depth in pins:
+            if (instance, pin) in rejected:
+                continue
+            result = flipped_points(instance, pin)
+            if result is None or not result[0]:
+                continue
+            flipped, fanout = result
+            keep_ok = mask
+            flip_ok = mask
+            keys = []
+            for point_key, value in flipped.items():
+                old, target = point_target(point_key)
+                keep_ok &= mask ^ (old ^ target)
+                flip_ok &= mask ^ (value ^ target)
+                if old != target:
+                    keys.append(point_key)
+            if keep_ok | flip_ok != mask or keep_ok == mask or key not in keys:
+                continue
+            must_flip = mask ^ keep_ok
+            must_keep = mask ^ flip_ok
+            if must_flip not in covers:
+                covers[must_flip] = [(value, nets[0], False) for value, nets in signatures.items()
+                                     if value & must_flip == must_flip] + \
+                                    [(mask ^ value, nets[0], True) for value, nets in signatures.items()
+                                     if (mask ^ value) & must_flip == must_flip]
+            # Nets behind the pin would close a loop
+            cover = deep_cover([choice for choice in covers[must_flip] if choice[1] not in fanout], must_keep)
+            if cover is None:
+                continue
+            # Where the old value is known wherever the flip acts, the
+            # rectified value is an OR or an AND-NOT, which one NAND2 or
+            # NOR2 gives from the old net's inverse, if the database has it.
+            # Otherwise an XOR takes the old net itself.
+            old = database_values[source]
+            inverse = [net for net in inverter_neighbours(source) if net not in fanout and
+                       net not in [name for name, _ in cover]][:1]
+            kind = "xor"
+            if inverse and old & must_flip == 0:
+                kind = "nand"
+            elif inverse and (mask ^ old) & must_flip == 0:
+                kind = "nor"
+            found.append({"id": f"{instance}/{pin}", "instance": instance, "pin": pin, "net": source,
+                          "inverse": inverse[0] if kind != "xor" else None, "kind": kind, "depth": depth,
+                          "cover": cover, "keys": sorted(keys), "points": sorted(flipped)})
+        return found
+
+    # Nets that an inverter joins to a net, on either side
+    def inverter_neighbours(net):
+        result = []
+        node = database.nodes.get(net)
+        if node is not None and node.instance not in register_instances and len(node.inputs) == 1 and \
+                node.tree == ("not", ("var", next(iter(node.inputs)))):
+            result.append(next(iter(node.inputs.values())))
+        for reader in fanout_nodes.get(net, []):
+            if len(reader.inputs) == 1 and reader.tree == ("not", ("var", next(iter(reader.inputs)))):
+                result.append(reader.output)
+        return result
+
+    def deep_cover(choices, must_keep):
+        current = mask
+        chosen = []
+        for _ in range(4):
+            if current & must_keep == 0:
+                return chosen
+            best = None
+            for value, net, inverted in choices:
+                rank = (bin(current & value & must_keep).count("1"), bin(current & value).count("1"), len(net), net)
+                if best is None or rank < best[0]:
+                    best = (rank, value, net, inverted)
+            if best is None or best[1] & current & must_keep == current & must_keep:
+                return None
+            chosen.append((best[2], best[3]))
+            current &= best[1]
+        return chosen if current & must_keep == 0 else None
+
+    def deep_term(candidate):
+        terms = [("not", ("var", f"d{index}")) if inverted else ("var", f"d{index}")
+                 for index, (net, inverted) in enumerate(candidate["cover"])]
+        cover = ("and", terms) if len(terms) > 1 else terms[0]
+        if candidate["kind"] == "nand":
+            return ("not", ("and", [("var", "inverse"), ("not", cover)]))
+        if candidate["kind"] == "nor":
+            return ("not", ("or", [("var", "inverse"), cover]))
+        return ("xor", [("var", "old"), cover])
+
+    ranking = None
+    if args.ranked:
+        ranking = []
+        with open(args.ranked) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2:
+                    ranking.append(words[1])
+
     def flip_cover(key, signatures, mask):
         """Database nets whose AND is the change of the point's function."""
         old = database_values.get(old_nets[key])
@@ -290,8 +471,52 @@ def main():
 
     flip_failed = set()
     flip_tries = {}
+    deep_rejected = set()
+    deep_tries = {}
     for round_number in range(1, args.rounds + 1):
         signatures = table()
+
+        # Deep candidates, listed for the timing ranking or taken in its order
+        chosen = {}
+        if args.candidates or ranking is not None:
+            candidates = {}
+            for key in changed:
+                for candidate in deep_candidates(key, signatures, deep_rejected):
+                    candidates.setdefault(candidate["id"], candidate)
+            if args.candidates:
+                listing = list(candidates.values())
+                for key in changed:
+                    cover = flip_cover(key, signatures, mask)
+                    if cover is not None:
+                        instance, pin, _ = targets[key]
+                        listing.append({"id": "flip:" + key, "instance": instance, "pin": pin, "net": old_nets[key],
+                                        "inverse": None, "kind": "xor", "depth": 0, "cover": cover, "keys": [key],
+                                        "points": [key]})
+                with open(args.candidates, "w") as handle:
+                    json.dump(listing, handle, indent=1)
+                # One line a candidate for the timing session:
+                # ID INSTANCE PIN GATE COVER_NET ...
+                with open(os.path.splitext(args.candidates)[0] + ".txt", "w") as handle:
+                    for candidate in listing:
+                        handle.write(" ".join([candidate["id"], candidate["instance"], candidate["pin"],
+                                               candidate["kind"]] + [net for net, _ in candidate["cover"]]) + "\n")
+                log(f"{len(listing)} rectification candidates written to {args.candidates}")
+                write_report(args.out, report, changed, failures, None, started)
+                return
+            covered = set()
+            reached = set()
+            for identifier in ranking:
+                if identifier.startswith("flip:"):
+                    covered.add(identifier[5:])
+                    continue
+                candidate = candidates.get(identifier)
+                if candidate is None or covered & set(candidate["keys"]) or reached & set(candidate["points"]):
+                    continue
+                covered |= set(candidate["keys"])
+                reached |= set(candidate["points"])
+                for key in candidate["keys"]:
+                    chosen[key] = candidate
+
         forms = {}
         for key in changed:
             value = new_values[roots[key]]
@@ -301,10 +526,18 @@ def main():
                 forms[key] = ("wire", signatures[value][0], False)
             elif mask ^ value in signatures:
                 forms[key] = ("wire", signatures[mask ^ value][0], True)
+            elif key in chosen:
+                forms[key] = ("deep", chosen[key])
             elif key not in flip_failed and (cover := flip_cover(key, signatures, mask)) is not None:
                 forms[key] = ("flip", old_nets[key], cover)
             else:
                 forms[key] = ("cone",)
+        # A deep point that reaches a wired point is dropped
+        for key in changed:
+            if forms[key][0] == "deep" and any(forms[other][0] != "deep" for other in forms[key][1]["keys"]):
+                deep_rejected.add((forms[key][1]["instance"], forms[key][1]["pin"]))
+                forms[key] = ("flip", old_nets[key], flip_cover(key, signatures, mask)) \
+                    if flip_cover(key, signatures, mask) is not None else ("cone",)
         cuts, gates = cone([key for key in changed if forms[key][0] == "cone"], signatures, mask)
 
         blif = nl.Blif()
@@ -326,6 +559,34 @@ def main():
                 tree = ("xor", [("var", "old"), ("and", terms) if len(terms) > 1 else terms[0]])
                 outputs.append((blif.tree(tree, names), right, inverted))
                 checks.append(("point", key))
+        # Each deep point is proved on a copy of its fan-out cone
+        proved_deep = {}
+        for key in changed:
+            if forms[key][0] != "deep" or forms[key][1]["id"] in proved_deep:
+                continue
+            candidate = forms[key][1]
+            prefix = f"c{len(proved_deep)}"
+            proved_deep[candidate["id"]] = prefix
+            names = {"old": blif.net(database, "a", candidate["net"])}
+            if candidate["inverse"]:
+                names["inverse"] = blif.net(database, "a", candidate["inverse"])
+            for index, (net, net_inverted) in enumerate(candidate["cover"]):
+                names[f"d{index}"] = blif.net(database, "a", net)
+            rectified = blif.tree(deep_term(candidate), names)
+            for node in instance_nodes[candidate["instance"]]:
+                if candidate["pin"] not in node.inputs:
+                    continue
+                pins = {pin: rectified if pin == candidate["pin"] else blif.net(database, "a", net)
+                        for pin, net in node.inputs.items()}
+                blif.emitted[(prefix, node.output)] = blif.tree(node.tree, pins)
+            for point_key in candidate["points"]:
+                left = blif.point(database, prefix, database.points[point_key])
+                if point_key in new.points and point_key in database_points:
+                    right_point = blif.point(new, "b", new.points[point_key])
+                else:
+                    right_point = blif.point(database, "a", database.points[point_key])
+                outputs.append((left, right_point, False))
+                checks.append(("point", point_key))
         for net, cut in sorted(cuts.items()):
             if cut[0] == "const":
                 left = blif.tree(("const", cut[1]), {})
@@ -336,9 +597,9 @@ def main():
             outputs.append((left, blif.net(new, "b", net), inverted))
             checks.append(("cut", net))
         verdict, detail = nl.prove(blif, outputs, os.path.join(args.out, "proofs"), f"cuts_{round_number}")
-        shapes = {shape: sum(form[0] == shape for form in forms.values()) for shape in ("wire", "flip", "cone")}
-        log(f"patch round {round_number}: {shapes['wire']} wired, {shapes['flip']} flipped, {shapes['cone']} by "
-            f"cone of {len(gates)} gates above {len(cuts)} cut nets: {verdict}")
+        shapes = {shape: sum(form[0] == shape for form in forms.values()) for shape in ("wire", "flip", "deep", "cone")}
+        log(f"patch round {round_number}: {shapes['wire']} wired, {shapes['flip']} flipped, {shapes['deep']} "
+            f"rectified deeper, {shapes['cone']} by cone of {len(gates)} gates above {len(cuts)} cut nets: {verdict}")
         if verdict == "proved":
             break
         if verdict == "undecided":
@@ -347,6 +608,11 @@ def main():
         # whose flip cover fails too often takes its cone.
         patterns.add(detail)
         database_values, new_values, mask = simulate()
+        for identifier in proved_deep:
+            deep_tries[identifier] = deep_tries.get(identifier, 0) + 1
+            if deep_tries[identifier] >= args.flip_tries:
+                instance, pin = identifier.rsplit("/", 1)
+                deep_rejected.add((instance, pin))
         for key in changed:
             if forms[key][0] == "flip":
                 flip_tries[key] = flip_tries.get(key, 0) + 1
@@ -375,9 +641,28 @@ def main():
 
     point_ports = []
     expressions = {}
+    deep_done = set()
     for key in changed:
         form = forms[key]
         instance, pin, inverted = targets[key]
+        if form[0] == "deep":
+            candidate = form[1]
+            if candidate["id"] in deep_done:
+                continue
+            deep_done.add(candidate["id"])
+            terms = " & ".join(cut_port(net, net_inverted) for net, net_inverted in candidate["cover"])
+            if candidate["kind"] == "nand":
+                expression = f"~({cut_port(candidate['inverse'], False)} & ~({terms}))"
+            elif candidate["kind"] == "nor":
+                expression = f"~({cut_port(candidate['inverse'], False)} | ({terms}))"
+            else:
+                expression = f"({cut_port(candidate['net'], False)} ^ ({terms}))"
+            if expression not in expressions:
+                expressions[expression] = f"point_{len(expressions)}"
+            point_ports.append({"key": ",".join(candidate["keys"]), "form": "deep", "port": expressions[expression],
+                                "instance": candidate["instance"], "pin": candidate["pin"],
+                                "old_net": candidate["net"]})
+            continue
         if form[0] == "wire":
             expression = cut_port(form[1], form[2] ^ inverted)
         elif form[0] == "flip":
