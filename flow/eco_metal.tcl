@@ -490,7 +490,7 @@ if {$eco_step eq "repair"} {
 
     # Failing paths through the changed nets, read at once, since a path
     # object lives only until the next search: {delay slack endpoint stages},
-    # where stages lists {length net sink} for each changed net of a setup
+    # where stages lists {length net sink} for each data net of a setup
     # path, longest first.
     proc failing_paths {} {
         global changed slow_corner fast_corner setup_margin eco_loads
@@ -506,8 +506,8 @@ if {$eco_step eq "repair"} {
                     if {[get_property $pin direction] ne "input"} continue
                     set arrival [get_property $point arrival]
                     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-                    if {$previous ne "" && $net ne "NULL" && ([dict exists $changed [$net getName]] || \
-                        [dict exists $eco_loads [$net getName]])} {
+                    if {$previous ne "" && $net ne "NULL" && [$net getSigType] ne "CLOCK" && \
+                        [$net getNonDefaultRule] eq "NULL"} {
                         lappend stages [list [expr {$arrival - $previous}] $net [sta::sta_to_db_pin $pin]]
                     }
                     set previous $arrival
@@ -567,10 +567,10 @@ if {$eco_step eq "repair"} {
             }
             if {[llength $stages] == 0} continue
 
-            # The longest stage whose driver can shed sinks off the path
-            # takes a relief buffer for them, so the driver sees less load
-            # on the critical branch. Otherwise the longest stage of a
-            # patch net is split.
+            # The longest stage whose driver can shed sinks off the path,
+            # on any net of the path, takes a relief buffer for them, so the
+            # driver sees less load on the critical branch. Otherwise the
+            # longest stage of a changed net is split.
             set action ""
             foreach stage $stages {
                 lassign $stage length net sink
@@ -584,7 +584,8 @@ if {$eco_step eq "repair"} {
             if {$action eq ""} {
                 foreach stage $stages {
                     lassign $stage length net sink
-                    if {[dict exists $done [$net getName]] || [dict exists $eco_loads [$net getName]]} continue
+                    if {[dict exists $done [$net getName]] || [dict exists $eco_loads [$net getName]] || \
+                        ![dict exists $changed [$net getName]]} continue
                     set action [list split $length $net [list $sink]]
                     break
                 }
@@ -633,6 +634,7 @@ if {$eco_step eq "repair"} {
 
     # Only a real miss stops the session; one inside the margin is reported
     set margin_left [worst_of $failing max $setup_margin]
+    set repair_margin $setup_margin
     set setup_margin 0
     set failing [failing_paths]
     puts $spare_report [format "%-34s %8d" "spare cells inserted" $inserted]
@@ -648,7 +650,7 @@ if {$eco_step eq "repair"} {
         }
         puts "eco_metal: [llength $failing] paths through the changed nets still miss after the repair"
     }
-    if {$margin_left < $eco_setup_margin_ps} {
+    if {[llength $failing] == 0 && $margin_left < $repair_margin} {
         puts "eco_metal: setup through the changed nets [format %.1f $margin_left] ps, inside the margin"
     }
 
