@@ -107,8 +107,9 @@ point joins the candidates.
 The candidates go to an OpenROAD session on the base database
 (``diff/ranked.txt``), which gives each the setup slack it would leave:
 the smaller of the pin's slack less the gate, and the pin's required time
-less the latest cover net's arrival, an AND and the gate. The gate is
-counted as 65 ps for an XOR and 35 to 40 ps for a NAND2 or NOR2, and its
+less the latest cover net's arrival and the gate (and 35 ps more for an AND
+where the cover holds more than one net). The gate is counted as 65 ps for
+an XOR and 35 to 40 ps for a NAND2 or NOR2, and its
 wire as 0.8 ps for every micron to the nearest free spare of its kind and
 back. The patch takes the candidates in that order, one for each changed
 point, as long as their fan-out cones do not meet. Every deep point is
@@ -145,10 +146,12 @@ rounds. Before routing, setup is repaired to a margin of 20 ps, since the
 estimates read 15.4 ps better than the routed wires on one rehearsal path,
 and hold to none. On a setup path, the longest stage whose driver has sinks
 off the path with at least 60 ps of setup slack beyond the margin gets a
-relief buffer. The buffer takes over those sinks only, the patch's pins
-among them where they qualify, and the critical sink stays on the driver,
-which then sees less load on the critical branch. A path with no such stage
-has its longest patch net split by a buffer in front of the sink. A hold
+relief buffer. Any data net of the path qualifies, the release's own nets
+as well as the patch's. The buffer takes over those sinks only, the patch's
+pins among them where they qualify, and the critical sink stays on the
+driver, which then sees less load on the critical branch. A path with no
+such stage has its longest changed net split by a buffer in front of the
+sink. A hold
 miss takes a spare delay cell in front of the sink. Every buffer and delay
 cell is the free spare that adds the least wire, counted as for the patch
 gates on the old net without the moved sinks and on the new net.
@@ -207,7 +210,14 @@ removed, moved or resized.
 =========
 
 - A change that needs a new register, a new clock or another clock gate is
-  refused. The spare flops are not used yet.
+  refused. The spare SDFHx1 flops sit in the core_clk chains but are not
+  mapped yet, so a new register cannot take one.
+- The ranking counts the gate and its wire by fixed figures, and a cover
+  that a failed proof replaces is not ranked again, so a deep point can
+  come out slower than its rank.
+- Relief and split buffers are judged on estimates of the nets that they
+  touch. A round after routing that worsens the extracted slack is taken
+  back, at the cost of one held-net route and one extraction.
 - An output port is rewired only through the buffer or inverter that drives
   it.
 - A patch larger than the free spares of a master stops the patch session.

@@ -195,8 +195,8 @@ a path with less than about 20 ps of slack cannot be made by spares alone,
 and the procedure now stops before routing on it. The database of section 1
 remains in ``build/eco/floor_reset/final``.
 
-7. Not Checked
-==============
+7. Not Checked in Run eco_metal
+===============================
 
 - The bench and gate simulation were not run on the patched RTL or the ECO
   netlist, and ``design``, ``rtl``, ``slack``, ``routing``, ``drc`` and
@@ -212,3 +212,228 @@ remains in ``build/eco/floor_reset/final``.
   the routed release 1.0, a 62-gate cone patch left 11 router violations
   after 20 minutes and was stopped. Spares placed before routing, as in
   release 1.1, routed clean in both runs here.
+
+8. ID Revision Closed with Spares (eco_timing)
+==============================================
+
+Run eco_timing took the ID revision (``eco/id_revision.patch``, ID
+0x5051_4501 to 0x5051_4502) through ``make eco-metal`` on the final
+database of release 1.1 (``build/flow/final`` of the release build, copied
+to ``build/base_final`` with its cell list), on 4 threads. The procedure had
+gained the deep patch form, the ranking by the base's timing, the spare
+choice by net half-perimeter, the relief buffer, the journal that takes a
+worsening round back, and the repair rounds after routing (``eco/README.rst``
+sections 2 to 4). The make target exited 0 on commit 49dbf75 and again,
+with the same spares, nets and figures, on commit 6b8464e, which widened
+the relief buffer to any net of a failing path. The sign-off judged the
+database of the second run:
+
+.. code-block:: text
+
+   signoff run signoff/hawkbit_pqe_eco.toml -D eco=id_revision -D base=build/base_final \
+       --only frozen,equiv,corners,parasitics,slack --out build/so_eco -j 4
+
+   PASS  frozen       3 of 3 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 167 s
+   PASS  parasitics   3 of 3 items passed, 289 s
+   PASS  slack        36 of 36 items passed, 291 s
+   PASS  corners      11 of 11 items passed, 291 s
+   figures: period_ns=0.943 setup_slack_ns=0.005723 hold_slack_ns=0.006421
+   SIGNOFF PARTIAL hawkbit_pqe_eco-id_revision (not signed off): 5 passed; not run: ...
+
+``frozen`` gave cells_added, cells_removed, cells_resized and cells_moved
+all 0 and nets_rerouted 8. The cell audit found 105,279 logic cells and
+none outside the approved list.
+
+8.1 Patch
+---------
+
+The difference step found the two read-data bits that the ID changes,
+``u_regs.ack_rdata[0]`` and ``[1]``, and listed 23 rectification
+candidates: 21 gate pins of the read multiplexer, up to six levels before
+the register, and the flip form of each bit. The ranking on the base's SPEF
+put the flip forms last, since they sit behind the late address decode
+(+11.4 and +17.4 ps at the data pins), while pins inside the multiplexer
+have 100 to 253 ps of slack and the cover net arrives at 597 ps:
+
+.. code-block:: text
+
+      180.7 _120600_/B xor slack 252.6 cover_arrival 596.8 spare_um 4.3
+       99.1 _120606_/B nand slack 145.6 cover_arrival 596.8 spare_um 7.2
+       50.8 _120596_/C nor slack 100.4 cover_arrival 596.8 spare_um 6.0
+      -70.8 flip:R:u_regs.ack_rdata\[0\] xor slack 11.4 cover_arrival 1140.4 spare_um 8.4
+      -85.1 flip:R:u_regs.ack_rdata\[1\] xor slack 17.4 cover_arrival 1140.4 spare_um 15.3
+
+The first proof failed, since the cover chosen on the simulated patterns
+(net ``_050280_``) was wrong on a pattern that ABC found. With that pattern
+added, the cover became the inverse of ``_051698_``, which arrives at
+606 ps, and the second round was proved:
+
+.. code-block:: text
+
+   logic_diff: patch round 1: 0 wired, 0 flipped, 2 rectified deeper, 0 by cone of 0 gates above 0 cut nets: failed
+   logic_diff: patch round 2: 0 wired, 0 flipped, 2 rectified deeper, 0 by cone of 0 gates above 0 cut nets: proved
+     point_0    deep  _120600_/B (was net25009)
+     point_1    deep  _120596_/C (was _052526_)
+
+Bit 0 takes an XNOR2 of its old net and the cover at ``_120600_/B``. Bit 1
+takes a NOR2 at ``_120596_/C``, fed by the input of the inverter that
+drove the old net (that inverter stays in place unread) and by a spare
+inverter on the cover. All three gates came from cluster 046, which lies
+beside the multiplexer. Seven nets changed and one lost its last pin.
+
+8.2 Timing and Routing
+----------------------
+
+The table below gives the figures of OpenROAD before and after the
+held-net route (func mode; the patch columns are the worst paths through
+the ECO's nets), against the flip form of run eco_metal's first attempt.
+
+=====================  ===============  ===============  ===============  ===============
+Figure (ps)            Flip form,       Before routing,  After routing,   After routing,
+                       before routing   SS               SS               FF
+=====================  ===============  ===============  ===============  ===============
+patch setup            -118.5           +78.1            +66.2            +497.2
+patch hold             not reached      +226.7           +232.0           +109.3
+block setup            not reached      +5.7             +5.7             +200.9
+block hold             not reached      +15.7            +15.7            +6.4
+=====================  ===============  ===============  ===============  ===============
+
+The held-net route rerouted 7 nets in 94.6 s with 0 router violations,
+and ``eco_splice`` found all 104,763 held nets equal. The first repair
+round after routing found no path through the ECO's nets below 0 and
+changed nothing. The routed path of bit 1 reads:
+
+.. code-block:: text
+
+     2    4.5  104.5   87.0  896.3 v _120594_/Y (OAI22xp5_ASAP7_75t_R)
+     1    1.9   55.5   38.5  934.7 ^ spare_046_nor_1/Y (NOR2xp67_ASAP7_75t_L)
+     1    0.6   51.9   34.9  969.7 v _120596_/Y (OAI221xp5_ASAP7_75t_R)
+     ...
+                              66.2   slack (MET)
+
+The sign-off's slack check gave the figures below, each within 0.5 ps of
+release 1.1's, since no path of the block's worst passes through the ECO.
+
+============  =========  =========  =========
+Slack (ps)    SS         TT         FF
+============  =========  =========  =========
+func setup    +5.7       +142.4     +201.8
+func hold     +15.7      +11.0      +6.4
+shift setup   +56.8      +184.3     +257.1
+shift hold    +15.7      +11.0      +6.4
+============  =========  =========  =========
+
+The make target took 21 min 37 s from the difference step to the cell
+audit, with the synthesis of the patched copy (1 min 54 s) taken from the
+first attempt. The candidates took 1 min 50 s, the ranking 2 min 6 s and
+the patch forms 2 min 9 s.
+
+8.3 Attempts
+------------
+
+Two attempts came before the run above, both on the same base and patch.
+
+In the first, every deep point took an XOR. The ranked pin of bit 0
+(``_120602_/A``) was proved, but the proof changed bit 1's cover, and the
+spare choice gave bit 0 the only XNOR of cluster 046. Bit 1's XNOR went to
+cluster 021, 20 um from its pin, and the estimate before routing read
+-19.5 ps. The repair split the patch net with a spare BUFx4 and read
+-29.8 ps, so the journal took the round back, and the session stopped
+before routing:
+
+.. code-block:: text
+
+   eco_metal: round 1, setup slack -19.5 ps, split of eco_id_revision_point_1 (stage 52.1 ps, 1 sinks moved)
+   eco_metal: round 1 undone, setup -19.5 to -29.8 ps, hold 0.0 to 0.0 ps
+   Error: eco_metal.tcl, 690 eco_metal: 1 paths through the changed nets still miss after the repair
+
+The second took the NAND2 and NOR2 forms, with the old net's inverse found
+by simulated signature. The chosen inverse matched only on the patterns,
+and one candidate's inverse was its own cover, so six rounds of proof
+failed and the run was stopped by hand. The inverse is now the net on the
+other side of an inverter, which is exact.
+
+8.4 FLOOR Reset Value Again
+---------------------------
+
+The FLOOR reset patch of section 2 (kept as an uncommitted patch in the
+build folder, as before) ran through the same procedure on the same base.
+Its only deep candidate failed its first proof and dropped out, so the
+flip form with one spare XNOR2 (``spare_046_xnor_0``) took the change, as in
+run eco_metal. Before routing the estimate read +9.7 ps against the 20 ps
+margin. The write decode's fan-out buffer ``fanout31319`` (BUFx3) drives
+``net31307`` with 32 sinks and took 84.7 ps on the path. The repair kept
+the two sinks without 80 ps of slack on it and moved the other 30 behind
+the cluster's spare BUFx4:
+
+.. code-block:: text
+
+   eco_metal: round 1, setup slack 9.7 ps, relief of net31307 (stage 84.7 ps, 30 sinks moved)
+   eco_metal: round 1, setup 9.7 to 20.0 ps, hold 0.0 to 0.0 ps
+
+Six nets were rerouted in 104.4 s with 0 router violations and every held
+net equal. After routing, the worst path through the ECO's nets read
++24.7 ps at SS (a reset path into ``score_tvalid``), the block +5.7 ps, and
+hold +6.4 ps at FF, so the round after routing had nothing to repair.
+
+Before the relief reached beyond the ECO's own nets, the same patch showed
+the journal at work at both ends. The repair split the XNOR's output net
+with a spare BUFx4, the estimate fell from +9.7 to -9.9 ps, and the round
+was taken back. After routing the patch read -5.7 ps, the round after
+routing tried the same split, read -22.7 ps and was taken back too, and
+the database stayed at -5.7 ps.
+
+The table below compares the three ways of making this change (func mode,
+worst path through the ECO's nets, OpenROAD).
+
+===============================  ===============  ===============
+Procedure                        Before routing   After routing
+===============================  ===============  ===============
+run eco_metal, flip only         +9.7             -5.7
+flip, split taken back           +9.7             -5.7
+flip and relief buffer           +23.9            +24.7
+===============================  ===============  ===============
+
+The sign-off judged this database with the same command (``-D
+eco=floor_reset``, ``--out build/so_floor``): ``frozen``, ``equiv``,
+``corners``, ``parasitics`` and ``slack`` passed, with setup +5.7 ps (func
+SS), hold +6.4 ps (FF), nets_rerouted 6, and no cell added, removed, moved
+or resized. The sign-off's ``routing`` check (``--out build/so_floor_routing``) failed
+on two corner-spacing misses on M2, one of them at the same place as the
+ID revision's (the cluster's tie net ``spare_046_zero``, rerouted in both),
+the other between the relief buffer's new net and a held wire:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 2 ...: _051979_ and spare_046_zero at 113.537 27.747 um,
+   eco_floor_reset_buffer_1 and net19949 at 113.316 26.901 um
+
+8.5 Not Checked
+---------------
+
+- The bench and gate simulation were not run on the patched RTL or the ECO
+  netlist, and ``design``, ``rtl``, ``structure``, ``crossings``, ``drc``,
+  ``lvs``, ``clocks`` and ``electrical`` were not run on the ECO database.
+- The sign-off's ``routing`` check on the same database failed on two
+  corner-spacing misses on M2 between rerouted and held wires, which the
+  router did not count (``--only routing --out build/so_eco_routing``):
+
+  .. code-block:: text
+
+     FAIL  routing      5 of 6 items passed, 558 s
+           fail rules/Corner_Spacing/M2: 2 ...: _051979_ and spare_046_zero at 113.537 27.747 um,
+           eco_id_revision_point_1 and net29067 at 116.694 24.975 um
+
+  They are the held-net route's known weakness (``runs/eco_held.rst``
+  section 6), and this ECO is not signed off until that route is fixed and
+  the ECO is run again.
+- The repair after routing has not yet closed a miss of its own: in both
+  patches it either had nothing to repair or took its round back
+  (section 8.4). A change that needs a new register is still refused: the
+  spare SDFHx1 flops are not mapped, so their scan connection is not
+  exercised.
+- The ranking's gate and wire figures are estimates (65 ps for an XOR,
+  35 to 40 ps for a NAND2 or NOR2, 0.8 ps a micron), and the ranked cover
+  can change when a proof fails, as it did here. A changed cover is not
+  ranked again.

@@ -111,8 +111,15 @@ Closed:
   final database with the routed one before the stage (`runs/eco_held.rst`)
 * a metal-only ECO procedure on the spare cells of a release: a patch in
   `eco/`, `make eco-metal`, and a sign-off configuration of its own
-  (`eco/README.rst`, `signoff/hawkbit_pqe_eco.toml`), rehearsed once on the
-  released database (`runs/eco_metal.rst`; its timing is open, below)
+  (`eco/README.rst`, `signoff/hawkbit_pqe_eco.toml`). It rectifies a change
+  at the gate pin of the fan-in cone that the base's timing ranks best,
+  takes the spares that add the least wire, relieves a loaded driver with a
+  spare buffer for its sinks off the path, takes back a repair round that
+  worsens timing, and repairs again on its own extraction after routing.
+  The ID revision of release 1.2 (`eco/id_revision.patch`) passed
+  `frozen`, `equiv`, `corners`, `parasitics` and `slack` on release 1.1's
+  database (run eco_timing, `runs/eco_metal.rst` section 8; its routing is
+  open, below)
 * timing models fitted separately for setup and hold from the block's own
   timing, for two drivers, with `make handoff-compare` judging every port
   and sign against -10 to +1 ps, and `make handoff-fault` showing it fail on
@@ -126,15 +133,17 @@ Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
 Open beyond it:
 
-* The metal-only ECO rehearsal (an uncommitted patch that changes one
-  register's reset value) passed `frozen` (base layers, pins, outline) and
-  `equiv` under `signoff/hawkbit_pqe_eco.toml`, but its routed database
-  misses setup at SS by 5.7 ps, so that ECO is not signed off, and the
-  configuration's other checks were not run on it (`runs/eco_metal.rst`).
+* The ID revision ECO (run eco_timing) meets setup and hold in both modes
+  at SS, TT and FF in the sign-off (+5.7 ps func SS, +6.4 ps hold FF, the
+  release's own figures; +66.2 ps through the patch in OpenROAD), but the
+  sign-off's `routing` check finds 2 corner-spacing misses on M2 between
+  its rerouted and held wires, so it is not signed off. The bench, gate
+  simulation, DRC and LVS were not run on it (`runs/eco_metal.rst`
+  section 8).
 * The held-net route of an ECO can leave corner-spacing misses that only
   the sign-off's `routing` check finds (9 in a 68-net trial on the released
-  database, `runs/eco_held.rst` section 6). The release itself is not
-  affected, since its ECO stage routed nothing.
+  database, `runs/eco_held.rst` section 6; 2 in the ID revision's 7 nets).
+  The release itself is not affected, since its ECO stage routed nothing.
 
 The known weaknesses below are not fixed.
 
@@ -226,15 +235,14 @@ fixed yet.
   obstructions (the kit's technology LEF has no overlap layer), has no
   antenna data, and obstructs M9 and Pad over the whole L, strap ends
   included (`runs/handoff.rst`, `doc/integration.rst`).
-* The metal-only ECO rehearsal is not signed off on timing: one spare XNOR2
-  set a new reset value in `u_regs.floor_q16[7]`, `frozen` and `equiv`
-  passed, and setup at SS then missed by 5.7 ps after routing (+9.7 ps on
-  the estimates before routing). The nearest free spare of a kind can be 15
-  um away, so spares alone cannot close a path with less than about 20 ps
-  of slack, and the procedure has no repair after routing. It refuses a
-  change that needs a new register (the spare flops are not used yet), and
-  it does not run the bench or gate simulation on the patched RTL
-  (`runs/eco_metal.rst`).
+* The metal-only ECO procedure ranks its rectification points with
+  estimated gate and wire delays, and a cover that a failed proof replaces
+  is not ranked again. A FLOOR reset trial closed at +24.7 ps after routing
+  with a relief buffer (-5.7 ps without), but the repair after routing has
+  not yet closed a miss of its own. It refuses a change that
+  needs a new register (the spare SDFHx1 flops are not mapped yet), and it
+  does not run the bench or gate simulation on the patched RTL
+  (`runs/eco_metal.rst` section 8).
 
 ## Tools
 
