@@ -44,3 +44,5 @@ hold_tree_1_0,cts,2,,11826,259.74x129.87,51.4,,-0.7,-2.5,10.0,,,hold_tree.rst,"t
 hold_tree_1_1,cts,2,,11879,259.74x129.87,51.4,,-6.6,-31.4,10.0,,,hold_tree.rst,"tree-stage repair of release 1.1 replayed on a copy of its cts_tree.odb on 2 threads: RSZ-0032 reports 788 hold buffers, the session holds 998 (one backed-out insertion, hold32559); 1028 endpoints below 10 ps before repair; every stage figure repeated"
 eco_held_fix,eco,2,105313,11879,259.74x129.87,51.4,9.1,5.8,0.0,9.0,,0,eco_held.rst,"held-net ECO trial repeated on release 1.1's routed database (9 ps hold margin, full reroute off): held boxes typed STRIPE and 648 rule obstructions, 34 HB3xp67, 68 nets rerouted in 4 min 46 s with 0 router violations, held nets equal; frozen PASS, sign-off routing PASS with 0 rule violations; check-ndr-spacing PASS"
 eco_held_default,final,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,,eco_held.rst,"ECO and final stages rerun with the committed settings on release 1.1's routed database: nothing to repair, final DEF and netlist equal to release 1.1 by sha256; check-ndr-spacing PASS with 0 rerouted nets"
+eco_timing,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,2,eco_metal.rst,"ID revision (eco/id_revision.patch) on release 1.1's final database by 2 rectification points inside the read multiplexer (XNOR2; NOR2 and INV), all in spare cluster 046: +78.1 ps through the patch before routing and +66.2 ps after (flip form -118.5 ps); 7 nets rerouted in 94.6 s, 0 router violations, held nets equal; signoff frozen, equiv, corners, parasitics and slack PASS (setup +5.7 ps func SS, hold +6.4 ps FF, 0 cells added, removed, moved or resized); routing FAIL on 2 corner-spacing misses of the held-net route"
+eco_timing_floor,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,2,eco_metal.rst,"FLOOR reset value 256 to 384 (uncommitted patch) on release 1.1's final database: flip form with one spare XNOR2 and a relief buffer (spare BUFx4 takes 30 of the 32 sinks of net31307 off the path): +9.7 to +23.9 ps through the ECO's nets before routing and +24.7 ps after (flip alone -5.7 ps); 6 nets rerouted in 104.4 s, 0 router violations; signoff frozen, equiv, corners, parasitics and slack PASS (setup +5.7 ps func SS, hold +6.4 ps FF); routing FAIL on 2 corner-spacing misses of the held-net route"
