@@ -522,7 +522,7 @@ REVISION     := release_1_2
 REVISION_DIR := build/eco/$(REVISION)
 
 .PHONY: revision revision-copy revision-cells revision-xcheck revision-floorplan revision-ndr-spacing \
-        revision-scan-shift
+        revision-scan-shift revision-handoff
 
 revision:
 	$(MAKE) --no-print-directory eco-metal ECO_PATCH=eco/$(REVISION).patch
@@ -540,6 +540,11 @@ revision-xcheck:
 revision-floorplan:
 	$(MAKE) --no-print-directory check-floorplan ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \
 	    REPORTS=$(REVISION_DIR)/reports LOGS=$(REVISION_DIR)/logs
+
+# Hand-off views and the model comparison of the revision's database
+revision-handoff:
+	$(MAKE) --no-print-directory handoff handoff-compare FLOW_DIR=$(REVISION_DIR) CELL_DIR=$(CELL_DIR) \
+	    -o $(REVISION_DIR)/final/hawkbit_pqe.odb
 
 revision-ndr-spacing:
 	$(MAKE) --no-print-directory check-ndr-spacing ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \

@@ -18,3 +18,22 @@ hawkbit_pqe,setup_slack_ns,0.00856
 hawkbit_pqe,synth_cells,91673
 hawkbit_pqe,timed_endpoints,49968
 hawkbit_pqe,wire_length_um,515807
+hawkbit_pqe_eco-release_1_2,bench_lanes,2
+hawkbit_pqe_eco-release_1_2,bench_pixels_per_kcycle,1997
+hawkbit_pqe_eco-release_1_2,bench_score_latency,45
+hawkbit_pqe_eco-release_1_2,bench_stream_from_ns,155
+hawkbit_pqe_eco-release_1_2,bench_stream_to_ns,197493
+hawkbit_pqe_eco-release_1_2,cell_area_um2,12609.6
+hawkbit_pqe_eco-release_1_2,core_area_um2,32895.5
+hawkbit_pqe_eco-release_1_2,die_area_um2,33732.4
+hawkbit_pqe_eco-release_1_2,excepted_endpoints,3546
+hawkbit_pqe_eco-release_1_2,exceptions,16
+hawkbit_pqe_eco-release_1_2,hold_slack_ns,0.006421
+hawkbit_pqe_eco-release_1_2,max_delays_ns,0.943
+hawkbit_pqe_eco-release_1_2,period_ns,0.943
+hawkbit_pqe_eco-release_1_2,pixel_rate_per_lane,998.5
+hawkbit_pqe_eco-release_1_2,power_mw,146.075
+hawkbit_pqe_eco-release_1_2,setup_slack_ns,0.005723
+hawkbit_pqe_eco-release_1_2,synth_cells,91515
+hawkbit_pqe_eco-release_1_2,timed_endpoints,50074
+hawkbit_pqe_eco-release_1_2,wire_length_um,519241
