@@ -281,9 +281,10 @@ endef
 
 # Repair after routing, on the ECO's own extraction. Each round reroutes
 # the nets that it changed with every other wire held, and a round whose
-# worst slack (func mode, both corners, the whole block and the paths
-# through the ECO's nets) comes out lower is taken back whole.
+# worst slack (func mode, both corners) through the ECO's nets or of the
+# whole block comes out lower is taken back whole.
 ECO_POST_ROUNDS ?= 2
+ECO_POST_MARGIN ?= 0
 
 $(ECO_DIR)/final/hawkbit_pqe.odb: $(ECO_DIR)/route/spliced.def
 	rm -rf $(ECO_DIR)/final $(ECO_DIR)/post_*
@@ -293,7 +294,7 @@ $(ECO_DIR)/final/hawkbit_pqe.odb: $(ECO_DIR)/route/spliced.def
 	for round in $$(seq 1 $(ECO_POST_ROUNDS)); do \
 	    post=$(ECO_DIR)/post_$$round; \
 	    ECO_STEP=repair ECO_REPAIR_FROM=$(ECO_DIR)/final/hawkbit_pqe.odb ECO_REPAIR_TO=$$post ECO_ESTIMATED= \
-	        ECO_NETS=$(ECO_DIR)/final/eco_nets.txt ECO_SETUP_MARGIN=0 ECO_SPEF=$(ECO_DIR)/final/hawkbit_pqe.spef \
+	        ECO_NETS=$(ECO_DIR)/final/eco_nets.txt ECO_SETUP_MARGIN=$(ECO_POST_MARGIN) ECO_SPEF=$(ECO_DIR)/final/hawkbit_pqe.spef \
 	        $(ECO_SESSION) > $(ECO_LOGS)/post_$$round.log 2>&1 || { tail -20 $(ECO_LOGS)/post_$$round.log; exit 1; }; \
 	    grep '^eco_metal:' $(ECO_LOGS)/post_$$round.log; \
 	    test -f $$post/round_nets.txt || break; \
@@ -308,8 +309,8 @@ $(ECO_DIR)/final/hawkbit_pqe.odb: $(ECO_DIR)/route/spliced.def
 	        || { tail -20 $(ECO_LOGS)/final_$$round.log; exit 1; }; \
 	    $(eco_final_timing); \
 	    before=$$(cat $$post/before/timing_final_func.sum); after=$$(cat $(ECO_DIR)/reports/timing_final_func.sum); \
-	    echo "eco-metal: repair round $$round after routing, worst func slack $$before to $$after ps"; \
-	    if awk "BEGIN { exit !($$after < $$before - 0.5) }"; then \
+	    echo "eco-metal: repair round $$round after routing, worst func slack (ECO nets, block) $$before to $$after ps"; \
+	    if echo $$before $$after | awk '{ exit !($$3 < $$1 - 0.5 || $$4 < $$2 - 0.5) }'; then \
 	        echo "eco-metal: round $$round undone"; rm -rf $(ECO_DIR)/final; mv $$post/before/final $(ECO_DIR)/final; \
 	        cp $$post/before/timing_final_* $(ECO_DIR)/reports/; break; \
 	    fi; \

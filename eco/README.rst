@@ -63,6 +63,7 @@ CELL_DIR         build/flow/cells        the approved cell list of the release
 ECO_ROUTE        flow/eco_route.tcl      the held-net route (with eco_splice.tcl)
 ECO_THREADS      4                       threads of every OpenROAD session
 ECO_POST_ROUNDS  2                       repair rounds after routing
+ECO_POST_MARGIN  0                       setup margin (ps) of those rounds
 ===============  ======================  ==============================================
 
 2. Logic Difference
@@ -181,13 +182,13 @@ wire before routing. The final session writes the database, DEF, netlists and
 SPEF, and the GDS is streamed as in the release.
 
 The repair then runs again on the final database with its own extraction,
-at a setup margin of 0, for up to ``ECO_POST_ROUNDS`` rounds
+at a setup margin of ``ECO_POST_MARGIN``, for up to ``ECO_POST_ROUNDS`` rounds
 (``post_N/``). Only the nets that a round changes are estimated, and only
 they are routed again through the held-net route and copied into the
-database, which is extracted and timed anew. A round whose worst func
-slack (both corners, the whole block and the paths through the ECO's nets,
-``reports/timing_final_func.sum``) comes out more than 0.5 ps lower is
-taken back, and the database before it is restored. After routing, a miss
+database, which is extracted and timed anew. A round after which the worst
+func slack through the ECO's nets or that of the whole block (both
+corners, ``reports/timing_final_func.sum``) comes out more than 0.5 ps
+lower is taken back, and the database before it is restored. After routing, a miss
 that the repair cannot close leaves the best database in ``final/`` for the
 sign-off to judge.
 

@@ -822,8 +822,9 @@ if {$eco_step eq "timing"} {
     }
     puts $report ""
     close $report
+    # Worst slack through the ECO's nets, then of the whole block
     set summary [open [file rootname $report_path].sum w]
-    puts $summary [format %.1f [expr {min($worst_patch, $worst_all)}]]
+    puts $summary [format "%.1f %.1f" $worst_patch $worst_all]
     close $summary
     if {[llength $nets] > 0} {
         foreach delay {max min} {

@@ -409,7 +409,47 @@ the other between the relief buffer's new net and a held wire:
    fail rules/Corner_Spacing/M2: 2 ...: _051979_ and spare_046_zero at 113.537 27.747 um,
    eco_floor_reset_buffer_1 and net19949 at 113.316 26.901 um
 
-8.5 Not Checked
+8.5 Repair After Routing
+------------------------
+
+Neither patch left a miss after routing, so the repair after routing was
+tried on a copy of the FLOOR database of section 8.4 (``floor_margin``)
+with a setup margin of 40 ps (``ECO_POST_MARGIN=40``), which its worst
+path through the ECO's nets (+24.7 ps) does not meet. Only the final step
+and the rounds after it ran again. Round 1 moved 6 sinks of ``_050075_``
+(a stage of 98.6 ps on that path) behind a spare BUFx4 of cluster 044,
+rerouted 3 nets in 92.1 s with 0 router violations and every held net
+equal, and was extracted and timed anew. Round 2 found nothing below the
+margin.
+
+.. code-block:: text
+
+   eco_metal: round 1, setup slack 24.7 ps, relief of _050075_ (stage 98.6 ps, 6 sinks moved)
+   eco_metal: round 1, setup 24.7 to 40.0 ps, hold 0.0 to 0.0 ps
+   eco_splice: 104767 held nets compared, 3 rerouted, 0 differ, 0 missing, 0 added
+   eco-metal: repair round 1 after routing, worst func slack 5.7 to 5.7 ps
+
+The table below gives the extracted figures of OpenROAD before and after
+the round (func mode).
+
+=====================  ===============  ===============
+Figure (ps)            Before round 1   After round 1
+=====================  ===============  ===============
+ECO setup, SS          +24.7            +49.1
+ECO hold, FF           +23.6            +23.6
+block setup, SS        +5.7             +5.7
+block hold, FF         +6.4             +6.4
+=====================  ===============  ===============
+
+That round was judged by one figure, the lower of the block's and the
+ECO's worst slack, which the block's +5.7 ps held, so a round that worsened
+only the ECO's paths would have been kept. The judgement now compares the
+two figures apart. That form was checked by a dry
+run of the recipe, on sample figures and by one timing session on the
+``floor_margin`` database (``23.6 5.7``), not by a whole round. The sign-off
+was not run on ``floor_margin``.
+
+8.6 Not Checked
 ---------------
 
 - The bench and gate simulation were not run on the patched RTL or the ECO
@@ -421,16 +461,16 @@ the other between the relief buffer's new net and a held wire:
 
   .. code-block:: text
 
-     FAIL  routing      5 of 6 items passed, 558 s
+     FAIL  routing      5 of 6 items passed, 536 s
            fail rules/Corner_Spacing/M2: 2 ...: _051979_ and spare_046_zero at 113.537 27.747 um,
            eco_id_revision_point_1 and net29067 at 116.694 24.975 um
 
   They are the held-net route's known weakness (``runs/eco_held.rst``
   section 6), and this ECO is not signed off until that route is fixed and
   the ECO is run again.
-- The repair after routing has not yet closed a miss of its own: in both
-  patches it either had nothing to repair or took its round back
-  (section 8.4). A change that needs a new register is still refused: the
+- The repair after routing has not yet closed a real miss: in both patches
+  it either had nothing to repair or took its round back (section 8.4),
+  and it was seen to act only against a raised margin (section 8.5). A change that needs a new register is still refused: the
   spare SDFHx1 flops are not mapped, so their scan connection is not
   exercised.
 - The ranking's gate and wire figures are estimates (65 ps for an XOR,
