@@ -110,9 +110,8 @@ The candidates go to an OpenROAD session on the base database
 the smaller of the pin's slack less the gate, and the pin's required time
 less the latest cover net's arrival and the gate (and 35 ps more for an AND
 where the cover holds more than one net). The gate is counted as 65 ps for
-an XOR and 35 to 40 ps for a NAND2 or NOR2, and its
-wire as 0.8 ps for every micron to the nearest free spare of its kind and
-back. The patch takes the candidates in that order, one for each changed
+an XOR and 35 to 40 ps for a NAND2 or NOR2, and its wire as 0.8 ps for
+every micron to the nearest free spare of its kind and back. The patch takes the candidates in that order, one for each changed
 point, as long as their fan-out cones do not meet. Every deep point is
 proved by ABC on its own copy of the fan-out cone, with all the compare
 points that it reaches, beside the other forms. A deep point whose proof
@@ -152,10 +151,10 @@ as well as the patch's. The buffer takes over those sinks only, the patch's
 pins among them where they qualify, and the critical sink stays on the
 driver, which then sees less load on the critical branch. A path with no
 such stage has its longest changed net split by a buffer in front of the
-sink. A hold
-miss takes a spare delay cell in front of the sink. Every buffer and delay
-cell is the free spare that adds the least wire, counted as for the patch
-gates on the old net without the moved sinks and on the new net.
+sink. A hold miss takes a spare delay cell in front of the sink. Every
+buffer and delay cell is the free spare that adds the least wire, counted
+as for the patch gates on the old net without the moved sinks and on the
+new net.
 
 Every connection that a round makes is kept in a journal. A round after
 which the worst setup or hold slack through the ECO's nets is more than
@@ -182,15 +181,15 @@ wire before routing. The final session writes the database, DEF, netlists and
 SPEF, and the GDS is streamed as in the release.
 
 The repair then runs again on the final database with its own extraction,
-at a setup margin of ``ECO_POST_MARGIN``, for up to ``ECO_POST_ROUNDS`` rounds
-(``post_N/``). Only the nets that a round changes are estimated, and only
+at a setup margin of ``ECO_POST_MARGIN``, for up to ``ECO_POST_ROUNDS``
+rounds (``post_N/``). Only the nets that a round changes are estimated, and only
 they are routed again through the held-net route and copied into the
 database, which is extracted and timed anew. A round after which the worst
 func slack through the ECO's nets or that of the whole block (both
 corners, ``reports/timing_final_func.sum``) comes out more than 0.5 ps
-lower is taken back, and the database before it is restored. After routing, a miss
-that the repair cannot close leaves the best database in ``final/`` for the
-sign-off to judge.
+lower is taken back, and the database before it is restored. After
+routing, a miss that the repair cannot close leaves the best database in
+``final/`` for the sign-off to judge.
 
 5. Sign-Off
 ===========

@@ -223,21 +223,21 @@ to ``build/base_final`` with its cell list), on 4 threads. The procedure had
 gained the deep patch form, the ranking by the base's timing, the spare
 choice by net half-perimeter, the relief buffer, the journal that takes a
 worsening round back, and the repair rounds after routing (``eco/README.rst``
-sections 2 to 4). The make target exited 0 on commit 49dbf75 and again,
-with the same spares, nets and figures, on commit 6b8464e, which widened
-the relief buffer to any net of a failing path. The sign-off judged the
-database of the second run:
+sections 2 to 4). The make target exited 0 on commit 49dbf75, and again
+with the same spares, nets and figures on commit 6b8464e (relief on any net
+of a failing path) and on commit 7223d3d (the judgement of rounds after
+routing). The sign-off judged the database of the last run:
 
 .. code-block:: text
 
    signoff run signoff/hawkbit_pqe_eco.toml -D eco=id_revision -D base=build/base_final \
        --only frozen,equiv,corners,parasitics,slack --out build/so_eco -j 4
 
-   PASS  frozen       3 of 3 items passed, 132 s
-   PASS  equiv        6 of 6 items passed, 167 s
-   PASS  parasitics   3 of 3 items passed, 289 s
-   PASS  slack        36 of 36 items passed, 291 s
-   PASS  corners      11 of 11 items passed, 291 s
+   PASS  frozen       3 of 3 items passed, 130 s
+   PASS  equiv        6 of 6 items passed, 168 s
+   PASS  parasitics   3 of 3 items passed, 293 s
+   PASS  slack        36 of 36 items passed, 295 s
+   PASS  corners      11 of 11 items passed, 295 s
    figures: period_ns=0.943 setup_slack_ns=0.005723 hold_slack_ns=0.006421
    SIGNOFF PARTIAL hawkbit_pqe_eco-id_revision (not signed off): 5 passed; not run: ...
 
@@ -455,7 +455,8 @@ was not run on ``floor_margin``.
 - The bench and gate simulation were not run on the patched RTL or the ECO
   netlist, and ``design``, ``rtl``, ``structure``, ``crossings``, ``drc``,
   ``lvs``, ``clocks`` and ``electrical`` were not run on the ECO database.
-- The sign-off's ``routing`` check on the same database failed on two
+- The sign-off's ``routing`` check on the database of the run on commit
+  6b8464e (not repeated on the last one) failed on two
   corner-spacing misses on M2 between rerouted and held wires, which the
   router did not count (``--only routing --out build/so_eco_routing``):
 
