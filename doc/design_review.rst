@@ -225,7 +225,77 @@ findings, with the same columns as above.
        and FF with both drivers on the release 1.1 views; ``make
        handoff-fault`` passes
 
-3. Rejected Finding
+3. Release 1.2 Plan
+===================
+
+Release 1.2 is a metal revision of release 1.1: new bench cases, the
+revision number in the ID register, a held-net route that the sign-off
+finds clean, a metal ECO that closes timing with spares alone, and the
+revision signed off under its own configuration. Its review found the
+faults below, with the same columns as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - A new bench case that fails on release 1.1 and stands in the
+       committed bench also fails the base's bench, gate simulation,
+       coverage and mutants, so ``make signoff`` stops at the base.
+     - high
+     - The cases live in ``eco/release_1_2.patch``; the base's bench
+       stays release 1.1's, and a fault that metal cannot fix is listed
+       under the revision's configuration for every check that it takes
+       down.
+     - ``runs/bench_1_2.rst``; CI steps ``signoff_function`` (base) and
+       ``signoff_revision`` (patched copy)
+     - pass: no new case fails on release 1.1's RTL, so no check of
+       either configuration is listed; the patched copy passes design,
+       bench, coverage and mutants (RESULT_M1)
+   * - M2
+     - ``record`` has no row for ``hawkbit_pqe_eco-release_1_2``, so the
+       first clean run fails.
+     - medium
+     - A fixed patch name, and one full run of the revision's
+       configuration with ``--record`` on a working copy before the clean
+       run.
+     - RESULT_M2_COVER
+     - RESULT_M2
+   * - M3
+     - A rebuild of 103 min, trials, a record run and a clean run of about
+       3 h 15 min do not fit between two landings, and a full-reroute
+       fallback beside a detailed route needs about 63 GB of 48.
+     - medium
+     - Rebuild at once, trials with the fallback off and never beside a
+       route, a latest start for the clean run, the hold-buffer trace last.
+     - ``eco_route_fallback none`` (``runs/eco_held.rst`` section 8),
+       runs table
+     - RESULT_M3
+   * - M4
+     - CI cannot build the revision's ``design.json`` without a routed
+       database, and already takes 23 minutes.
+     - medium
+     - ``make revision-copy`` writes the patched copy and its
+       ``design.json`` alone; CI runs the revision's bench, coverage and
+       mutants beside the flow and the base's lock, design and bench.
+     - ``.ci/run`` (``scripts/ci.sh``)
+     - RESULT_M4
+   * - M5
+     - The bench already has twelve runs, the sign-off's limit.
+     - medium
+     - New cases are folded into the runs of their theme (``stalls``,
+       ``malformed``, ``geometry``), each printing its own result line.
+     - ``signoff`` bench on the patched copy (``runs/bench_1_2.rst``)
+     - pass: twelve runs, the seven new cases in three of them;
+       simulated time 1,049 to 1,290 us, wall time 7.1 to 8.6 s
+
+4. Rejected Finding
 ===================
 
 One finding was not taken. It charged an estimated 320 ps of clock insertion

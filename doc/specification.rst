@@ -632,6 +632,17 @@ check and every own check passing, and ``signoff run --release`` passed on
 its build (``runs/release_1_1.rst``: setup +5.7 ps at SS, hold +6.4 ps at
 FF, 105,279 placed cells of which 1,007 are spares).
 
+Release 1.2 is a metal revision of release 1.1, made by the metal-only ECO
+procedure from ``eco/release_1_2.patch`` (``eco/README.rst`` section 6).
+Every cell of release 1.1 stays in its place, and only wires and the
+connections of spare cells change. The revision sets the ID register to
+0x50514502, where releases 1.0 and 1.1 read 0x50514501 (interface section
+2.2), with three spare gates of cluster 046 and eight changed nets, and its
+bench adds seven cases. ``make signoff`` on a working copy (run rev_record)
+ended SIGNOFF PASS for the release's and the revision's configurations with
+every own check passing. The release run of revision 1.2 from a clean
+checkout has not been made.
+
 ===========================================  ===============
 Figure                                       Value
 ===========================================  ===============

@@ -206,7 +206,39 @@ removed, moved or resized.
 
    signoff run signoff/hawkbit_pqe_eco.toml -D eco=NAME --out build/eco/NAME/signoff
 
-6. Limits
+6. Revision 1.2
+===============
+
+``eco/release_1_2.patch`` is the metal revision of release 1.1. It sets the
+ID register to 0x50514502, adds seven bench cases, the generator of their
+three new geometries and one assertion in the score FIFO. The patch holds
+the generator and not its output, so the copy's cases are written again by
+the copy's own model (``model/gen_vectors.py``) after the patch is applied,
+and the copy's bench reads them through the ``PQE_CASE_ROOT`` define that
+the copy's ``design.json`` sets. The make rules below serve the revision.
+
+===============================  ==================================================
+Command                          What it does
+===============================  ==================================================
+``make revision``                ``make eco-metal`` of the revision's patch
+``make revision-copy``           the patched copy and its ``design.json`` only, for
+                                 the function checks without a database (CI)
+``make revision-handoff``        hand-off views and model comparison of the
+                                 revision's database, in ``build/eco/release_1_2``
+``make revision-cells``          cell list of the revision's routed netlist
+``make revision-xcheck``         four-state reset check of the patched RTL
+``make revision-floorplan``      floorplan check of the revision's database
+``make revision-ndr-spacing``    new wires against held clock-rule spacing
+``make revision-scan-shift``     shift through every chain of the revision's
+                                 netlist
+===============================  ==================================================
+
+``make signoff`` builds the revision beside the release's sign-off, then
+runs ``signoff/hawkbit_pqe_eco.toml -D eco=release_1_2`` with every check
+beside these own checks, and fails unless both configurations end SIGNOFF
+PASS and every own check passes.
+
+7. Limits
 =========
 
 - A change that needs a new register, a new clock or another clock gate is

@@ -26,9 +26,22 @@ run signoff/hawkbit_pqe.toml --release` then passed on the same build
 folder. Release 1.1 keeps the RTL of release 1.0 (commit 13c2920,
 `runs/release_1_0.rst`) and adds spare cells, an ECO stage that keeps the
 routed wires, a metal-only ECO procedure and timing models that are never
-optimistic. Later commits change documents and records, and the
-metal-only ECO procedure (`flow/eco_metal.tcl`, `scripts/eco_metal/` and
-its make rule), which `make signoff` does not run.
+optimistic.
+
+**Release 1.2, the metal revision of release 1.1, is prepared but not
+released.** Its patch (`eco/release_1_2.patch`, `eco/README.rst` section 6)
+sets the ID register to 0x50514502 and adds seven bench cases; `make
+revision` maps it onto three spare gates and eight nets of release 1.1's
+database. Run rev_record, `make signoff` on the working copy at commit
+e9824eb (`runs/rev_record.rst`), ended SIGNOFF PASS for both
+`hawkbit_pqe` (30 passed) and `hawkbit_pqe_eco-release_1_2` (29 passed,
+`record` not applicable because the run wrote its rows), with every own
+check of both passing. The release run from a clean checkout, `signoff run
+--release` on the revision's configuration from it, the tag v1.2 and the
+hand-off views of that run have not been made. The commits after e13cfb1
+change the ECO stage's route scripts (its final DEF and netlist stay equal
+to release 1.1's by sha256), the metal-only ECO procedure, the Makefile's
+settings stamps, `make signoff`, CI, documents and records.
 
 ## Targets and results
 
@@ -116,10 +129,25 @@ Closed:
   takes the spares that add the least wire, relieves a loaded driver with a
   spare buffer for its sinks off the path, takes back a repair round that
   worsens timing, and repairs again on its own extraction after routing.
-  The ID revision of release 1.2 (`eco/id_revision.patch`) passed
-  `frozen`, `equiv`, `corners`, `parasitics` and `slack` on release 1.1's
-  database (run eco_timing, `runs/eco_metal.rst` section 8; its routing is
-  open, below)
+  The ID revision (`eco/id_revision.patch`) passed `frozen`, `equiv`,
+  `corners`, `parasitics` and `slack` on release 1.1's database (run
+  eco_timing, `runs/eco_metal.rst` section 8), and the revision 1.2 patch,
+  which holds the same change, passed every check (run rev_record)
+* the held-net route, with held wires drawn exactly as routed and rule
+  obstructions around held clock wires: a 34-cell trial on release 1.1's
+  routed database passed `frozen` and `routing` with 0 misses, where it
+  had left 9 corner-spacing misses, and `make check-ndr-spacing` measures
+  new wires against the clock rule's spacing (`runs/eco_held.rst`
+  section 8)
+* bench cases for score back-pressure at the densest region records,
+  framing faults in unread rec lines of stripes that later stripes follow,
+  and two geometries with 10 and 14 unread rec lines in 8 and 6 stripes, in
+  the revision's bench; none fails on release 1.1's RTL
+  (`runs/bench_1_2.rst`)
+* the tree stage's hold-buffer count: release 1.1's tree holds 998 hold
+  buffers against 1,023 in release 1.0; the logs' 788 and 237 are the
+  resizer's count, which it clears at every backed-out insertion
+  (`runs/hold_tree.rst`)
 * timing models fitted separately for setup and hold from the block's own
   timing, for two drivers, with `make handoff-compare` judging every port
   and sign against -10 to +1 ps, and `make handoff-fault` showing it fail on
@@ -133,22 +161,10 @@ Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
 Open beyond it:
 
-* The ID revision ECO (run eco_timing) meets setup and hold in both modes
-  at SS, TT and FF in the sign-off (+5.7 ps func SS, +6.4 ps hold FF, the
-  release's own figures; +66.2 ps through the patch in OpenROAD), but the
-  sign-off's `routing` check finds 2 corner-spacing misses on M2 between
-  its rerouted and held wires, so it is not signed off. The misses came from the held-net route before its fix below, and the ECO has not been run again on the fixed route. The bench, gate
-  simulation, DRC and LVS were not run on it (`runs/eco_metal.rst`
-  section 8).
-* The held-net route of an ECO left corner-spacing misses that only the
-  sign-off's `routing` check found (9 in a 68-net trial on the released
-  database, `runs/eco_held.rst` section 6), because the router read every
-  held wire end half a width longer than drawn. With the held shapes drawn
-  exactly and rule obstructions around held clock wires, the same trial
-  passed `frozen` and `routing` with 0 misses and `make check-ndr-spacing`
-  (`runs/eco_held.rst` section 8). The release itself is not affected,
-  since its ECO stage routed nothing, and its final DEF and netlist are
-  unchanged by the fix.
+* Release 1.2 is not released: its clean run, `--release` and the tag are
+  not made (above). The spare SDFHx1 flops are still not mapped by the
+  metal-only procedure, so a change that needs a new register is refused;
+  revision 1.2 needs none.
 
 The known weaknesses below are not fixed.
 
@@ -162,12 +178,13 @@ These were found by tests, by the run records or by reasoning, and are not
 fixed yet.
 
 * The pyramid, Haar and block-sum units accept LANES = 2 only.
-* Only one testbench case (`tall`, two unread rec lines in each of five
-  stripes) has the geometry that aborted frames before the stripe record fix.
-  Larger surpluses and stripe counts rest on sweeps outside the bench
-  (`runs/function.rst`).
-* No bench run puts a framing fault in the unread rec lines of a stripe that
-  later stripes follow, only in those of the last stripe.
+* In the release's bench, only one case (`tall`, two unread rec lines in
+  each of five stripes) has the geometry that aborted frames before the
+  stripe record fix, and no run puts a framing fault in the unread rec
+  lines of a stripe that later stripes follow. The revision's bench adds
+  both (`surplus8`, `surplus6` and three fault cases, `runs/bench_1_2.rst`),
+  and they pass on release 1.1's RTL; the release's own bench stays as it
+  was.
 * A reconstructed frame taller than the upscaler needs lowers the throughput
   (848 pixels per 1000 cycles per lane in a unit test), because its last rows
   are taken and discarded at the end of every stripe.
@@ -182,7 +199,7 @@ fixed yet.
   `make formal` under one assumption about the frame record
   (`runs/function.rst`).
 * The block bench passes with score FIFO indices that wrap to 1 instead of
-  0, since no run queues more than 10 of the 15 stored records. The unit
+  0, since no run of the release's bench queues more than 10 of the 15 stored records (the revision's drip cases hold 12). The unit
   test (`make unit`) fills the FIFO to all 16 entries and fails on that
   fault, but at the block's ports it has no effect at LANES = 2
   (`runs/function.rst`).
@@ -191,9 +208,11 @@ fixed yet.
   consecutive cycles can reach 12 outstanding records before it falls, and
   the six-record reserve then leaves room for 4 more, not the 5 that the
   reserve's comment counts at LANES = 4. A scratch unit bench that sent 5
-  after the flag fell put 17 records into the 16 entries. Whether the block
-  can send that pattern has not been checked. At LANES = 2 no bench run
-  queues more than 10 records, and LANES = 4 does not elaborate.
+  after the flag fell put 17 records into the 16 entries. At LANES = 2 the
+  revision's drip cases hold the FIFO at its space limit whenever a region
+  closes: at most 2 markers arrived after the flag fell and at most 12
+  entries were held, and scratch copies showed that a reserve of 3 suffices
+  there (`runs/bench_1_2.rst`). LANES = 4 does not elaborate.
 * When a reset synchroniser starts at 0, the first one or two clock edges
   can still reach the SRAMs before the reset acts. Every random-start run
   passes. The wrapper's reset assertion watches the gated enables, so it
@@ -246,9 +265,9 @@ fixed yet.
   is not ranked again. A FLOOR reset trial closed at +24.7 ps after routing
   with a relief buffer (-5.7 ps without), but the repair after routing has
   not yet closed a miss of its own. It refuses a change that
-  needs a new register (the spare SDFHx1 flops are not mapped yet), and it
-  does not run the bench or gate simulation on the patched RTL
-  (`runs/eco_metal.rst` section 8).
+  needs a new register (the spare SDFHx1 flops are not mapped yet). The
+  bench and gate simulation of a patch run in its sign-off configuration,
+  not in `make eco-metal` (`runs/eco_metal.rst` section 8).
 
 ## Tools
 
@@ -263,8 +282,9 @@ project. The ASAP7 platform is read in place from
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
-| `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks: cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, score FIFO unit test, floorplan check |
+| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench` of the release, the revision's patched copy and its `signoff run --only lock,design,bench,mutants,coverage` beside the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
+| `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks (cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, score FIFO unit test, floorplan check, clock-rule spacing) and the revision's build; then the revision's `signoff run` beside its own checks; fails unless both configurations pass |
+| `make revision` | the metal revision 1.2 (`make eco-metal` of `eco/release_1_2.patch`) in `build/eco/release_1_2`; `make revision-copy`, `revision-handoff` and the revision's own checks are listed in `eco/README.rst` section 6 |
 | `make gds` | synthesis, scan, floorplan, power grid, placement with the spare cells, clock tree, routing, ECO, fill and GDS |
 | `make handoff` | GDS, netlist, SPEF, SDC per mode and corner, abstract LEF and Liberty models at SS and FF, in `build/flow/handoff` |
 | `make handoff-compare` | the Liberty models against the block's own timing at every port, arc and sign, at SS and FF with a BUFx2 and a BUFx12f driver; fails outside -10 to +1 ps |
