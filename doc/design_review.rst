@@ -257,7 +257,7 @@ faults below, with the same columns as above.
        ``signoff_revision`` (patched copy)
      - pass: no new case fails on release 1.1's RTL, so no check of
        either configuration is listed; the patched copy passes design,
-       bench, coverage and mutants (RESULT_M1)
+       bench, coverage and mutants (run rev_record)
    * - M2
      - ``record`` has no row for ``hawkbit_pqe_eco-release_1_2``, so the
        first clean run fails.
@@ -265,8 +265,9 @@ faults below, with the same columns as above.
      - A fixed patch name, and one full run of the revision's
        configuration with ``--record`` on a working copy before the clean
        run.
-     - RESULT_M2_COVER
-     - RESULT_M2
+     - ``record`` of ``signoff/hawkbit_pqe_eco.toml`` in the clean run
+     - partial: run rev_record wrote the 19 rows and they are committed;
+       the clean run that compares them has not been made
    * - M3
      - A rebuild of 103 min, trials, a record run and a clean run of about
        3 h 15 min do not fit between two landings, and a full-reroute
@@ -276,7 +277,10 @@ faults below, with the same columns as above.
        route, a latest start for the clean run, the hold-buffer trace last.
      - ``eco_route_fallback none`` (``runs/eco_held.rst`` section 8),
        runs table
-     - RESULT_M3
+     - partial: the build folder held release 1.1's database with every
+       stamp equal, so nothing was rebuilt; the trials ran with the
+       fallback off and beside no detailed route; the clean run of release
+       1.2 has not been made
    * - M4
      - CI cannot build the revision's ``design.json`` without a routed
        database, and already takes 23 minutes.
