@@ -112,14 +112,51 @@ power                          146.1 mW
 The figures equal release 1.1's, because the revision changes only the two
 read-data paths, which are not the block's worst.
 
-4. Not Checked
+4. Release Check, Hand-Off and Repeat
+=====================================
+
+Three runs followed on the same working copy, beside each other. Their
+results are given below.
+
+``signoff run signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release -j
+6`` on the revision's database, with the committed record rows, took 25
+min and ended as follows; its ``report.json`` has ``release: true`` and an
+empty ``not_run``.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hawkbit_pqe_eco-release_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make -j2 FLOW_THREADS=2 revision-handoff`` wrote the hand-off views of the
+revision's database in 13 min 29 s. The abstract check passed, and the
+abstract is byte-equal to release 1.1's. The Liberty views and SDCs differ
+from release 1.1's by at most 0.01 ps, from the revision's own extraction.
+The four model comparisons passed, as listed below.
+
+=======  ========  ======  ===================================
+Corner   Driver    Arcs    Model against the block
+=======  ========  ======  ===================================
+SS       SDC's     896     -4.88 to 0.00 ps
+SS       BUFx12f   896     -8.21 to 0.00 ps
+FF       SDC's     896     -0.65 to 0.00 ps
+FF       BUFx12f   896     -1.32 to 0.00 ps
+=======  ========  ======  ===================================
+
+``make eco-metal ECO_PATCH=eco/release_1_2.patch ECO_NAME=release_1_2_repeat``
+at the commit that adds the post-route margin setting (7223d3d) repeated
+the revision in 24 min 20 s. With its folder name replaced by the
+revision's, the final DEF and netlist are byte-equal to those of run
+rev_record (sha256 2fcbed28... and b114cd28...).
+
+5. Not Checked
 ==============
 
-- The run is not from a clean checkout. The clean run of both
-  configurations and ``signoff run --release`` on the revision's
-  configuration from it have not been made, so release 1.2 is not released.
+- The runs are not from a clean checkout. The clean run of both
+  configurations, and ``signoff run --release`` and the hand-off views
+  from its build, have not been made, so release 1.2 is not released.
 - The spacing of new wires to held clock wires is measured by the
   project's own script (``make revision-ndr-spacing``), since the sign-off
   holds rule nets only to the LEF spacing.
-- The ``revision-handoff`` rule was added to the Makefile while the run was
-  going; the run does not use it.
+- The ``revision-handoff`` rule was added to the Makefile while
+  ``make signoff`` was going; that run does not use it.

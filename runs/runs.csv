@@ -48,3 +48,4 @@ eco_timing,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,2,eco_metal.rst,"I
 eco_timing_floor,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,2,eco_metal.rst,"FLOOR reset value 256 to 384 (uncommitted patch) on release 1.1's final database: flip form with one spare XNOR2 and a relief buffer (spare BUFx4 takes 30 of the 32 sinks of net31307 off the path): +9.7 to +23.9 ps through the ECO's nets before routing and +24.7 ps after (flip alone -5.7 ps); 6 nets rerouted in 104.4 s, 0 router violations; signoff frozen, equiv, corners, parasitics and slack PASS (setup +5.7 ps func SS, hold +6.4 ps FF); routing FAIL on 2 corner-spacing misses of the held-net route"
 eco_post_margin,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"repair after routing on a copy of the FLOOR ECO database at a raised setup margin of 40 ps: round 1 moved 6 sinks of _050075_ behind a spare BUFx4, 3 nets rerouted in 92.1 s with 0 router violations and held nets equal; ECO paths +24.7 to +49.1 ps at SS after extraction, block unchanged; round 2 had nothing to repair; sign-off not run"
 rev_record,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"make signoff on the working copy at e9824eb with REVISION_ARGS=--record, 45 min 39 s: hawkbit_pqe SIGNOFF PASS 30 passed; revision release_1_2 (3 spares of cluster 046, 7 nets held-routed, 0 cells added/removed/moved/resized) SIGNOFF PASS 29 passed, record N/A as written; every own check of both PASS"
+rev_release_check,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"signoff run signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release on the working copy after rev_record: SIGNOFF PASS 30 passed with record, release true; revision-handoff: abstract equal to release 1.1, four model comparisons PASS (-8.21 to 0.00 ps); eco-metal repeated at 7223d3d byte-equal"
