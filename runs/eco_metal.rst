@@ -468,7 +468,11 @@ was not run on ``floor_margin``.
 
   They are the held-net route's known weakness (``runs/eco_held.rst``
   section 6), and this ECO is not signed off until that route is fixed and
-  the ECO is run again.
+  the ECO is run again. The same change, as part of
+  ``eco/release_1_2.patch``, was later routed with the fixed held-net route
+  (``runs/eco_held.rst`` section 8), and every check of the revision's
+  configuration passed on it, ``routing`` with 0 violations
+  (``runs/rev_record.rst``). The FLOOR trial was not run again.
 - The repair after routing has not yet closed a real miss: in both patches
   it either had nothing to repair or took its round back (section 8.4),
   and it was seen to act only against a raised margin (section 8.5). A change that needs a new register is still refused: the
