@@ -199,10 +199,10 @@ fixed yet.
   `make formal` under one assumption about the frame record
   (`runs/function.rst`).
 * The block bench passes with score FIFO indices that wrap to 1 instead of
-  0, since no run of the release's bench queues more than 10 of the 15 stored records (the revision's drip cases hold 12). The unit
-  test (`make unit`) fills the FIFO to all 16 entries and fails on that
-  fault, but at the block's ports it has no effect at LANES = 2
-  (`runs/function.rst`).
+  0, since no run of the release's bench queues more than 10 of the 15
+  stored records (the revision's drip cases hold 12). The unit test (`make
+  unit`) fills the FIFO to all 16 entries and fails on that fault, but at
+  the block's ports it has no effect at LANES = 2 (`runs/function.rst`).
 * The score FIFO's space flag (`out_space_ok`) is registered from counts
   that miss the markers of the two cycles before it, so markers on
   consecutive cycles can reach 12 outstanding records before it falls, and
@@ -302,12 +302,16 @@ project. The ASAP7 platform is read in place from
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
 `build/` holds every result and is rebuilt from the committed files. From a
-clean clone of commit e13cfb1, `bash .ci/run` with an empty HOME took 23
-minutes beside the routing and sign-off of run release_1_1 and ended with
-`ci: 9 passed, 0 failed`; from a clean clone of commit ea06351, which adds
-the release documents, it took 23 minutes with the same verdict. `make signoff` from a clean clone of that commit
+clean clone of commit 5df49fc, on an otherwise idle machine, `bash .ci/run`
+with an empty HOME took 18 minutes (1,088 s) and ended with `ci: 11 passed,
+0 failed`; the revision's function checks (1,004 s) ran beside the flow
+step (903 s). The commits after 5df49fc change only documents and records.
+`make signoff` from a clean clone of commit e13cfb1
 took 129 minutes on 8 threads (run release_1_1), and `signoff run
---release` 20 minutes more. Detailed routing needs about 30 GB of
+--release` 20 minutes more. `make signoff` now also builds the revision and
+runs its sign-off: on the working copy, with no flow stage to rebuild, that
+took 46 minutes for both configurations (run rev_record), and a clean run
+of both has not been timed. Detailed routing needs about 30 GB of
 memory, so nothing else large should run beside it. An ECO stage that has
 something to repair reroutes only the changed nets (minutes and a few GB),
 unless that fails and it falls back to the full reroute (about 30 minutes
