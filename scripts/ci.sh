@@ -13,13 +13,10 @@ passed=0
 failed=0
 failures=()
 
-# Run one named step, keep its log, count it
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "ci: $name"
-  if "$@" > "$out/$name.log" 2>&1; then
+# Count one ended step by its exit status
+count() {
+  local name=$1 start=$2 status=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
@@ -28,6 +25,16 @@ step() {
     echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
     tail -25 "$out/$name.log"
   fi
+}
+
+# Run one named step, keep its log, count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name"
+  "$@" > "$out/$name.log" 2>&1
+  count "$name" "$start" $?
 }
 
 # A signoff run counts as passed only on its own verdict line
@@ -43,15 +50,8 @@ signoff_step() {
 finish() {
   local name=$1 pid=$2 start=$3
   echo "ci: $name"
-  if wait "$pid"; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
-    tail -25 "$out/$name.log"
-  fi
+  wait "$pid"
+  count "$name" "$start" $?
 }
 
 # ----------------------------------------------------------------------------
