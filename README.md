@@ -36,9 +36,12 @@ database. Run rev_record, `make signoff` on the working copy at commit
 e9824eb (`runs/rev_record.rst`), ended SIGNOFF PASS for both
 `hawkbit_pqe` (30 passed) and `hawkbit_pqe_eco-release_1_2` (29 passed,
 `record` not applicable because the run wrote its rows), with every own
-check of both passing. The release run from a clean checkout, `signoff run
---release` on the revision's configuration from it, the tag v1.2 and the
-hand-off views of that run have not been made. The commits after e13cfb1
+check of both passing. On the same working copy, `signoff run --release`
+of the revision's configuration passed (30 passed, `record` compared), and
+the revision's hand-off views passed all four model comparisons
+(`runs/rev_record.rst` section 4). The release run from a clean checkout,
+`--release` and the hand-off views from its build, and the tag v1.2 have
+not been made. The commits after e13cfb1
 change the ECO stage's route scripts (its final DEF and netlist stay equal
 to release 1.1's by sha256), the metal-only ECO procedure, the Makefile's
 settings stamps, `make signoff`, CI, documents and records.
@@ -47,7 +50,9 @@ settings stamps, `make signoff`, CI, documents and records.
 
 The figures come from run release_1_1 (commit e13cfb1) unless the last
 column names another source. Timing is the sign-off's, on extracted
-parasitics with propagated clocks and 5% OCV.
+parasitics with propagated clocks and 5% OCV. The revision 1.2 database of
+run rev_record gives the same figures, since its two changed paths are not
+the block's worst (`runs/rev_record.rst` section 3).
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
