@@ -289,9 +289,9 @@ faults below, with the same columns as above.
        ``design.json`` alone; CI runs the revision's bench, coverage and
        mutants beside the flow and the base's lock, design and bench.
      - ``.ci/run`` (``scripts/ci.sh``)
-     - pass: CI from a clean clone of commit 5df49fc on an otherwise idle
-       machine, 18 min (the revision's checks 1,004 s beside the flow's
-       903 s), ``ci: 11 passed, 0 failed``
+     - pass: CI from a clean clone of commit bd372a0 on an otherwise idle
+       machine, 17 min (the revision's checks 945 s beside the flow's
+       857 s), ``ci: 11 passed, 0 failed``
    * - M5
      - The bench already has twelve runs, the sign-off's limit.
      - medium

@@ -307,10 +307,10 @@ project. The ASAP7 platform is read in place from
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
 `build/` holds every result and is rebuilt from the committed files. From a
-clean clone of commit 5df49fc, on an otherwise idle machine, `bash .ci/run`
-with an empty HOME took 18 minutes (1,088 s) and ended with `ci: 11 passed,
-0 failed`; the revision's function checks (1,004 s) ran beside the flow
-step (903 s). The commits after 5df49fc change only documents and records.
+clean clone of commit bd372a0, on an otherwise idle machine, `bash .ci/run`
+with an empty HOME took 17 minutes (1,011 s) and ended with `ci: 11 passed,
+0 failed`; the revision's function checks (945 s) ran beside the flow step.
+The commits after bd372a0 change only documents and records.
 `make signoff` from a clean clone of commit e13cfb1
 took 129 minutes on 8 threads (run release_1_1), and `signoff run
 --release` 20 minutes more. `make signoff` now also builds the revision and
