@@ -512,17 +512,30 @@ limits. Its ``[frozen]`` table compares the ECO with the released database
 and fails when the base layers, a pin or the outline differ, and its goals
 allow no cell to be added, removed, moved or resized. Its equivalence check
 compares the ECO's netlist with the synthesised netlist of the patched RTL.
-The views of an ECO are ready for the chip when that sign-off passes. Note
-that the routing of the changed nets can leave corner-spacing misses
-against held wires that the router does not count (``runs/eco_held.rst``,
-section 6), so only the sign-off's routing check finds them.
+The views of an ECO are ready for the chip when that sign-off passes. The
+changed nets are routed with every other wire held as drawn, and new wires
+keep the clock rule's spacing from held clock wires, which the sign-off
+does not measure and ``make check-ndr-spacing`` does (``runs/eco_held.rst``,
+section 8).
 
 The SDCs and timing models hold the database's own clock arrivals and port
-timing, so they must be written again from the ECO's final database, with
-``make handoff`` and ``make handoff-compare`` on a build folder whose
-``final/`` holds the ECO's views. The abstract does not change, because
+timing, so they must be written again from the ECO's final database, which
+``make revision-handoff`` does for the revision 1.2 of section 12.3. The abstract does not change, because
 the pins and the outline are held and every layer is obstructed over the
 whole L.
+
+12.3 Revision 1.2
+-----------------
+
+Revision 1.2 is the metal revision of release 1.1. It changes the ID
+register to 0x50514502 (interface section 2.2) with three spare gates of
+cluster 046 and eight nets, and keeps the pins, the outline, the abstract
+and every cell of release 1.1. Its views lie in ``build/eco/release_1_2``
+after ``make revision`` and ``make revision-handoff``. On a working copy
+(run rev_record) both configurations passed the sign-off, the abstract was
+byte-equal to release 1.1's, and the timing models differed from release
+1.1's by at most 0.01 ps. The revision has not been released from a clean
+checkout, so release 1.1 stays the block that the chip reads.
 
 After an ECO the chip must read the block's netlist, SPEF, GDS, SDCs and
 timing models again, and then repeat its timing, DRC and LVS. The chains
