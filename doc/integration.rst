@@ -524,6 +524,11 @@ timing, so they must be written again from the ECO's final database, which
 the pins and the outline are held and every layer is obstructed over the
 whole L.
 
+After an ECO the chip must read the block's netlist, SPEF, GDS, SDCs and
+timing models again, and then repeat its timing, DRC and LVS. The chains
+keep their order and length, since the ECO moves no flop and uses no spare
+flop, but the test patterns must be generated again from the new netlist.
+
 12.3 Revision 1.2
 -----------------
 
@@ -536,8 +541,3 @@ after ``make revision`` and ``make revision-handoff``. On a working copy
 byte-equal to release 1.1's, and the timing models differed from release
 1.1's by at most 0.01 ps. The revision has not been released from a clean
 checkout, so release 1.1 stays the block that the chip reads.
-
-After an ECO the chip must read the block's netlist, SPEF, GDS, SDCs and
-timing models again, and then repeat its timing, DRC and LVS. The chains
-keep their order and length, since the ECO moves no flop and uses no spare
-flop, but the test patterns must be generated again from the new netlist.
