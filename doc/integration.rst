@@ -520,9 +520,9 @@ section 8).
 
 The SDCs and timing models hold the database's own clock arrivals and port
 timing, so they must be written again from the ECO's final database, which
-``make revision-handoff`` does for the revision 1.2 of section 12.3. The abstract does not change, because
-the pins and the outline are held and every layer is obstructed over the
-whole L.
+``make revision-handoff`` does for the revision 1.2 of section 12.3. The
+abstract does not change, because the pins and the outline are held and
+every layer is obstructed over the whole L.
 
 After an ECO the chip must read the block's netlist, SPEF, GDS, SDCs and
 timing models again, and then repeat its timing, DRC and LVS. The chains
