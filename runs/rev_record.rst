@@ -11,10 +11,14 @@ Run Record: Metal Revision 1.2 on a Working Copy
 
 Run rev_record was ``make signoff`` on the working copy at commit e9824eb,
 with ``SIGNOFF_JOBS=7 REVISION_ARGS=--record``. Its build folder held the
-database of release 1.1: every stage stamp up to the routed database was
-equal to the build's inputs, and the ECO and final stages ran again for the
-changed route scripts, with the final DEF and netlist equal to release
-1.1's by sha256 (``runs/eco_held.rst`` section 8). The run took 45 min 39 s
+database of release 1.1, whose stage stamps up to the routed database were
+equal to the build's inputs. The settings checksum of the Makefile changed
+after that build (every settings section now enters its stages' stamps),
+so those stamps were written again from the same inputs without running
+the stages; the settings of those stages are unchanged since commit
+e13cfb1. The ECO and final stages ran again for the changed route scripts,
+and the final DEF and netlist came out equal to release 1.1's by sha256
+(``runs/eco_held.rst`` section 8). The run took 45 min 39 s
 and ended as below.
 
 .. code-block:: text
