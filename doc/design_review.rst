@@ -266,8 +266,9 @@ faults below, with the same columns as above.
        configuration with ``--record`` on a working copy before the clean
        run.
      - ``record`` of ``signoff/hawkbit_pqe_eco.toml`` in the clean run
-     - partial: run rev_record wrote the 19 rows and they are committed;
-       the clean run that compares them has not been made
+     - pass: run rev_record wrote the 19 rows and they are committed;
+       ``record`` compared them and passed in the clean run release_1_2
+       and in its ``--release`` run
    * - M3
      - A rebuild of 103 min, trials, a record run and a clean run of about
        3 h 15 min do not fit between two landings, and a full-reroute
@@ -277,10 +278,11 @@ faults below, with the same columns as above.
        route, a latest start for the clean run, the hold-buffer trace last.
      - ``eco_route_fallback none`` (``runs/eco_held.rst`` section 8),
        runs table
-     - partial: the build folder held release 1.1's database with every
+     - pass: the build folder held release 1.1's database with every
        stamp equal, so nothing was rebuilt; the trials ran with the
        fallback off and beside no detailed route; the clean run of release
-       1.2 has not been made
+       1.2 took 153 min, the repeat of its sign-offs for ``lock`` 60 min,
+       and its release steps fitted before the landing (run release_1_2)
    * - M4
      - CI cannot build the revision's ``design.json`` without a routed
        database, and already takes 23 minutes.

@@ -18,13 +18,18 @@ asynchronous clocks, and connects to the fetch unit on its west edge, to rate
 control on its south edge and to the chip's APB bus. The chip carries eight
 instances, one for each encode pipe.
 
-These notes describe release 1.1 of the block, commit e13cfb1. Its run,
-release_1_1 (``make signoff`` from a clean checkout, ``runs/release_1_1.rst``),
-ended ``SIGNOFF PASS`` with every own check passing, and ``signoff run
---release`` passed on its build. Every figure in these notes comes from that
-run, from the views that ``make handoff`` built from its final database, or
-from its final DEF, unless it names another release. Release 1.0 (commit
-13c2920) has the same RTL, pins and outline.
+These notes describe release 1.2 of the block, commit 7fed996, the metal
+revision of release 1.1 (section 12.3). Its run, release_1_2 (``make
+signoff`` from a clean checkout, ``runs/release_1_2.rst``), ended ``SIGNOFF
+PASS`` for release 1.1's database and for the revision's, with every own
+check passing, and ``signoff run --release`` passed on the revision. The
+revision keeps every cell, pin and wire of release 1.1 (commit e13cfb1, run
+release_1_1) except eight nets and three spare gates, and its sign-off
+figures equal release 1.1's. The figures in these notes come from run
+release_1_1, from the views that ``make handoff`` built from its final
+database, or from its final DEF, unless they name release 1.2, and section
+12.3 gives how the views of release 1.2 differ from them. Release 1.0
+(commit 13c2920) has the same RTL, pins and outline as release 1.1.
 
 The picture below shows the placed cells of release 1.1 coloured by unit,
 with the L outline, the notch, the six macro columns and the 53 spare
@@ -435,7 +440,8 @@ the checks run on the model. They compare the model, read in a wrapper with
 the hand-off constraints, with the block's own timing at every port, data
 edge and check, with each of the two drivers, and fail when the model is
 optimistic by more than 1 ps or pessimistic by more than 10 ps. The views of
-release 1.1 gave the results below, as model minus block slack in ps. Each
+release 1.1, and those of release 1.2 from the revision's database, gave
+the results below, as model minus block slack in ps. Each
 report also counts 12 arcs as untimed on both sides, those of the three
 apb_pprot pins, which have no path in the block.
 
@@ -448,8 +454,8 @@ BUFx12f   SS      0 of 896     -8.21     +0.00
 BUFx12f   FF      0 of 896     -1.32     +0.00
 ========  ======  ===========  ========  ========
 
-The views of release 1.1 are not optimistic at any port with either
-driver, so chip-level timing needs no margin of its own for the model. The
+The views of releases 1.1 and 1.2 are not optimistic at any port with
+either driver, so chip-level timing needs no margin of its own for the model. The
 views delivered with release 1.0 were optimistic by up to 7.34 ps at SS
 with the BUFx2 and 12.15 ps with the BUFx12f, and chip timing that was
 closed with them must be repeated with the views of release 1.1.
@@ -536,8 +542,13 @@ Revision 1.2 is the metal revision of release 1.1. It changes the ID
 register to 0x50514502 (interface section 2.2) with three spare gates of
 cluster 046 and eight nets, and keeps the pins, the outline, the abstract
 and every cell of release 1.1. Its views lie in ``build/eco/release_1_2``
-after ``make revision`` and ``make revision-handoff``. On a working copy
-(run rev_record) both configurations passed the sign-off, the abstract was
-byte-equal to release 1.1's, and the timing models differed from release
-1.1's by at most 0.01 ps. The revision has not been released from a clean
-checkout, so release 1.1 stays the block that the chip reads.
+after ``make revision`` and ``make revision-handoff``. It was released as
+release 1.2 (run release_1_2, ``runs/release_1_2.rst``), and its views
+replace those of release 1.1 at chip level. Its abstract is byte-equal to
+release 1.1's, and its SDCs and timing models were written again from the
+revision's database. The models differ from release 1.1's only in the
+setup arcs of core_rst_n, by up to 0.29 ps at SS and 0.14 ps at FF, and
+in the clock-to-output tables of the handshake outputs, by up to 0.04 ps,
+both more pessimistic. The SDCs' port delays differ by 0.01 ps, the
+move of the reference register's clock arrival. All four model comparisons
+passed with the ranges of section 2.

@@ -638,10 +638,12 @@ Every cell of release 1.1 stays in its place, and only wires and the
 connections of spare cells change. The revision sets the ID register to
 0x50514502, where releases 1.0 and 1.1 read 0x50514501 (interface section
 2.2), with three spare gates of cluster 046 and eight changed nets, and its
-bench adds seven cases. ``make signoff`` on a working copy (run rev_record)
-ended SIGNOFF PASS for the release's and the revision's configurations with
-every own check passing. The release run of revision 1.2 from a clean
-checkout has not been made.
+bench adds seven cases. Release 1.2 is commit 7fed996. ``make signoff``
+from a clean checkout of it (run release_1_2) built release 1.1's database
+again, equal to it by sha256, and the revision, and ended SIGNOFF PASS for
+both configurations with every own check passing, and ``signoff run
+--release`` passed on the revision's configuration (``runs/release_1_2.rst``:
+setup +5.7 ps at SS and hold +6.4 ps at FF, as in release 1.1).
 
 ===========================================  ===============
 Figure                                       Value

@@ -236,7 +236,8 @@ Command                          What it does
 ``make signoff`` builds the revision beside the release's sign-off, then
 runs ``signoff/hawkbit_pqe_eco.toml -D eco=release_1_2`` with every check
 beside these own checks, and fails unless both configurations end SIGNOFF
-PASS and every own check passes.
+PASS and every own check passes. The revision was released as release 1.2
+at commit 7fed996 from a clean checkout (``runs/release_1_2.rst``).
 
 7. Limits
 =========

@@ -134,8 +134,12 @@ empty ``not_run``.
 
 ``make -j2 FLOW_THREADS=2 revision-handoff`` wrote the hand-off views of the
 revision's database in 13 min 29 s. The abstract check passed, and the
-abstract is byte-equal to release 1.1's. The Liberty views and SDCs differ
-from release 1.1's by at most 0.01 ps, from the revision's own extraction.
+abstract is byte-equal to release 1.1's. The Liberty views differ from
+release 1.1's by up to 0.29 ps, not 0.01 ps as first written here: the
+setup arcs of core_rst_n rise by 0.24 and 0.29 ps at SS (0.13 and 0.14 ps
+at FF), and the clock-to-output tables of the handshake outputs by up to
+0.04 ps, both more pessimistic in the revision, and every other value
+moves by 0.01 ps or less (``runs/release_1_2.rst`` section 5).
 The four model comparisons passed, as listed below.
 
 =======  ========  ======  ===================================

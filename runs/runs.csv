@@ -49,3 +49,4 @@ eco_timing_floor,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,2,eco_metal.
 eco_post_margin,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"repair after routing on a copy of the FLOOR ECO database at a raised setup margin of 40 ps: round 1 moved 6 sinks of _050075_ behind a spare BUFx4, 3 nets rerouted in 92.1 s with 0 router violations and held nets equal; ECO paths +24.7 to +49.1 ps at SS after extraction, block unchanged; round 2 had nothing to repair; sign-off not run"
 rev_record,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"make signoff on the working copy at e9824eb with REVISION_ARGS=--record, 45 min 39 s: hawkbit_pqe SIGNOFF PASS 30 passed; revision release_1_2 (3 spares of cluster 046, 7 nets held-routed, 0 cells added/removed/moved/resized) SIGNOFF PASS 29 passed, record N/A as written; every own check of both PASS"
 rev_release_check,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"signoff run signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release on the working copy after rev_record: SIGNOFF PASS 30 passed with record, release true; revision-handoff: abstract equal to release 1.1, four model comparisons PASS (-8.21 to 0.00 ps); eco-metal repeated at 7223d3d byte-equal"
+release_1_2,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,0,0,release_1_2.rst,"release 1.2: make signoff from a clean clone of commit 7fed996 (153 min 20 s): release 1.1's database rebuilt (final DEF and netlist equal by sha256) and the revision (3 spares, 8 nets, DEF equal to rev_record), both SIGNOFF PASS 29 (lock N/A beside that clone), every own check PASS; sign-offs repeated in a second clone on the same build (59 min 41 s): both SIGNOFF PASS 30 with lock and record; signoff run --release of the revision PASS 30, release true (23 min 34 s); revision-handoff: abstract equal to 1.1, four model comparisons PASS (-8.21 to 0.00 ps)"

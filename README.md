@@ -14,49 +14,51 @@ grid: the L outline with its north-east notch, the twelve SRAMs in three
 facing column pairs against the north edge of the west arm, the standard
 cells coloured by the unit that they belong to (cells with generated names
 take the unit of their neighbours), and the 53 spare cell clusters drawn
-enlarged in red. The routed layout of release 1.1 is
-`runs/pictures/route_release_1_1.png`.
+enlarged in red. Release 1.2 keeps every cell of that picture in its place.
+The routed layout of release 1.1 is `runs/pictures/route_release_1_1.png`.
 
-**Status: released 1.1 at commit e13cfb1.** Run release_1_1, `make
-signoff` in a fresh clone of commit e13cfb1 with an empty build folder
-(`runs/release_1_1.rst`), ended `SIGNOFF PASS hawkbit_pqe: 30 passed; not
-applicable: antenna, rebuilt, levels, faults`, with `lock`, `record` and
-`frozen` among the passed checks, and all six own checks passed. `signoff
-run signoff/hawkbit_pqe.toml --release` then passed on the same build
-folder. Release 1.1 keeps the RTL of release 1.0 (commit 13c2920,
-`runs/release_1_0.rst`) and adds spare cells, an ECO stage that keeps the
-routed wires, a metal-only ECO procedure and timing models that are never
-optimistic.
+**Status: released 1.2 at commit 7fed996 (tag v1.2).** Release 1.2 is the
+metal revision of release 1.1. Its patch (`eco/release_1_2.patch`,
+`eco/README.rst` section 6) sets the ID register to 0x50514502 and adds
+seven bench cases, and `make revision` maps it onto three spare gates and
+eight nets of release 1.1's routed database, with every cell and every
+other wire held. Run release_1_2, `make signoff` in a fresh clone of commit
+7fed996 with an empty build folder (`runs/release_1_2.rst`), built release
+1.1's database again (final DEF and netlist equal to release 1.1's by
+sha256) and the revision, and ended SIGNOFF PASS for both configurations
+with every own check passing. Its sign-offs, repeated in a second clone of
+the same commit on the same build folder so that `lock` compared the
+limits, ended `SIGNOFF PASS hawkbit_pqe: 30 passed` and `SIGNOFF PASS
+hawkbit_pqe_eco-release_1_2: 30 passed`, and `signoff run
+signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release` then passed.
+The hand-off views come from the revision's database.
 
-**Release 1.2, the metal revision of release 1.1, is prepared but not
-released.** Its patch (`eco/release_1_2.patch`, `eco/README.rst` section 6)
-sets the ID register to 0x50514502 and adds seven bench cases; `make
-revision` maps it onto three spare gates and eight nets of release 1.1's
-database. Run rev_record, `make signoff` on the working copy at commit
-e9824eb (`runs/rev_record.rst`), ended SIGNOFF PASS for both
-`hawkbit_pqe` (30 passed) and `hawkbit_pqe_eco-release_1_2` (29 passed,
-`record` not applicable because the run wrote its rows), with every own
-check of both passing. On the same working copy, `signoff run --release`
-of the revision's configuration passed (30 passed, `record` compared), and
-the revision's hand-off views passed all four model comparisons
-(`runs/rev_record.rst` section 4). The release run from a clean checkout,
-`--release` and the hand-off views from its build, and the tag v1.2 have
-not been made. The commits after e13cfb1
-change the ECO stage's route scripts (its final DEF and netlist stay equal
-to release 1.1's by sha256), the metal-only ECO procedure, the Makefile's
-settings stamps, `make signoff`, CI, documents and records.
+No margin moved against release 1.1: setup at SS stays +5.7 ps and hold at
+FF +6.4 ps, because the revision changes only nets of the register read
+multiplexer, whose paths keep more than 70 ps of slack, and moves no cell.
+The margins moved at release 1.1 (from +8.6 and +6.8 ps in release 1.0),
+for the reasons in Known weaknesses.
+
+Earlier releases: release 1.1 at commit e13cfb1 (tag v1.1, run
+release_1_1, `runs/release_1_1.rst`) added spare cells, an ECO stage that
+keeps the routed wires, a metal-only ECO procedure and timing models that
+are never optimistic to release 1.0; release 1.0 at commit 13c2920 (tag
+v1.0, run release_1_0, `runs/release_1_0.rst`) was the first signed-off
+block. Both ended SIGNOFF PASS from a clean checkout, with `signoff run
+--release` passing.
 
 ## Targets and results
 
-The figures come from run release_1_1 (commit e13cfb1) unless the last
-column names another source. Timing is the sign-off's, on extracted
-parasitics with propagated clocks and 5% OCV. The revision 1.2 database of
-run rev_record gives the same figures, since its two changed paths are not
-the block's worst (`runs/rev_record.rst` section 3).
+The figures come from run release_1_2 (commit 7fed996), the sign-off of
+the revision's database, unless the last column names another source. They
+equal those of run release_1_1 (commit e13cfb1), since the revision's two
+changed paths are not the block's worst (`runs/release_1_2.rst` section
+3). Timing is the sign-off's, on extracted parasitics with propagated
+clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Function against the reference model | every record bit-exact | 12 of 12 bench runs on the RTL; on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
+| Function against the reference model | every record bit-exact | 12 of 12 bench runs on the revision's RTL, seven cases more than release 1.1's bench; on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
 | Throughput per lane | >= 950 px per 1000 cycles | 998.5 (1997 at LANES = 2) | bench run `workload` |
 | Score latency | <= 60 core cycles | 45 in the workload run, 49 worst over all runs | `signoff` goals, bench |
 | Coverage | 90% of lines and branches | 100% and 100% (3 exclusions with reasons) | `signoff` coverage |
@@ -66,7 +68,7 @@ the block's worst (`runs/rev_record.rst` section 3).
 | Port budgets from the mean clock arrival | registers within 5% of the period | 19.9 ps of skew at the port registers | `signoff` clocks |
 | Clock-pin slew (typical) | <= 60 ps | 24.7 ps | `signoff` clocks |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 300 ps against 320) | `signoff` electrical |
-| Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed`, `runs/cell_list_report.txt` (run release_1_1) |
+| Cells outside the approved list | 0 | 0 in the routed netlist of the release and of the revision | `make cells-routed`, `make revision-cells`, `runs/cell_list_report.txt` (run release_1_1) |
 | SLVT share | <= 32% | 9.1% | `make cells-routed` |
 | Starting utilisation | 52% of the area left by macros and halos | 51.4% (the check allows 3 points) | `make check-floorplan` |
 | Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.34% VDD, 1.66% VSS | `signoff` ir |
@@ -75,8 +77,8 @@ the block's worst (`runs/rev_record.rst` section 3).
 | Scan | 8 chains, shift through every chain | 11,879 flops in 8 chains (53 of them spare), all shift | `make scan-shift` |
 | Placed cells | about 50,000 | 105,279, of which 1,007 spare cells | `signoff` placement |
 | Power (workload, TT) | reported | 146 mW, of which the SRAMs 112 mW | `signoff` power |
-| ECO stage | reroutes only what it changed | nothing to repair in release 1.1; 2 nets held-routed in 36 s on release 1.0's database (`runs/eco_held.rst`) | `make eco`, `signoff` frozen |
-| Timing model against the block | optimistic by at most 1 ps, pessimistic by at most 10 ps, per port and sign | 0 of 896 arcs outside at SS and FF with a BUFx2 and a BUFx12f driver (-8.2 to 0.0 ps) | `make handoff-compare` |
+| ECO stage | reroutes only what it changed | nothing to repair in release 1.1; the revision's 7 nets held-routed with 0 violations and 0 cells added, removed, moved or resized | `make eco`, `make revision`, `signoff` frozen |
+| Timing model against the block | optimistic by at most 1 ps, pessimistic by at most 10 ps, per port and sign | 0 of 896 arcs outside at SS and FF with a BUFx2 and a BUFx12f driver (-8.2 to 0.0 ps), for the views of the revision as for release 1.1's | `make revision-handoff`, `make handoff-compare` |
 
 The cell count is about twice the requirements' estimate. LANES is the only
 sizing parameter, and only LANES = 2 meets the stated two pixels a cycle; the
@@ -161,14 +163,18 @@ Closed:
   then `signoff run --release`, both SIGNOFF PASS; hand-off views, model
   comparison, cell-list report and integration notes from its database
   (`runs/release_1_1.rst`, `doc/integration.rst`)
+* release 1.2: `make signoff` from a clean checkout of commit 7fed996, with
+  SIGNOFF PASS for the release's and the revision's configurations and
+  every own check passing, then `signoff run --release` of the revision,
+  SIGNOFF PASS; hand-off views and model comparison from the revision's
+  database (`runs/release_1_2.rst`)
 
 Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
 Open beyond it:
 
-* Release 1.2 is not released: its clean run, `--release` and the tag are
-  not made (above). The spare SDFHx1 flops are still not mapped by the
-  metal-only procedure, so a change that needs a new register is refused;
+* The spare SDFHx1 flops are not mapped by the metal-only procedure of
+  release 1.2, so a change that needs a new register is refused there;
   revision 1.2 needs none.
 
 The known weaknesses below are not fixed.
@@ -311,12 +317,10 @@ clean clone of commit bd372a0, on an otherwise idle machine, `bash .ci/run`
 with an empty HOME took 17 minutes (1,011 s) and ended with `ci: 11 passed,
 0 failed`; the revision's function checks (945 s) ran beside the flow step.
 The commits after bd372a0 change only documents and records.
-`make signoff` from a clean clone of commit e13cfb1
-took 129 minutes on 8 threads (run release_1_1), and `signoff run
---release` 20 minutes more. `make signoff` now also builds the revision and
-runs its sign-off: on the working copy, with no flow stage to rebuild, that
-took 46 minutes for both configurations (run rev_record), and a clean run
-of both has not been timed. Detailed routing needs about 30 GB of
+`make signoff` from a clean clone of commit 7fed996, which builds
+release 1.1's database and the revision and signs off both, took 153
+minutes on 8 threads (run release_1_2), and `signoff run --release` of the
+revision 24 minutes more. Detailed routing needs about 30 GB of
 memory, so nothing else large should run beside it. An ECO stage that has
 something to repair reroutes only the changed nets (minutes and a few GB),
 unless that fails and it falls back to the full reroute (about 30 minutes
