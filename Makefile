@@ -224,10 +224,23 @@ $(ECO_DIR)/flow/synth/hawkbit_pqe.v: $(ECO_DIR)/src/design.json
 	    DESIGN_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
 	    $(YOSYS) flow/synth.tcl > $(abspath $(ECO_LOGS))/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 
-# Changed points and the pins that can take each change
-$(ECO_DIR)/diff/candidates.txt: $(ECO_DIR)/flow/synth/hawkbit_pqe.v
+# Registers that only the new netlist has, each on a free spare flop
+$(ECO_DIR)/diff/registers.txt: $(ECO_DIR)/flow/synth/hawkbit_pqe.v
 	$(ECO_DIFF) --database $(ECO_BASE)/hawkbit_pqe.v --new $< --out $(ECO_DIR)/diff \
-	    --candidates $(ECO_DIR)/diff/candidates.json 2>&1 | tee $(ECO_LOGS)/candidates.log
+	    --registers $@ 2>&1 | tee $(ECO_LOGS)/registers.log
+
+$(ECO_DIR)/diff/flops.txt: $(ECO_DIR)/diff/registers.txt flow/eco_metal.tcl
+	if [ -s $< ]; then \
+	    ECO_STEP=flops ECO_START=$(ECO_BASE)/hawkbit_pqe.odb $(ECO_SESSION) > $(ECO_LOGS)/flops.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/flops.log; exit 1; }; \
+	    cat $(ECO_DIR)/reports/flops.rpt; \
+	else : > $@; fi
+
+# Changed points and the pins that can take each change
+$(ECO_DIR)/diff/candidates.txt: $(ECO_DIR)/diff/flops.txt
+	$(ECO_DIFF) --database $(ECO_BASE)/hawkbit_pqe.v --new $(ECO_DIR)/flow/synth/hawkbit_pqe.v \
+	    --out $(ECO_DIR)/diff --flops $< --candidates $(ECO_DIR)/diff/candidates.json 2>&1 \
+	    | tee $(ECO_LOGS)/candidates.log
 
 # Candidates ordered by the base's timing
 $(ECO_DIR)/diff/ranked.txt: $(ECO_DIR)/diff/candidates.txt flow/eco_metal.tcl
@@ -238,7 +251,7 @@ $(ECO_DIR)/diff/ranked.txt: $(ECO_DIR)/diff/candidates.txt flow/eco_metal.tcl
 # The patch behind the changed points, at the best candidates that ABC proves
 $(ECO_DIR)/diff/patch.json: $(ECO_DIR)/diff/ranked.txt
 	$(ECO_DIFF) --database $(ECO_BASE)/hawkbit_pqe.v --new $(ECO_DIR)/flow/synth/hawkbit_pqe.v \
-	    --out $(ECO_DIR)/diff --ranked $< 2>&1 | tee $(ECO_LOGS)/logic_diff.log
+	    --out $(ECO_DIR)/diff --flops $(ECO_DIR)/diff/flops.txt --ranked $< 2>&1 | tee $(ECO_LOGS)/logic_diff.log
 
 # Mapping onto the free spare masters
 $(ECO_DIR)/map/plan.txt: $(ECO_DIR)/diff/patch.json scripts/eco_metal/map_spares.tcl
@@ -259,7 +272,7 @@ $(ECO_DIR)/flow/patched.odb: $(ECO_DIR)/map/plan.txt flow/eco_metal.tcl
 	ECO_STEP=repair ECO_SPEF=$(ECO_BASE_SPEF) $(ECO_SESSION) > $(ECO_LOGS)/repair.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/repair.log; exit 1; }
 	$(ECO_DIFF) --check-only --database $(ECO_DIR)/flow/patched.v --new $(ECO_DIR)/flow/synth/hawkbit_pqe.v \
-	    --out $(ECO_DIR)/check 2>&1 | tee $(ECO_LOGS)/check.log
+	    --flops $(ECO_DIR)/diff/flops.txt --out $(ECO_DIR)/check 2>&1 | tee $(ECO_LOGS)/check.log
 	cat $(ECO_DIR)/reports/spares.rpt
 
 # Timing before routing

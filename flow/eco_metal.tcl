@@ -692,6 +692,88 @@ if {$eco_step eq "repair"} {
 }
 
 # ============================================================================
+# Flops: a free spare flop for each new register
+# ============================================================================
+# A spare flop is free while its D sits on its cluster's tie. Each register,
+# the one with the most known cells first, takes the free flop that adds the
+# least wire: the half-perimeters of the box around the cells that its next
+# state reads and of the box around its readers and the chain link that the
+# flop's QN already drives, each box widened to the flop. SI, SE, CLK and
+# the link stay as they are.
+if {$eco_step eq "flops"} {
+    read_db $::env(ECO_START)
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    set free {}
+    foreach inst [$block getInsts] {
+        if {![string match ${spare_prefix}*_flop [$inst getName]]} continue
+        set data [[$inst findITerm D] getNet]
+        if {$data eq "NULL" || ![string match ${spare_prefix}*_zero [$data getName]]} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL" || [[$inst findITerm QN] getNet] eq "NULL"} continue
+        lappend free $inst
+    }
+
+    proc anchor_point {name} {
+        global block
+        if {[string match port:* $name]} {
+            set bterm [$block findBTerm [string range $name 5 end]]
+            if {$bterm eq "NULL"} { return "" }
+            return [center [$bterm getBBox]]
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { return "" }
+        return [center [$inst getBBox]]
+    }
+
+    set registers {}
+    set unknown 0
+    foreach line [read_net_list $eco_dir/diff/registers.txt] {
+        set words [regexp -all -inline {\S+} $line]
+        set sources {}
+        set sinks {}
+        foreach word [lrange $words 1 end] {
+            set point [anchor_point [string range $word 2 end]]
+            if {$point eq ""} { incr unknown; continue }
+            if {[string match d:* $word]} { lappend sources $point } else { lappend sinks $point }
+        }
+        lappend registers [list [expr {[llength $sources] + [llength $sinks]}] [lindex $words 0] $sources $sinks]
+    }
+
+    set report [open $eco_dir/reports/flops.rpt w]
+    puts $report [format "%-40s %-20s %10s %10s %10s %6s %6s" register spare x_um y_um net_hpwl_um reads readers]
+    set chosen {}
+    foreach entry [lsort -integer -decreasing -index 0 $registers] {
+        lassign $entry known register sources sinks
+        set best ""
+        foreach inst $free {
+            set link [net_points [[$inst findITerm QN] getNet]]
+            set boxes {}
+            if {[llength $sources]} { lappend boxes [points_box $sources] }
+            lappend boxes [points_box [concat $sinks $link]]
+            lassign [center [$inst getBBox]] x y
+            set cost [boxes_cost $boxes $x $y]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $inst] }
+        }
+        if {$best eq ""} { error "eco_metal: no free spare flop left for $register" }
+        lassign $best cost inst
+        set free [lsearch -all -inline -not -exact $free $inst]
+        lassign [center [$inst getBBox]] x y
+        lappend chosen "$register [$inst getName]"
+        puts $report [format "%-40s %-20s %10.3f %10.3f %10.3f %6d %6d" $register [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cost) / $dbu}] \
+            [llength $sources] [llength $sinks]]
+    }
+    close $report
+    set handle [open $eco_dir/diff/flops.txt w]
+    puts $handle [join $chosen "\n"]
+    close $handle
+    puts "eco_metal: [llength $chosen] new registers on spare flops, [llength $free] spare flops left free,\
+        $unknown anchors not in the database"
+    exit
+}
+
+# ============================================================================
 # Rank: rectification candidates ordered by the timing of the database
 # ============================================================================
 # A candidate pin takes one spare gate (an XOR of its old net, or a NAND2

@@ -8,6 +8,7 @@ import glob
 import json
 import os
 import random
+import re
 import sys
 import time
 
@@ -41,6 +42,11 @@ def arguments():
                         help="gate pins in the fan-in cone of a changed point tried as rectification points")
     parser.add_argument("--deep-fanout", type=int, default=3000,
                         help="largest fan-out cone, in gates, of a rectification point")
+    parser.add_argument("--spare-clock", default="core_clk",
+                        help="clock port of the spare flops, the only clock that a new register may have")
+    parser.add_argument("--registers", help="write the new registers and the database cells near their logic to "
+                        "this file and stop")
+    parser.add_argument("--flops", help="spare flop chosen for each new register (REGISTER INSTANCE per line)")
     parser.add_argument("--candidates", help="write the rectification candidates to this file and stop")
     parser.add_argument("--ranked", help="candidate order from the timing of the database, best first")
     parser.add_argument("--check-only", action="store_true",
@@ -73,10 +79,23 @@ def main():
         port, value = item.split("=")
         held[port] = int(value)
 
+    # A spare flop that serves a new register takes its name, so that both
+    # netlists share the register's state and its next state is a point
+    flops = {}
+    if args.flops:
+        with open(args.flops) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2:
+                    flops[words[1]] = words[0]
+
     database_module = nl.read_verilog(args.database)
     new_module = nl.read_verilog(args.new)
-    database = nl.Circuit(database_module, cells, args.clock, held, args.skip_output)
+    database = nl.Circuit(database_module, cells, args.clock, held, args.skip_output, rename=flops)
     new = nl.Circuit(new_module, cells, args.clock, held, args.skip_output)
+    missing = sorted(set(flops) - set(database.registers.values()))
+    if missing:
+        sys.exit(f"logic_diff: FAIL, the chosen spare flops are not in the database: {missing}")
     log(f"database {len(database.nodes)} gates, {len(database.registers)} registers; "
         f"new {len(new.nodes)} gates, {len(new.registers)} registers")
     for circuit, name in ((database, "database"), (new, "new netlist")):
@@ -96,12 +115,30 @@ def main():
     new_only = sorted(name for name in new.registers if name not in database.registers)
     for name in database_only:
         report.append(f"register only in the database (stays in place, no longer read): {name}")
+    refused = []
+    for name in sorted(set(new_only) | set(flops.values())):
+        problem = spare_problem(new, name, args.spare_clock)
+        if problem:
+            refused.append(f"register {name} {problem}, and a spare flop serves only a register on "
+                           f"{args.spare_clock} without a clock gate or an asynchronous set or reset")
+    failures.extend(refused)
     for name in new_only:
-        failures.append(f"register only in the new netlist, which needs a spare flop: {name}")
+        if not args.registers:
+            failures.append(f"register only in the new netlist, which needs a spare flop: {name}")
     for name in sorted(set(database.registers) & set(new.registers)):
         if database.clock_source[name] != new.clock_source[name]:
             failures.append(f"clock of {name} differs: database {database.clock_source[name]}, "
                             f"new {new.clock_source[name]}")
+
+    if args.registers:
+        for failure in refused:
+            log("FAIL " + failure)
+        if refused:
+            write_report(args.out, report, [], refused, None, started)
+            sys.exit("logic_diff: FAIL, a new register cannot take a spare flop")
+        write_registers(args.registers, new, database, new_only)
+        log(f"{len(new_only)} new registers written to {args.registers}")
+        return
 
     database_points = {key: point for key, point in database.points.items()
                        if not (key.startswith("R:") and skipped(key[2:]))}
@@ -205,8 +242,11 @@ def main():
     #   flip   the old data net XOR an AND of up to four database nets, the
     #          usual shape of a changed constant or reset value
     #   cone   the new netlist's cone, cut at nets that the database holds
+    # The output of a spare flop that serves a register is usable logic
+    usable = {node.output for node in database.nodes.values() if node.instance in flops}
+
     def avoided(net):
-        return any(nl._match(pattern, net) for pattern in args.avoid_net)
+        return net not in usable and any(nl._match(pattern, net) for pattern in args.avoid_net)
 
     def table():
         signatures = {}
@@ -233,6 +273,11 @@ def main():
             sys.exit(f"logic_diff: FAIL, {key} has no pin in the database that the ECO can rewire")
         targets[key] = target
         old_nets[key] = database_pin_net(database_module, database, target[0], target[1])
+
+    # A spare flop's D sits on a tie, so its new data takes the cone form
+    # rather than a flip of a constant
+    tied = {key for key in changed if old_nets[key] in database.nodes and
+            database.nodes[old_nets[key]].tree[0] == "const"}
 
     # ------------------------------------------------------------------
     # Rectification points deeper in the cone
@@ -486,7 +531,7 @@ def main():
             if args.candidates:
                 listing = list(candidates.values())
                 for key in changed:
-                    cover = flip_cover(key, signatures, mask)
+                    cover = flip_cover(key, signatures, mask) if key not in tied else None
                     if cover is not None:
                         instance, pin, _ = targets[key]
                         listing.append({"id": "flip:" + key, "instance": instance, "pin": pin, "net": old_nets[key],
@@ -528,7 +573,7 @@ def main():
                 forms[key] = ("wire", signatures[mask ^ value][0], True)
             elif key in chosen:
                 forms[key] = ("deep", chosen[key])
-            elif key not in flip_failed and (cover := flip_cover(key, signatures, mask)) is not None:
+            elif key not in flip_failed and key not in tied and (cover := flip_cover(key, signatures, mask)) is not None:
                 forms[key] = ("flip", old_nets[key], cover)
             else:
                 forms[key] = ("cone",)
@@ -543,6 +588,7 @@ def main():
         blif = nl.Blif()
         outputs = []
         checks = []
+        owners = []
         for key in changed:
             form = forms[key]
             right = blif.net(new, "b", roots[key])
@@ -550,6 +596,7 @@ def main():
             if form[0] == "wire":
                 outputs.append((blif.net(database, "a", form[1]), right, inverted ^ form[2]))
                 checks.append(("point", key))
+                owners.append(key)
             elif form[0] == "flip":
                 names = {"old": blif.net(database, "a", form[1])}
                 terms = []
@@ -559,6 +606,7 @@ def main():
                 tree = ("xor", [("var", "old"), ("and", terms) if len(terms) > 1 else terms[0]])
                 outputs.append((blif.tree(tree, names), right, inverted))
                 checks.append(("point", key))
+                owners.append(key)
         # Each deep point is proved on a copy of its fan-out cone
         proved_deep = {}
         for key in changed:
@@ -587,6 +635,7 @@ def main():
                     right_point = blif.point(database, "a", database.points[point_key])
                 outputs.append((left, right_point, False))
                 checks.append(("point", point_key))
+                owners.append(candidate["id"])
         for net, cut in sorted(cuts.items()):
             if cut[0] == "const":
                 left = blif.tree(("const", cut[1]), {})
@@ -596,6 +645,7 @@ def main():
                 inverted = cut[2]
             outputs.append((left, blif.net(new, "b", net), inverted))
             checks.append(("cut", net))
+            owners.append(None)
         verdict, detail = nl.prove(blif, outputs, os.path.join(args.out, "proofs"), f"cuts_{round_number}")
         shapes = {shape: sum(form[0] == shape for form in forms.values()) for shape in ("wire", "flip", "deep", "cone")}
         log(f"patch round {round_number}: {shapes['wire']} wired, {shapes['flip']} flipped, {shapes['deep']} "
@@ -604,16 +654,37 @@ def main():
             break
         if verdict == "undecided":
             sys.exit(f"logic_diff: FAIL, a patch point is undecided ({detail})")
+        # Only the forms whose output failed count a try, where ABC names it
+        blamed = None
+        falsified = [index for index in getattr(blif, "falsified", []) if index < len(checks)]
+        if falsified:
+            blamed = {owners[index] for index in falsified}
+            for index in falsified:
+                kind, name = checks[index]
+                log(f"  {kind} {name} differs" + (f" from {cuts[name]}" if kind == "cut" else ""))
         # The counterexample separates the false pair's signatures. A point
-        # whose flip cover fails too often takes its cone.
-        patterns.add(detail)
+        # whose flip cover fails too often takes its cone. A false cut
+        # often has siblings of the same signature (bits of one decode), so
+        # each input of both sides is also flipped alone around it.
+        flips = set()
+        for index in falsified:
+            kind, name = checks[index]
+            if kind == "cut":
+                flips |= new.support(name)
+                if cuts[name][0] == "net":
+                    flips |= database.support(cuts[name][1])
+        patterns.add(detail, flips=sorted(flips)[:args.flips])
         database_values, new_values, mask = simulate()
         for identifier in proved_deep:
+            if blamed is not None and identifier not in blamed:
+                continue
             deep_tries[identifier] = deep_tries.get(identifier, 0) + 1
             if deep_tries[identifier] >= args.flip_tries:
                 instance, pin = identifier.rsplit("/", 1)
                 deep_rejected.add((instance, pin))
         for key in changed:
+            if blamed is not None and key not in blamed:
+                continue
             if forms[key][0] == "flip":
                 flip_tries[key] = flip_tries.get(key, 0) + 1
                 if flip_tries[key] >= args.flip_tries:
@@ -701,6 +772,67 @@ def main():
     write_report(args.out, report, changed, failures, connections, started)
     log(f"patch of {len(gates)} new-netlist gates and {sum(form[0] == 'flip' for form in forms.values())} "
         f"flips, {len(cut_ports)} cut nets, {len(point_ports)} pins to rewire ({time.time() - started:.0f} s)")
+
+
+def spare_problem(circuit, name, clock):
+    """Why a register of the new netlist cannot take a spare flop, or None."""
+    if name not in circuit.register_cells:
+        return "is no register of the new netlist"
+    root, gates, parity = circuit.clock_source.get(name) or ("none", (), 0)
+    cell = circuit.register_cells[name]
+    if root != clock:
+        return f"is clocked by {root}"
+    if gates:
+        return f"is clocked through the clock gate {gates[-1]}"
+    if parity or re.search(r"[!']", cell.clocked_on or ""):
+        return "takes the falling clock edge"
+    if cell.asynchronous:
+        return f"has an asynchronous set or reset ({cell.name})"
+    return None
+
+
+def write_registers(path, new, database, names):
+    """One line a new register: its name, then d:CELL for each database
+    register, macro or port that its next state reads, and q:CELL for each
+    that reads it."""
+    fanout = {}
+    for node in new.nodes.values():
+        for net in set(node.inputs.values()):
+            fanout.setdefault(net, []).append(node)
+    readers = {}
+    for key, point in new.points.items():
+        for net in set(point.inputs.values()):
+            readers.setdefault(net, []).append(key)
+
+    def place(key):
+        kind, _, rest = key.partition(":")
+        if kind in ("V", "R"):
+            return database.registers.get(rest)
+        if kind in ("I", "O"):
+            return "port:" + rest
+        if kind in ("M", "P"):
+            return rest.rsplit("/", 1)[0]
+        return None
+
+    with open(path, "w") as handle:
+        for name in names:
+            sources = set()
+            for net in new.points["R:" + name].inputs.values():
+                sources |= new.support(net)
+            seen = {"V:" + name}
+            stack = ["V:" + name]
+            sinks = set()
+            while stack and len(seen) < 20000:
+                net = stack.pop()
+                sinks.update(readers.get(net, []))
+                for node in fanout.get(net, []):
+                    if node.output not in seen:
+                        seen.add(node.output)
+                        stack.append(node.output)
+            words = [name]
+            words += sorted({"d:" + cell for cell in map(place, sources) if cell})
+            words += sorted({"q:" + cell for cell in map(place, sinks) if cell})
+            handle.write(" ".join(words) + "\n")
 
 
 def rewire_target(circuit, point):

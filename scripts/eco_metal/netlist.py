@@ -150,6 +150,7 @@ class Cell:
         self.next_state = None
         self.clocked_on = None
         self.inverted = False   # flop: state holds the inverse of the data
+        self.asynchronous = False  # flop: clear or preset pin
 
 
 def read_liberty(paths):
@@ -202,6 +203,8 @@ def _read_liberty_text(handle, cells):
                     cell.next_state = parse_function(value)
                 elif in_ff and key == "clocked_on":
                     cell.clocked_on = value
+                elif in_ff and key in ("clear", "preset"):
+                    cell.asynchronous = True
                 elif pin is not None and key in ("direction", "function", "clock", "state_function"):
                     pin_info.setdefault(key, value)
         depth += line.count("{") - line.count("}")
@@ -468,8 +471,10 @@ class Point:
 
 
 class Circuit:
-    def __init__(self, module, cells, clock_ports, held, skipped_outputs):
+    def __init__(self, module, cells, clock_ports, held, skipped_outputs, rename=None):
         self.module = module
+        self.rename = rename or {}  # flop instance -> register it serves
+        self.register_cells = {}    # register -> Cell
         self.nodes = {}         # net -> Node
         self.variables = {}     # net -> key
         self.points = {}        # key -> Point
@@ -557,8 +562,9 @@ class Circuit:
         elif cell.kind == "flop":
             # Yosys appends the flop's type to its name ($_SDFFE_PP0P_),
             # which a new reset value changes, so registers pair by the rest
-            register = re.sub(r"\$_[A-Z0-9_]+$", "", name)
+            register = self.rename.get(name, re.sub(r"\$_[A-Z0-9_]+$", "", name))
             self.registers[register] = name
+            self.register_cells[register] = cell
             state, inverse = cell.state
             key = "V:" + register
             inputs = {pin: pins[pin] for pin in cell.inputs if pin in pins and pin not in cell.clock_pins}
@@ -865,8 +871,11 @@ def prove(blif, outputs, folder, name, abc="yosys-abc", seconds=1800):
     if "SATISFIABLE" in text and os.path.exists(cex):
         names = {value: key for key, value in blif.inputs.items()}
         pattern = {}
+        blif.falsified = []
         with open(cex) as handle:
             for line in handle:
+                if line.startswith("# FALSIFYING OUTPUTS:"):
+                    blif.falsified = [int(name[1:]) for name in line.split(":", 1)[1].split()]
                 match = re.match(r"(\S+)@0=([01])", line.strip())
                 if match and match.group(1) in names:
                     pattern[names[match.group(1)]] = int(match.group(2))
