@@ -30,23 +30,27 @@ Step   Tool                                Result in build/eco/NAME
 1      git archive, patch                  ``src/``, the committed tree with the patch applied,
                                            and ``design.json`` pointing into it
 2      Yosys, the copy's flow/synth.tcl    ``flow/synth/hawkbit_pqe.v``
-3      scripts/eco_metal/logic_diff.py     ``diff/candidates.txt``: changed points and the
+3      scripts/eco_metal/logic_diff.py     ``diff/registers.txt``: registers that only the
+                                           new netlist has, or the refusal of one
+4      flow/eco_metal.tcl (flops)          ``diff/flops.txt``: a free spare flop for each
+                                           new register (none run when there is none)
+5      logic_diff.py --candidates          ``diff/candidates.txt``: changed points and the
                                            gate pins that can take each change
-4      flow/eco_metal.tcl (rank)           ``diff/ranked.txt``: candidates ordered by the
+6      flow/eco_metal.tcl (rank)           ``diff/ranked.txt``: candidates ordered by the
                                            base's timing
-5      logic_diff.py --ranked              ``diff/``: ``patch.v`` at the best candidates,
+7      logic_diff.py --ranked              ``diff/``: ``patch.v`` at the best candidates,
                                            proofs
-6      Yosys and ABC on the spare masters  ``map/mapped.v`` and ``map/plan.txt``
-7      OpenROAD, flow/eco_metal.tcl        ``flow/patched.odb``, ``.def``, ``.v`` and the
+8      Yosys and ABC on the spare masters  ``map/mapped.v`` and ``map/plan.txt``
+9      OpenROAD, flow/eco_metal.tcl        ``flow/patched.odb``, ``.def``, ``.v`` and the
                                            list of changed nets, with spare buffers where
                                            timing needs them
-8      logic_diff.py --check-only          ``check/``: the patched netlist proved equal to
+10     logic_diff.py --check-only          ``check/``: the patched netlist proved equal to
                                            the resynthesised one
-9      flow/eco_metal.tcl (timing)         ``reports/timing_placed_*.rpt``
-10     flow/eco_route.tcl                  ``route/spliced.def``, every other net unchanged
-11     flow/eco_metal.tcl, KLayout         ``final/``: database with its fill, DEF, netlists,
+11     flow/eco_metal.tcl (timing)         ``reports/timing_placed_*.rpt``
+12     flow/eco_route.tcl                  ``route/spliced.def``, every other net unchanged
+13     flow/eco_metal.tcl, KLayout         ``final/``: database with its fill, DEF, netlists,
                                            SPEF, GDS, and ``reports/timing_final_*.rpt``
-12     flow/eco_metal.tcl, eco_route.tcl   ``post_N/``: repair rounds on the ECO's own
+14     flow/eco_metal.tcl, eco_route.tcl   ``post_N/``: repair rounds on the ECO's own
                                            extraction, each rerouted and judged again
 =====  ==================================  ===================================================
 
@@ -78,8 +82,27 @@ outputs, in the functional mode (``scan_en`` and ``test_mode`` low; the
 ``scan_out`` ports and the spare flops are not compared). Points whose
 signatures agree are proved equal by ABC (``iprove`` on one miter), and a
 counterexample is simulated again until every remaining point is proved.
-Each register must keep its clock (port, clock gate and polarity). A register
-that only the new netlist has, or an undecided proof, stops the procedure.
+Each register must keep its clock (port, clock gate and polarity), and an
+undecided proof stops the procedure.
+
+A register that only the new netlist has takes a free spare flop (section
+3), provided that it is clocked by core_clk on the rising edge, with no
+clock gate and no asynchronous set or reset. Any other new register stops
+the procedure before a database is opened, for example:
+
+.. code-block:: text
+
+   logic_diff: FAIL register u_apb.error_seen is clocked by apb_clk, and a spare flop serves
+   only a register on core_clk without a clock gate or an asynchronous set or reset
+
+In the comparison the chosen flop stands for the new register: both
+netlists then share the register's state, the flop's QN net carries its
+inverse and serves as a cut net or a cover net like any other, and the
+flop's D pin becomes the register's compare point. Since that pin sits on
+the cluster's low tie, the point takes the cone form, and a synchronous
+reset or enable is simply part of that cone. A reader of the register gets
+the inversion folded into its patch logic, or a spare inverter where the
+mapping needs one.
 
 Each changed point takes the first of four patch forms that ABC proves:
 
@@ -120,7 +143,11 @@ its place.
 
 The patterns that choose a form are seeded around an input where the point
 changes, with each input of its cone flipped in turn, so that a change that
-random values seldom reach (one register address) is still seen.
+random values seldom reach (one register address) is still seen. A cut net
+that fails its proof often has siblings of the same signature, such as the
+other outputs of one address decode, so its counterexample joins the
+patterns with each input of both cones flipped in turn as well. Only the
+forms whose own output ABC names as failing count a failed try.
 
 3. Spare Gates
 ==============
@@ -140,6 +167,18 @@ a long net of the release therefore costs that net nothing, while one that
 stretches a short patch net pays for it. The spare's inputs leave the
 cluster's tie net, and the rewired pins leave their old nets, whose logic
 stays in place unread. Dont_touch is lifted only while a pin is moved.
+
+Spare flops are taken before the patch forms are chosen, since the flop's
+QN net is a cut net of its readers. A spare flop is free while its D sits
+on its cluster's tie net. An OpenROAD session gives each new register, the
+one with the most known cells first, the free flop that adds the least
+wire, counted as for the gates: the half-perimeter of the box around the
+database cells that its next state reads, and that of the box around its
+readers and the chain link that the flop's QN already drives, each box
+widened to the flop (``reports/flops.rpt``). The flop keeps its CLK on the
+core_clk tree, its SI and SE, and its QN on the link to the next flop's SI,
+so its chain keeps its order and length. Only the D pin leaves the tie for
+the patch, and the readers join the QN net.
 
 A miss through a changed net is closed with spares as well, in at most four
 rounds. Before routing, setup is repaired to a margin of 20 ps, since the
@@ -206,6 +245,14 @@ removed, moved or resized.
 
    signoff run signoff/hawkbit_pqe_eco.toml -D eco=NAME --out build/eco/NAME/signoff
 
+A spare flop that takes a new register keeps its instance name
+(``spare_NNN_flop``) and its QN net keeps its name, so the cell set that
+``frozen`` compares is untouched. ``equiv`` and ``rtl`` handle renamed
+registers, and both paired the flop with the new register of the
+resynthesised netlist and of the RTL in run spareflop
+(``runs/eco_metal.rst`` section 9). ``diff/flops.txt`` and
+``reports/flops.rpt`` record which flop serves which register.
+
 6. Revision 1.2
 ===============
 
@@ -241,9 +288,22 @@ PASS and every own check passes.
 7. Limits
 =========
 
-- A change that needs a new register, a new clock or another clock gate is
-  refused. The spare SDFHx1 flops sit in the core_clk chains but are not
-  mapped yet, so a new register cannot take one.
+- A new register must be clocked by core_clk on the rising edge, with no
+  clock gate and no asynchronous set or reset. No spare flop stands on
+  apb_clk or behind a clock gate, so any other new register is refused, as
+  is a new clock or clock gate. An enable of a core_clk register is logic
+  in its D cone instead.
+- The block holds 53 spare flops, one a cluster, so a patch can add at most
+  that many registers, and a register far from every free flop pays for
+  the wire to it.
+- A new register's D cone is mapped onto two-input gates, and a cluster
+  holds two NOR2 and two NAND2, so the cone can draw gates from several
+  clusters. The trial register's took NOR2 gates from four clusters, and
+  its path needed a relief buffer.
+- A false cut net whose signature its siblings share (the outputs of one
+  address decode) is still separated one sibling a proof round, despite
+  the flips around its counterexample. The trial register's cone took 8
+  rounds (332 s).
 - The ranking counts the gate and its wire by fixed figures, and a cover
   that a failed proof replaces is not ranked again, so a deep point can
   come out slower than its rank.

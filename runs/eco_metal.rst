@@ -482,3 +482,229 @@ was not run on ``floor_margin``.
   35 to 40 ps for a NAND2 or NOR2, 0.8 ps a micron), and the ranked cover
   can change when a proof fails, as it did here. A changed cover is not
   ranked again.
+
+9. New Register on a Spare Flop (spareflop)
+===========================================
+
+Run spareflop took a patch that adds one register through ``make
+eco-metal`` on the final database of release 1.1 (``build/flow/final`` of
+the release build, copied to ``build/base_final`` with its cell list), on 3
+threads. Until this run the procedure stopped on any register that only the
+new netlist has. It now gives such a register a free spare SDFHx1 and maps
+its next-state logic onto spare gates (``eco/README.rst`` sections 2 and 3).
+The make target exited 0, and the sign-off passed ``frozen``, ``equiv``,
+``rtl``, ``slack``, ``routing`` and ``clocks`` on the ECO's database and
+``bench`` on the patched copy. The scan shift of the patched netlist passed on all eight
+chains. The revision 1.2 ran again with these scripts and gave the same
+final DEF and netlist (section 9.7).
+
+9.1 Patch
+---------
+
+``eco/trial_register.patch`` adds STATUS bit 7, ARM_BUSY, a sticky bit that
+is set when an ARM is written while a frame is busy and refused, and
+cleared by STATUS_CLR bit 7. It widens ``status_sticky`` in
+``rtl/pqe_regs.sv`` to six bits, so the new register is
+``u_regs.status_sticky[5]`` with a synchronous reset. The bench checks the
+bit after each of the three refused ARMs of the ``malformed`` and ``apb``
+runs and clears it, and the interface gets its row. The reference model has
+no STATUS register, so it is unchanged.
+
+9.2 Mapping
+-----------
+
+The new step found the register and the 25 database cells that its next
+state reads, and its one reader, ``u_regs.ack_rdata[7]``. The flop step took
+``spare_046_flop`` in the u_regs cluster beside them (``reports/flops.rpt``):
+
+.. code-block:: text
+
+   register                   spare                x_um     y_um  net_hpwl_um  reads readers
+   u_regs.status_sticky\[5\]  spare_046_flop    114.453   27.945       67.776     25       1
+
+Two points changed: the new register's D and the read data bit. The read
+bit took a deep point in the read multiplexer (an XOR2 at ``_120392_/B``,
+ranked first at +124.5 ps), whose cover is the STATUS decode and the flop's
+QN, so the inversion is folded into a NOR2. The register's D took the cone
+form, 4 gates of the new netlist above 12 cut nets, one of which is the
+flop's own QN. ABC mapped both onto 11 spare gates (8 NOR2xp67, 2
+NAND2xp5, 1 XOR2xp5). The patch forms took 8 proof rounds (332 s), since
+one cut net of the cone matched a different sibling of an address decode
+in each round:
+
+.. code-block:: text
+
+   logic_diff: patch round 3: 0 wired, 0 flipped, 1 rectified deeper, 1 by cone of 4 gates above 10 cut nets: failed
+   logic_diff:   cut _048963_ differs from ('net', '_024004_', False)
+   ...
+   logic_diff: patch round 8: 0 wired, 0 flipped, 1 rectified deeper, 1 by cone of 4 gates above 10 cut nets: proved
+
+The patched netlist was then proved equal to the resynthesised one, with
+the flop standing for the register (0 of 13,667 points changed). The cell
+audit found 105,279 logic cells, 11,879 flops and none outside the list.
+
+9.3 Timing and Routing
+----------------------
+
+Cluster 046 holds only two NOR2 gates, so the D cone took NOR2 gates from
+clusters 021, 023, 024 and 044 as well, and before the repair the path into
+the flop read -9.2 ps. The repair moved 5 sinks of ``_050309_`` and 7 of
+``_050075_`` behind two spare BUFx4 and reached the 20 ps margin:
+
+.. code-block:: text
+
+   eco_metal: round 1, setup slack -9.2 ps, relief of _050309_ (stage 77.3 ps, 5 sinks moved)
+   eco_metal: round 1, setup slack 11.6 ps, relief of _050075_ (stage 88.9 ps, 7 sinks moved)
+   eco_metal: round 1, setup -9.2 to 20.0 ps, hold 0.0 to 0.0 ps
+
+The held-net route rerouted 31 nets in 335 s with 0 violations, and
+``eco_splice`` found all 104,749 held nets equal. The round after routing
+found nothing below its margin. The table below gives OpenROAD's figures
+(the ECO rows are the worst paths through the ECO's nets).
+
+=====================  ===============  ===============  ===============
+Figure (ps)            Release 1.1      Before routing   After routing
+=====================  ===============  ===============  ===============
+ECO setup, func SS     not applicable   +30.6            +27.3
+ECO hold, func FF      not applicable   +26.1            +27.0
+block setup, func SS   +5.7             +5.7             +5.7
+block hold, func FF    +6.4             +6.4             +6.4
+block setup, shift SS  +57.1            +52.6            +50.7
+=====================  ===============  ===============  ===============
+
+The routed path into the flop runs from ``u_regs.access_addr[4]`` through
+the decode and four spare NOR2 gates in four clusters:
+
+.. code-block:: text
+
+     1    5.4  122.2   53.9  905.5 v spare_046_nor_1/Y (NOR2xp67_ASAP7_75t_L)
+     1    1.8   61.5   42.1  947.6 ^ spare_021_nor_1/Y (NOR2xp67_ASAP7_75t_L)
+     1   10.1  152.9   84.9 1032.4 v spare_024_nor_0/Y (NOR2xp67_ASAP7_75t_L)
+     1    6.3  142.4   99.8 1132.3 ^ spare_044_nor_0/Y (NOR2xp67_ASAP7_75t_L)
+               142.7    4.2 1136.5 ^ spare_046_flop/D (SDFHx1_ASAP7_75t_L)
+                              27.3   slack (MET)
+
+The make target took 29 min 44 s from the patch forms to the cell audit.
+Synthesis of the copy (92 s), the new-register step (14 s), the flop step
+(13 s), the candidates (2 min 4 s) and the ranking (1 min 46 s) came from
+the first attempt (section 9.6).
+
+9.4 Register Name
+-----------------
+
+The sign-off's documentation says that ``equiv`` and ``rtl`` compare
+register by register and handle renamed registers, and that ``frozen``
+with ``base_layers`` holds every cell in its place. The flop therefore
+keeps its instance name ``spare_046_flop``, its QN net keeps
+``spare_046_flop.scan_qn``, and nothing is renamed in the database. The
+procedure's own proof pairs the flop with the register through
+``diff/flops.txt``. The sign-off accepted that form:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 209 s
+   PASS  equiv        6 of 6 items passed, 41 s
+   PASS  rtl          7 of 7 items passed, 370 s
+         note: not a full proof: 22 of 37628 compare points rest on 20000 random cycles (g_eval[0].u_eval.cross_low_c1_s1[10], ...
+   PASS  slack        36 of 36 items passed, 443 s
+   PASS  routing      6 of 6 items passed, 1153 s
+   PASS  clocks       16 of 16 items passed, 1140 s
+
+``equiv`` proved the next state of all 11,879 registers and the clocks and
+resets of all 11,827 registers of the resynthesised netlist, the new one
+on ``spare_046_flop`` among them. ``rtl`` proved 12,096 of 12,118 register
+next states, and ``u_regs.status_sticky[5]`` is not among the 22 that rest
+on random runs. ``frozen`` gave cells_added, cells_removed, cells_resized
+and cells_moved all 0 and nets_rerouted 31. ``slack`` gave +5.7 ps of
+setup (func SS), +6.4 ps of hold (FF) and +50.7 ps of setup in the shift
+mode at SS, where release 1.1 had +56.8 ps (the path from ``core_rst_n`` to
+``score_tvalid``, which the relief buffer of ``_050075_`` lengthens). A
+renamed instance was not tried, because it would change the cell set that
+``base_layers`` compares.
+
+9.5 Scan Shift and Bench
+------------------------
+
+The shift of the patched netlist through every chain passed
+(``scripts/scan_shift/scan_shift.tcl`` on ``final/hawkbit_pqe.v``, 27 min),
+with the chain lengths of release 1.1:
+
+.. code-block:: text
+
+   chain  clock      length  inversion  result
+   0      core_clk     1684  none       PASS
+   ...
+   5      core_clk     1683  inverting  PASS
+   6      core_clk     1684  none       PASS
+   7      apb_clk        92  none       PASS
+   scan_shift: PASS, 8 chains hold all 11879 scan flops
+
+The bench of the patched copy passed all twelve runs, the ``malformed``
+and ``apb`` runs with their ARM_BUSY checks. The same bench on release
+1.1's RTL (``tests/cases/eco/arm_busy_bench_only.patch``, the patch without
+its RTL change) failed in exactly those two runs:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 69 s
+   figures: bench_stream_from_ns=155 bench_stream_to_ns=1.9749e+05 bench_lanes=2 bench_pixels_per_kcycle=1997 bench_score_latency=45
+
+   FAIL  bench        14 of 16 items passed, 50 s
+         fail run/test=malformed,seed=7: BENCH FAIL, after: ERROR at 99987.633 ns (core cycle 106031): ARM mid-frame:
+         STATUS 0x00000002, expected ARM_BUSY; ...
+         fail run/test=apb,seed=11: BENCH FAIL, after: ERROR at 12459.909 ns (core cycle 13213): ARM while busy:
+         STATUS 0x00000002, expected ARM_BUSY; ...
+
+9.6 Attempts and Refusal
+------------------------
+
+The first attempt counted every failed proof round against the deep point
+of the read bit, although the failing output was a cut net of the cone.
+It was stopped at round 8, and a failed round now blames only the forms
+whose outputs ABC names.
+
+A planted patch (``tests/cases/eco/apb_register.patch``) adds a register on
+apb_clk to the APB bridge. ``make eco-metal`` stopped on it at the
+new-register step, before any database was read:
+
+.. code-block:: text
+
+   logic_diff: FAIL register u_apb.error_seen is clocked by apb_clk, and a spare flop serves only a
+   register on core_clk without a clock gate or an asynchronous set or reset
+   logic_diff: FAIL, a new register cannot take a spare flop
+   make: *** [Makefile:229: build/eco/apb_register/diff/registers.txt] Error 1
+
+9.7 Revision 1.2 Again
+----------------------
+
+``make revision ECO_BASE=build/base_final CELL_DIR=build/cells
+ECO_THREADS=3`` ran the revision's patch with these scripts on the same
+base, in 25 min 54 s. Its new-register step found none, so the flop step
+wrote an empty list without a session, and every later step took the path
+it took before. The resynthesised netlist, candidates, ranking and patch
+were byte-equal to those of run rev_record, the held-net route rerouted
+the same 7 nets with 0 violations, and the final views came out equal by
+sha256, with no name to replace since the folder is named as before:
+
+.. code-block:: text
+
+   2fcbed28dfc69b2d8f20cf1850e16e7df04726fdd2b80375878f71de50b26dfb  build/eco/release_1_2/final/hawkbit_pqe.def
+   b114cd286fdbb0d3ff01f908c9bae2cb4c3f9718e2a4de2164bc15ed47b9e55b  build/eco/release_1_2/final/hawkbit_pqe.v
+
+9.8 Not Checked
+---------------
+
+- The checks were run in separate sign-off runs (``--out
+  build/so_trial``, ``so_trial_equiv``, ``so_trial_rtl``,
+  ``so_trial_bench`` and ``so_trial_routing``), not in the one run with
+  ``-j 3``, because of memory. With ``equiv`` and ``rtl`` beside the others
+  the sign-off's own process passed 7 GB and was killed, and with
+  ``routing`` beside ``slack`` and ``clocks`` one of its tile sessions was
+  (``openroad exited with -9``).
+- Gate simulation, ``drc``, ``lvs``, ``electrical``, ``parasitics``,
+  ``corners`` and the other checks were not run on the ECO database, so
+  the trial is not signed off.
+- A new register behind a clock gate, on the falling edge or with an
+  asynchronous reset was not planted; only the apb_clk refusal was seen.
+- The cone form maps a synchronous reset and a set term onto NOR2 gates,
+  and a cluster holds two, so a register spreads over several clusters.

@@ -137,7 +137,12 @@ Closed:
   The ID revision (`eco/id_revision.patch`) passed `frozen`, `equiv`,
   `corners`, `parasitics` and `slack` on release 1.1's database (run
   eco_timing, `runs/eco_metal.rst` section 8), and the revision 1.2 patch,
-  which holds the same change, passed every check (run rev_record)
+  which holds the same change, passed every check (run rev_record). A
+  new core_clk register takes a free spare SDFHx1 in its chain: a sticky
+  STATUS bit (`eco/trial_register.patch`) passed `frozen`, `equiv`, `rtl`,
+  `slack`, `routing`, `clocks`, `bench` and the scan shift through every
+  chain, and the revision came out byte-equal with the same scripts (run
+  spareflop)
 * the held-net route, with held wires drawn exactly as routed and rule
   obstructions around held clock wires: a 34-cell trial on release 1.1's
   routed database passed `frozen` and `routing` with 0 misses, where it
@@ -167,9 +172,7 @@ Open in the release's own sign-off: no check. `signoff/pending` is empty.
 Open beyond it:
 
 * Release 1.2 is not released: its clean run, `--release` and the tag are
-  not made (above). The spare SDFHx1 flops are still not mapped by the
-  metal-only procedure, so a change that needs a new register is refused;
-  revision 1.2 needs none.
+  not made (above).
 
 The known weaknesses below are not fixed.
 
@@ -269,8 +272,11 @@ fixed yet.
   estimated gate and wire delays, and a cover that a failed proof replaces
   is not ranked again. A FLOOR reset trial closed at +24.7 ps after routing
   with a relief buffer (-5.7 ps without), but the repair after routing has
-  not yet closed a miss of its own. It refuses a change that
-  needs a new register (the spare SDFHx1 flops are not mapped yet). The
+  not yet closed a miss of its own. A new register on
+  core_clk takes a spare SDFHx1, while one of another clock, behind a
+  clock gate or with an asynchronous set or reset is refused. In the one
+  trial its D cone took NOR2 gates of four clusters, since a cluster holds
+  two (`runs/eco_metal.rst` section 9). The
   bench and gate simulation of a patch run in its sign-off configuration,
   not in `make eco-metal` (`runs/eco_metal.rst` section 8).
 
