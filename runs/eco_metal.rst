@@ -674,6 +674,19 @@ new-register step, before any database was read:
    logic_diff: FAIL, a new register cannot take a spare flop
    make: *** [Makefile:229: build/eco/apb_register/diff/registers.txt] Error 1
 
+A second planted patch (``tests/cases/eco/edge_and_gate_registers.patch``)
+adds one register on the falling edge of core_clk and one behind the clock
+gate of scale 0, both folded into the score word. The same step refused
+both:
+
+.. code-block:: text
+
+   logic_diff: FAIL register falling_seen takes the falling clock edge, and a spare flop serves only ...
+   logic_diff: FAIL register gated_seen is clocked through the clock gate g_scale_gate\[0\].u_gate.u_icg, and ...
+
+A register with an asynchronous reset cannot be planted this way, since
+synthesis keeps DFFASRHQN off its cells and stops first.
+
 9.7 Revision 1.2 Again
 ----------------------
 
@@ -704,7 +717,7 @@ sha256, with no name to replace since the folder is named as before:
 - Gate simulation, ``drc``, ``lvs``, ``electrical``, ``parasitics``,
   ``corners`` and the other checks were not run on the ECO database, so
   the trial is not signed off.
-- A new register behind a clock gate, on the falling edge or with an
-  asynchronous reset was not planted; only the apb_clk refusal was seen.
+- The refusal of an asynchronous set or reset was not seen to fire, since
+  no netlist of the flow holds such a flop.
 - The cone form maps a synchronous reset and a set term onto NOR2 gates,
   and a cluster holds two, so a register spreads over several clusters.

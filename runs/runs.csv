@@ -50,5 +50,5 @@ eco_post_margin,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rs
 rev_record,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"make signoff on the working copy at e9824eb with REVISION_ARGS=--record, 45 min 39 s: hawkbit_pqe SIGNOFF PASS 30 passed; revision release_1_2 (3 spares of cluster 046, 7 nets held-routed, 0 cells added/removed/moved/resized) SIGNOFF PASS 29 passed, record N/A as written; every own check of both PASS"
 rev_release_check,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"signoff run signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release on the working copy after rev_record: SIGNOFF PASS 30 passed with record, release true; revision-handoff: abstract equal to release 1.1, four model comparisons PASS (-8.21 to 0.00 ps); eco-metal repeated at 7223d3d byte-equal"
 spareflop,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"new core_clk register u_regs.status_sticky[5] (STATUS bit 7 ARM_BUSY, eco/trial_register.patch) on spare_046_flop with 11 spare gates (8 NOR2, 2 NAND2, 1 XOR2) and 2 relief BUFx4: ECO setup -9.2 to +30.6 ps before routing, +27.3 ps after; 31 nets rerouted in 335 s, 0 router violations, held nets equal; signoff frozen, equiv, rtl, slack, routing, clocks and bench PASS in separate runs (setup +5.7 ps func SS, hold +6.4 ps FF, shift SS +50.7 ps, 0 cells added/removed/moved/resized, 31 nets rerouted); the bench without the RTL change FAIL in malformed and apb; scan shift of every chain PASS"
-spareflop_refusal,eco,2,,,,,,,,,,,eco_metal.rst,"planted patch tests/cases/eco/apb_register.patch (new register u_apb.error_seen on apb_clk): make eco-metal refused at the new-register step, before any database was read"
+spareflop_refusal,eco,2,,,,,,,,,,,eco_metal.rst,"planted patch tests/cases/eco/apb_register.patch (new register u_apb.error_seen on apb_clk): make eco-metal refused at the new-register step, before any database was read; tests/cases/eco/edge_and_gate_registers.patch (a falling-edge register and one behind the scale 0 clock gate) refused at the same step, both named"
 spareflop_revision,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"make revision with the spare-flop scripts on a copy of release 1.1's final database, 25 min 54 s: no new register, flop step skipped, 7 nets rerouted with 0 violations; final DEF and netlist equal by sha256 to run rev_record (2fcbed28..., b114cd28...)"
