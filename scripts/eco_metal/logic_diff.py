@@ -93,9 +93,14 @@ def main():
     new_module = nl.read_verilog(args.new)
     database = nl.Circuit(database_module, cells, args.clock, held, args.skip_output, rename=flops)
     new = nl.Circuit(new_module, cells, args.clock, held, args.skip_output)
-    missing = sorted(set(flops) - set(database.registers.values()))
+    missing = sorted(set(flops) - {each.name for each in database_module.instances})
     if missing:
         sys.exit(f"logic_diff: FAIL, the chosen spare flops are not in the database: {missing}")
+    taken = sorted(register for spare, register in flops.items() if database.registers.get(register) != spare or
+                   any(re.sub(r"\$_[A-Z0-9_]+$", "", each.name) == register
+                       for each in database_module.instances if each.name != spare))
+    if taken:
+        sys.exit(f"logic_diff: FAIL, the database already holds the registers given to spare flops: {taken}")
     log(f"database {len(database.nodes)} gates, {len(database.registers)} registers; "
         f"new {len(new.nodes)} gates, {len(new.registers)} registers")
     for circuit, name in ((database, "database"), (new, "new netlist")):
