@@ -719,7 +719,7 @@ sha256, with no name to replace since the folder is named as before:
   the trial is not signed off.
 - The refusal of an asynchronous set or reset was not seen to fire, since
   no netlist of the flow holds such a flop.
-- The runs used the scripts of commit 27296e3. Commit ae4900a then added
+- The runs used the scripts of commit fc924aa. Commit ae4900a then added
   a guard against a flop given a register that the database already
   holds, seen to fail on such a list, and the trial's final netlist was
   proved again with it (0 of 13,667 points changed). The make target and
