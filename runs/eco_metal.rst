@@ -722,7 +722,12 @@ sha256, with no name to replace since the folder is named as before:
 - The runs used the scripts of commit fc924aa. Commit ae4900a then added
   a guard against a flop given a register that the database already
   holds, seen to fail on such a list, and the trial's final netlist was
-  proved again with it (0 of 13,667 points changed). The make target and
-  the revision were not run again on that commit.
+  proved again with it (0 of 13,667 points changed). ``make eco-metal``
+  of the trial patch then ran again on commit f113da7 as
+  ``trial_register_repeat`` (39 min 8 s, exit 0). With that folder's name
+  replaced by ``trial_register`` in its net names, its final DEF and
+  netlist equal those of the trial by sha256 (311a3c10... and
+  e1782685...). The revision was not run again on that commit, and the
+  sign-off was not run on the repeat.
 - The cone form maps a synchronous reset and a set term onto NOR2 gates,
   and a cluster holds two, so a register spreads over several clusters.

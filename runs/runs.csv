@@ -52,3 +52,4 @@ rev_release_check,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,r
 spareflop,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"new core_clk register u_regs.status_sticky[5] (STATUS bit 7 ARM_BUSY, eco/trial_register.patch) on spare_046_flop with 11 spare gates (8 NOR2, 2 NAND2, 1 XOR2) and 2 relief BUFx4: ECO setup -9.2 to +30.6 ps before routing, +27.3 ps after; 31 nets rerouted in 335 s, 0 router violations, held nets equal; signoff frozen, equiv, rtl, slack, routing, clocks and bench PASS in separate runs (setup +5.7 ps func SS, hold +6.4 ps FF, shift SS +50.7 ps, 0 cells added/removed/moved/resized, 31 nets rerouted); the bench without the RTL change FAIL in malformed and apb; scan shift of every chain PASS"
 spareflop_refusal,eco,2,,,,,,,,,,,eco_metal.rst,"planted patch tests/cases/eco/apb_register.patch (new register u_apb.error_seen on apb_clk): make eco-metal refused at the new-register step, before any database was read; tests/cases/eco/edge_and_gate_registers.patch (a falling-edge register and one behind the scale 0 clock gate) refused at the same step, both named"
 spareflop_revision,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"make revision with the spare-flop scripts on a copy of release 1.1's final database, 25 min 54 s: no new register, flop step skipped, 7 nets rerouted with 0 violations; final DEF and netlist equal by sha256 to run rev_record (2fcbed28..., b114cd28...)"
+spareflop_repeat,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"make eco-metal of eco/trial_register.patch again on commit f113da7 as trial_register_repeat, 39 min 8 s: same flop, 11 gates and 2 relief buffers, ECO setup +27.3 ps SS after routing; final DEF and netlist equal to run spareflop by sha256 after the folder name is replaced; sign-off not run"
