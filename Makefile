@@ -547,9 +547,10 @@ revision-handoff:
 	$(MAKE) --no-print-directory handoff handoff-compare FLOW_DIR=$(REVISION_DIR) CELL_DIR=$(CELL_DIR) \
 	    -o $(REVISION_DIR)/final/hawkbit_pqe.odb
 
+# The final list holds the nets of the repair rounds after routing as well
 revision-ndr-spacing:
 	$(MAKE) --no-print-directory check-ndr-spacing ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \
-	    NETS=$(REVISION_DIR)/flow/changed_nets.txt LOGS=$(REVISION_DIR)/logs
+	    NETS=$(REVISION_DIR)/final/eco_nets.txt LOGS=$(REVISION_DIR)/logs
 
 revision-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_DIR)/final/hawkbit_pqe.v \
