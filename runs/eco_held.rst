@@ -459,3 +459,121 @@ full reroute. No case of it was tried. A changed net that carries a rule itself,
 tapered clock paths, are held at the default spacing, as the router drew
 them. Metal-only ECOs use the same route script, but ``make eco-metal`` was
 not rerun.
+
+9. Rule Obstructions Met by New Wires (eco_trial_ndr)
+=====================================================
+
+**Choice of the change.** A scratch OpenROAD script listed every signal
+pin of release 1.1's final database within 200 nm of a ruled shape (M1 to
+M3) of a held net with a non-default rule: 213 pins, of which one register
+data pin, ``u_regs.norm[86]`` (bit 2 of NORM4). Its D pin lies 68 nm from a
+ruled M3 wire of ``delaynet_2_core_clk`` (rule CTS_NDR_0, 36 nm on M3) of
+the core_clk tree. ``eco/trial_ndr.patch`` changes the reset value of
+NORM4 from 65530 to 65534, which sets that bit in reset, in the RTL, the
+bench's default, the model and the register table.
+
+**Run.** ``make eco-metal ECO_PATCH=eco/trial_ndr.patch
+ECO_BASE=build/base_final CELL_DIR=build/base_cells ECO_THREADS=3`` ran on
+a copy of release 1.1's final database at commit 7fed996 and exited 0
+after 21 min 10 s (4.0 GB peak). The metal-only ECO calls the held-net
+route directly, so it has no full reroute to fall back to, and a failed
+route stops the make target. The deep candidate ``_118907_/B`` failed its
+proof, and the flip form put ``spare_046_xnor_0`` in front of the D pin.
+Four nets were routed: the reset net ``_000707_``, the old data net
+``_013857_``, the new data net ``eco_trial_ndr_point_0`` and the cluster's
+tie net.
+
+.. code-block:: text
+
+   eco_route: 104760 nets held as 2025152 special shapes, 648 rule obstructions, 4 nets to route
+   [INFO DRT-0199]   Number of violations = 12.      (iteration 0, all on M2: eolKeepOut 6, EOL 2, Short 2, Metal Spacing 1, Recheck 1)
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 1)
+   #stdCellPinNoAp        = 0
+   eco_splice: 104764 held nets compared, 4 rerouted, 0 differ, 0 missing, 0 added
+
+**Without the obstructions.** The same patched DEF and net list were routed
+again by a scratch copy of ``flow/eco_route.tcl`` that creates no rule
+obstruction. That router also ended at 0 violations (64.0 s), but it ran
+the old data net ``_013857_`` on M3 beside the clock wire at the LEF's
+spacing, and ``make check-ndr-spacing`` on a database read from that DEF
+failed:
+
+.. code-block:: text
+
+   ndr_spacing: 4 rerouted nets, 330 shapes of new wiring
+     MISS M3   _013857_                 delaynet_2_core_clk          at   119.007    30.599 um   18.0 nm, CTS_NDR_0 needs 36
+     MISS M3   _013857_                 delaynet_2_core_clk          at   119.007    30.732 um   18.0 nm, CTS_NDR_0 needs 36
+   ndr_spacing: FAIL 2 shapes closer than their rule's spacing
+
+With the obstructions the router took ``_013857_`` away from that wire,
+and the new wire nearest to a ruled clock wire is the new data net on M3,
+90 nm from the same clock wire. The distances were measured by a scratch
+script on the two spliced DEFs.
+
+**Sign-off.** ``make check-ndr-spacing`` on the ECO's final database (its
+``final/eco_nets.txt``) and the sign-off passed:
+
+.. code-block:: text
+
+   ndr_spacing: 4 rerouted nets, 330 shapes of new wiring
+   ndr_spacing: 20 nets with a non-default rule, 20 held, 648 ruled shapes measured, 254 tapered shapes at the default rule
+   ndr_spacing: PASS
+
+   signoff run signoff/hawkbit_pqe_eco.toml -D eco=trial_ndr -D base=build/base_final \
+       --only frozen,routing --out build/so_ndr -j 3
+   PASS  frozen       3 of 3 items passed, 174 s
+   PASS  routing      6 of 6 items passed, 547 s
+   figures: wire_length_um=5.1924e+05
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4, router_violations 0
+
+The two routes of the same patch are compared in the following table.
+
+==========================================  ====================  ====================
+Item                                        without obstructions  with obstructions
+                                            (scratch route)       (eco_trial_ndr)
+==========================================  ====================  ====================
+Rule obstructions                           0                     648
+Router violations after the last pass       0                     0
+Routing time                                64.0 s                55.2 s
+Pins without an access point                0                     0
+Nearest new wire to a ruled clock wire      18.0 nm (M3,          90.0 nm (M3,
+                                            ``_013857_``)         ``eco_trial_ndr_point_0``)
+``make check-ndr-spacing``                  FAIL (2 shapes)       PASS
+Sign-off ``frozen``, ``routing``            not run               PASS, PASS
+ECO setup SS / hold FF after routing        not timed             +21.3 / +24.4 ps
+==========================================  ====================  ====================
+
+**Pins under ruled wires.** No pin of the four nets lies inside an
+obstruction. To try that case, the held-net route was run on release 1.1's
+final DEF with six of its own nets listed for rerouting, each with a pin
+whose M1 shape lies under or within 30 nm of a ruled M2 clock wire
+(``net18683`` and ``_068522_`` of ``_139537_`` under
+``clknet_0_g_scale_gate[0].u_gate.gclk``, ``net19791`` and ``_084195_``
+of ``place19798`` beside ``clknet_0_core_clk_regs``, ``net27744`` and
+``net32702`` of ``hold32714``). The table below gives both routes.
+
+==========================================  ====================  ====================
+Item                                        without obstructions  with obstructions
+==========================================  ====================  ====================
+Pins without an access point                0                     0
+Router violations after the last pass       0                     0
+Routing time                                69.7 s                72.0 s
+Nearest new wire to a ruled clock wire      44.0 nm (M2)          44.0 nm (M2)
+==========================================  ====================  ====================
+
+Every such pin kept an access point, since each M1 pin spans several M2
+tracks and the obstruction covers only the tracks beside the clock wire.
+A second scratch script measured every signal pin of the database against
+the 26 ruled M2 shapes grown by the rule's extra 18 nm. Eight pin boxes
+overlap one, all of them pins of the six nets above, and the largest
+overlap is 25% of the pin's box (``place19798/Y``). No pin lies wholly
+inside an obstruction, so on release 1.1's routed wires the loss of access
+cannot occur. A database whose clock tree is routed again can differ, and
+such a pin would then fail the route with its net left unrouted.
+
+**Not checked.** The trial was judged by ``frozen``, ``routing`` and
+``check-ndr-spacing`` alone. The bench, equivalence and timing checks of
+the sign-off were not run on it, and the ECO stage of ``make`` (whose
+fallback is the full reroute) was not run, because the route script is
+unchanged. The distances are those of one scratch measurement script, not
+of a check of the project.
