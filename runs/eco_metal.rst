@@ -473,12 +473,112 @@ was not run on ``floor_margin``.
   (``runs/eco_held.rst`` section 8), and every check of the revision's
   configuration passed on it, ``routing`` with 0 violations
   (``runs/rev_record.rst``). The FLOOR trial was not run again.
-- The repair after routing has not yet closed a real miss: in both patches
+- The repair after routing did not close a real miss here: in both patches
   it either had nothing to repair or took its round back (section 8.4),
-  and it was seen to act only against a raised margin (section 8.5). A change that needs a new register is still refused: the
+  and it was seen to act only against a raised margin (section 8.5).
+  Section 9 gives a trial in which it closed one. A change that needs a new register is still refused: the
   spare SDFHx1 flops are not mapped, so their scan connection is not
   exercised.
 - The ranking's gate and wire figures are estimates (65 ps for an XOR,
   35 to 40 ps for a NAND2 or NOR2, 0.8 ps a micron), and the ranked cover
   can change when a proof fails, as it did here. A changed cover is not
   ranked again.
+
+9. Repair After Routing on a Routed Miss (eco_trial_floor)
+==========================================================
+
+Run eco_trial_floor took the FLOOR reset change of section 2 (now
+``eco/trial_floor.patch``, which also updates the reset column of the
+register table) through ``make eco-metal`` on a copy of release 1.1's final
+database (``build/base_final``, DEF sha256 d80e4c39...148d0) at commit
+4d20a34, on 3 threads. The repair before routing ran at a setup margin of
+0 ps (``ECO_SETUP_MARGIN=0`` in the environment of the make run, not
+committed), so that the estimate of +9.7 ps took no relief buffer and the
+miss that the routed extraction shows reached the rounds after routing.
+``ECO_POST_ROUNDS`` (2) and ``ECO_POST_MARGIN`` (0) kept their defaults:
+
+.. code-block:: text
+
+   ECO_SETUP_MARGIN=0 make eco-metal ECO_PATCH=eco/trial_floor.patch ECO_BASE=build/base_final \
+       CELL_DIR=build/base_cells ECO_THREADS=3
+
+The patch took the flip form with ``spare_046_xnor_0``, as in section 8.4
+(the deep candidate ``_119330_/B`` failed its proof), and 4 nets were
+routed in 146.4 s with 0 router violations and every held net equal. The
+extraction of the routed database put the write path from
+``u_regs.access_addr[4]`` into ``u_regs.floor_q16[7]`` at -5.7 ps (SS), of
+which the write decode's fan-out buffer ``fanout31319`` (32 sinks of
+``net31307``) takes 72.7 ps. Round 1 after routing moved the 30 sinks of
+``net31307`` with at least 60 ps of slack behind the cluster's spare BUFx4,
+rerouted 3 nets, and was extracted and timed again. Round 2 found no path
+through the ECO's nets below 0 ps and changed nothing:
+
+.. code-block:: text
+
+   eco_metal: round 1, setup slack -5.7 ps, relief of net31307 (stage 84.7 ps, 30 sinks moved)
+   eco_metal: round 1, setup -5.7 to 0.0 ps, hold 0.0 to 0.0 ps
+   eco_route: 3 nets routed in 103.531 s, 0 violations, 0 vias added, build/eco/trial_floor/post_1/route/spliced.def
+   eco_splice: 104766 held nets compared, 3 rerouted, 0 differ, 0 missing, 0 added
+   eco-metal: repair round 1 after routing, worst func slack (ECO nets, block) -5.7 -5.7 to 23.6 5.7 ps
+
+The make target exited 0 after 41 min 21 s with a peak of 6.6 GB. The
+table below gives the figures of OpenROAD at each step (func mode; ECO is
+the worst path through the ECO's nets).
+
+=====================  ===============  ===============  ===============
+Figure (ps)            Before routing   After routing    After round 1
+                       (estimate)       (extracted)      (extracted)
+=====================  ===============  ===============  ===============
+ECO setup, SS          +9.7             -5.7             +24.7
+ECO hold, FF           +23.9            +23.6            +23.6
+block setup, SS        +5.7             -5.7             +5.7
+block hold, FF         +6.4             +6.4             +6.4
+nets rerouted          4                4                4 + 3
+=====================  ===============  ===============  ===============
+
+The round after routing reached the same database figures as the relief
+before routing of section 8.4 (+24.7 ps), with the same spare buffer and
+the same 30 sinks, at the cost of a second held-net route, a second
+extraction and two timing sessions (about 14 minutes).
+
+**Sign-off.** The first sign-off run (``--only frozen,equiv,slack,routing
+-j 3``, ``--out build/so_floor``) passed ``frozen`` and ``equiv`` and was
+then killed (signal 9) when the parallel ``slack`` and ``routing`` jobs
+held more than 10 GB together. ``slack``, ``routing`` and ``frozen`` were
+run again one at a time, each into its own folder, and passed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 196 s                      (build/so_floor)
+   PASS  equiv        6 of 6 items passed, 291 s                      (build/so_floor)
+   PASS  slack        36 of 36 items passed, 484 s                    (build/so_floor_slack, -j 2)
+   figures: period_ns=0.943 setup_slack_ns=0.005725 hold_slack_ns=0.006422
+   PASS  routing      6 of 6 items passed, 665 s                      (build/so_floor_routing, -j 2)
+   figures: wire_length_um=5.1929e+05
+   PASS  frozen       3 of 3 items passed, 151 s                      (build/so_floor_frozen, -j 2)
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 6
+
+On the sign-off's own extraction the patched register's data pin
+(``u_regs.floor_q16[7]/D``, from ``u_regs.access_addr[4]``) has +55.1 ps
+of setup slack at SS and +32.4 ps of hold slack at FF, and the block's
+worst figures equal release 1.1's (+5.7 ps setup func SS, +6.4 ps hold
+FF). ``routing`` passed with no corner-spacing miss, where the FLOOR
+database of section 8.4 had two before the held-net route was fixed.
+
+**Rule spacing of the rounds' nets.** ``make revision-ndr-spacing`` read
+the stage's ``flow/changed_nets.txt``, which lists only the nets routed
+before the rounds after routing. On this database that list holds 4 nets
+and 405 shapes of new wiring, while ``final/eco_nets.txt`` holds the 2
+nets of round 1 as well (6 nets, 955 shapes). Both passed here, but the
+relief buffer's net would have gone unmeasured. The target now reads
+``final/eco_nets.txt``, which equals ``changed_nets.txt`` whenever no
+round after routing changes anything, as in revision 1.2 (7 nets, 575
+shapes, PASS on the revision's database of the release build).
+
+**Not checked.** The repair before routing ran at a 0 ps margin only to
+let a routed miss through, and the committed 20 ps margin would have
+placed the same buffer before routing (section 8.4). ``bench``,
+``gatesim``, ``drc``, ``lvs``, ``corners``, ``clocks`` and ``electrical``
+were not run on this database. A round after routing that fails to close
+a miss, and a round that the extraction finds worse, were not met in this
+run.
