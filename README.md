@@ -143,7 +143,8 @@ Closed:
   routed database passed `frozen` and `routing` with 0 misses, where it
   had left 9 corner-spacing misses, and `make check-ndr-spacing` measures
   new wires against the clock rule's spacing (`runs/eco_held.rst`
-  section 8)
+  section 8); in a metal-only trial the obstructions kept a rerouted net
+  from an 18 nm gap to a ruled clock wire (section 9)
 * bench cases for score back-pressure at the densest region records,
   framing faults in unread rec lines of stripes that later stripes follow,
   and two geometries with 10 and 14 unread rec lines in 8 and 6 stripes, in
@@ -243,12 +244,16 @@ fixed yet.
   Release 1.0's margins came after 19 threshold swaps and a full reroute
   for one hold cell.
 * The held-net route keeps new wires at the rule spacing of held clock
-  wires by routing obstructions, which were not yet met by a new wire in a
-  trial, and a rerouted pin inside one could lose its access
-  (`runs/eco_held.rst` section 8). An ECO that changes many nets (149 in
-  one trial) may not converge with every other wire held and then falls
-  back to the full reroute (28 minutes at 33 GB in release 1.0), unless
-  `eco_route_fallback` is none.
+  wires by routing obstructions. In a metal-only trial whose old data net
+  ran 18 nm from a ruled M3 clock wire without them (36 nm needed), the
+  router took it away, and pins under ruled M2 wires kept their access
+  (`runs/eco_held.rst` section 9). No signal pin of release 1.1 lies
+  wholly inside an obstruction (at most 25% of a pin's box), so none can
+  lose its access there. A database with a rerouted clock tree is not
+  covered by that count. An ECO that changes many
+  nets (149 in one trial) may not converge with every other wire held and
+  then falls back to the full reroute (28 minutes at 33 GB in release
+  1.0), unless `eco_route_fallback` is none.
 * OpenROAD's hold repair clears its own count of inserted buffers whenever
   it backs out an insertion, so the stage logs under-report them (788 in
   release 1.1 and 237 in release 1.0, against 998 and 1,023 hold buffers in
@@ -267,12 +272,17 @@ fixed yet.
   included (`runs/handoff.rst`, `doc/integration.rst`).
 * The metal-only ECO procedure ranks its rectification points with
   estimated gate and wire delays, and a cover that a failed proof replaces
-  is not ranked again. A FLOOR reset trial closed at +24.7 ps after routing
-  with a relief buffer (-5.7 ps without), but the repair after routing has
-  not yet closed a miss of its own. It refuses a change that
-  needs a new register (the spare SDFHx1 flops are not mapped yet). The
-  bench and gate simulation of a patch run in its sign-off configuration,
-  not in `make eco-metal` (`runs/eco_metal.rst` section 8).
+  is not ranked again. Its repair after routing has closed one routed miss:
+  with the repair before routing held to a 0 ps margin, the FLOOR reset
+  trial missed by 5.7 ps on the ECO's own extraction, and one round with a
+  relief buffer brought it to +24.7 ps, with sign-off `slack` passing
+  (`runs/eco_metal.rst` section 9). Each such round costs a held-net route,
+  an extraction and two timing sessions (about 14 minutes), and its buffer
+  is still chosen on estimates, so a round that the extraction finds worse
+  is only taken back. It refuses a change that needs a new register (the
+  spare SDFHx1 flops are not mapped yet). The bench and gate simulation of
+  a patch run in its sign-off configuration, not in `make eco-metal`
+  (`runs/eco_metal.rst` section 8).
 
 ## Tools
 
