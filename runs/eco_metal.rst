@@ -521,7 +521,10 @@ through the ECO's nets below 0 ps and changed nothing:
    eco_splice: 104766 held nets compared, 3 rerouted, 0 differ, 0 missing, 0 added
    eco-metal: repair round 1 after routing, worst func slack (ECO nets, block) -5.7 -5.7 to 23.6 5.7 ps
 
-The make target exited 0 after 41 min 21 s with a peak of 6.6 GB. The
+The round's own line reads 0.0 ps after the round because the session
+looks for paths only below its margin and reports the margin when none is
+left, so the estimate itself is not printed. The make target exited 0
+after 41 min 21 s with a peak of 6.6 GB. The
 table below gives the figures of OpenROAD at each step (func mode; ECO is
 the worst path through the ECO's nets).
 
