@@ -464,7 +464,7 @@ not rerun.
 =====================================================
 
 **Choice of the change.** A scratch OpenROAD script listed every signal
-pin of release 1.1's final database within 200 nm of a ruled shape (M1 to
+pin of release 1.1's final database within 200 nm of a ruled shape (M2 or
 M3) of a held net with a non-default rule: 213 pins, of which one register
 data pin, ``u_regs.norm[86]`` (bit 2 of NORM4). Its D pin lies 68 nm from a
 ruled M3 wire of ``delaynet_2_core_clk`` (rule CTS_NDR_0, 36 nm on M3) of
@@ -524,7 +524,7 @@ script on the two spliced DEFs.
    PASS  frozen       3 of 3 items passed, 174 s
    PASS  routing      6 of 6 items passed, 547 s
    figures: wire_length_um=5.1924e+05
-   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4, router_violations 0
+   (report.json) cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4, router_violations 0
 
 The two routes of the same patch are compared in the following table.
 
@@ -564,12 +564,14 @@ Nearest new wire to a ruled clock wire      44.0 nm (M2)          44.0 nm (M2)
 Every such pin kept an access point, since each M1 pin spans several M2
 tracks and the obstruction covers only the tracks beside the clock wire.
 A second scratch script measured every signal pin of the database against
-the 26 ruled M2 shapes grown by the rule's extra 18 nm. Eight pin boxes
-overlap one, all of them pins of the six nets above, and the largest
-overlap is 25% of the pin's box (``place19798/Y``). No pin lies wholly
-inside an obstruction, so on release 1.1's routed wires the loss of access
-cannot occur. A database whose clock tree is routed again can differ, and
-such a pin would then fail the route with its net left unrouted.
+the 26 ruled M2 shapes grown by the rule's extra 18 nm. Four pins overlap
+one (``place19798/Y``, ``_139537_/A`` and ``/Y``, ``hold32714/A``), all of
+them on the nets above, and the largest overlap is 25% of the pin's box
+(``place19798/Y``). No pin lies wholly inside an obstruction, and the four
+that overlap one kept their access, so on release 1.1's routed wires no
+pin loses its access to an obstruction. A database whose clock tree is
+routed again can differ, and such a pin would then fail the route with
+its net left unrouted.
 
 **Not checked.** The trial was judged by ``frozen``, ``routing`` and
 ``check-ndr-spacing`` alone. The bench, equivalence and timing checks of

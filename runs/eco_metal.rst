@@ -509,7 +509,8 @@ extraction of the routed database put the write path from
 ``u_regs.access_addr[4]`` into ``u_regs.floor_q16[7]`` at -5.7 ps (SS), of
 which the write decode's fan-out buffer ``fanout31319`` (32 sinks of
 ``net31307``) takes 72.7 ps. Round 1 after routing moved the 30 sinks of
-``net31307`` with at least 60 ps of slack behind the cluster's spare BUFx4,
+``net31307`` with at least 60 ps of slack behind the cluster's spare BUFx4
+(``spare_046_bufx4_0``),
 rerouted 3 nets, and was extracted and timed again. Round 2 found no path
 through the ECO's nets below 0 ps and changed nothing:
 
@@ -524,9 +525,9 @@ through the ECO's nets below 0 ps and changed nothing:
 The round's own line reads 0.0 ps after the round because the session
 looks for paths only below its margin and reports the margin when none is
 left, so the estimate itself is not printed. The make target exited 0
-after 41 min 21 s with a peak of 6.6 GB. The
-table below gives the figures of OpenROAD at each step (func mode; ECO is
-the worst path through the ECO's nets).
+after 41 min 21 s with a peak of 6.6 GB. The table below gives the
+figures of OpenROAD at each step (func mode; ECO is the worst path
+through the ECO's nets).
 
 =====================  ===============  ===============  ===============
 Figure (ps)            Before routing   After routing    After round 1
@@ -546,9 +547,10 @@ extraction and two timing sessions (about 14 minutes).
 
 **Sign-off.** The first sign-off run (``--only frozen,equiv,slack,routing
 -j 3``, ``--out build/so_floor``) passed ``frozen`` and ``equiv`` and was
-then killed (signal 9) when the parallel ``slack`` and ``routing`` jobs
-held more than 10 GB together. ``slack``, ``routing`` and ``frozen`` were
-run again one at a time, each into its own folder, and passed:
+then killed by signal 9 while ``slack`` and ``routing`` ran side by side.
+The memory open to this work is 10 GB, and ``routing`` alone peaked at
+9.5 GB. ``slack``, ``routing`` and ``frozen`` were run again one at a
+time, each into its own folder, and passed:
 
 .. code-block:: text
 
@@ -559,7 +561,7 @@ run again one at a time, each into its own folder, and passed:
    PASS  routing      6 of 6 items passed, 665 s                      (build/so_floor_routing, -j 2)
    figures: wire_length_um=5.1929e+05
    PASS  frozen       3 of 3 items passed, 151 s                      (build/so_floor_frozen, -j 2)
-   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 6
+   (report.json) cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 6
 
 On the sign-off's own extraction the patched register's data pin
 (``u_regs.floor_q16[7]/D``, from ``u_regs.access_addr[4]``) has +55.1 ps

@@ -248,8 +248,8 @@ fixed yet.
   ran 18 nm from a ruled M3 clock wire without them (36 nm needed), the
   router took it away, and pins under ruled M2 wires kept their access
   (`runs/eco_held.rst` section 9). No signal pin of release 1.1 lies
-  wholly inside an obstruction (at most 25% of a pin's box), so none can
-  lose its access there. A database with a rerouted clock tree is not
+  wholly inside an obstruction (at most 25% of a pin's box), and the four
+  that overlap one kept their access. A database with a rerouted clock tree is not
   covered by that count. An ECO that changes many
   nets (149 in one trial) may not converge with every other wire held and
   then falls back to the full reroute (28 minutes at 33 GB in release
