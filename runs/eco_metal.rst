@@ -473,12 +473,366 @@ was not run on ``floor_margin``.
   (``runs/eco_held.rst`` section 8), and every check of the revision's
   configuration passed on it, ``routing`` with 0 violations
   (``runs/rev_record.rst``). The FLOOR trial was not run again.
-- The repair after routing has not yet closed a real miss: in both patches
+- The repair after routing did not close a real miss here: in both patches
   it either had nothing to repair or took its round back (section 8.4),
-  and it was seen to act only against a raised margin (section 8.5). A change that needs a new register is still refused: the
+  and it was seen to act only against a raised margin (section 8.5).
+  Section 9 gives a trial in which it closed one. A change that needs a new register is still refused: the
   spare SDFHx1 flops are not mapped, so their scan connection is not
   exercised.
 - The ranking's gate and wire figures are estimates (65 ps for an XOR,
   35 to 40 ps for a NAND2 or NOR2, 0.8 ps a micron), and the ranked cover
   can change when a proof fails, as it did here. A changed cover is not
   ranked again.
+
+9. New Register on a Spare Flop (spareflop)
+===========================================
+
+Run spareflop took a patch that adds one register through ``make
+eco-metal`` on the final database of release 1.1 (``build/flow/final`` of
+the release build, copied to ``build/base_final`` with its cell list), on 3
+threads. Until this run the procedure stopped on any register that only the
+new netlist has. It now gives such a register a free spare SDFHx1 and maps
+its next-state logic onto spare gates (``eco/README.rst`` sections 2 and 3).
+The make target exited 0, and the sign-off passed ``frozen``, ``equiv``,
+``rtl``, ``slack``, ``routing`` and ``clocks`` on the ECO's database and
+``bench`` on the patched copy. The scan shift of the patched netlist passed on all eight
+chains. The revision 1.2 ran again with these scripts and gave the same
+final DEF and netlist (section 9.7).
+
+9.1 Patch
+---------
+
+``eco/trial_register.patch`` adds STATUS bit 7, ARM_BUSY, a sticky bit that
+is set when an ARM is written while a frame is busy and refused, and
+cleared by STATUS_CLR bit 7. It widens ``status_sticky`` in
+``rtl/pqe_regs.sv`` to six bits, so the new register is
+``u_regs.status_sticky[5]`` with a synchronous reset. The bench checks the
+bit after each of the three refused ARMs of the ``malformed`` and ``apb``
+runs and clears it, and the interface gets its row. The reference model has
+no STATUS register, so it is unchanged.
+
+9.2 Mapping
+-----------
+
+The new step found the register and the 25 database cells that its next
+state reads, and its one reader, ``u_regs.ack_rdata[7]``. The flop step took
+``spare_046_flop`` in the u_regs cluster beside them (``reports/flops.rpt``):
+
+.. code-block:: text
+
+   register                   spare                x_um     y_um  net_hpwl_um  reads readers
+   u_regs.status_sticky\[5\]  spare_046_flop    114.453   27.945       67.776     25       1
+
+Two points changed: the new register's D and the read data bit. The read
+bit took a deep point in the read multiplexer (an XOR2 at ``_120392_/B``,
+ranked first at +124.5 ps), whose cover is the STATUS decode and the flop's
+QN, so the inversion is folded into a NOR2. The register's D took the cone
+form, 4 gates of the new netlist above 12 cut nets, one of which is the
+flop's own QN. ABC mapped both onto 11 spare gates (8 NOR2xp67, 2
+NAND2xp5, 1 XOR2xp5). The patch forms took 8 proof rounds (332 s), since
+one cut net of the cone matched a different sibling of an address decode
+in each round:
+
+.. code-block:: text
+
+   logic_diff: patch round 3: 0 wired, 0 flipped, 1 rectified deeper, 1 by cone of 4 gates above 10 cut nets: failed
+   logic_diff:   cut _048963_ differs from ('net', '_024004_', False)
+   ...
+   logic_diff: patch round 8: 0 wired, 0 flipped, 1 rectified deeper, 1 by cone of 4 gates above 10 cut nets: proved
+
+The patched netlist was then proved equal to the resynthesised one, with
+the flop standing for the register (0 of 13,667 points changed). The cell
+audit found 105,279 logic cells, 11,879 flops and none outside the list.
+
+9.3 Timing and Routing
+----------------------
+
+Cluster 046 holds only two NOR2 gates, so the D cone took NOR2 gates from
+clusters 021, 023, 024 and 044 as well, and before the repair the path into
+the flop read -9.2 ps. The repair moved 5 sinks of ``_050309_`` and 7 of
+``_050075_`` behind two spare BUFx4 and reached the 20 ps margin:
+
+.. code-block:: text
+
+   eco_metal: round 1, setup slack -9.2 ps, relief of _050309_ (stage 77.3 ps, 5 sinks moved)
+   eco_metal: round 1, setup slack 11.6 ps, relief of _050075_ (stage 88.9 ps, 7 sinks moved)
+   eco_metal: round 1, setup -9.2 to 20.0 ps, hold 0.0 to 0.0 ps
+
+The held-net route rerouted 31 nets in 335 s with 0 violations, and
+``eco_splice`` found all 104,749 held nets equal. The round after routing
+found nothing below its margin. The table below gives OpenROAD's figures
+(the ECO rows are the worst paths through the ECO's nets).
+
+=====================  ===============  ===============  ===============
+Figure (ps)            Release 1.1      Before routing   After routing
+=====================  ===============  ===============  ===============
+ECO setup, func SS     not applicable   +30.6            +27.3
+ECO hold, func FF      not applicable   +26.1            +27.0
+block setup, func SS   +5.7             +5.7             +5.7
+block hold, func FF    +6.4             +6.4             +6.4
+block setup, shift SS  +57.1            +52.6            +50.7
+=====================  ===============  ===============  ===============
+
+The routed path into the flop runs from ``u_regs.access_addr[4]`` through
+the decode and four spare NOR2 gates in four clusters:
+
+.. code-block:: text
+
+     1    5.4  122.2   53.9  905.5 v spare_046_nor_1/Y (NOR2xp67_ASAP7_75t_L)
+     1    1.8   61.5   42.1  947.6 ^ spare_021_nor_1/Y (NOR2xp67_ASAP7_75t_L)
+     1   10.1  152.9   84.9 1032.4 v spare_024_nor_0/Y (NOR2xp67_ASAP7_75t_L)
+     1    6.3  142.4   99.8 1132.3 ^ spare_044_nor_0/Y (NOR2xp67_ASAP7_75t_L)
+               142.7    4.2 1136.5 ^ spare_046_flop/D (SDFHx1_ASAP7_75t_L)
+                              27.3   slack (MET)
+
+The make target took 29 min 44 s from the patch forms to the cell audit.
+Synthesis of the copy (92 s), the new-register step (14 s), the flop step
+(13 s), the candidates (2 min 4 s) and the ranking (1 min 46 s) came from
+the first attempt (section 9.6).
+
+9.4 Register Name
+-----------------
+
+The sign-off's documentation says that ``equiv`` and ``rtl`` compare
+register by register and handle renamed registers, and that ``frozen``
+with ``base_layers`` holds every cell in its place. The flop therefore
+keeps its instance name ``spare_046_flop``, its QN net keeps
+``spare_046_flop.scan_qn``, and nothing is renamed in the database. The
+procedure's own proof pairs the flop with the register through
+``diff/flops.txt``. The sign-off accepted that form:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 209 s
+   PASS  equiv        6 of 6 items passed, 41 s
+   PASS  rtl          7 of 7 items passed, 370 s
+         note: not a full proof: 22 of 37628 compare points rest on 20000 random cycles (g_eval[0].u_eval.cross_low_c1_s1[10], ...
+   PASS  slack        36 of 36 items passed, 443 s
+   PASS  routing      6 of 6 items passed, 1153 s
+   PASS  clocks       16 of 16 items passed, 1140 s
+
+``equiv`` proved the next state of all 11,879 registers and the clocks and
+resets of all 11,827 registers of the resynthesised netlist, the new one
+on ``spare_046_flop`` among them. ``rtl`` proved 12,096 of 12,118 register
+next states, and ``u_regs.status_sticky[5]`` is not among the 22 that rest
+on random runs. ``frozen`` gave cells_added, cells_removed, cells_resized
+and cells_moved all 0 and nets_rerouted 31. ``slack`` gave +5.7 ps of
+setup (func SS), +6.4 ps of hold (FF) and +50.7 ps of setup in the shift
+mode at SS, where release 1.1 had +56.8 ps (the path from ``core_rst_n`` to
+``score_tvalid``, which the relief buffer of ``_050075_`` lengthens). A
+renamed instance was not tried, because it would change the cell set that
+``base_layers`` compares.
+
+9.5 Scan Shift and Bench
+------------------------
+
+The shift of the patched netlist through every chain passed
+(``scripts/scan_shift/scan_shift.tcl`` on ``final/hawkbit_pqe.v``, 27 min),
+with the chain lengths of release 1.1:
+
+.. code-block:: text
+
+   chain  clock      length  inversion  result
+   0      core_clk     1684  none       PASS
+   ...
+   5      core_clk     1683  inverting  PASS
+   6      core_clk     1684  none       PASS
+   7      apb_clk        92  none       PASS
+   scan_shift: PASS, 8 chains hold all 11879 scan flops
+
+The bench of the patched copy passed all twelve runs, the ``malformed``
+and ``apb`` runs with their ARM_BUSY checks. The same bench on release
+1.1's RTL (``tests/cases/eco/arm_busy_bench_only.patch``, the patch without
+its RTL change) failed in exactly those two runs:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 69 s
+   figures: bench_stream_from_ns=155 bench_stream_to_ns=1.9749e+05 bench_lanes=2 bench_pixels_per_kcycle=1997 bench_score_latency=45
+
+   FAIL  bench        14 of 16 items passed, 50 s
+         fail run/test=malformed,seed=7: BENCH FAIL, after: ERROR at 99987.633 ns (core cycle 106031): ARM mid-frame:
+         STATUS 0x00000002, expected ARM_BUSY; ...
+         fail run/test=apb,seed=11: BENCH FAIL, after: ERROR at 12459.909 ns (core cycle 13213): ARM while busy:
+         STATUS 0x00000002, expected ARM_BUSY; ...
+
+9.6 Attempts and Refusal
+------------------------
+
+The first attempt counted every failed proof round against the deep point
+of the read bit, although the failing output was a cut net of the cone.
+It was stopped at round 8, and a failed round now blames only the forms
+whose outputs ABC names.
+
+A planted patch (``tests/cases/eco/apb_register.patch``) adds a register on
+apb_clk to the APB bridge. ``make eco-metal`` stopped on it at the
+new-register step, before any database was read:
+
+.. code-block:: text
+
+   logic_diff: FAIL register u_apb.error_seen is clocked by apb_clk, and a spare flop serves only a
+   register on core_clk without a clock gate or an asynchronous set or reset
+   logic_diff: FAIL, a new register cannot take a spare flop
+   make: *** [Makefile:229: build/eco/apb_register/diff/registers.txt] Error 1
+
+A second planted patch (``tests/cases/eco/edge_and_gate_registers.patch``)
+adds one register on the falling edge of core_clk and one behind the clock
+gate of scale 0, both folded into the score word. The same step refused
+both:
+
+.. code-block:: text
+
+   logic_diff: FAIL register falling_seen takes the falling clock edge, and a spare flop serves only ...
+   logic_diff: FAIL register gated_seen is clocked through the clock gate g_scale_gate\[0\].u_gate.u_icg, and ...
+
+A register with an asynchronous reset cannot be planted this way, since
+synthesis keeps DFFASRHQN off its cells and stops first.
+
+9.7 Revision 1.2 Again
+----------------------
+
+``make revision ECO_BASE=build/base_final CELL_DIR=build/cells
+ECO_THREADS=3`` ran the revision's patch with these scripts on the same
+base, in 25 min 54 s. Its new-register step found none, so the flop step
+wrote an empty list without a session, and every later step took the path
+it took before. The resynthesised netlist, candidates, ranking and patch
+were byte-equal to those of run rev_record, the held-net route rerouted
+the same 7 nets with 0 violations, and the final views came out equal by
+sha256, with no name to replace since the folder is named as before:
+
+.. code-block:: text
+
+   2fcbed28dfc69b2d8f20cf1850e16e7df04726fdd2b80375878f71de50b26dfb  build/eco/release_1_2/final/hawkbit_pqe.def
+   b114cd286fdbb0d3ff01f908c9bae2cb4c3f9718e2a4de2164bc15ed47b9e55b  build/eco/release_1_2/final/hawkbit_pqe.v
+
+9.8 Not Checked
+---------------
+
+- The checks were run in separate sign-off runs (``--out
+  build/so_trial``, ``so_trial_equiv``, ``so_trial_rtl``,
+  ``so_trial_bench`` and ``so_trial_routing``), not in the one run with
+  ``-j 3``, because of memory. With ``equiv`` and ``rtl`` beside the others
+  the sign-off's own process passed 7 GB and was killed, and with
+  ``routing`` beside ``slack`` and ``clocks`` one of its tile sessions was
+  (``openroad exited with -9``).
+- Gate simulation, ``drc``, ``lvs``, ``electrical``, ``parasitics``,
+  ``corners`` and the other checks were not run on the ECO database, so
+  the trial is not signed off.
+- The refusal of an asynchronous set or reset was not seen to fire, since
+  no netlist of the flow holds such a flop.
+- The runs used the scripts of commit fc924aa. Commit ae4900a then added
+  a guard against a flop given a register that the database already
+  holds, seen to fail on such a list, and the trial's final netlist was
+  proved again with it (0 of 13,667 points changed). ``make eco-metal``
+  of the trial patch then ran again on commit f113da7 as
+  ``trial_register_repeat`` (39 min 8 s, exit 0). With that folder's name
+  replaced by ``trial_register`` in its net names, its final DEF and
+  netlist equal those of the trial by sha256 (311a3c10... and
+  e1782685...). The revision was not run again on that commit, and the
+  sign-off was not run on the repeat.
+- The cone form maps a synchronous reset and a set term onto NOR2 gates,
+  and a cluster holds two, so a register spreads over several clusters.
+
+10. Repair After Routing on a Routed Miss (eco_trial_floor)
+===========================================================
+
+Run eco_trial_floor took the FLOOR reset change of section 2 (now
+``eco/trial_floor.patch``, which also updates the reset column of the
+register table) through ``make eco-metal`` on a copy of release 1.1's final
+database (``build/base_final``, DEF sha256 d80e4c39...148d0) at commit
+4d20a34, on 3 threads. The repair before routing ran at a setup margin of
+0 ps (``ECO_SETUP_MARGIN=0`` in the environment of the make run, not
+committed), so that the estimate of +9.7 ps took no relief buffer and the
+miss that the routed extraction shows reached the rounds after routing.
+``ECO_POST_ROUNDS`` (2) and ``ECO_POST_MARGIN`` (0) kept their defaults:
+
+.. code-block:: text
+
+   ECO_SETUP_MARGIN=0 make eco-metal ECO_PATCH=eco/trial_floor.patch ECO_BASE=build/base_final \
+       CELL_DIR=build/base_cells ECO_THREADS=3
+
+The patch took the flip form with ``spare_046_xnor_0``, as in section 8.4
+(the deep candidate ``_119330_/B`` failed its proof), and 4 nets were
+routed in 146.4 s with 0 router violations and every held net equal. The
+extraction of the routed database put the write path from
+``u_regs.access_addr[4]`` into ``u_regs.floor_q16[7]`` at -5.7 ps (SS), of
+which the write decode's fan-out buffer ``fanout31319`` (32 sinks of
+``net31307``) takes 72.7 ps. Round 1 after routing moved the 30 sinks of
+``net31307`` with at least 60 ps of slack behind the cluster's spare BUFx4
+(``spare_046_bufx4_0``),
+rerouted 3 nets, and was extracted and timed again. Round 2 found no path
+through the ECO's nets below 0 ps and changed nothing:
+
+.. code-block:: text
+
+   eco_metal: round 1, setup slack -5.7 ps, relief of net31307 (stage 84.7 ps, 30 sinks moved)
+   eco_metal: round 1, setup -5.7 to 0.0 ps, hold 0.0 to 0.0 ps
+   eco_route: 3 nets routed in 103.531 s, 0 violations, 0 vias added, build/eco/trial_floor/post_1/route/spliced.def
+   eco_splice: 104766 held nets compared, 3 rerouted, 0 differ, 0 missing, 0 added
+   eco-metal: repair round 1 after routing, worst func slack (ECO nets, block) -5.7 -5.7 to 23.6 5.7 ps
+
+The round's own line reads 0.0 ps after the round because the session
+looks for paths only below its margin and reports the margin when none is
+left, so the estimate itself is not printed. The make target exited 0
+after 41 min 21 s with a peak of 6.6 GB. The table below gives the
+figures of OpenROAD at each step (func mode; ECO is the worst path
+through the ECO's nets).
+
+=====================  ===============  ===============  ===============
+Figure (ps)            Before routing   After routing    After round 1
+                       (estimate)       (extracted)      (extracted)
+=====================  ===============  ===============  ===============
+ECO setup, SS          +9.7             -5.7             +24.7
+ECO hold, FF           +23.9            +23.6            +23.6
+block setup, SS        +5.7             -5.7             +5.7
+block hold, FF         +6.4             +6.4             +6.4
+nets rerouted          4                4                4 + 3
+=====================  ===============  ===============  ===============
+
+The round after routing reached the same database figures as the relief
+before routing of section 8.4 (+24.7 ps), with the same spare buffer and
+the same 30 sinks, at the cost of a second held-net route, a second
+extraction and two timing sessions (about 14 minutes).
+
+**Sign-off.** The first sign-off run (``--only frozen,equiv,slack,routing
+-j 3``, ``--out build/so_floor``) passed ``frozen`` and ``equiv`` and was
+then killed by signal 9 while ``slack`` and ``routing`` ran side by side.
+The memory open to this work is 10 GB, and ``routing`` alone peaked at
+9.5 GB. ``slack``, ``routing`` and ``frozen`` were run again one at a
+time, each into its own folder, and passed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 196 s                      (build/so_floor)
+   PASS  equiv        6 of 6 items passed, 291 s                      (build/so_floor)
+   PASS  slack        36 of 36 items passed, 484 s                    (build/so_floor_slack, -j 2)
+   figures: period_ns=0.943 setup_slack_ns=0.005725 hold_slack_ns=0.006422
+   PASS  routing      6 of 6 items passed, 665 s                      (build/so_floor_routing, -j 2)
+   figures: wire_length_um=5.1929e+05
+   PASS  frozen       3 of 3 items passed, 151 s                      (build/so_floor_frozen, -j 2)
+   (report.json) cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 6
+
+On the sign-off's own extraction the patched register's data pin
+(``u_regs.floor_q16[7]/D``, from ``u_regs.access_addr[4]``) has +55.1 ps
+of setup slack at SS and +32.4 ps of hold slack at FF, and the block's
+worst figures equal release 1.1's (+5.7 ps setup func SS, +6.4 ps hold
+FF). ``routing`` passed with no corner-spacing miss, where the FLOOR
+database of section 8.4 had two before the held-net route was fixed.
+
+**Rule spacing of the rounds' nets.** ``make revision-ndr-spacing`` read
+the stage's ``flow/changed_nets.txt``, which lists only the nets routed
+before the rounds after routing. On this database that list holds 4 nets
+and 405 shapes of new wiring, while ``final/eco_nets.txt`` holds the 2
+nets of round 1 as well (6 nets, 955 shapes). Both passed here, but the
+relief buffer's net would have gone unmeasured. The target now reads
+``final/eco_nets.txt``, which equals ``changed_nets.txt`` whenever no
+round after routing changes anything, as in revision 1.2 (7 nets, 575
+shapes, PASS on the revision's database of the release build).
+
+**Not checked.** The repair before routing ran at a 0 ps margin only to
+let a routed miss through, and the committed 20 ps margin would have
+placed the same buffer before routing (section 8.4). ``bench``,
+``gatesim``, ``drc``, ``lvs``, ``corners``, ``clocks`` and ``electrical``
+were not run on this database. A round after routing that fails to close
+a miss, and a round that the extraction finds worse, were not met in this
+run.

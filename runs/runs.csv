@@ -50,3 +50,10 @@ eco_post_margin,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rs
 rev_record,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"make signoff on the working copy at e9824eb with REVISION_ARGS=--record, 45 min 39 s: hawkbit_pqe SIGNOFF PASS 30 passed; revision release_1_2 (3 spares of cluster 046, 7 nets held-routed, 0 cells added/removed/moved/resized) SIGNOFF PASS 29 passed, record N/A as written; every own check of both PASS"
 rev_release_check,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,,0,rev_record.rst,"signoff run signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release on the working copy after rev_record: SIGNOFF PASS 30 passed with record, release true; revision-handoff: abstract equal to release 1.1, four model comparisons PASS (-8.21 to 0.00 ps); eco-metal repeated at 7223d3d byte-equal"
 release_1_2,signoff,2,105279,11879,259.74x129.87,51.4,9.1,5.7,0.0,6.4,0,0,release_1_2.rst,"release 1.2: make signoff from a clean clone of commit 7fed996 (153 min 20 s): release 1.1's database rebuilt (final DEF and netlist equal by sha256) and the revision (3 spares, 8 nets, DEF equal to rev_record), both SIGNOFF PASS 29 (lock N/A beside that clone), every own check PASS; sign-offs repeated in a second clone on the same build (59 min 41 s): both SIGNOFF PASS 30 with lock and record; signoff run --release of the revision PASS 30, release true (23 min 34 s); revision-handoff: abstract equal to 1.1, four model comparisons PASS (-8.21 to 0.00 ps)"
+spareflop,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"new core_clk register u_regs.status_sticky[5] (STATUS bit 7 ARM_BUSY, eco/trial_register.patch) on spare_046_flop with 11 spare gates (8 NOR2, 2 NAND2, 1 XOR2) and 2 relief BUFx4: ECO setup -9.2 to +30.6 ps before routing, +27.3 ps after; 31 nets rerouted in 335 s, 0 router violations, held nets equal; signoff frozen, equiv, rtl, slack, routing, clocks and bench PASS in separate runs (setup +5.7 ps func SS, hold +6.4 ps FF, shift SS +50.7 ps, 0 cells added/removed/moved/resized, 31 nets rerouted); the bench without the RTL change FAIL in malformed and apb; scan shift of every chain PASS"
+spareflop_refusal,eco,2,,,,,,,,,,,eco_metal.rst,"planted patch tests/cases/eco/apb_register.patch (new register u_apb.error_seen on apb_clk): make eco-metal refused at the new-register step, before any database was read; tests/cases/eco/edge_and_gate_registers.patch (a falling-edge register and one behind the scale 0 clock gate) refused at the same step, both named"
+spareflop_revision,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"make revision with the spare-flop scripts on a copy of release 1.1's final database, 25 min 54 s: no new register, flop step skipped, 7 nets rerouted with 0 violations; final DEF and netlist equal by sha256 to run rev_record (2fcbed28..., b114cd28...)"
+spareflop_repeat,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.rst,"make eco-metal of eco/trial_register.patch again on commit f113da7 as trial_register_repeat, 39 min 8 s: same flop, 11 gates and 2 relief buffers, ECO setup +27.3 ps SS after routing; final DEF and netlist equal to run spareflop by sha256 after the folder name is replaced; sign-off not run"
+eco_trial_ndr,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_held.rst,"NORM4 reset 65530 to 65534 (eco/trial_ndr.patch) on release 1.1's final database, its flop's D pin 68 nm from a ruled M3 clock wire: flip form with spare_046_xnor_0, 4 nets held-routed in 55.2 s with 648 rule obstructions, 0 router violations, 0 pins without access; nearest new wire to a ruled clock wire 90.0 nm (the same route without obstructions: 18.0 nm on M3, check-ndr-spacing FAIL 2 shapes); check-ndr-spacing PASS; signoff frozen and routing PASS (0 cells added/removed/moved/resized, 4 nets rerouted); ECO +21.3 ps setup SS, +24.4 ps hold FF in OpenROAD"
+eco_pin_probe,eco,2,105279,11879,259.74x129.87,,9.1,,,,,0,eco_held.rst,"held-net route of 6 nets of release 1.1's final DEF whose pins lie under or beside ruled M2 clock wires (every signal pin box that a grown M2 obstruction overlaps, at most 25%): 0 pins without access and 0 router violations with and without the 648 obstructions (72.0 s and 69.7 s); nearest new wire 44.0 nm in both; route only, no sign-off"
+eco_trial_floor,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_metal.rst,"FLOOR reset 256 to 384 (eco/trial_floor.patch) with the repair before routing at a 0 ps margin: +9.7 ps estimated, -5.7 ps on the ECO's extraction after routing; repair round 1 after routing moved 30 sinks of net31307 behind spare_046_bufx4_0, 3 nets rerouted in 103.5 s, 0 router violations, held nets equal: ECO +24.7 ps setup SS, +23.6 ps hold FF, block +5.7 ps; signoff frozen, equiv, slack and routing PASS (setup +5.7 ps func SS, hold +6.4 ps FF, floor_q16[7]/D +55.1 ps SS, 0 cells added/removed/moved/resized, 6 nets rerouted); check-ndr-spacing PASS on 6 nets"

@@ -33,6 +33,13 @@ hawkbit_pqe_eco-release_1_2: 30 passed`, and `signoff run
 signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release` then passed.
 The hand-off views come from the revision's database.
 
+The commits after 7fed996 map a new register onto a spare flop in the
+metal-only procedure, add two ECO trials, and make the revision's spacing
+check read the final net list, which adds the nets of repair rounds after
+routing. `make revision` with those scripts gave the revision's final DEF
+and netlist again, equal by sha256 (run spareflop_revision). The other
+commits change documents and records.
+
 No margin moved against release 1.1: setup at SS stays +5.7 ps and hold at
 FF +6.4 ps, because the revision changes only nets of the register read
 multiplexer, whose paths keep more than 70 ps of slack, and moves no cell.
@@ -139,13 +146,20 @@ Closed:
   The ID revision (`eco/id_revision.patch`) passed `frozen`, `equiv`,
   `corners`, `parasitics` and `slack` on release 1.1's database (run
   eco_timing, `runs/eco_metal.rst` section 8), and the revision 1.2 patch,
-  which holds the same change, passed every check (run rev_record)
+  which holds the same change, passed every check (runs rev_record and
+  release_1_2). After release 1.2, a new core_clk register takes a free
+  spare SDFHx1 in its chain: a sticky STATUS bit
+  (`eco/trial_register.patch`) passed `frozen`, `equiv`, `rtl`, `slack`,
+  `routing`, `clocks`, `bench` and the scan shift through every chain, and
+  the revision came out byte-equal with the same scripts (run spareflop);
+  the rest of that trial's sign-off is open (below)
 * the held-net route, with held wires drawn exactly as routed and rule
   obstructions around held clock wires: a 34-cell trial on release 1.1's
   routed database passed `frozen` and `routing` with 0 misses, where it
   had left 9 corner-spacing misses, and `make check-ndr-spacing` measures
   new wires against the clock rule's spacing (`runs/eco_held.rst`
-  section 8)
+  section 8); in a metal-only trial the obstructions kept a rerouted net
+  from an 18 nm gap to a ruled clock wire (section 9)
 * bench cases for score back-pressure at the densest region records,
   framing faults in unread rec lines of stripes that later stripes follow,
   and two geometries with 10 and 14 unread rec lines in 8 and 6 stripes, in
@@ -173,9 +187,12 @@ Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
 Open beyond it:
 
-* The spare SDFHx1 flops are not mapped by the metal-only procedure of
-  release 1.2, so a change that needs a new register is refused there;
-  revision 1.2 needs none.
+* The metal-only procedure of release 1.2 refuses a change that needs a
+  new register. The commits after 7fed996 map a new core_clk register onto
+  a spare SDFHx1 (run spareflop, `runs/eco_metal.rst` section 9), but that
+  trial passed only `frozen`, `equiv`, `rtl`, `slack`, `routing`, `clocks`,
+  `bench` and the scan shift; gate simulation, `drc`, `lvs`,
+  `electrical`, `parasitics` and `corners` were not run on it.
 
 The known weaknesses below are not fixed.
 
@@ -249,12 +266,16 @@ fixed yet.
   Release 1.0's margins came after 19 threshold swaps and a full reroute
   for one hold cell.
 * The held-net route keeps new wires at the rule spacing of held clock
-  wires by routing obstructions, which were not yet met by a new wire in a
-  trial, and a rerouted pin inside one could lose its access
-  (`runs/eco_held.rst` section 8). An ECO that changes many nets (149 in
-  one trial) may not converge with every other wire held and then falls
-  back to the full reroute (28 minutes at 33 GB in release 1.0), unless
-  `eco_route_fallback` is none.
+  wires by routing obstructions. In a metal-only trial whose old data net
+  ran 18 nm from a ruled M3 clock wire without them (36 nm needed), the
+  router took it away, and pins under ruled M2 wires kept their access
+  (`runs/eco_held.rst` section 9). No signal pin of release 1.1 lies
+  wholly inside an obstruction (at most 25% of a pin's box), and the four
+  that overlap one kept their access. A database with a rerouted clock tree is not
+  covered by that count. An ECO that changes many
+  nets (149 in one trial) may not converge with every other wire held and
+  then falls back to the full reroute (28 minutes at 33 GB in release
+  1.0), unless `eco_route_fallback` is none.
 * OpenROAD's hold repair clears its own count of inserted buffers whenever
   it backs out an insertion, so the stage logs under-report them (788 in
   release 1.1 and 237 in release 1.0, against 998 and 1,023 hold buffers in
@@ -273,12 +294,20 @@ fixed yet.
   included (`runs/handoff.rst`, `doc/integration.rst`).
 * The metal-only ECO procedure ranks its rectification points with
   estimated gate and wire delays, and a cover that a failed proof replaces
-  is not ranked again. A FLOOR reset trial closed at +24.7 ps after routing
-  with a relief buffer (-5.7 ps without), but the repair after routing has
-  not yet closed a miss of its own. It refuses a change that
-  needs a new register (the spare SDFHx1 flops are not mapped yet). The
-  bench and gate simulation of a patch run in its sign-off configuration,
-  not in `make eco-metal` (`runs/eco_metal.rst` section 8).
+  is not ranked again. Its repair after routing has closed one routed miss:
+  with the repair before routing held to a 0 ps margin, the FLOOR reset
+  trial missed by 5.7 ps on the ECO's own extraction, and one round with a
+  relief buffer brought it to +24.7 ps, with sign-off `slack` passing
+  (`runs/eco_metal.rst` section 10). Each such round costs a held-net route,
+  an extraction and two timing sessions (about 14 minutes), and its buffer
+  is still chosen on estimates, so a round that the extraction finds worse
+  is only taken back. A new register on core_clk takes a spare SDFHx1,
+  while one of another clock, behind a clock gate or with an asynchronous
+  set or reset is refused. In the one trial its D cone took NOR2 gates of
+  four clusters, since a cluster holds two, and that trial was not signed
+  off in full (`runs/eco_metal.rst` section 9). The bench and gate
+  simulation of a patch run in its sign-off configuration, not in `make
+  eco-metal` (`runs/eco_metal.rst` section 8).
 
 ## Tools
 
