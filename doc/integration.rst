@@ -532,8 +532,10 @@ every layer is obstructed over the whole L.
 
 After an ECO the chip must read the block's netlist, SPEF, GDS, SDCs and
 timing models again, and then repeat its timing, DRC and LVS. The chains
-keep their order and length, since the ECO moves no flop and uses no spare
-flop, but the test patterns must be generated again from the new netlist.
+keep their order and length, since the ECO moves no flop, and a new
+register that takes a spare flop keeps that flop's place in its chain
+(revision 1.2 uses none). The test patterns must be generated again from
+the new netlist.
 
 12.3 Revision 1.2
 -----------------

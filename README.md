@@ -258,8 +258,8 @@ fixed yet.
   on the estimates.
 * The route stage does not fail on router violations; a miss is found by the
   sign-off's `routing` check.
-* Setup at SS has 5.7 ps of margin and hold at FF 6.4 ps in release 1.1,
-  against 8.6 and 6.8 ps in release 1.0. The spare clusters change the
+* Setup at SS has 5.7 ps of margin and hold at FF 6.4 ps in releases 1.1
+  and 1.2, against 8.6 and 6.8 ps in release 1.0. The spare clusters change the
   detailed routing, which now ends at +5.7 ps (release 1.0: -17.1 ps), so
   the ECO stage has nothing to repair and keeps every routed wire, and no
   cell on a path below its 10 ps margin can take a faster threshold.
