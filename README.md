@@ -346,9 +346,10 @@ clean clone of commit ad8738e, on an otherwise idle machine, `bash .ci/run`
 with an empty HOME took 22 minutes (1,312 s), 2 minutes over the aim of 20,
 and ended with `ci: 11 passed, 0 failed`. The revision's function checks
 (1,233 s) ran beside the flow step (1,114 s). The same steps took 945 and
-857 s from a clean clone of commit bd372a0 (17 minutes in all), and
-neither step's code changed between the two commits, so the cause of the
-slower run was not found. The commits after ad8738e change only documents.
+857 s from a clean clone of commit bd372a0 (17 minutes in all). The rules
+and scripts that those steps run did not change between the two commits,
+so the cause of the slower run was not found. The commits after ad8738e
+change only documents.
 `make signoff` from a clean clone of commit 7fed996, which builds
 release 1.1's database and the revision and signs off both, took 153
 minutes on 8 threads (run release_1_2), and `signoff run --release` of the
