@@ -705,19 +705,45 @@ sha256, with no name to replace since the folder is named as before:
    2fcbed28dfc69b2d8f20cf1850e16e7df04726fdd2b80375878f71de50b26dfb  build/eco/release_1_2/final/hawkbit_pqe.def
    b114cd286fdbb0d3ff01f908c9bae2cb4c3f9718e2a4de2164bc15ed47b9e55b  build/eco/release_1_2/final/hawkbit_pqe.v
 
-9.8 Not Checked
+9.8 Sign-Off in One Run
+-----------------------
+
+Once the machine was otherwise idle, every check of the configuration but
+``record`` ran in one run on the same ECO database, with the scripts of
+commit e77ae5a: ``signoff run signoff/hawkbit_pqe_eco.toml -D
+eco=trial_register -D base=build/base_final --only`` (all checks but
+``record``) ``-j 8 --out build/so_trial_full``. It took 25 min 41 s and
+ended:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1236 s
+   PASS  drc          3 of 3 items passed, 1334 s
+   PASS  mutants      2 of 2 items passed, 1364 s
+   PASS  rtl          7 of 7 items passed, 1525 s
+   SIGNOFF PARTIAL hawkbit_pqe_eco-trial_register (not signed off): 28 passed;
+     not applicable: lock, antenna, rebuilt, levels, faults; not run: record
+
+Every check that ran passed, with setup +5.7 ps (func SS), hold +6.4 ps
+(FF), shift setup +50.7 ps (SS), 0 cells added, removed, moved or resized
+and 31 nets rerouted. ``record`` was left out because
+``runs/signoff.csv`` has no rows for a trial, and ``lock`` found no locked
+limits beside that checkout, so the verdict is PARTIAL and the trial is not
+signed off.
+
+9.9 Not Checked
 ---------------
 
-- The checks were run in separate sign-off runs (``--out
+- The first checks ran in separate sign-off runs (``--out
   build/so_trial``, ``so_trial_equiv``, ``so_trial_rtl``,
-  ``so_trial_bench`` and ``so_trial_routing``), not in the one run with
-  ``-j 3``, because of memory. With ``equiv`` and ``rtl`` beside the others
-  the sign-off's own process passed 7 GB and was killed, and with
-  ``routing`` beside ``slack`` and ``clocks`` one of its tile sessions was
-  (``openroad exited with -9``).
-- Gate simulation, ``drc``, ``lvs``, ``electrical``, ``parasitics``,
-  ``corners`` and the other checks were not run on the ECO database, so
-  the trial is not signed off.
+  ``so_trial_bench`` and ``so_trial_routing``) with ``-j 3``, because the
+  machine's memory was shared with a release run. With ``equiv`` and
+  ``rtl`` beside the others the sign-off's own process passed 7 GB and was
+  killed, and with ``routing`` beside ``slack`` and ``clocks`` one of its
+  tile sessions was (``openroad exited with -9``). Section 9.8 repeats
+  them all in one run.
+- ``record`` and ``lock`` were not run or not applicable on the trial
+  (section 9.8).
 - The refusal of an asynchronous set or reset was not seen to fire, since
   no netlist of the flow holds such a flop.
 - The runs used the scripts of commit fc924aa. Commit ae4900a then added

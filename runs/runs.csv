@@ -57,3 +57,4 @@ spareflop_repeat,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,,eco_metal.r
 eco_trial_ndr,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_held.rst,"NORM4 reset 65530 to 65534 (eco/trial_ndr.patch) on release 1.1's final database, its flop's D pin 68 nm from a ruled M3 clock wire: flip form with spare_046_xnor_0, 4 nets held-routed in 55.2 s with 648 rule obstructions, 0 router violations, 0 pins without access; nearest new wire to a ruled clock wire 90.0 nm (the same route without obstructions: 18.0 nm on M3, check-ndr-spacing FAIL 2 shapes); check-ndr-spacing PASS; signoff frozen and routing PASS (0 cells added/removed/moved/resized, 4 nets rerouted); ECO +21.3 ps setup SS, +24.4 ps hold FF in OpenROAD"
 eco_pin_probe,eco,2,105279,11879,259.74x129.87,,9.1,,,,,0,eco_held.rst,"held-net route of 6 nets of release 1.1's final DEF whose pins lie under or beside ruled M2 clock wires (every signal pin box that a grown M2 obstruction overlaps, at most 25%): 0 pins without access and 0 router violations with and without the 648 obstructions (72.0 s and 69.7 s); nearest new wire 44.0 nm in both; route only, no sign-off"
 eco_trial_floor,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_metal.rst,"FLOOR reset 256 to 384 (eco/trial_floor.patch) with the repair before routing at a 0 ps margin: +9.7 ps estimated, -5.7 ps on the ECO's extraction after routing; repair round 1 after routing moved 30 sinks of net31307 behind spare_046_bufx4_0, 3 nets rerouted in 103.5 s, 0 router violations, held nets equal: ECO +24.7 ps setup SS, +23.6 ps hold FF, block +5.7 ps; signoff frozen, equiv, slack and routing PASS (setup +5.7 ps func SS, hold +6.4 ps FF, floor_q16[7]/D +55.1 ps SS, 0 cells added/removed/moved/resized, 6 nets rerouted); check-ndr-spacing PASS on 6 nets"
+spareflop_signoff,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_metal.rst,"signoff run of trial_register (ARM_BUSY on spare_046_flop, scripts of e77ae5a) with every check but record in one run, -j 8, 25 min 41 s on an idle machine: 28 passed incl. gatesim 24/24, drc, lvs, electrical, parasitics, corners, mutants, rtl; lock N/A beside that checkout; SIGNOFF PARTIAL (record not run), so the trial is not signed off"

@@ -152,7 +152,8 @@ Closed:
   (`eco/trial_register.patch`) passed `frozen`, `equiv`, `rtl`, `slack`,
   `routing`, `clocks`, `bench` and the scan shift through every chain, and
   the revision came out byte-equal with the same scripts (run spareflop);
-  the rest of that trial's sign-off is open (below)
+  every check of that trial's configuration but `record` then passed in
+  one run (`runs/eco_metal.rst` section 9.8)
 * the held-net route, with held wires drawn exactly as routed and rule
   obstructions around held clock wires: a 34-cell trial on release 1.1's
   routed database passed `frozen` and `routing` with 0 misses, where it
@@ -189,10 +190,10 @@ Open beyond it:
 
 * The metal-only procedure of release 1.2 refuses a change that needs a
   new register. The commits after 7fed996 map a new core_clk register onto
-  a spare SDFHx1 (run spareflop, `runs/eco_metal.rst` section 9), but that
-  trial passed only `frozen`, `equiv`, `rtl`, `slack`, `routing`, `clocks`,
-  `bench` and the scan shift; gate simulation, `drc`, `lvs`,
-  `electrical`, `parasitics` and `corners` were not run on it.
+  a spare SDFHx1 (run spareflop, `runs/eco_metal.rst` section 9). Its trial
+  passed 28 checks in one sign-off run and the scan shift, but `record`
+  has no rows for a trial, so the run ended SIGNOFF PARTIAL and the trial
+  is not signed off.
 
 The known weaknesses below are not fixed.
 
@@ -304,8 +305,8 @@ fixed yet.
   is only taken back. A new register on core_clk takes a spare SDFHx1,
   while one of another clock, behind a clock gate or with an asynchronous
   set or reset is refused. In the one trial its D cone took NOR2 gates of
-  four clusters, since a cluster holds two, and that trial was not signed
-  off in full (`runs/eco_metal.rst` section 9). The bench and gate
+  four clusters, since a cluster holds two (`runs/eco_metal.rst` section
+  9). The bench and gate
   simulation of a patch run in its sign-off configuration, not in `make
   eco-metal` (`runs/eco_metal.rst` section 8).
 
