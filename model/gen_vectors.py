@@ -155,6 +155,35 @@ def case_tall():
     return settings, natural_case(settings, (2301,))
 
 
+def case_burst():
+    # The last region column is 4 pixels wide, the narrowest that a frame can
+    # have, so its record follows the one beside it by a few cycles, the
+    # densest region records at LANES = 2. Stripe 0 closes its eight regions
+    # on one line, and the last region row is 4 lines tall.
+    settings = model.Settings(Ws=580, Hs=68, Wr=388, Hr=47, STEP_H=43691, STEP_V=43691)
+    assert settings.Ws % model.REGION == 4 and model.stripe_count(settings.Ws) == 2
+    assert model.filter_taps(settings.Hs - 1, settings.STEP_V, settings.Hr)[0][3] == settings.Hr - 1
+    return settings, natural_case(settings, (2401, 2402))
+
+
+def case_surplus8():
+    # Eight stripes at the largest width, with ten rec lines past the last
+    # that a tap reads in every stripe
+    settings = model.Settings(Ws=4096, Hs=8, Wr=2048, Hr=16, STEP_H=32768, STEP_V=32768)
+    assert model.stripe_count(settings.Ws) == 8
+    assert model.filter_taps(settings.Hs - 1, settings.STEP_V, settings.Hr)[0][3] == settings.Hr - 11
+    return settings, natural_case(settings, (2501,))
+
+
+def case_surplus6():
+    # Six stripes at ratios 3 and 4, with fourteen rec lines past the last
+    # that a tap reads in every stripe
+    settings = model.Settings(Ws=3072, Hs=24, Wr=1024, Hr=22, STEP_H=21845, STEP_V=16384)
+    assert model.stripe_count(settings.Ws) == 6
+    assert model.filter_taps(settings.Hs - 1, settings.STEP_V, settings.Hr)[0][3] == settings.Hr - 15
+    return settings, natural_case(settings, (2601,))
+
+
 def case_inverted40():
     # Every window is anti-correlated, so each term sits at FLOOR and the sums
     # of the 40-pixel regions (ten windows a row or column) are large enough
@@ -273,6 +302,9 @@ CASES = (
     ("inverted40", case_inverted40, "inverted image, last region 40x40"),
     ("unitrows", case_unitrows, "unit vertical step, rec lines left unused"),
     ("tall", case_tall, "five stripes, two rec lines left unused"),
+    ("burst", case_burst, "last region column 4 wide, two frames"),
+    ("surplus8", case_surplus8, "eight stripes, ten rec lines left unused"),
+    ("surplus6", case_surplus6, "six stripes, fourteen rec lines left unused"),
 )
 
 

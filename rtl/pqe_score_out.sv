@@ -177,4 +177,15 @@ module pqe_score_out (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Overflow check
+  // --------------------------------------------------------------------------
+  // A record written while all entries are held and none leaves is lost, and
+  // the storage count wraps.
+`ifndef SYNTHESIS
+  a_no_write_when_full : assert property (@(posedge clk) disable iff (rst)
+    !(push && (occupancy == 5'(DEPTH)) && !take))
+    else $error("pqe_score_out: record written while the FIFO is full");
+`endif
+
 endmodule

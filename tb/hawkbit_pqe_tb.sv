@@ -33,6 +33,7 @@ module hawkbit_pqe_tb;
   real         period_ns     = 0.943;
   logic [31:0] random_state  = 32'h1;
   bit          verdict_given = 1'b0;
+  string       case_label    = "";
 
   function automatic int unsigned random_below(int unsigned range);
     return xorshift(random_state) % range;
@@ -219,6 +220,8 @@ module hawkbit_pqe_tb;
   function automatic void fail(string message);
     if (!verdict_given) begin
       verdict_given = 1'b1;
+      if (case_label != "")
+        $display("CASE %s FAIL %s", case_label, message);
       $display("ERROR at %t (core cycle %0d): %s", $realtime, cycle, message);
       $display("BENCH FAIL");
     end
@@ -252,6 +255,7 @@ module hawkbit_pqe_tb;
 
   int          ready_percent  = 100;
   bit          ready_hold_low = 1'b0;
+  int          ready_credit   = 0;
   logic [31:0] ready_state    = 32'h2;
 
   bit          abort_allowed     = 1'b0;
@@ -346,16 +350,40 @@ module hawkbit_pqe_tb;
   always @(posedge core_clk) begin
     if (score_tvalid && !score_waiting)
       presented_at = cycle;
-    if (score_tvalid && score_tready)
+    if (score_tvalid && score_tready) begin
       check_record({score_tlast, score_tdata}, presented_at);
+      if (ready_credit > 0)
+        ready_credit--;
+    end
     score_waiting = score_tvalid && !score_tready;
 
-    if (ready_hold_low || !score_watch)
+    // While the port is held low, each credit lets exactly one record through
+    if (!score_watch)
       score_tready <= 1'b0;
+    else if (ready_hold_low)
+      score_tready <= ready_credit > 0;
     else if (ready_percent >= 100)
       score_tready <= 1'b1;
     else
       score_tready <= (xorshift(ready_state) % 100) < ready_percent;
+  end
+
+  // Records whose last needed beats have been taken but which have not left
+  // the port yet, counted from the expected queue in output order
+  bit          owed_watch = 1'b0;
+  int          owed_max   = 0;
+
+  always @(negedge core_clk) begin
+    int owed;
+    if (owed_watch) begin
+      owed = 0;
+      while (owed < expect_record.size()
+             && u_src.taken_at[expect_src[owed]] >= 0
+             && u_rec.taken_at[expect_rec[owed]] >= 0)
+        owed++;
+      if (owed > owed_max)
+        owed_max = owed;
+    end
   end
 
   function automatic void flush_expected();
@@ -558,7 +586,7 @@ module hawkbit_pqe_tb;
 
   function automatic void load_case(string name);
     string folder;
-    folder    = {"tests/cases/", name, "/"};
+    folder    = {`PQE_CASE_ROOT, name, "/"};
     case_name = name;
 
     for (int index = 0; index < MAX_META; index++)
@@ -835,8 +863,8 @@ module hawkbit_pqe_tb;
   // Streams restart from the first beat of the case
   task automatic reload_streams();
     @(negedge core_clk);
-    u_src.load({"tests/cases/", case_name, "/src.hex"}, case_src_beats);
-    u_rec.load({"tests/cases/", case_name, "/rec.hex"}, case_rec_beats);
+    u_src.load({`PQE_CASE_ROOT, case_name, "/src.hex"}, case_src_beats);
+    u_rec.load({`PQE_CASE_ROOT, case_name, "/rec.hex"}, case_rec_beats);
     u_src.start_allowed = 1'b0;
     u_rec.start_allowed = 1'b0;
   endtask

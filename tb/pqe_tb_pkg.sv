@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Case folder, moved by a define where the bench runs on a patched copy
+`ifndef PQE_CASE_ROOT
+`define PQE_CASE_ROOT "tests/cases/"
+`endif
+
 package pqe_tb_pkg;
 
   // --------------------------------------------------------------------------
@@ -27,7 +32,7 @@ package pqe_tb_pkg;
   localparam logic [11:0] ADDR_LAST_DETAIL = 12'h05C;
   localparam logic [11:0] ADDR_COEF0       = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h5051_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5051_4502;
 
   localparam logic [31:0] CTRL_ARM   = 32'h1;
   localparam logic [31:0] CTRL_ABORT = 32'h2;

@@ -80,6 +80,11 @@
       fail($sformatf("%s: STATUS 0x%08h after STATUS_CLR of 0x%08h", what, status, bits));
   endtask
 
+  function automatic void case_passed(string details);
+    $display("CASE %s PASS %s", case_label, details);
+    case_label = "";
+  endfunction
+
   // Non-TUSER beats, which the idle block takes and discards
   task automatic load_discard_beats(int beats);
     @(negedge core_clk);
@@ -200,6 +205,70 @@
     wait_streams_done("stalls second frame");
     expect_idle("stalls second frame");
     $display("case wide scored under stalls, %0d records in the run", records_seen);
+
+    // The densest region records against a port held low
+    load_case("burst");
+    program_case();
+    stream(0, 0, 0);
+    owed_watch = 1'b1;
+    drip_frame(0, 1, "burst_drip");
+    drip_frame(1, 3, "burst_drip3");
+    owed_watch = 1'b0;
+    wait_streams_done("case burst");
+    expect_idle("case burst");
+  endtask
+
+  // Holds score_tready low and lets up to credit_max records through each
+  // time both inputs have stood still for longer than the score latency, so
+  // every record in flight has been queued and the FIFO is at its space limit
+  // whenever a region closes
+  task automatic drip_frame(int frame, int credit_max, string label);
+    int          quiet;
+    int          src_mark;
+    int          rec_mark;
+    int          records_before;
+    int          credits;
+    longint      still_since;
+    logic [31:0] status;
+
+    case_label     = label;
+    owed_max       = 0;
+    credits        = 0;
+    records_before = records_seen;
+    queue_frame(frame);
+    ready_credit   = 0;
+    ready_hold_low = 1'b1;
+    arm();
+
+    while (frames_seen < frame_target) begin
+      quiet       = random_range(LATENCY_MAX + 10, LATENCY_MAX + 50);
+      src_mark    = u_src.next;
+      rec_mark    = u_rec.next;
+      still_since = cycle;
+      while (cycle - still_since < quiet) begin
+        @(negedge core_clk);
+        if (u_src.next != src_mark || u_rec.next != rec_mark) begin
+          src_mark    = u_src.next;
+          rec_mark    = u_rec.next;
+          still_since = cycle;
+        end
+      end
+      ready_credit = random_range(1, credit_max);
+      credits++;
+      while (ready_credit != 0 && frames_seen < frame_target)
+        @(negedge core_clk);
+    end
+    ready_credit   = 0;
+    ready_hold_low = 1'b0;
+
+    if (records_seen - records_before != frame_records() || expect_record.size() != 0)
+      fail($sformatf("%s: %0d records taken for the frame, expected %0d, %0d still expected",
+                     label, records_seen - records_before, frame_records(), expect_record.size()));
+    read_status(status);
+    if ((status & STATUS_STICKY) != 0)
+      fail($sformatf("%s: STATUS 0x%08h after the frame", label, status));
+    case_passed($sformatf("%0d records in order over %0d credits, at most %0d records owed at once",
+                          frame_records(), credits, owed_max));
   endtask
 
   // ==========================================================================
@@ -293,6 +362,10 @@
     // Five stripes with unread rec lines, so the stripe records wrap their slots
     run_case("tall", 0, 10, 10);
 
+    // More stripes and larger rec surpluses
+    labelled_case("surplus8", 10, 10);
+    labelled_case("surplus6", 10, 10);
+
     // The second frame's TUSER beats wait at the ports while the first drains
     run_case("wide");
     worst_rate = -1;
@@ -303,6 +376,13 @@
     end
     print_latency();
     check_rate(worst_rate, "case wide");
+  endtask
+
+  task automatic labelled_case(string name, int src_gap, int rec_gap);
+    case_label = name;
+    run_case(name, 0, src_gap, rec_gap);
+    case_passed($sformatf("%0d frames, %0d records, worst score latency %0d core cycles",
+                          case_frames, case_records, case_latency));
   endtask
 
   // ==========================================================================
@@ -456,46 +536,52 @@
     clear_status(32'h1 << STATUS_SYNC_DISCARD, what);
   endtask
 
-  // First beat of a rec line of frame 0, counted over every stripe, or the
+  // First beat of a line of frame 0, counted over every stripe, or the
   // frame's beat count for the line after the last
-  function automatic int rec_line_start(int line);
+  function automatic int line_start(bit on_rec, int line);
     int ends;
-    ends = 0;
-    for (int index = 0; index < frame_rec_beats(); index++) begin
+    int beats;
+    ends  = 0;
+    beats = on_rec ? frame_rec_beats() : frame_src_beats();
+    for (int index = 0; index < beats; index++) begin
       if (ends == line)
         return index;
-      if (u_rec.beat[index][33])
+      if (on_rec ? u_rec.beat[index][33] : u_src.beat[index][33])
         ends++;
     end
     if (ends == line)
-      return frame_rec_beats();
+      return beats;
     return -1;
   endfunction
 
   // A framing fault in a rec line that no tap reads. The rec stream is held
-  // just ahead of the fault until every source beat is in, so every region
-  // record must leave before the aborted frame record.
-  task automatic unread_line_fault(string name, int fault, int line);
+  // just ahead of the fault until the source has sent its stripe, so every
+  // region record of that stripe and the ones before must leave before the
+  // aborted frame record, and no region of a later stripe can.
+  task automatic unread_line_fault(string name, int fault, int line, string label = "");
     int          index;
+    int          stripe;
+    int          src_end;
     int          regions;
     int          aborts_before;
     logic [31:0] status;
     logic [31:0] expected;
     string       what;
 
-    what = $sformatf("%s %s on rec, unread line %0d", name, fault_name(fault), line);
+    what       = $sformatf("%s %s on rec, unread line %0d", name, fault_name(fault), line);
+    case_label = label;
     load_case(name);
     program_case();
-    index = rec_line_start(line);
+    index = line_start(1'b1, line);
     if (index < 0 || index == frame_rec_beats())
       fail($sformatf("%s: the case has no such line", what));
     case (fault)
       FAULT_TLAST_EARLY: begin
-        index = index + (rec_line_start(line + 1) - index) / 2;
+        index = index + (line_start(1'b1, line + 1) - index) / 2;
         u_rec.set_flags(index, 1'b0, 1'b1);
       end
       FAULT_TLAST_LATE: begin
-        index = rec_line_start(line + 1) - 1;
+        index = line_start(1'b1, line + 1) - 1;
         u_rec.set_flags(index, 1'b0, 1'b0);
         u_rec.set_flags(index + 1, 1'b0, 1'b1);
       end
@@ -505,14 +591,21 @@
       end
     endcase
 
-    regions       = frame_records() - 1;
+    // Stripe of the fault, and the region records of it and the stripes before
+    stripe  = line / int'((shadow[1] >> 16) & 32'h1FFF);
+    src_end = line_start(1'b0, (stripe + 1) * int'((shadow[0] >> 16) & 32'h1FFF));
+    regions = 0;
+    for (int record = 0; record < frame_records() - 1; record++)
+      if (int'(case_record[record][62:57]) < 8 * (stripe + 1))
+        regions++;
+
     aborts_before = aborts_seen;
     queue_frame(0);
     abort_allowed = 1'b1;
     stream(1, 10, 10);
     u_rec.limit = index;
     arm();
-    wait_taken(frame_src_beats(), index, what);
+    wait_taken(src_end, index, what);
     repeat (LATENCY_MAX + 40) @(posedge core_clk);
     if (aborts_seen != aborts_before)
       fail($sformatf("%s: frame aborted before the faulty beat was sent", what));
@@ -536,6 +629,9 @@
       fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h (SYNC_DISCARD aside)", what, status, expected));
     clear_status(STATUS_STICKY, what);
     $display("%s: aborted after %0d region records, STATUS 0x%08h", what, abort_after, status);
+    if (label != "")
+      case_passed($sformatf("%s (stripe %0d), aborted after %0d region records",
+                            what, stripe, abort_after));
   endtask
 
   task automatic abort_while_busy(string name);
@@ -595,6 +691,15 @@
     run_case("small", 0, 10, 10);
     unread_line_fault("tall", FAULT_TLAST_EARLY, 4 * 12 + 11);
     run_case("small", 0, 10, 10);
+
+    // The same in stripes that later stripes follow (tall reads lines 0 to 9
+    // of 12, surplus8 0 to 5 of 16, surplus6 0 to 7 of 22 in each stripe)
+    unread_line_fault("tall", FAULT_TLAST_EARLY, 1 * 12 + 10, "tall_stripe1");
+    run_case("small", 0, 10, 10);
+    unread_line_fault("surplus8", FAULT_TLAST_LATE, 3 * 16 + 15, "surplus8_stripe3");
+    run_case("small", 0, 10, 10);
+    unread_line_fault("surplus6", FAULT_TUSER, 0 * 22 + 8, "surplus6_stripe0");
+    run_case("surplus6", 0, 10, 10);
 
     // CTRL.ABORT while busy
     abort_while_busy("small");
@@ -708,8 +813,8 @@
 
     // Both ports are used in the first cycle after release
     @(negedge core_clk);
-    u_src.load({"tests/cases/", case_name, "/src.hex"}, case_src_beats);
-    u_rec.load({"tests/cases/", case_name, "/rec.hex"}, case_rec_beats);
+    u_src.load({`PQE_CASE_ROOT, case_name, "/src.hex"}, case_src_beats);
+    u_rec.load({`PQE_CASE_ROOT, case_name, "/rec.hex"}, case_rec_beats);
     u_src.start_allowed = 1'b0;
     u_rec.start_allowed = 1'b0;
     stream(1, 0, 0);
