@@ -400,7 +400,7 @@ module pqe_pool
   logic             shared_busy;
   logic [28:0]      shared_operand;
   logic [16:0]      shared_recip;
-  logic [24:0]      shared_operand_next;
+  logic [26:0]      shared_operand_next;
   logic [16:0]      shared_recip_next;
 
   logic [3:0][32:0] shared_part;
@@ -427,13 +427,13 @@ module pqe_pool
 
   always_ff @(posedge clk) begin
     if (start) begin
-      shared_operand_next <= closing[1][24:0];
+      shared_operand_next <= closing[1][26:0];
       shared_recip_next   <= pqe_recip(5'(head.nx1));
     end else if (step[1]) begin
-      shared_operand_next <= shared_value;
+      shared_operand_next <= 27'(shared_value);
       shared_recip_next   <= pqe_recip(front_ny0);
     end else if (step[2]) begin
-      shared_operand_next <= shared_value;
+      shared_operand_next <= 27'(shared_value);
       shared_recip_next   <= pqe_recip(5'(front_ny1));
     end
   end
