@@ -170,6 +170,8 @@ module hawkbit_pqe
   logic                                src_hold;
   logic                                src_stall;
   logic [1:0]                          src_limit;
+  logic                                src_purge;
+  logic                                src_one_left;
 
   logic                                rec_head_valid;
   logic [31:0]                         rec_head_data;
@@ -179,6 +181,8 @@ module hawkbit_pqe
   logic                                rec_hold;
   logic                                rec_stall;
   logic [1:0]                          rec_limit;
+  logic                                rec_purge;
+  logic                                rec_one_left;
 
   logic                                front_flush;
   logic                                src_push;
@@ -220,6 +224,8 @@ module hawkbit_pqe
     .hold_sof   (src_hold),
     .stall      (src_stall),
     .limit      (src_limit),
+    .purge      (src_purge),
+    .one_left   (src_one_left),
     .head_valid (src_head_valid),
     .head_data  (src_head_data),
     .head_user  (src_head_user),
@@ -238,6 +244,8 @@ module hawkbit_pqe
     .hold_sof   (rec_hold),
     .stall      (rec_stall),
     .limit      (rec_limit),
+    .purge      (rec_purge),
+    .one_left   (rec_one_left),
     .head_valid (rec_head_valid),
     .head_data  (rec_head_data),
     .head_user  (rec_head_user),
@@ -272,6 +280,8 @@ module hawkbit_pqe
     .src_hold     (src_hold),
     .src_stall    (src_stall),
     .src_limit    (src_limit),
+    .src_purge    (src_purge),
+    .src_one_left (src_one_left),
     .rec_valid    (rec_head_valid),
     .rec_user     (rec_head_user),
     .rec_last     (rec_head_last),
@@ -279,6 +289,8 @@ module hawkbit_pqe
     .rec_hold     (rec_hold),
     .rec_stall    (rec_stall),
     .rec_limit    (rec_limit),
+    .rec_purge    (rec_purge),
+    .rec_one_left (rec_one_left),
     .src_push     (src_push),
     .src_space    (src_space),
     .rec_push     (rec_push),

@@ -33,6 +33,8 @@ module pqe_seq
   output logic                        src_hold,
   output logic                        src_stall,
   output logic [1:0]                  src_limit,
+  output logic                        src_purge,
+  output logic                        src_one_left,
 
   input  logic                        rec_valid,
   input  logic                        rec_user,
@@ -41,6 +43,8 @@ module pqe_seq
   output logic                        rec_hold,
   output logic                        rec_stall,
   output logic [1:0]                  rec_limit,
+  output logic                        rec_purge,
+  output logic                        rec_one_left,
 
   output logic                        src_push,
   input  logic                        src_space,
@@ -116,6 +120,7 @@ module pqe_seq
   logic         end_seen_q;
   logic         start_seen;
   logic         abort_now;
+  logic         frame_ended_q;
 
   logic         src_bad;
   logic         rec_bad;
@@ -174,6 +179,15 @@ module pqe_seq
       evt_src_err <= src_bad;
       evt_rec_err <= rec_bad;
       evt_discard <= src_drop | rec_drop;
+    end
+  end
+
+  // An abort, or an ABORT that disarms, ends the frame
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_ended_q <= 1'b0;
+    end else begin
+      frame_ended_q <= abort_now | ((state_q == ST_ARMED) & cmd_abort);
     end
   end
 
@@ -389,11 +403,17 @@ module pqe_seq
     end
   end
 
-  // The skid buffer never takes a beat past the last one of the frame, so the
-  // next frame's start beat waits at the port until that frame is armed.
+  // On the last line the skid buffer takes no beat past the last one of the
+  // frame. Before it, limit 3 stands for more beats, so with lines of one beat
+  // the next frame's start beat can enter behind the last beat.
   assign src_limit = (src_final & (src_after < 8'd2)) ? src_after[1:0] + 2'd1 : 2'd3;
   assign src_hold  = state_next == ST_IDLE;
   assign src_stall = ~out_space_ok | (state_next == ST_ABORT) | ((state_q == ST_BUSY) & src_done);
+
+  // After an abort or a disarm the buffer drops what it holds of the frame.
+  // A stream that has sent its last beat holds only the next frame's beats.
+  assign src_purge    = frame_ended_q & ~src_done;
+  assign src_one_left = src_final & src_eol;
 
   // --------------------------------------------------------------------------
   // Reconstructed stream and line window writes
@@ -509,6 +529,9 @@ module pqe_seq
   assign rec_limit = (rec_final & (rec_after < 8'd2)) ? rec_after[1:0] + 2'd1 : 2'd3;
   assign rec_hold  = state_next == ST_IDLE;
   assign rec_stall = ~out_space_ok | (state_next == ST_ABORT) | ((state_q == ST_BUSY) & rec_done);
+
+  assign rec_purge    = frame_ended_q & ~rec_done;
+  assign rec_one_left = rec_final & rec_eol;
 
   // --------------------------------------------------------------------------
   // Line window reads
