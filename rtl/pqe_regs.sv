@@ -61,7 +61,7 @@ module pqe_regs
   localparam logic [11:0] ADDR_LAST_DETAIL = 12'h05C;
   localparam logic [5:0]  PAGE_COEF        = 6'h02;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5051_4502;
+  localparam logic [31:0] ID_VALUE         = 32'h5051_4503;
   localparam logic [17:0] STEP_UNITY       = 18'd65536;
   localparam logic [17:0] STEP_H_MAX       = 18'd57557;
   localparam logic [17:0] STEP_MIN         = 18'd16384;

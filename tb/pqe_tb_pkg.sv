@@ -32,7 +32,7 @@ package pqe_tb_pkg;
   localparam logic [11:0] ADDR_LAST_DETAIL = 12'h05C;
   localparam logic [11:0] ADDR_COEF0       = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h5051_4502;
+  localparam logic [31:0] ID_VALUE = 32'h5051_4503;
 
   localparam logic [31:0] CTRL_ARM   = 32'h1;
   localparam logic [31:0] CTRL_ABORT = 32'h2;
