@@ -215,7 +215,7 @@ $(ECO_DIR)/src/design.json: $(ECO_PATCH) | eco-copy-check
 	touch $@
 
 # The patched copy and its design.json alone, for the function checks of
-# the revision's sign-off configuration without a database
+# the ECO's sign-off configuration without a database
 eco-copy: $(ECO_DIR)/src/design.json
 
 # Resynthesis of the copy, by its own scripts
@@ -525,49 +525,6 @@ early: $(FLOW_DIR)/global_place.odb
 # verdict and each own check land in reports/signoff_summary.txt.
 signoff: $(FINAL_ODB) $(GDS) $(SYNTH_NETLIST)
 	scripts/signoff.sh
-
-# ----------------------------------------------------------------------------
-# Metal revision of the release
-# ----------------------------------------------------------------------------
-# The revision is the metal-only ECO of eco/$(REVISION).patch on the
-# database that make builds. Its own checks read the revision's copy,
-# netlist and database.
-REVISION     := release_1_2
-REVISION_DIR := build/eco/$(REVISION)
-
-.PHONY: revision revision-copy revision-cells revision-xcheck revision-floorplan revision-ndr-spacing \
-        revision-scan-shift revision-handoff
-
-revision:
-	$(MAKE) --no-print-directory eco-metal ECO_PATCH=eco/$(REVISION).patch
-
-revision-copy:
-	$(MAKE) --no-print-directory eco-copy ECO_PATCH=eco/$(REVISION).patch
-
-revision-cells:
-	tclsh scripts/cell_list.tcl audit $(CELL_DIR) $(REVISION_DIR)/final/hawkbit_pqe.v \
-	    $(REVISION_DIR)/reports/final_cells.rpt $(MACROS)
-
-revision-xcheck:
-	cd $(REVISION_DIR)/src && XCHECK_DIR=$(abspath $(REVISION_DIR)/xcheck) scripts/xcheck/run.sh
-
-revision-floorplan:
-	$(MAKE) --no-print-directory check-floorplan ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \
-	    REPORTS=$(REVISION_DIR)/reports LOGS=$(REVISION_DIR)/logs
-
-# Hand-off views and the model comparison of the revision's database
-revision-handoff:
-	$(MAKE) --no-print-directory handoff handoff-compare FLOW_DIR=$(REVISION_DIR) CELL_DIR=$(CELL_DIR) \
-	    -o $(REVISION_DIR)/final/hawkbit_pqe.odb
-
-# The final list holds the nets of the repair rounds after routing as well
-revision-ndr-spacing:
-	$(MAKE) --no-print-directory check-ndr-spacing ODB=$(REVISION_DIR)/final/hawkbit_pqe.odb \
-	    NETS=$(REVISION_DIR)/final/eco_nets.txt LOGS=$(REVISION_DIR)/logs
-
-revision-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_DIR)/final/hawkbit_pqe.v \
-	    SCAN_OUT=$(REVISION_DIR)/scan_shift
 
 clean:
 	rm -rf $(FLOW_DIR)

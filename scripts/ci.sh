@@ -6,7 +6,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
-revision_jobs=${CI_REVISION_JOBS:-7}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -46,14 +45,6 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-# A step started earlier in the background, counted when it has ended
-finish() {
-  local name=$1 pid=$2 start=$3
-  echo "ci: $name"
-  wait "$pid"
-  count "$name" "$start" $?
-}
-
 # ----------------------------------------------------------------------------
 # Model and vectors
 # ----------------------------------------------------------------------------
@@ -64,16 +55,8 @@ step tables_current python3 model/gen_tables.py --check
 # ----------------------------------------------------------------------------
 # Sign-off function groups
 # ----------------------------------------------------------------------------
-# The release's RTL is release 1.1's, whose mutants and coverage stand. The
-# revision's patched copy gets every function check, beside the flow.
 step signoff_function signoff_step signoff/hawkbit_pqe.toml "$out/signoff_function.txt" \
-  --only lock,design,bench -j "$jobs" --out build/signoff/ci_function
-step revision_copy make revision-copy
-revision_start=$SECONDS
-signoff_step signoff/hawkbit_pqe_eco.toml "$out/signoff_revision.txt" -D eco=release_1_2 \
-  --only lock,design,bench,mutants,coverage -j "$revision_jobs" --out build/signoff/ci_revision \
-  > "$out/signoff_revision.log" 2>&1 &
-revision_pid=$!
+  --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_function
 step xcheck scripts/xcheck/run.sh
 step formal scripts/formal/run.sh
 step unit scripts/unit/run.sh
@@ -84,7 +67,6 @@ step unit scripts/unit/run.sh
 step flow make ci-flow
 step signoff_early signoff_step signoff/hawkbit_pqe.toml "$out/signoff_early.txt" \
   --early build/flow/global_place.odb -j "$jobs" --out build/signoff/ci_early
-finish signoff_revision "$revision_pid" "$revision_start"
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -gt 0 ]; then

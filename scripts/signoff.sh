@@ -38,16 +38,9 @@ verdict() {
   esac
 }
 
-# ----------------------------------------------------------------------------
-# Release database
-# ----------------------------------------------------------------------------
 checks=(cells-routed xcheck formal unit check-floorplan-final check-ndr-spacing scan-shift)
 own_checks "$logs/own_checks.txt" "${checks[@]}" &
 own=$!
-
-# The metal revision is built beside the release's sign-off
-make --no-print-directory revision > "$logs/revision.log" 2>&1 &
-revision=$!
 
 # The first run records the main figures in runs/signoff.csv. SIGNOFF_ARGS
 # may add --record, to renew them after a change.
@@ -64,32 +57,6 @@ if [ "$(grep -c ' PASS$' "$logs/own_checks.txt")" -ne "${#checks[@]}" ]; then
   status=1
 fi
 verdict hawkbit_pqe "$logs/signoff.log"
-
-# ----------------------------------------------------------------------------
-# Metal revision
-# ----------------------------------------------------------------------------
-if wait "$revision"; then
-  echo "own: revision PASS" >> "$summary"
-else
-  echo "own: revision FAIL (see $logs/revision.log)" >> "$summary"
-  status=1
-fi
-tail -20 "$logs/revision.log"
-
-revision_checks=(revision-cells revision-xcheck revision-floorplan revision-ndr-spacing revision-scan-shift)
-own_checks "$logs/own_revision_checks.txt" "${revision_checks[@]}" &
-own=$!
-
-revision_args=${REVISION_ARGS:-}
-signoff run signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 -j "$jobs" \
-  --out build/signoff/hawkbit_pqe_eco-release_1_2 $revision_args 2>&1 | tee "$logs/signoff_revision.log"
-wait "$own"
-
-cat "$logs/own_revision_checks.txt" >> "$summary"
-if [ "$(grep -c ' PASS$' "$logs/own_revision_checks.txt")" -ne "${#revision_checks[@]}" ]; then
-  status=1
-fi
-verdict hawkbit_pqe_eco-release_1_2 "$logs/signoff_revision.log"
 
 cat "$summary"
 exit $status
