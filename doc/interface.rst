@@ -49,9 +49,10 @@ scan_in            in   8      shift     south  chain inputs (7 on apb_clk)
 scan_out           out  8      shift     south  chain outputs (7 on apb_clk)
 =================  ===  =====  ========  =====  ==========================================
 
-A beat without TUSER that the block discards (specification section 9.2) is
-taken in the cycle after it is first presented, so a stream of such beats moves
-at one beat every second cycle.
+A beat without TUSER that the block discards while idle (specification
+section 9.2) is taken in the cycle after it is first presented, so a stream of
+such beats moves at one beat every second cycle. Once a frame is armed, such
+beats can be taken at once.
 
 2. Registers
 ============
@@ -63,7 +64,7 @@ Registers are 32 bits wide at word addresses. An access takes several apb_clk
 cycles, because it is carried out in core_clk through the toggle handshake.
 PSLVERR is returned, with no effect and read data 0, for:
 
-* an address that is not in the map
+* an address that is not in the map, PADDR[1:0] other than 0 included
 * a write with PSTRB other than 4'b1111
 * a write to a read-only register
 * a write to a setting while the block is armed or busy
@@ -77,14 +78,14 @@ PPROT is ignored. Reserved bits read 0 and ignore writes.
 The register map is listed below. Settings are the registers of type RW other
 than CTRL.
 
-=======  ===========  ====  ============  ==================================================
+=======  ===========  ====  ============  =============================================================
 Offset   Name         Type  Reset         Fields
-=======  ===========  ====  ============  ==================================================
+=======  ===========  ====  ============  =============================================================
 0x000    ID           RO    see below     block identifier and revision
 0x004    CTRL         W     0             bit 0 ARM, bit 1 ABORT (write 1 to act, read 0)
 0x008    STATUS       RO    0             see 2.3
-0x00C    STATUS_CLR   W     0             write 1 to clear the sticky bits of STATUS
-0x010    FRAME_COUNT  RO    0             frame records sent (32 bits, wraps)
+0x00C    STATUS_CLR   W     0             write 1 to clear the sticky bits of STATUS (read 0)
+0x010    FRAME_COUNT  RO    0             frame records queued (32 bits, wraps)
 0x014    SRC_SIZE     RW    0x0438_0780   [12:0] Ws, [28:16] Hs
 0x018    REC_SIZE     RW    0x02D0_0500   [12:0] Wr, [28:16] Hr
 0x01C    STEP_H       RW    0x0000_AAAB   [17:0] Q16 step (2/3 by default)
@@ -102,12 +103,12 @@ Offset   Name         Type  Reset         Fields
 0x04C    NORM2        RW    103944        scales 0..2
 0x050    NORM3        RW    75608         scales 0..3
 0x054    NORM4        RW    65530         scales 0..4
-0x058    LAST_MSSSIM  RO    0             FRAME_MSSSIM of the last frame record, sign-extended
-0x05C    LAST_DETAIL  RO    0             FRAME_DETAIL of the last frame record, sign-extended
+0x058    LAST_MSSSIM  RO    0             FRAME_MSSSIM of the last frame record queued, sign-extended
+0x05C    LAST_DETAIL  RO    0             FRAME_DETAIL of the last frame record queued, sign-extended
 0x080    COEF0        RW    see 2.4       [7:0] tap 0 ... [31:24] tap 3, phase 0
 ...      ...          ...   ...           ...
 0x0BC    COEF15       RW    see 2.4       phase 15
-=======  ===========  ====  ============  ==================================================
+=======  ===========  ====  ============  =============================================================
 
 The ID register reads a fixed value for each release, listed below. Every
 metal revision changes it, so that software can tell the parts apart.
@@ -135,16 +136,16 @@ Bit  Name             Kind    Set when
 3    SRC_FRAMING_ERR  sticky  the source stream broke the frame format
 4    REC_FRAMING_ERR  sticky  the reconstructed stream broke the frame format
 5    ABORTED          sticky  a frame was aborted
-6    SYNC_DISCARD     sticky  a beat without TUSER was discarded while idle
+6    SYNC_DISCARD     sticky  a beat without TUSER was discarded (specification 9.2)
 ===  ===============  ======  ====================================================
 
 An ARM is checked against the rules of specification 9.2 in core_clk. The
 check follows a setting seven core_clk cycles after it is written, and two
 register accesses are always more than ten core_clk cycles apart because each
 passes the handshake in both directions. An ARM is therefore judged on every
-setting written before it. When it is refused, CONFIG_ERR is set before the
-ARM write completes on APB, so a STATUS read that follows it shows the bit with
-ARMED clear.
+setting written before it. When it is refused, CONFIG_ERR is set, without
+PSLVERR, before the ARM write completes on APB, so a STATUS read that follows
+it shows the bit with ARMED clear.
 
 2.4 Coefficient defaults
 ------------------------
@@ -203,10 +204,14 @@ Bits     Field    Content
 =======  =======  ========================================================
 63       KIND     1
 62       ABORTED  the frame was aborted, and both scores are 0
-61:48    FRAME    frame number, low 14 bits, counting from 0 after reset
+61:48    FRAME    frame number, low 14 bits, counting frame records (aborted
+                  ones included) from 0 after reset
 47:24    MSSSIM   FRAME_MSSSIM, signed Q16
 23:0     DETAIL   FRAME_DETAIL, signed Q16
 =======  =======  ========================================================
+
+A frame that is disarmed before its TUSER beats are taken has no frame record
+and takes no number.
 
 4. Requests that Meet
 =====================
