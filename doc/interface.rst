@@ -229,8 +229,11 @@ ARM and ABORT in one write while not busy        ABORT acts (disarms), ARM is ig
 ARM written while armed                          no effect, no error
 ARM in the access after a setting write          judged on that setting
 ABORT written while idle                         no effect, no error
-ABORT written while armed, before a TUSER beat   disarms, no frame record, STATUS.ABORTED stays clear
-ABORT after the frame's last pixel was taken     no effect, the frame record is normal
+ABORT written while armed, before a TUSER beat   disarms, no frame record, STATUS.ABORTED stays clear.
+                                                 A TUSER beat taken as the ABORT acts either starts the
+                                                 frame, which is then aborted, or is discarded with its
+                                                 frame.
+ABORT after both streams' last beats were taken  no effect, the frame record is normal
 STATUS_CLR in the cycle of a status event        the event wins and the bit stays set
 Read and write of one SRAM address in a cycle    never issued by the design; the SRAM model flags it
 Score back-pressure against a full output FIFO   both stream inputs stall; no record is lost
