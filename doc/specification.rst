@@ -295,10 +295,12 @@ with the same centre. With ``RECIP[n] = floor((131072 + n) / (2n))``
 * ``acc = sum over j <= J of WEIGHT[j] * mean_j``
 * ``MSSSIM = floor(floor(acc / 65536) * NORM[J] / 65536)``
 
-``NORM[J]`` is ``65536 * 65536 / (WEIGHT[0] + .. + WEIGHT[J])``, rounded, and
-is programmed with the weights, so a region without its coarse scales pools
-with its exponents renormalised. With ``Ws`` and ``Hs`` multiples of 4, every
-region has at least one scale-0 window.
+``NORM[J]`` must be programmed with the weights to
+``65536 * 65536 / (WEIGHT[0] + .. + WEIGHT[J])``, rounded, so that a region
+without its coarse scales pools with its exponents renormalised. Every score
+then fits its 24-bit field, and scores are not defined for other values of
+``NORM[J]``. With ``Ws`` and ``Hs`` multiples of 4, every region has at least
+one scale-0 window.
 
 7.3 Detail-loss ratio
 ---------------------
