@@ -367,15 +367,26 @@ frame is armed or busy and its stream still waits for its TUSER beat, is taken
 and discarded (STATUS.SYNC_DISCARD). Once armed, each stream's TUSER beat is
 taken and the frame is busy.
 
+A TUSER beat that a stream presents after the last beat of its frame waits for
+the next frame, with the beats behind it, also when the frame is aborted. It is
+not a framing error.
+
 9.3 Stream faults
 -----------------
 
 A beat with TUSER set after the first of a frame, or a TLAST that does not
 match the end of a stripe line, sets SRC_FRAMING_ERR or REC_FRAMING_ERR and
-aborts the frame. A write of CTRL.ABORT aborts it too. An abort clears the
-pipeline, keeps the records already in the score FIFO, and adds a frame
-record with the ABORTED flag and zero scores. The block is then idle. A stream
-that stops simply stalls the block, which resumes when it restarts.
+aborts the frame. The beat that breaks the format is taken and discarded. A
+write of CTRL.ABORT aborts a busy frame too. An abort clears the pipeline,
+keeps the records already in the score FIFO, and adds a frame record with the
+ABORTED flag and zero scores. The block is then idle.
+
+When a frame is aborted, or disarmed by CTRL.ABORT while armed, the beats of
+that frame that the input buffers hold are dropped without setting
+SYNC_DISCARD. A faulty beat that is still in an input buffer when the frame
+aborts can leave its framing error bit clear.
+
+A stream that stops simply stalls the block, which resumes when it restarts.
 
 10. Clocks, Resets and Modes
 ============================
