@@ -418,36 +418,40 @@ hold the reset active high, so a power-up state of all ones starts in reset. In 
 synchronisers are bypassed and the reset pins drive the logic directly.
 
 Each domain carries its synchronised reset to the other through a two-stage
-synchroniser. The effect of each reset alone is listed below.
+synchroniser. The minimum length and the effect of each reset alone are listed
+below.
 
-===========  ==============================================================
-Reset        Effect
-===========  ==============================================================
-core_rst_n   All core state is cleared and the settings return to their
-             defaults. The frame in progress is lost with no frame record.
-             src_tready, rec_tready and score_tvalid are 0 from the second
-             core_clk edge after assertion until two edges after release.
-             APB accesses during it, and until the APB side sees it end, are
-             answered at once with PSLVERR (reads give 0).
-apb_rst_n    The bridge is cleared, with PREADY low. The core side clears
-             its handshake state, so no held access is repeated. Settings
-             and the frame in progress are kept.
-===========  ==============================================================
+===========  =======  ==============================================================
+Reset        Minimum  Effect
+===========  =======  ==============================================================
+core_rst_n   30 ns    All core state is cleared and the settings return to
+                      their defaults. The frame in progress is lost with no
+                      frame record. src_tready, rec_tready and score_tvalid
+                      are 0 from the second core_clk edge after assertion
+                      until two edges after release. APB accesses during it,
+                      and until the APB side sees it end, are answered at
+                      once with PSLVERR (reads give 0).
+apb_rst_n    20 ns    The bridge is cleared, with PREADY low. The core side
+                      clears its handshake state, so no held access is
+                      repeated. Settings and the frame in progress are kept.
+                      The bridge leaves reset at the second apb_clk edge after
+                      release, and an access begun before then waits.
+===========  =======  ==============================================================
 
 A handshake side acts on a toggle change only when the other domain's reset
 indication is still inactive after a further wait (one apb_clk cycle on the
 APB side, two core_clk cycles on the core side). A toggle cleared by the other
 domain's reset is therefore never taken for a real request or acknowledge.
 
-Each reset must be held low for at least 30 ns, and both may be asserted
-together in any order. The length is set by a core reset alone. The core must
-stay in reset until it has seen the request toggle that the APB side cleared
-in answer to that reset. That takes two core_clk edges for the reset to
-assert, the reset indication's two apb_clk stages and the one-cycle wait, and
-the request toggle's two core_clk stages, about 3 core_clk plus 4 apb_clk
-periods (22.8 ns). One metastable cycle at each synchroniser and the
-quantisation of the pin to core_clk bring it to 24.5 ns, and the rest is
-margin for clock-period tolerance. An APB reset alone needs 20 ns.
+Each reset must be held low for at least its minimum, and both may be
+asserted together in any order. The core reset's minimum follows from the
+handshake. The core must stay in reset until it has seen the request toggle
+that the APB side cleared in answer to that reset. That takes two core_clk
+edges for the reset to assert, the reset indication's two apb_clk stages and
+the one-cycle wait, and the request toggle's two core_clk stages, about 3
+core_clk plus 4 apb_clk periods (22.8 ns). One metastable cycle at each
+synchroniser and the quantisation of the pin to core_clk bring it to 24.5 ns,
+and the rest is margin for clock-period tolerance.
 
 The two-cycle wait on the core side never acts on a cleared toggle, so no test
 can show it. The APB reset indication that the core samples is the
@@ -466,8 +470,8 @@ request in test mode alone, where the indication follows the pin and can rise
 a few core_clk cycles after a launch. The wait then drops that access, and
 both outcomes are allowed for an access cut by an APB reset. After a core
 reset, the wait would give two core_clk cycles of grace to a request toggle
-that is still set when the reset ends, which a reset of at least 30 ns never
-leaves.
+that is still set when the reset ends, which a core reset of its minimum
+length never leaves.
 
 10.3 Clock gates
 ----------------
