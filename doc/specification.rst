@@ -541,7 +541,11 @@ that line.
 A region's score leaves at most 60 core_clk cycles after the last input beat
 that the region needs (its bottom-right source pixel, and the last
 reconstructed pixel that the upscaler uses for it), with the score port ready.
-The budget is shared out as below, with 8 cycles of margin.
+The block can hold a source beat until the reconstructed beats that the
+upscaler uses for the source pixels before it in stream order have been taken.
+A region's last source beat can therefore wait for reconstructed beats to the
+right of the region, and the latency then counts from the transfer of that
+source beat. The budget is shared out as below, with 8 cycles of margin.
 
 ===============================================  ======
 Stage                                            Cycles
