@@ -160,16 +160,16 @@ core_rst_n   30 ns     All core state is cleared and the settings return to
                        assertion until two edges after release. APB accesses
                        during it, and until the APB side sees it end, are
                        answered at once with PSLVERR and read data 0.
-apb_rst_n    30 ns     The APB bridge is cleared with PREADY low, and the
+apb_rst_n    20 ns     The APB bridge is cleared with PREADY low, and the
                        core side clears its handshake state, so no held
                        access is repeated. Settings and the frame in
                        progress are kept.
 ===========  ========  ====================================================
 
-Both resets may be asserted together and in any order. The 30 ns are set by
-a core reset alone, and an APB reset alone needs 20 ns. Paths from the reset
-pins are bounded by one core_clk period (943 ps) and carry no hold check. In test mode the synchronisers are bypassed and the
-reset pins drive the logic directly (section 9).
+Both resets may be asserted together and in any order. Paths from the reset
+pins are bounded by one core_clk period (943 ps) and carry no hold check. In
+test mode the synchronisers are bypassed and the reset pins drive the logic
+directly (section 9).
 
 5. Ports and Budgets
 ====================
