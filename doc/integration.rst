@@ -382,14 +382,14 @@ Step  Access                                           Outcome
 4     both streams send their TUSER beat, in either    BUSY set, ARMED cleared
       order
 5     region records leave on the score port           TLAST 0, in stripe, region row and column order
-6     the frame record leaves the score port           TLAST 1, FRAME_COUNT advances, LAST_MSSSIM and
-                                                       LAST_DETAIL hold its scores
+6     the frame record leaves the score port           TLAST 1
 7     next frame from step 2 or 3                      ARM while busy is refused with PSLVERR
 ====  ===============================================  ==============================================
 
 Beats that arrive before a stream's TUSER beat are taken and discarded
-(STATUS.SYNC_DISCARD). BUSY clears when the frame record is queued, which can
-be before it leaves the port. Software arms the next frame after the frame
+(STATUS.SYNC_DISCARD). When the frame record is queued, which can be before
+it leaves the port, BUSY clears, FRAME_COUNT advances, and LAST_MSSSIM and
+LAST_DETAIL take its scores. Software arms the next frame after the frame
 record (specification 9.2), which it sees as FRAME_COUNT advancing. A write
 of CTRL with ABORT (bit 1), or a framing error on either stream, ends the
 frame with a frame record that has the ABORTED flag and zero scores. Sticky
