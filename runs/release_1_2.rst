@@ -48,7 +48,12 @@ clones.
 
 ``lock`` compared the limits and passed in both configurations, and
 ``record`` compared 21 figures in each configuration with
-``runs/signoff.csv`` (rows of runs release_1_1 and rev_record) and passed.
+``runs/signoff.csv`` and passed. The rows of the revision's configuration
+are those that run rev_record wrote. The ``hawkbit_pqe`` rows of the
+release's configuration are the release 1.0 figures that run tap recorded
+before the spare cells (setup_slack_ns 0.00856, hold_slack_ns 0.006825,
+cell_area_um2 12517.6), so that configuration's ``record`` compared this run
+with release 1.0, not with release 1.1.
 
 Then, in the second clone and the same build folder, ``signoff run
 signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release -j 8 --out
