@@ -214,9 +214,11 @@ fixed yet.
   both (`surplus8`, `surplus6` and three fault cases, `runs/bench_1_2.rst`),
   and they pass on release 1.1's RTL; the release's own bench stays as it
   was.
-* A reconstructed frame taller than the upscaler needs lowers the throughput
-  (848 pixels per 1000 cycles per lane in a unit test), because its last rows
-  are taken and discarded at the end of every stripe.
+* A reconstructed frame taller than the upscaler needs lowers the throughput,
+  because its last rows are taken and discarded at the end of every stripe.
+  No committed test or run record measures the loss. The bench measures the
+  rate only on the workload frames and case wide, and neither sends a
+  reconstructed line past the last row that a tap reads.
 * When the reconstructed beat is the last one that a region needs, the front
   end takes 14 to 15 cycles against its budget of 12. The total stays within
   60 in every bench run.
