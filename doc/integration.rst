@@ -160,16 +160,16 @@ core_rst_n   30 ns     All core state is cleared and the settings return to
                        assertion until two edges after release. APB accesses
                        during it, and until the APB side sees it end, are
                        answered at once with PSLVERR and read data 0.
-apb_rst_n    30 ns     The APB bridge is cleared with PREADY low, and the
+apb_rst_n    20 ns     The APB bridge is cleared with PREADY low, and the
                        core side clears its handshake state, so no held
                        access is repeated. Settings and the frame in
                        progress are kept.
 ===========  ========  ====================================================
 
-Both resets may be asserted together and in any order. The 30 ns are set by
-a core reset alone, and an APB reset alone needs 20 ns. Paths from the reset
-pins are bounded by one core_clk period (943 ps) and carry no hold check. In test mode the synchronisers are bypassed and the
-reset pins drive the logic directly (section 9).
+Both resets may be asserted together and in any order. Paths from the reset
+pins are bounded by one core_clk period (943 ps) and carry no hold check. In
+test mode the synchronisers are bypassed and the reset pins drive the logic
+directly (section 9).
 
 5. Ports and Budgets
 ====================
@@ -382,14 +382,14 @@ Step  Access                                           Outcome
 4     both streams send their TUSER beat, in either    BUSY set, ARMED cleared
       order
 5     region records leave on the score port           TLAST 0, in stripe, region row and column order
-6     the frame record leaves the score port           TLAST 1, FRAME_COUNT advances, LAST_MSSSIM and
-                                                       LAST_DETAIL hold its scores
+6     the frame record leaves the score port           TLAST 1
 7     next frame from step 2 or 3                      ARM while busy is refused with PSLVERR
 ====  ===============================================  ==============================================
 
 Beats that arrive before a stream's TUSER beat are taken and discarded
-(STATUS.SYNC_DISCARD). BUSY clears when the frame record is queued, which can
-be before it leaves the port. Software arms the next frame after the frame
+(STATUS.SYNC_DISCARD). When the frame record is queued, which can be before
+it leaves the port, BUSY clears, FRAME_COUNT advances, and LAST_MSSSIM and
+LAST_DETAIL take its scores. Software arms the next frame after the frame
 record (specification 9.2), which it sees as FRAME_COUNT advancing. A write
 of CTRL with ABORT (bit 1), or a framing error on either stream, ends the
 frame with a frame record that has the ABORTED flag and zero scores. Sticky

@@ -295,10 +295,12 @@ with the same centre. With ``RECIP[n] = floor((131072 + n) / (2n))``
 * ``acc = sum over j <= J of WEIGHT[j] * mean_j``
 * ``MSSSIM = floor(floor(acc / 65536) * NORM[J] / 65536)``
 
-``NORM[J]`` is ``65536 * 65536 / (WEIGHT[0] + .. + WEIGHT[J])``, rounded, and
-is programmed with the weights, so a region without its coarse scales pools
-with its exponents renormalised. With ``Ws`` and ``Hs`` multiples of 4, every
-region has at least one scale-0 window.
+``NORM[J]`` must be programmed with the weights to
+``65536 * 65536 / (WEIGHT[0] + .. + WEIGHT[J])``, rounded, so that a region
+without its coarse scales pools with its exponents renormalised. Every score
+then fits its 24-bit field, and scores are not defined for other values of
+``NORM[J]``. With ``Ws`` and ``Hs`` multiples of 4, every region has at least
+one scale-0 window.
 
 7.3 Detail-loss ratio
 ---------------------
@@ -365,15 +367,26 @@ frame is armed or busy and its stream still waits for its TUSER beat, is taken
 and discarded (STATUS.SYNC_DISCARD). Once armed, each stream's TUSER beat is
 taken and the frame is busy.
 
+A TUSER beat that a stream presents after the last beat of its frame waits for
+the next frame, with the beats behind it, also when the frame is aborted. It is
+not a framing error.
+
 9.3 Stream faults
 -----------------
 
 A beat with TUSER set after the first of a frame, or a TLAST that does not
 match the end of a stripe line, sets SRC_FRAMING_ERR or REC_FRAMING_ERR and
-aborts the frame. A write of CTRL.ABORT aborts it too. An abort clears the
-pipeline, keeps the records already in the score FIFO, and adds a frame
-record with the ABORTED flag and zero scores. The block is then idle. A stream
-that stops simply stalls the block, which resumes when it restarts.
+aborts the frame. The beat that breaks the format is taken and discarded. A
+write of CTRL.ABORT aborts a busy frame too. An abort clears the pipeline,
+keeps the records already in the score FIFO, and adds a frame record with the
+ABORTED flag and zero scores. The block is then idle.
+
+When a frame is aborted, or disarmed by CTRL.ABORT while armed, the beats of
+that frame that the input buffers hold are dropped without setting
+SYNC_DISCARD. A faulty beat that is still in an input buffer when the frame
+aborts can leave its framing error bit clear.
+
+A stream that stops simply stalls the block, which resumes when it restarts.
 
 10. Clocks, Resets and Modes
 ============================
@@ -405,36 +418,40 @@ hold the reset active high, so a power-up state of all ones starts in reset. In 
 synchronisers are bypassed and the reset pins drive the logic directly.
 
 Each domain carries its synchronised reset to the other through a two-stage
-synchroniser. The effect of each reset alone is listed below.
+synchroniser. The minimum length and the effect of each reset alone are listed
+below.
 
-===========  ==============================================================
-Reset        Effect
-===========  ==============================================================
-core_rst_n   All core state is cleared and the settings return to their
-             defaults. The frame in progress is lost with no frame record.
-             src_tready, rec_tready and score_tvalid are 0 from the second
-             core_clk edge after assertion until two edges after release.
-             APB accesses during it, and until the APB side sees it end, are
-             answered at once with PSLVERR (reads give 0).
-apb_rst_n    The bridge is cleared, with PREADY low. The core side clears
-             its handshake state, so no held access is repeated. Settings
-             and the frame in progress are kept.
-===========  ==============================================================
+===========  =======  ==============================================================
+Reset        Minimum  Effect
+===========  =======  ==============================================================
+core_rst_n   30 ns    All core state is cleared and the settings return to
+                      their defaults. The frame in progress is lost with no
+                      frame record. src_tready, rec_tready and score_tvalid
+                      are 0 from the second core_clk edge after assertion
+                      until two edges after release. APB accesses during it,
+                      and until the APB side sees it end, are answered at
+                      once with PSLVERR (reads give 0).
+apb_rst_n    20 ns    The bridge is cleared, with PREADY low. The core side
+                      clears its handshake state, so no held access is
+                      repeated. Settings and the frame in progress are kept.
+                      The bridge leaves reset at the second apb_clk edge after
+                      release, and an access begun before then waits.
+===========  =======  ==============================================================
 
 A handshake side acts on a toggle change only when the other domain's reset
 indication is still inactive after a further wait (one apb_clk cycle on the
 APB side, two core_clk cycles on the core side). A toggle cleared by the other
 domain's reset is therefore never taken for a real request or acknowledge.
 
-Each reset must be held low for at least 30 ns, and both may be asserted
-together in any order. The length is set by a core reset alone. The core must
-stay in reset until it has seen the request toggle that the APB side cleared
-in answer to that reset. That takes two core_clk edges for the reset to
-assert, the reset indication's two apb_clk stages and the one-cycle wait, and
-the request toggle's two core_clk stages, about 3 core_clk plus 4 apb_clk
-periods (22.8 ns). One metastable cycle at each synchroniser and the
-quantisation of the pin to core_clk bring it to 24.5 ns, and the rest is
-margin for clock-period tolerance. An APB reset alone needs 20 ns.
+Each reset must be held low for at least its minimum, and both may be
+asserted together in any order. The core reset's minimum follows from the
+handshake. The core must stay in reset until it has seen the request toggle
+that the APB side cleared in answer to that reset. That takes two core_clk
+edges for the reset to assert, the reset indication's two apb_clk stages and
+the one-cycle wait, and the request toggle's two core_clk stages, about 3
+core_clk plus 4 apb_clk periods (22.8 ns). One metastable cycle at each
+synchroniser and the quantisation of the pin to core_clk bring it to 24.5 ns,
+and the rest is margin for clock-period tolerance.
 
 The two-cycle wait on the core side never acts on a cleared toggle, so no test
 can show it. The APB reset indication that the core samples is the
@@ -453,8 +470,8 @@ request in test mode alone, where the indication follows the pin and can rise
 a few core_clk cycles after a launch. The wait then drops that access, and
 both outcomes are allowed for an access cut by an APB reset. After a core
 reset, the wait would give two core_clk cycles of grace to a request toggle
-that is still set when the reset ends, which a reset of at least 30 ns never
-leaves.
+that is still set when the reset ends, which a core reset of its minimum
+length never leaves.
 
 10.3 Clock gates
 ----------------
@@ -524,7 +541,11 @@ that line.
 A region's score leaves at most 60 core_clk cycles after the last input beat
 that the region needs (its bottom-right source pixel, and the last
 reconstructed pixel that the upscaler uses for it), with the score port ready.
-The budget is shared out as below, with 8 cycles of margin.
+The block can hold a source beat until the reconstructed beats that the
+upscaler uses for the source pixels before it in stream order have been taken.
+A region's last source beat can therefore wait for reconstructed beats to the
+right of the region, and the latency then counts from the transfer of that
+source beat. The budget is shared out as below, with 8 cycles of margin.
 
 ===============================================  ======
 Stage                                            Cycles
