@@ -216,9 +216,11 @@ fixed yet.
   was.
 * A reconstructed frame taller than the upscaler needs lowers the throughput,
   because its last rows are taken and discarded at the end of every stripe.
-  No committed test or run record measures the loss. The bench measures the
-  rate only on the workload frames and case wide, and neither sends a
-  reconstructed line past the last row that a tap reads.
+  With both streams always valid, case surplus8 (source 4096 x 8, rec 2048
+  x 16, STEP_H and STEP_V 32768, 8 stripes with 10 rec lines past the last
+  read row in each) ran at 776 pixels per 1000 cycles per lane, and case
+  surplus6 (3072 x 24, 1024 x 22, STEP_H 21845, STEP_V 16384, 6 stripes with
+  14 such lines) at 922 (run surplus_rate, `runs/surplus_rate.rst`).
 * When the reconstructed beat is the last one that a region needs, the front
   end takes 14 to 15 cycles against its budget of 12. The total stays within
   60 in every bench run.
