@@ -110,8 +110,9 @@ Offset   Name         Type  Reset         Fields
 0x0BC    COEF15       RW    see 2.4       phase 15
 =======  ===========  ====  ============  =============================================================
 
-The ID register reads a fixed value for each release, listed below. Every
-metal revision changes it, so that software can tell the parts apart.
+The ID register reads a fixed value for each release, listed below. A metal
+revision, and a release that changes what is seen at the ports, gets a new
+value, so that software can tell the parts apart.
 
 =======  ================================  ==========
 Release  Base layers                       ID
@@ -119,6 +120,7 @@ Release  Base layers                       ID
 1.0      release 1.0                       0x50514501
 1.1      release 1.1                       0x50514501
 1.2      release 1.1, metal revision       0x50514502
+1.3      release 1.3                       0x50514503
 =======  ================================  ==========
 
 2.3 STATUS
