@@ -214,22 +214,25 @@ lassign [hang_on_own_buffers clkbuf_early $early_pins] early_count early_index
 puts "cts: $early_count evaluator result registers on $early_index early buffers"
 
 # ----------------------------------------------------------------------------
-# Pool weight factor one buffer late
+# Weight factor and score storage one buffer late
 # ----------------------------------------------------------------------------
 # The pool's shared divider ends in a 45-bit sum of four partial products,
 # which feeds the weight factor through its step multiplexer. That path is
 # SLVT from end to end and missed setup by 15.7 ps at sign-off in run
 # closure, while the paths out of the weight factor into the weight
 # multiplier had 50.4 ps and the paths into the partial products 20.5 ps
-# (extracted, SS). The weight factor's registers are hung on a buffer of
-# their own below their leaf, which clocks them one buffer later. Hold
-# repair below covers the paths into them.
+# (extracted, SS). The region score's 40-bit sum of the weight products
+# runs on into the score FIFO's storage, some 100 um away at the score
+# port, and missed by 27.8 ps at global route in run flush, SLVT from end
+# to end, while the paths out of the storage had 373 ps. These registers
+# are hung on a buffer of their own below their leaf, which clocks them one
+# buffer later. Hold repair below covers the paths into them.
 set late_pins [dict create]
 foreach clock_pin [matching_clock_pins $late_clock_registers] {
     dict lappend late_pins [[$clock_pin getNet] getName] $clock_pin
 }
 lassign [hang_on_own_buffers clkbuf_late $late_pins] late_count late_index
-puts "cts: $late_count weight factor registers moved below $late_index late buffers"
+puts "cts: $late_count weight factor and score storage registers moved below $late_index late buffers"
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree

@@ -171,10 +171,11 @@ set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # drive out_valid, out_kind and out_scale. Brackets are escaped for string match.
 set early_clock_registers {{g_eval*.u_eval.valid\[12\]*} {g_eval*.u_eval.tag\[12\]\[[3-7]\]*}}
 
-# Registers clocked one tree buffer after their leaf: the pool's weight
-# factor, whose inputs end the shared divider's 45-bit sum and whose outputs
-# have the slack to give (flow/cts.tcl).
-set late_clock_registers {{u_pool.weight_factor\[*}}
+# Registers clocked one tree buffer after their leaf (flow/cts.tcl): the
+# pool's weight factor, whose inputs end the shared divider's 45-bit sum,
+# and the score FIFO's storage, whose inputs end the region score's 40-bit
+# sum. Both have the slack to give on their outputs.
+set late_clock_registers {{u_pool.weight_factor\[*} {u_out.store\[*}}
 
 # ----------------------------------------------------------------------------
 # Routing
