@@ -260,6 +260,34 @@ if {"vt_swap" in $eco_repairs} {
         puts "eco: threshold swap pass $pass, $changed cells, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
         if {$changed == 0} break
     }
+
+    # The driver of a pin over its slew limit at SS takes the SLVT master of
+    # the same footprint, whose stronger output keeps the wires as routed.
+    set path $flow_dir/reports/eco_slew.tmp
+    report_check_types -max_slew -violators -corner SS -digits 2 > $path
+    set handle [open $path]
+    set slew_pins [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+-[0-9.]+\s+\(VIOLATED\))} [read $handle]]
+    close $handle
+    file delete $path
+    set changed 0
+    foreach name $slew_pins {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            set new [slvt_master $master]
+            if {$new eq ""} continue
+            dict set swaps [$inst getName] [list [$master getName] [$new getName]]
+            $inst swapMaster $new
+            incr changed
+        }
+    }
+    puts "eco: slew swap, [llength $slew_pins] pins over their limit at SS, $changed drivers swapped"
 }
 
 if {$eco_swap && [dict size $swaps] == 0} {
