@@ -551,8 +551,7 @@ source beat. The budget is shared out as below, with 8 cycles of margin.
 Stage                                            Cycles
 ===============================================  ======
 input skid and unpack                            2
-alignment, or upscaler when the rec pixel is     10
-last
+alignment, or upscaler for a last rec pixel      10
 pyramid chain to the scale-4 pixel               8
 block sum update and window assembly             6
 window queue on the last line of a region row    5
@@ -665,6 +664,14 @@ again, equal to it by sha256, and the revision, and ended SIGNOFF PASS for
 both configurations with every own check passing, and ``signoff run
 --release`` passed on the revision's configuration (``runs/release_1_2.rst``:
 setup +5.7 ps at SS and hold +6.4 ps at FF, as in release 1.1).
+
+Release 1.3 is a new layout of the same outline. Its RTL is revision 1.2's
+with two repairs: an abort or a disarm drops the frame's beats from the
+stream input buffers (section 9.3), and the pool's scale-1 operand register
+holds the full 27-bit region sum. The ID reads 0x50514503. The RTL is
+frozen again at commit f2ef44c, and the flow adds a late clock for the
+score FIFO's storage (section 14.4) and a slew swap in the ECO stage
+(``runs/storelate.rst``).
 
 ===========================================  ===============
 Figure                                       Value
@@ -847,7 +854,11 @@ The pool's weight factor registers are clocked one buffer late: they hang
 on a buffer of their own below their leaf. Their inputs end the shared
 divider's 45-bit sum of four partial products, SLVT from end to end, while
 their outputs into the weight multiplier had 50 ps of setup slack at
-sign-off in run closure.
+sign-off in run closure. The score FIFO's storage registers hang the same
+way. Their inputs end the region score's 40-bit sum, which runs from the
+pool to the score port, and their outputs had 373 ps of setup slack at
+global route in run flush. The output register of the FIFO stays on its
+leaf, because it drives the score port.
 
 The port budgets count from the mean clock arrival at the registers, so the
 SDC is read again once the tree is built, and the registers on port paths
