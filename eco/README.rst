@@ -21,6 +21,12 @@ are, so ``make`` still rebuilds the released database.
 
    make eco-metal ECO_PATCH=eco/NAME.patch
 
+The patches in this folder (``release_1_2.patch``, ``id_revision.patch``
+and the ``trial_*.patch`` files) were written for the RTL of release 1.1
+and its database. They apply and run at commit fa96827, where ``make
+revision`` also builds revision 1.2. Release 1.3 is a new layout with its
+own RTL, so neither ``make signoff`` nor CI builds them.
+
 Everything that the ECO builds lies in ``build/eco/NAME``. The steps are
 listed in the table below.
 
@@ -262,7 +268,8 @@ three new geometries and one assertion in the score FIFO. The patch holds
 the generator and not its output, so the copy's cases are written again by
 the copy's own model (``model/gen_vectors.py``) after the patch is applied,
 and the copy's bench reads them through the ``PQE_CASE_ROOT`` define that
-the copy's ``design.json`` sets. The make rules below serve the revision.
+the copy's ``design.json`` sets. The make rules below serve the revision
+at commit fa96827, whose Makefile holds them.
 
 ===============================  ==================================================
 Command                          What it does

@@ -58,3 +58,5 @@ eco_trial_ndr,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_held.rst,
 eco_pin_probe,eco,2,105279,11879,259.74x129.87,,9.1,,,,,0,eco_held.rst,"held-net route of 6 nets of release 1.1's final DEF whose pins lie under or beside ruled M2 clock wires (every signal pin box that a grown M2 obstruction overlaps, at most 25%): 0 pins without access and 0 router violations with and without the 648 obstructions (72.0 s and 69.7 s); nearest new wire 44.0 nm in both; route only, no sign-off"
 eco_trial_floor,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_metal.rst,"FLOOR reset 256 to 384 (eco/trial_floor.patch) with the repair before routing at a 0 ps margin: +9.7 ps estimated, -5.7 ps on the ECO's extraction after routing; repair round 1 after routing moved 30 sinks of net31307 behind spare_046_bufx4_0, 3 nets rerouted in 103.5 s, 0 router violations, held nets equal: ECO +24.7 ps setup SS, +23.6 ps hold FF, block +5.7 ps; signoff frozen, equiv, slack and routing PASS (setup +5.7 ps func SS, hold +6.4 ps FF, floor_q16[7]/D +55.1 ps SS, 0 cells added/removed/moved/resized, 6 nets rerouted); check-ndr-spacing PASS on 6 nets"
 spareflop_signoff,eco,2,105279,11879,259.74x129.87,,9.1,5.7,0.0,6.4,,0,eco_metal.rst,"signoff run of trial_register (ARM_BUSY on spare_046_flop, scripts of e77ae5a) with every check but record in one run, -j 8, 25 min 41 s on an idle machine: 28 passed incl. gatesim 24/24, drc, lvs, electrical, parasitics, corners, mutants, rtl; lock N/A beside that checkout; SIGNOFF PARTIAL (record not run), so the trial is not signed off"
+flush,grt,2,,11882,259.74x129.87,51.3,,-26.2,-684.0,10.0,0,,storelate.rst,"commit f2ef44c (RTL of release 1.3): placement -27.7 ps, tree -11.4 ps; worst u_pool.weight_low to u_out.store -27.8 ps, SLVT from end to end; stopped in detailed routing to give its cores to run storelate"
+storelate,signoff,2,105556,11882,259.74x129.87,51.3,8.6,0.24,0.0,0.54,0,0,storelate.rst,"placement of run flush; score FIFO storage one buffer late (981 registers below 65 late buffers); tree -3.9 ps, global route -18.5 ps; routed with 0 violations (67 min, 30.1 GB); ECO one SLVT swap for 3 pins over the slew limit; make signoff in a clone of 2f5120e on the run's build folder: SIGNOFF PASS 29 passed (lock compared, record written)"

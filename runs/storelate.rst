@@ -57,9 +57,9 @@ u_pool.weight_middle (30)    +2.6 ps         -26.6 ps         +43.0 ps
 The weight products have no setup to give on their inputs, so they cannot
 be clocked early. The storage has 373 ps on its outputs, so it is clocked
 late (``late_clock_registers`` in ``flow/settings.tcl``). out_data drives
-the score port, and clocking it late would take its registers past the
-port budget of 30 ps from the mean arrival, so it stays. Run flush was
-stopped in detailed routing to give its cores to run storelate.
+the score port and stays on its leaf, so that the port's registers stay
+near the mean clock arrival (within 5% of the period, 47.2 ps). Run flush
+was stopped in detailed routing to give its cores to run storelate.
 
 3. Run storelate
 ================
@@ -98,8 +98,35 @@ slew limit at SS the SLVT master of its footprint, which keeps every wire.
 A session on the routed database with the stage's extraction gave no slew
 violation after that swap, setup +0.24 ps and hold +0.54 ps at FF.
 
-4. Not Checked Here
-===================
+4. Sign-off
+===========
 
-The sign-off of the final database is recorded in section 5 once it has
-run. The setup margin of +0.2 ps at SS rests on the flow's extraction.
+``make signoff`` ran in a fresh clone of commit 2f5120e, placed beside the
+locked limits, on run storelate's build folder, with ``SIGNOFF_ARGS=--record``
+and 12 jobs. Every stage stamp matched the clone's files, so no stage ran
+again. The sign-off command took about 30 minutes (14:21 to 14:50 UTC) and
+ended as below.
+
+.. code-block:: text
+
+   setup/func/SS : 0.000241 ns (at least 0), u_pool.weight_low[7]$_DFF_P_/QN to u_out.out_data[41]$_DFFE_PP_/D
+   hold/func/FF : 0.000537 ns (at least 0), u_regs.last_position[26]$_DFF_P_/QN to spare_001_flop/SI
+   port_skew/func/SS/core_clk : 0.032696 ns (at most 0.04715), u_out.store[5][12]$_DFFE_PP_/CLK at 0.3062, mean 0.2735
+   SIGNOFF PASS hawkbit_pqe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` wrote the run's 19 main figures to ``runs/signoff.csv`` in place
+of the rows of release 1.0, and compared none. The own checks beside it
+gave cells-routed, xcheck, formal, unit, check-floorplan-final and
+check-ndr-spacing PASS. The scan shift simulation had not ended when this
+record was written.
+
+The worst setup path is the one that section 2 found, into the FIFO's
+output register, at +0.24 ps. The late storage registers lie 32.7 ps after
+the mean arrival, the farthest of the port registers.
+
+5. Not Checked
+==============
+
+The hand-off views, their model comparison and ``signoff run --release``
+were not run on this database. The bench has no test yet of the two
+repairs (README, Open beyond it).

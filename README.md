@@ -7,85 +7,81 @@ luma and returns a multi-scale SSIM score and a Haar detail-loss ratio for every
 ASAP7 block (`hawkbit_pqe`) at 1.06 GHz, built on a yield-approved cell list,
 with twelve `fakeregfile_128x64` SRAM macros.
 
-![Placed units and spare clusters of run release_1_1](runs/pictures/spares_release_1_1.png)
+![Placed units of run storelate](runs/pictures/units_storelate.png)
 
-The picture shows the final database of run release_1_1 without wires or
+The picture shows the final database of run storelate without wires or
 grid: the L outline with its north-east notch, the twelve SRAMs in three
-facing column pairs against the north edge of the west arm, the standard
-cells coloured by the unit that they belong to (cells with generated names
-take the unit of their neighbours), and the 53 spare cell clusters drawn
-enlarged in red. Release 1.2 keeps every cell of that picture in its place.
-The routed layout of release 1.1 is `runs/pictures/route_release_1_1.png`.
+facing column pairs against the north edge of the west arm, and the
+standard cells coloured by the unit that they belong to (cells with
+generated names take the unit of their neighbours).
 
-**Status: released 1.2 at commit 7fed996 (tag v1.2).** Release 1.2 is the
-metal revision of release 1.1. Its patch (`eco/release_1_2.patch`,
-`eco/README.rst` section 6) sets the ID register to 0x50514502 and adds
-seven bench cases, and `make revision` maps it onto three spare gates and
-eight nets of release 1.1's routed database, with every cell and every
-other wire held. Run release_1_2, `make signoff` in a fresh clone of commit
-7fed996 with an empty build folder (`runs/release_1_2.rst`), built release
-1.1's database again (final DEF and netlist equal to release 1.1's by
-sha256) and the revision, and ended SIGNOFF PASS for both configurations
-with every own check passing. Its sign-offs, repeated in a second clone of
-the same commit on the same build folder so that `lock` compared the
-limits, ended `SIGNOFF PASS hawkbit_pqe: 30 passed` and `SIGNOFF PASS
-hawkbit_pqe_eco-release_1_2: 30 passed`, and `signoff run
-signoff/hawkbit_pqe_eco.toml -D eco=release_1_2 --release` then passed.
-The hand-off views come from the revision's database.
+**Status: release 1.3 signed off at commit 2f5120e, a new layout; not yet released.**
+Release 1.3 takes the RTL and bench of revision 1.2 with two repairs.
+After a framing error or a CTRL.ABORT, and after a CTRL.ABORT that disarms
+an armed frame, the stream input buffers drop the beats that they hold of
+that frame, while a TUSER beat that a stream sent after its last beat stays
+for the next frame (specification 9.2 and 9.3). The pool's scale-1 operand
+register holds the full 27-bit region sum, where it held 25 bits, so a
+region whose scale-1 windows sum to -2^25 or below no longer pools scale 1
+as perfect (`runs/widths.rst` checks every other sum and product against
+its range). The ID reads 0x50514503. The RTL is frozen at commit f2ef44c.
 
-The commits after 7fed996 map a new register onto a spare flop in the
-metal-only procedure, add two ECO trials, and make the revision's spacing
-check read the final net list, which adds the nets of repair rounds after
-routing. `make revision` with those scripts gave the revision's final DEF
-and netlist again, equal by sha256 (run spareflop_revision). The other
-commits change documents and records.
+The RTL change moves every cell, so the block was laid out again from
+synthesis in an empty build folder (runs flush and storelate,
+`runs/storelate.rst`). The flow adds a late clock for the score FIFO's
+storage, whose inputs end the region score's sum, and a threshold swap in
+the ECO stage for a pin over its slew limit. Run storelate's database was
+signed off by `make signoff` in a clone of commit 2f5120e on that build
+folder, where every stage stamp matched: `SIGNOFF PASS hawkbit_pqe: 29
+passed` (lock compared, record written anew), with six of the seven own checks passing and the scan shift simulation not
+ended when this was written. The
+hand-off views, `signoff run --release` and the tag are still to come.
 
-No margin moved against release 1.1: setup at SS stays +5.7 ps and hold at
-FF +6.4 ps, because the revision changes only nets of the register read
-multiplexer, whose paths keep more than 70 ps of slack, and moves no cell.
-The margins moved at release 1.1 (from +8.6 and +6.8 ps in release 1.0),
-for the reasons in Known weaknesses.
+Revision 1.2's patch and the metal-only trials of `eco/` were made for
+release 1.1's database, so they run at commit fa96827, where `make
+revision` and `make eco-metal ECO_PATCH=eco/NAME.patch` build them; `make
+signoff` and CI no longer build the revision. The metal-only procedure
+itself (`make eco-metal`) stays for release 1.3.
 
-Earlier releases: release 1.1 at commit e13cfb1 (tag v1.1, run
-release_1_1, `runs/release_1_1.rst`) added spare cells, an ECO stage that
-keeps the routed wires, a metal-only ECO procedure and timing models that
-are never optimistic to release 1.0; release 1.0 at commit 13c2920 (tag
-v1.0, run release_1_0, `runs/release_1_0.rst`) was the first signed-off
-block. Both ended SIGNOFF PASS from a clean checkout, with `signoff run
---release` passing.
+Earlier releases: release 1.2 at commit 7fed996 (tag v1.2, run
+release_1_2, `runs/release_1_2.rst`) was the metal revision of release
+1.1, which set the ID to 0x50514502; release 1.1 at commit e13cfb1 (tag
+v1.1, `runs/release_1_1.rst`) added spare cells, an ECO stage that keeps
+the routed wires, the metal-only ECO procedure and timing models that are
+never optimistic; release 1.0 at commit 13c2920 (tag v1.0,
+`runs/release_1_0.rst`) was the first signed-off block. All three ended
+SIGNOFF PASS from a clean checkout, with `signoff run --release` passing.
 
 ## Targets and results
 
-The figures come from run release_1_2 (commit 7fed996), the sign-off of
-the revision's database, unless the last column names another source. They
-equal those of run release_1_1 (commit e13cfb1), since the revision's two
-changed paths are not the block's worst (`runs/release_1_2.rst` section
-3). Timing is the sign-off's, on extracted parasitics with propagated
-clocks and 5% OCV.
+The figures come from the sign-off of run storelate, `make signoff` in a
+clone of commit 2f5120e on that run's build folder, unless the last column
+names another source. Timing is the sign-off's, on extracted parasitics
+with propagated clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Function against the reference model | every record bit-exact | 12 of 12 bench runs on the revision's RTL, seven cases more than release 1.1's bench; on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
+| Function against the reference model | every record bit-exact | 12 of 12 bench runs (revision 1.2's bench); on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
 | Throughput per lane | >= 950 px per 1000 cycles | 998.5 (1997 at LANES = 2) | bench run `workload` |
 | Score latency | <= 60 core cycles | 45 in the workload run, 49 worst over all runs | `signoff` goals, bench |
 | Coverage | 90% of lines and branches | 100% and 100% (3 exclusions with reasons) | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 110 proved without port effect) | `signoff` mutants, `make formal` |
-| Setup, func and shift, SS/TT/FF | >= 0 | +5.7 ps func SS, +142 ps func TT, +202 ps func FF, +57 ps shift SS (release 1.0: +8.6 ps func SS) | `signoff` slack |
-| Hold, func and shift, SS/TT/FF | >= 0 | +6.4 ps (FF), +11.0 ps (TT), +15.7 ps (SS) (release 1.0: +6.8 ps FF) | `signoff` slack |
-| Port budgets from the mean clock arrival | registers within 5% of the period | 19.9 ps of skew at the port registers | `signoff` clocks |
-| Clock-pin slew (typical) | <= 60 ps | 24.7 ps | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 300 ps against 320) | `signoff` electrical |
-| Cells outside the approved list | 0 | 0 in the routed netlist of the release and of the revision | `make cells-routed`, `make revision-cells`, `runs/cell_list_report.txt` (run release_1_1) |
-| SLVT share | <= 32% | 9.1% | `make cells-routed` |
-| Starting utilisation | 52% of the area left by macros and halos | 51.4% (the check allows 3 points) | `make check-floorplan` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (2 and 1 others proved equivalent) | `signoff` mutants |
+| Setup, func and shift, SS/TT/FF | >= 0 | +0.24 ps func SS, +137 ps func TT, +205 ps func FF, +78.5 ps shift SS | `signoff` slack |
+| Hold, func and shift, SS/TT/FF | >= 0 | +0.54 ps (FF), +10.8 ps (TT), +18.0 ps (SS) | `signoff` slack |
+| Port budgets from the mean clock arrival | registers within 5% of the period (47.2 ps) | 32.7 ps at SS, 0 of 1,194 port registers over | `signoff` clocks |
+| Clock-pin slew (typical) | <= 60 ps | 28.2 ps | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 300.5 ps against 320) | `signoff` electrical |
+| Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed` |
+| SLVT share | <= 32% | 8.6% | `make cells-routed` |
+| Starting utilisation | 52% of the area left by macros and halos | 51.3% (the check allows 3 points) | `make check-floorplan` |
 | Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.34% VDD, 1.66% VSS | `signoff` ir |
 | DRC, LVS, routing | clean | 0 markers beyond the stock ones, LVS pass, 0 router violations | `signoff` drc, lvs, routing |
 | Antennas | clean | no rules in the kit (N/A) | `signoff` antenna |
-| Scan | 8 chains, shift through every chain | 11,879 flops in 8 chains (53 of them spare), all shift | `make scan-shift` |
-| Placed cells | about 50,000 | 105,279, of which 1,007 spare cells | `signoff` placement |
-| Power (workload, TT) | reported | 146 mW, of which the SRAMs 112 mW | `signoff` power |
-| ECO stage | reroutes only what it changed | nothing to repair in release 1.1; the revision's 7 nets held-routed with 0 violations and 0 cells added, removed, moved or resized | `make eco`, `make revision`, `signoff` frozen |
-| Timing model against the block | optimistic by at most 1 ps, pessimistic by at most 10 ps, per port and sign | 0 of 896 arcs outside at SS and FF with a BUFx2 and a BUFx12f driver (-8.2 to 0.0 ps), for the views of the revision as for release 1.1's | `make revision-handoff`, `make handoff-compare` |
+| Scan | 8 chains, shift through every chain | 11,882 flops in 8 chains (53 of them spare), shift not ended for release 1.3 (release 1.2: all shift) | `make scan-shift` |
+| Placed cells | about 50,000 | 105,556 | `make cells-routed` |
+| Power (workload, TT) | reported | 146.5 mW | `signoff` power |
+| ECO stage | reroutes only what it changed | one threshold swap for slew, no wire changed | `make eco`, `signoff` frozen |
+| Timing model against the block | optimistic by at most 1 ps, pessimistic by at most 10 ps, per port and sign | not built for release 1.3 (release 1.2's views: 0 of 896 arcs outside) | `make handoff-compare` |
 
 The cell count is about twice the requirements' estimate. LANES is the only
 sizing parameter, and only LANES = 2 meets the stated two pixels a cycle; the
@@ -96,10 +92,11 @@ so LANES = 1 and 4 do not elaborate (`runs/synthesis.rst`).
 
 The RTL was frozen at commit 9ca9e05. One RTL round followed, for the
 gate-level start from all ones, the narrow-rendition rule, the stripe-record
-reuse and the unread-row latency, and the RTL is frozen again at commit
-52ffdd6 (specification 14.1). The outline stays as fixed at the first
-freeze: die 259.74 x 129.87 um (bounding box 33,733 um2), notch 104.22 x
-65.07 um.
+reuse and the unread-row latency, and the RTL was frozen again at commit
+52ffdd6. Release 1.3 repairs the stream input buffers and the scale-1
+operand, and its RTL is frozen at commit f2ef44c (specification 14.1). The
+outline stays as fixed at the first freeze: die 259.74 x 129.87 um
+(bounding box 33,733 um2), notch 104.22 x 65.07 um.
 
 Closed:
 
@@ -184,10 +181,29 @@ Closed:
   SIGNOFF PASS; hand-off views and model comparison from the revision's
   database (`runs/release_1_2.rst`)
 
+* release 1.3 layout and sign-off: runs flush and storelate from synthesis
+  in an empty build folder, with the score FIFO's storage clocked one
+  buffer late and a slew swap in the ECO stage, then `make signoff` in a
+  clone of commit 2f5120e on that build folder, SIGNOFF PASS
+  (`runs/storelate.rst`)
+* width audit of every sum and product of rtl/ against the specification's
+  ranges, with probe cases at the bounds (`runs/widths.rst`)
+
 Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
 Open beyond it:
 
+* The bench has no test yet for the two repairs of release 1.3: a framing
+  fault or a CTRL.ABORT at a frame's first beats, a CTRL.ABORT that disarms
+  an armed frame as its TUSER beats are taken, SYNC_DISCARD after an abort,
+  a next-frame rec TUSER beat taken before an abort with one-beat rec
+  lines, and scale-1 region sums at -2^25 and -2^26. The width audit's
+  probe cases (`runs/widths.rst` section 5) ran on a scratch copy of the
+  bench and are not committed. The release 1.2 bench passes on the
+  repaired RTL.
+* Release 1.3 has no hand-off views yet (`make handoff`, `make
+  handoff-compare`), no `signoff run --release` and no tag. The views in
+  use are release 1.2's, which do not describe this layout.
 * The metal-only procedure of release 1.2 refuses a change that needs a
   new register. The commits after 7fed996 map a new core_clk register onto
   a spare SDFHx1 (run spareflop, `runs/eco_metal.rst` section 9). Its trial
@@ -224,6 +240,10 @@ fixed yet.
 * When the reconstructed beat is the last one that a region needs, the front
   end takes 14 to 15 cycles against its budget of 12. The total stays within
   60 in every bench run.
+* The reset_min runs hold each reset, and both together, for 25 ns, which
+  is below the core reset's minimum of 30 ns (specification 10.2), not at
+  it, and the review table's entry R5 still gives 25 ns as the length of
+  each reset.
 * The four-state check misses a lost reset whose next state Icarus resolves
   from other reset state (`runs/function.rst`).
 * The core-side two-cycle wait of the register handshake never acts on a
@@ -263,13 +283,16 @@ fixed yet.
   on the estimates.
 * The route stage does not fail on router violations; a miss is found by the
   sign-off's `routing` check.
-* Setup at SS has 5.7 ps of margin and hold at FF 6.4 ps in releases 1.1
-  and 1.2, against 8.6 and 6.8 ps in release 1.0. The spare clusters change the
-  detailed routing, which now ends at +5.7 ps (release 1.0: -17.1 ps), so
-  the ECO stage has nothing to repair and keeps every routed wire, and no
-  cell on a path below its 10 ps margin can take a faster threshold.
-  Release 1.0's margins came after 19 threshold swaps and a full reroute
-  for one hold cell.
+* Setup at SS has 0.2 ps of margin and hold at FF 0.5 ps in the flow's
+  own extraction of release 1.3, and +0.24 and +0.54 ps at sign-off (run
+  storelate). The
+  region score's 40-bit sum runs from the pool's weight products straight
+  into the score FIFO, about 100 um away at the score port. The storage is
+  clocked late, but the FIFO's output register drives the port and stays
+  on its leaf, and that path is SLVT from end to end. A register on the
+  region record in the pool would take the sum out of that path, at one
+  cycle of latency. Releases 1.1 and 1.2 had +5.7 and +6.4 ps, release 1.0
+  +8.6 and +6.8 ps.
 * The held-net route keeps new wires at the rule spacing of held clock
   wires by routing obstructions. In a metal-only trial whose old data net
   ran 18 nm from a ruled M3 clock wire without them (36 nm needed), the
@@ -327,9 +350,8 @@ project. The ASAP7 platform is read in place from
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench` of the release, the revision's patched copy and its `signoff run --only lock,design,bench,mutants,coverage` beside the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
-| `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks (cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, score FIFO unit test, floorplan check, clock-rule spacing) and the revision's build; then the revision's `signoff run` beside its own checks; fails unless both configurations pass |
-| `make revision` | the metal revision 1.2 (`make eco-metal` of `eco/release_1_2.patch`) in `build/eco/release_1_2`; `make revision-copy`, `revision-handoff` and the revision's own checks are listed in `eco/README.rst` section 6 |
+| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
+| `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks (cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, score FIFO unit test, floorplan check, clock-rule spacing); fails unless all pass |
 | `make gds` | synthesis, scan, floorplan, power grid, placement with the spare cells, clock tree, routing, ECO, fill and GDS |
 | `make handoff` | GDS, netlist, SPEF, SDC per mode and corner, abstract LEF and Liberty models at SS and FF, in `build/flow/handoff` |
 | `make handoff-compare` | the Liberty models against the block's own timing at every port, arc and sign, at SS and FF with a BUFx2 and a BUFx12f driver; fails outside -10 to +1 ps |
@@ -346,19 +368,15 @@ project. The ASAP7 platform is read in place from
 | `python3 model/test_model.py` | self-tests of the reference model |
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
-`build/` holds every result and is rebuilt from the committed files. From a
-clean clone of commit ad8738e, on an otherwise idle machine, `bash .ci/run`
-with an empty HOME took 22 minutes (1,312 s), 2 minutes over the aim of 20,
-and ended with `ci: 11 passed, 0 failed`. The revision's function checks
-(1,233 s) ran beside the flow step (1,114 s). The same steps took 945 and
-857 s from a clean clone of commit bd372a0 (17 minutes in all). The rules
-and scripts that those steps run did not change between the two commits,
-so the cause of the slower run was not found. The commits after ad8738e
-change only documents.
-`make signoff` from a clean clone of commit 7fed996, which builds
-release 1.1's database and the revision and signs off both, took 153
-minutes on 8 threads (run release_1_2), and `signoff run --release` of the
-revision 24 minutes more. Detailed routing needs about 30 GB of
+`build/` holds every result and is rebuilt from the committed files. The
+CI steps of the current commit were run one by one in a clone, not as one
+`bash .ci/run`: the function group with 3 jobs beside a detailed route
+(bench 196 s, coverage 266 s, mutants 661 s), and the flow check and
+`signoff run --early` on run storelate's global placement, all passing.
+With the revision's function checks gone, CI runs one function group of
+the same checks on 8 jobs. Run storelate took from the tree stage to GDS
+2 h 41 min beside other work (`runs/storelate.rst`), of which detailed
+routing 67 minutes at 30.1 GB. Detailed routing needs about 30 GB of
 memory, so nothing else large should run beside it. An ECO stage that has
 something to repair reroutes only the changed nets (minutes and a few GB),
 unless that fails and it falls back to the full reroute (about 30 minutes
