@@ -223,13 +223,6 @@ These were found by tests, by the run records or by reasoning, and are not
 fixed yet.
 
 * The pyramid, Haar and block-sum units accept LANES = 2 only.
-* In the release's bench, only one case (`tall`, two unread rec lines in
-  each of five stripes) has the geometry that aborted frames before the
-  stripe record fix, and no run puts a framing fault in the unread rec
-  lines of a stripe that later stripes follow. The revision's bench adds
-  both (`surplus8`, `surplus6` and three fault cases, `runs/bench_1_2.rst`),
-  and they pass on release 1.1's RTL; the release's own bench stays as it
-  was.
 * A reconstructed frame taller than the upscaler needs lowers the throughput,
   because its last rows are taken and discarded at the end of every stripe.
   With both streams always valid, case surplus8 (source 4096 x 8, rec 2048
@@ -252,8 +245,8 @@ fixed yet.
   `make formal` under one assumption about the frame record
   (`runs/function.rst`).
 * The block bench passes with score FIFO indices that wrap to 1 instead of
-  0, since no run of the release's bench queues more than 10 of the 15
-  stored records (the revision's drip cases hold 12). The unit test (`make
+  0, since no bench run queues more than 12 of the 15 stored records (the
+  drip cases of `runs/bench_1_2.rst`). The unit test (`make
   unit`) fills the FIFO to all 16 entries and fails on that fault, but at
   the block's ports it has no effect at LANES = 2 (`runs/function.rst`).
 * The score FIFO's space flag (`out_space_ok`) is registered from counts
