@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
+function_jobs=${CI_FUNCTION_JOBS:-7}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -45,6 +46,14 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# A step started earlier in the background, counted when it has ended
+finish() {
+  local name=$1 pid=$2 start=$3
+  echo "ci: $name"
+  wait "$pid"
+  count "$name" "$start" $?
+}
+
 # ----------------------------------------------------------------------------
 # Model and vectors
 # ----------------------------------------------------------------------------
@@ -55,8 +64,12 @@ step tables_current python3 model/gen_tables.py --check
 # ----------------------------------------------------------------------------
 # Sign-off function groups
 # ----------------------------------------------------------------------------
-step signoff_function signoff_step signoff/hawkbit_pqe.toml "$out/signoff_function.txt" \
-  --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_function
+# The function group runs beside the flow, counted when it has ended
+function_start=$SECONDS
+signoff_step signoff/hawkbit_pqe.toml "$out/signoff_function.txt" \
+  --only lock,design,bench,mutants,coverage -j "$function_jobs" --out build/signoff/ci_function \
+  > "$out/signoff_function.log" 2>&1 &
+function_pid=$!
 step xcheck scripts/xcheck/run.sh
 step formal scripts/formal/run.sh
 step unit scripts/unit/run.sh
@@ -67,6 +80,7 @@ step unit scripts/unit/run.sh
 step flow make ci-flow
 step signoff_early signoff_step signoff/hawkbit_pqe.toml "$out/signoff_early.txt" \
   --early build/flow/global_place.odb -j "$jobs" --out build/signoff/ci_early
+finish signoff_function "$function_pid" "$function_start"
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -gt 0 ]; then

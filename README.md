@@ -343,7 +343,7 @@ project. The ASAP7 platform is read in place from
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
+| `bash .ci/run` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the other steps, the four-state check, the stripe-count proof, the score FIFO unit test, the flow through global placement with its checks, and `signoff run --early` |
 | `make signoff` | everything from the cell list to GDS, the ECO stage included, then `signoff run` (every check, both modes, every corner) beside the own checks (cell list on the routed netlist, scan shift, four-state reset check, stripe-count proof, score FIFO unit test, floorplan check, clock-rule spacing); fails unless all pass |
 | `make gds` | synthesis, scan, floorplan, power grid, placement with the spare cells, clock tree, routing, ECO, fill and GDS |
 | `make handoff` | GDS, netlist, SPEF, SDC per mode and corner, abstract LEF and Liberty models at SS and FF, in `build/flow/handoff` |
@@ -366,8 +366,8 @@ CI steps of the current commit were run one by one in a clone, not as one
 `bash .ci/run`: the function group with 3 jobs beside a detailed route
 (bench 196 s, coverage 266 s, mutants 661 s), and the flow check and
 `signoff run --early` on run storelate's global placement, all passing.
-With the revision's function checks gone, CI runs one function group of
-the same checks on 8 jobs. Run storelate took from the tree stage to GDS
+CI runs that function group on 7 jobs beside the other steps, where it
+ran the revision's copy before. Run storelate took from the tree stage to GDS
 2 h 41 min beside other work (`runs/storelate.rst`), of which detailed
 routing 67 minutes at 30.1 GB. Detailed routing needs about 30 GB of
 memory, so nothing else large should run beside it. An ECO stage that has
