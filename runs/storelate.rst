@@ -117,8 +117,9 @@ ended as below.
 ``record`` wrote the run's 19 main figures to ``runs/signoff.csv`` in place
 of the rows of release 1.0, and compared none. The own checks beside it
 gave cells-routed, xcheck, formal, unit, check-floorplan-final and
-check-ndr-spacing PASS. The scan shift simulation had not ended when this
-record was written.
+check-ndr-spacing PASS, and the scan shift passed through all 8 chains
+(11,882 scan flops, 2,045 s in Icarus). ``make signoff`` ended with status 0
+after 38 min 14 s.
 
 The worst setup path is the one that section 2 found, into the FIFO's
 output register, at +0.24 ps. The late storage registers lie 32.7 ps after

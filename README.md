@@ -33,8 +33,8 @@ storage, whose inputs end the region score's sum, and a threshold swap in
 the ECO stage for a pin over its slew limit. Run storelate's database was
 signed off by `make signoff` in a clone of commit 2f5120e on that build
 folder, where every stage stamp matched: `SIGNOFF PASS hawkbit_pqe: 29
-passed` (lock compared, record written anew), with six of the seven own checks passing and the scan shift simulation not
-ended when this was written. The
+passed` (lock compared, record written anew), with every own check passing (the scan shift through all 8 chains
+included). The
 hand-off views, `signoff run --release` and the tag are still to come.
 
 Revision 1.2's patch and the metal-only trials of `eco/` were made for
@@ -77,7 +77,7 @@ with propagated clocks and 5% OCV.
 | Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.34% VDD, 1.66% VSS | `signoff` ir |
 | DRC, LVS, routing | clean | 0 markers beyond the stock ones, LVS pass, 0 router violations | `signoff` drc, lvs, routing |
 | Antennas | clean | no rules in the kit (N/A) | `signoff` antenna |
-| Scan | 8 chains, shift through every chain | 11,882 flops in 8 chains (53 of them spare), shift not ended for release 1.3 (release 1.2: all shift) | `make scan-shift` |
+| Scan | 8 chains, shift through every chain | 11,882 flops in 8 chains (53 of them spare), all shift | `make scan-shift` |
 | Placed cells | about 50,000 | 105,556 | `make cells-routed` |
 | Power (workload, TT) | reported | 146.5 mW | `signoff` power |
 | ECO stage | reroutes only what it changed | one threshold swap for slew, no wire changed | `make eco`, `signoff` frozen |
