@@ -33,9 +33,9 @@ storage, whose inputs end the region score's sum, and a threshold swap in
 the ECO stage for a pin over its slew limit. Run storelate's database was
 signed off by `make signoff` in a clone of commit 2f5120e on that build
 folder, where every stage stamp matched: `SIGNOFF PASS hawkbit_pqe: 29
-passed` (lock compared, record written anew), with every own check passing (the scan shift through all 8 chains
-included). The
-hand-off views, `signoff run --release` and the tag are still to come.
+passed` (lock compared, record written anew), with every own check
+passing, the scan shift through all 8 chains included. The hand-off views,
+`signoff run --release` and the tag are still to come.
 
 Revision 1.2's patch and the metal-only trials of `eco/` were made for
 release 1.1's database, so they run at commit fa96827, where `make
