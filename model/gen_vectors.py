@@ -272,6 +272,68 @@ def case_tiny():
     return settings, natural_case(settings, (1401,))
 
 
+def case_sof_fault():
+    # Two frames at full rate, the first given a framing fault on its first
+    # beat by the testbench, so that the fault comes while both input buffers
+    # still hold the first beats of the frame
+    settings = model.Settings(Ws=160, Hs=28, Wr=84, Hr=20, STEP_H=33757, STEP_V=45539)
+    return settings, natural_case(settings, (2701, 2702))
+
+
+def case_stray_user():
+    # Two frames, the first given stray TUSER beats a few beats in
+    settings = model.Settings(Ws=96, Hs=20, Wr=52, Hr=28, STEP_H=34873, STEP_V=61884)
+    return settings, natural_case(settings, (2801, 2802))
+
+
+def case_abort_early():
+    settings = model.Settings(Ws=348, Hs=12, Wr=176, Hr=14, STEP_H=32808, STEP_V=48124)
+    return settings, natural_case(settings, (2901,))
+
+
+def case_discard_rate():
+    settings = model.Settings(Ws=1048, Hs=8, Wr=400, Hr=8, STEP_H=24784, STEP_V=58939)
+    assert model.stripe_count(settings.Ws) == 3
+    return settings, natural_case(settings, (3001,))
+
+
+def case_onebeat():
+    # Rec lines of one beat at the narrowest accepted Wr, so that an input
+    # buffer can take the next frame's rec TUSER beat behind the last beat
+    settings = model.Settings(Ws=8, Hs=64, Wr=8, Hr=47, STEP_H=16619, STEP_V=47501)
+    assert model.rec_columns(settings, 0) == (0, 4)
+    assert model.config_check(model.Settings(Ws=8, Hs=64, Wr=4, Hr=47,
+                                             STEP_H=16619, STEP_V=47501))
+    return settings, natural_case(settings, (3101, 3102))
+
+
+def inverted_noise(floor, seed):
+    # Uniform noise against its inverse puts every window of scales 0 to 3 at
+    # FLOOR, so the 64 scale-1 windows of a full region sum to 64 times
+    # log2(FLOOR / 65536)
+    settings = model.Settings(Ws=192, Hs=192, Wr=192, Hr=192,
+                              STEP_H=model.BYPASS, STEP_V=model.BYPASS, FLOOR=floor)
+    rng = images.Xorshift(seed)
+    src = [[rng.below(256) for _ in range(settings.Ws)] for _ in range(settings.Hs)]
+    rec = [[255 - value for value in line] for line in src]
+    result = model.run_frame(settings, src, rec)
+    full = 64 * model.log2_term(floor)
+    assert result.regions[(1, 1)].windows[1] == 64 and result.regions[(1, 1)].S[1] == full
+    return settings, [(src, rec)]
+
+
+def case_inverted192():
+    settings, frames = inverted_noise(256, 3201)
+    assert model.log2_term(256) == -8 * 65536
+    return settings, frames
+
+
+def case_inverted192_floor():
+    settings, frames = inverted_noise(1, 3201)
+    assert model.log2_term(1) == -16 * 65536
+    return settings, frames
+
+
 CASES = (
     ("workload", case_workload,
      "natural content, two full stripes, ratio 1.5"),
@@ -305,6 +367,13 @@ CASES = (
     ("burst", case_burst, "last region column 4 wide, two frames"),
     ("surplus8", case_surplus8, "eight stripes, ten rec lines left unused"),
     ("surplus6", case_surplus6, "six stripes, fourteen rec lines left unused"),
+    ("sof_fault", case_sof_fault, "two frames for a framing fault on the first beat"),
+    ("stray_user", case_stray_user, "two frames for stray TUSER beats near the start"),
+    ("abort_early", case_abort_early, "short frame for CTRL.ABORT at its first beats"),
+    ("discard_rate", case_discard_rate, "three stripes for CTRL.ABORT with the rec stream slow"),
+    ("onebeat", case_onebeat, "one rec beat a line at the narrowest Wr, two frames"),
+    ("inverted192", case_inverted192, "noise against its inverse, scale-1 region sums -2^25"),
+    ("inverted192_floor", case_inverted192_floor, "inverted192 at FLOOR 1, scale-1 region sums -2^26"),
 )
 
 
@@ -441,6 +510,10 @@ The score latency of a record is counted from the later of the two beats.
 When word 4 is 1 the case expects CONFIG_ERR after the ARM and no record at
 all. Its beat files hold one frame whose TUSER beats must stay untaken, and its
 records file holds only the comment line.
+
+The beat files hold correct frames only. Framing faults are made by the
+testbench, which sets or clears TUSER and TLAST of chosen beats after loading
+them, and a frame that it aborts is not in the records file.
 """
 
 
@@ -487,7 +560,7 @@ def build_all(report=None):
         for file_name, text in files.items():
             outputs[os.path.join(name, file_name)] = text
         if report:
-            report("%-15s %6d src beats %6d rec beats %4d records %7d cycles  %.1f s" % (
+            report("%-17s %6d src beats %6d rec beats %4d records %7d cycles  %.1f s" % (
                 name, summary["src_beats"], summary["rec_beats"], summary["records"],
                 summary["src_beats"] * 2, time.time() - begin))
     outputs["README.rst"] = readme(summaries)
