@@ -39,6 +39,17 @@ module hawkbit_pqe_tb;
     return xorshift(random_state) % range;
   endfunction
 
+  // +case=LABEL runs only the labelled case of that name in the run
+  string only_case = "";
+  bit    case_ran  = 1'b0;
+
+  function automatic bit selected(string label);
+    if (only_case != "" && only_case != label)
+      return 1'b0;
+    case_ran = 1'b1;
+    return 1'b1;
+  endfunction
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -893,6 +904,7 @@ module hawkbit_pqe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("case=%s", only_case));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
     if (random_state == 0)
       random_state = 32'h1;
@@ -947,6 +959,8 @@ module hawkbit_pqe_tb;
       "apb":        test_apb();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    if (only_case != "" && !case_ran)
+      fail($sformatf("run %s has no case %s", test_name, only_case));
 
     expect_quiet(200, "end of run");
     pass();

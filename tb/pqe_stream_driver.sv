@@ -29,6 +29,8 @@ module pqe_stream_driver #(
   int          next        = 0;
   int          limit       = 0;
   int          gap_percent = 0;
+  int          gap_max     = 0;
+  int          gap_left    = 0;
   logic [31:0] random_state = 32'h1;
 
   // Set by the testbench while an ARM is issued or in force
@@ -61,6 +63,7 @@ module pqe_stream_driver #(
     count       = beats;
     next        = 0;
     limit       = 0;
+    gap_left    = 0;
     first_taken = -1;
     last_taken  = -1;
   endfunction
@@ -81,12 +84,24 @@ module pqe_stream_driver #(
     $display("ERROR at %t: %s", $realtime, message);
   endfunction
 
+  // Idle cycles make up gap_percent of the cycles. With gap_max set they come
+  // in gaps of 1 to gap_max cycles, each started before a beat with the
+  // probability that gives that share.
   function automatic bit idle_cycle();
     logic [31:0] value;
     if (gap_percent == 0)
       return 1'b0;
     value = xorshift(random_state);
-    return (value % 100) < gap_percent;
+    if (gap_max == 0)
+      return (value % 100) < gap_percent;
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b1;
+    end
+    if ((value % (32'(100 - gap_percent) * 32'(gap_max + 1))) >= 32'(2 * gap_percent))
+      return 1'b0;
+    gap_left = int'(xorshift(random_state) % 32'(gap_max));
+    return 1'b1;
   endfunction
 
   // --------------------------------------------------------------------------

@@ -343,6 +343,20 @@
   // geometry
   // ==========================================================================
   task automatic test_geometry();
+    string names [2];
+
+    // Scale-1 region sums at the bottom of their range
+    latency_on    = 1'b1;
+    ready_percent = 100;
+    names         = '{"inverted192", "inverted192_floor"};
+    foreach (names[index])
+      if (selected(names[index]))
+        inverted_case(names[index]);
+    if (only_case == "")
+      geometry_cases();
+  endtask
+
+  task automatic geometry_cases();
     int rate;
     int worst_rate;
 
@@ -663,6 +677,14 @@
   endtask
 
   task automatic test_malformed();
+    if (only_case == "")
+      malformed_faults();
+    first_beat_faults();
+    if (selected("onebeat"))
+      test_onebeat();
+  endtask
+
+  task automatic malformed_faults();
     logic [31:0] value;
 
     ready_percent = 80;
@@ -737,6 +759,417 @@
     read_status(value);
     if ((value & STATUS_STICKY) != 0)
       fail($sformatf("setting mid-frame: STATUS 0x%08h", value));
+  endtask
+
+  // ==========================================================================
+  // Ends of a frame at its first beats
+  // ==========================================================================
+  localparam logic [31:0] STATUS_DISCARD = 32'h1 << STATUS_SYNC_DISCARD;
+  localparam logic [31:0] STATUS_ABORT   = 32'h1 << STATUS_ABORTED;
+  localparam logic [31:0] STATUS_FRAMING = (32'h1 << STATUS_SRC_FRAMING_ERR)
+                                         | (32'h1 << STATUS_REC_FRAMING_ERR);
+
+  task automatic expect_clean(string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & STATUS_STICKY) != 0 || status[STATUS_ARMED] || status[STATUS_BUSY])
+      fail($sformatf("%s: STATUS 0x%08h after the frame record, expected 0", what, status));
+  endtask
+
+  // Scores the given frame of the loaded case from where both streams stand
+  task automatic score_frame(int frame, int src_gap, int rec_gap, string what);
+    queue_frame(frame);
+    arm();
+    stream(frame + 1, src_gap, rec_gap);
+    wait_frames(frame_target, what);
+    wait_streams_done(what);
+    expect_clean(what);
+  endtask
+
+  // Frame 0 of a two-frame case, with faults that the caller has set, runs at
+  // full rate into an aborted frame record with no region record. The rest of
+  // frame 0 must be taken and discarded, and frame 1 then scores.
+  task automatic fault_then_frame(string what, logic [31:0] required, logic [31:0] either);
+    logic [31:0] status;
+    int          aborts_before;
+
+    aborts_before = aborts_seen;
+    queue_frame(0);
+    abort_allowed = 1'b1;
+    arm();
+    stream(1, 0, 0);
+
+    // A stray TUSER beat is taken as a fault, not as a frame start
+    wait_taken(1, 1, what);
+    u_src.start_allowed = 1'b1;
+    u_rec.start_allowed = 1'b1;
+
+    wait_frames(frame_target, what, 1'b0);
+    if (aborts_seen != aborts_before + 1 || abort_after != 0)
+      fail($sformatf("%s: %0d aborted frame records after %0d region records, expected one after none",
+                     what, aborts_seen - aborts_before, abort_after));
+    wait_streams_done($sformatf("%s, rest of the frame discarded", what));
+    u_src.start_allowed = 1'b0;
+    u_rec.start_allowed = 1'b0;
+    repeat (20) @(posedge core_clk);
+
+    read_status(status);
+    if ((status & ~either) != required || (either != 0 && (status & either) == 0))
+      fail($sformatf("%s: STATUS 0x%08h after the aborted frame, expected 0x%08h with any of 0x%08h",
+                     what, status, required, either));
+    clear_status(STATUS_STICKY, what);
+    $display("%s: aborted, STATUS 0x%08h, rest of the frame discarded", what, status);
+
+    score_frame(1, 0, 0, $sformatf("%s, next frame", what));
+  endtask
+
+  // Case sof_fault has TLAST on the source TUSER beat, so the frame fails on
+  // its first beat. Case stray_user has TUSER on src beat 3 and rec beat 5,
+  // and either can end the frame first, so either framing bit is accepted.
+  task automatic first_beat_faults();
+    string       labels [2];
+    logic [31:0] required;
+    logic [31:0] either;
+    string       what;
+
+    labels = '{"sof_fault", "stray_user"};
+    foreach (labels[index]) begin
+      if (!selected(labels[index]))
+        continue;
+      case_label = labels[index];
+      load_case(labels[index]);
+      program_case();
+      if (index == 0) begin
+        u_src.set_flags(0, 1'b1, 1'b1);
+        what     = "sof_fault TLAST on src beat 0";
+        required = (32'h1 << STATUS_SRC_FRAMING_ERR) | STATUS_ABORT | STATUS_DISCARD;
+        either   = 32'h0;
+      end
+      else begin
+        u_src.set_flags(3, 1'b1, 1'b0);
+        u_rec.set_flags(5, 1'b1, 1'b0);
+        what     = "stray_user TUSER on src beat 3 and rec beat 5";
+        required = STATUS_ABORT | STATUS_DISCARD;
+        either   = STATUS_FRAMING;
+      end
+      fault_then_frame(what, required, either);
+      case_passed($sformatf("%s aborted the frame, the rest was discarded, the next frame scored", what));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // CTRL.ABORT against the first beats
+  // --------------------------------------------------------------------------
+  localparam int SPILL = 64;
+
+  function automatic string outcome_name(byte outcome);
+    case (outcome)
+      "A":     return "frame aborted";
+      "D":     return "disarmed with a TUSER beat taken";
+      default: return "disarmed with the TUSER beats held";
+    endcase
+  endfunction
+
+  // The frame is armed with both streams still, CTRL.ABORT is written, and
+  // both streams present the frame from the given number of core cycles after
+  // the setup phase of that write. The ABORT either meets an armed frame,
+  // which it disarms, or a frame that has started, which it aborts. A TUSER
+  // beat taken in the cycle in which the ABORT acts may go either way. Beats
+  // without TUSER that follow are discarded, and the frame is then scored
+  // from its first beat: the held TUSER beat, or a new copy of the frame.
+  task automatic abort_trial(string name, int delay, output byte outcome);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          aborts_before;
+    int          frames_before;
+    int          src_spill;
+    int          rec_spill;
+    int          src_written;
+    int          rec_written;
+    bit          src_taken;
+    bit          rec_taken;
+    string       what;
+
+    what = $sformatf("CTRL.ABORT of case %s, streams %0d cycles after its setup phase", name, delay);
+    load_case(name);
+    program_case();
+    src_spill     = (frame_src_beats() < SPILL) ? frame_src_beats() : SPILL;
+    rec_spill     = (frame_rec_beats() < SPILL) ? frame_rec_beats() : SPILL;
+    aborts_before = aborts_seen;
+    frames_before = frames_seen;
+    abort_allowed = 1'b1;
+    arm();
+    u_src.gap_percent = 0;
+    u_rec.gap_percent = 0;
+
+    fork
+      apb_write(ADDR_CTRL, CTRL_ABORT);
+      begin
+        wait (apb_psel && !apb_penable);
+        repeat (delay) @(posedge core_clk);
+        @(negedge core_clk);
+        u_src.limit = src_spill;
+        u_rec.limit = rec_spill;
+      end
+    join
+    u_src.start_allowed = 1'b0;
+    u_rec.start_allowed = 1'b0;
+    src_written = u_src.next;
+    rec_written = u_rec.next;
+    repeat (LATENCY_MAX) @(posedge core_clk);
+
+    // Streams whose TUSER beat was taken discard the rest of the spill
+    src_taken = u_src.next > 0;
+    rec_taken = u_rec.next > 0;
+    if (aborts_seen != aborts_before)
+      outcome = "A";
+    else if (src_taken || rec_taken)
+      outcome = "D";
+    else
+      outcome = "H";
+    if (frames_seen - frames_before != aborts_seen - aborts_before)
+      fail($sformatf("%s: a frame record other than an aborted one", what));
+    abort_allowed = 1'b0;
+    wait_taken(src_taken ? src_spill : 0, rec_taken ? rec_spill : 0,
+               $sformatf("%s, %s, beats without TUSER that follow", what, outcome_name(outcome)));
+    if ((!src_taken && !(src_tvalid && src_tuser)) || (!rec_taken && !(rec_tvalid && rec_tuser)))
+      fail($sformatf("%s: a stream without its TUSER beat taken no longer presents it", what));
+    repeat (4) @(posedge core_clk);
+
+    // Beats taken after the write completed were discarded
+    read_status(status);
+    expected = (outcome == "A") ? STATUS_ABORT : 32'h0;
+    if (u_src.next > src_written || u_rec.next > rec_written)
+      expected |= STATUS_DISCARD;
+    if ((status & ~STATUS_DISCARD) != (expected & ~STATUS_DISCARD)
+        || (expected[STATUS_SYNC_DISCARD] && !status[STATUS_SYNC_DISCARD])
+        || (outcome == "H" && status != 32'h0))
+      fail($sformatf("%s: STATUS 0x%08h with %0d src and %0d rec beats taken, %0d aborted frame records, expected 0x%08h",
+                     what, status, u_src.next, u_rec.next, aborts_seen - aborts_before, expected));
+    clear_status(STATUS_STICKY, what);
+
+    @(negedge core_clk);
+    if (src_taken) begin
+      u_src.load({`PQE_CASE_ROOT, name, "/src.hex"}, case_src_beats);
+      u_src.start_allowed = 1'b0;
+    end
+    if (rec_taken) begin
+      u_rec.load({`PQE_CASE_ROOT, name, "/rec.hex"}, case_rec_beats);
+      u_rec.start_allowed = 1'b0;
+    end
+    score_frame(0, 0, 0, $sformatf("%s, next frame", what));
+  endtask
+
+  // Delays 0 to 30 core cycles cover the cycles in which the ABORT acts. The
+  // outcomes are printed in delay order as A (aborted), D (disarmed, TUSER
+  // beat discarded) and H (disarmed, TUSER beat held). A TUSER beat can be
+  // discarded only in the cycle in which the ABORT acts, which the clock
+  // phase moves by a cycle at most between trials, so more than four D
+  // outcomes in a sweep fail. A downward sweep meets the disarms before the
+  // aborts.
+  task automatic abort_sweep(string label, string names [], bit random_case, bit downward);
+    string name;
+    byte   outcome;
+    byte   outcomes [31];
+    string pattern;
+    int    delay;
+    int    counts [3];
+
+    case_label = label;
+    counts     = '{0, 0, 0};
+    for (int trial = 0; trial <= 30; trial++) begin
+      delay = downward ? 30 - trial : trial;
+      name  = random_case ? names[random_below(names.size())] : names[0];
+      abort_trial(name, delay, outcome);
+      outcomes[delay] = outcome;
+      case (outcome)
+        "A":     counts[0]++;
+        "D":     counts[1]++;
+        default: counts[2]++;
+      endcase
+    end
+
+    pattern = "";
+    foreach (outcomes[index])
+      pattern = {pattern, $sformatf("%c", outcomes[index])};
+    $display("%s: outcomes over delays 0 to 30: %s", label, pattern);
+    if (counts[0] == 0 || counts[2] == 0)
+      fail($sformatf("%s: the sweep did not cross the cycle in which the ABORT acts (%s)", label, pattern));
+    if (counts[1] > 4)
+      fail($sformatf("%s: TUSER beats discarded at %0d delays (%s)", label, counts[1], pattern));
+    case_passed($sformatf("%0d aborted, %0d disarmed with the TUSER beats discarded, %0d disarmed with them held, every next frame scored",
+                          counts[0], counts[1], counts[2]));
+  endtask
+
+  // abort_early streams from 0 to 30 cycles of one geometry, and
+  // abort_armed from 30 down to 0 with the settings of a random short case
+  // for each delay
+  task automatic abort_sweeps();
+    string labels [2];
+    string names  [];
+
+    labels = '{"abort_early", "abort_armed"};
+    foreach (labels[index]) begin
+      if (!selected(labels[index]))
+        continue;
+      if (index == 0)
+        names = '{"abort_early"};
+      else
+        names = '{"small", "tiny", "minwidth", "oneline", "edges", "sof_fault", "stray_user",
+                  "abort_early", "onebeat"};
+      abort_sweep(labels[index], names, index == 1, index == 1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SYNC_DISCARD after an abort
+  // --------------------------------------------------------------------------
+  // The source presents a beat in 90% of cycles and the rec stream in 20%,
+  // with idle gaps of 1 to 40 cycles, so either input buffer can be left
+  // holding beats that wait for the other stream. Both streams stop after 150
+  // to 210 source beats, STATUS is cleared, and CTRL.ABORT is written. Where
+  // no beat is taken after that write begins, every beat that the block held
+  // was part of the frame, and STATUS must read ABORTED alone. A few trials in
+  // a hundred leave beats held, hence the number of trials.
+  localparam int DISCARD_TRIALS = 160;
+
+  task automatic test_discard_rate();
+    logic [31:0] status;
+    int          quiet;
+    int          stop;
+    int          src_mark;
+    int          rec_mark;
+    int          aborts_before;
+    string       what;
+
+    case_label = "discard_rate";
+    load_case("discard_rate");
+    program_case();
+    u_src.gap_max = 40;
+    u_rec.gap_max = 40;
+    quiet = 0;
+    for (int trial = 0; trial < DISCARD_TRIALS; trial++) begin
+      what = $sformatf("discard_rate trial %0d", trial);
+      reload_streams();
+      aborts_before = aborts_seen;
+      abort_allowed = 1'b1;
+      arm();
+      stream(1, 10, 80);
+      stop = random_range(150, 210);
+      wait_taken(stop, 0, what);
+      @(negedge core_clk);
+      u_src.limit = u_src.next;
+      u_rec.limit = u_rec.next;
+      for (int wait_cycle = 0; wait_cycle < 100 && (src_tvalid || rec_tvalid); wait_cycle++)
+        @(posedge core_clk);
+      apb_write(ADDR_STATUS_CLR, STATUS_STICKY);
+
+      fork
+        apb_write(ADDR_CTRL, CTRL_ABORT);
+        begin
+          wait (apb_psel && !apb_penable);
+          src_mark = u_src.next;
+          rec_mark = u_rec.next;
+        end
+      join
+      wait_frames(frame_target, what, 1'b0);
+      if (aborts_seen != aborts_before + 1)
+        fail($sformatf("%s: no aborted frame record", what));
+      wait_streams_done(what);
+      repeat (20) @(posedge core_clk);
+
+      read_status(status);
+      if (u_src.next == src_mark && u_rec.next == rec_mark) begin
+        quiet++;
+        if (status != STATUS_ABORT)
+          fail($sformatf("%s: STATUS 0x%08h with no beat taken after the ABORT write began, expected 0x%08h",
+                         what, status, STATUS_ABORT));
+      end
+      else if ((status & ~STATUS_DISCARD) != STATUS_ABORT)
+        fail($sformatf("%s: STATUS 0x%08h, expected ABORTED", what, status));
+      clear_status(STATUS_STICKY, what);
+    end
+    if (quiet < DISCARD_TRIALS / 4)
+      fail($sformatf("discard_rate: only %0d of %0d trials took no beat after the ABORT write", quiet, DISCARD_TRIALS));
+
+    reload_streams();
+    score_frame(0, 10, 80, "discard_rate after the aborts");
+    u_src.gap_max = 0;
+    u_rec.gap_max = 0;
+    case_passed($sformatf("%0d trials, %0d with no beat taken after the ABORT write and STATUS 0x%08h, the next frame scored",
+                          DISCARD_TRIALS, quiet, STATUS_ABORT));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Next frame's TUSER beat taken before an abort
+  // --------------------------------------------------------------------------
+  // With rec lines of one beat, the block may take the next frame's rec TUSER
+  // beat right behind the last rec beat of the frame. The source is held the
+  // given number of beats short of its frame end, so the frame is still busy
+  // when it is aborted. That beat belongs to the next frame, which must score.
+  task automatic onebeat_trial(int held_back);
+    logic [31:0] status;
+    int          aborts_before;
+    string       what;
+
+    what = $sformatf("onebeat, source held %0d beats short, CTRL.ABORT after the next frame's rec TUSER beat was taken",
+                     held_back);
+    load_case("onebeat");
+    program_case();
+    aborts_before = aborts_seen;
+    queue_frame(0);
+    abort_allowed = 1'b1;
+    arm();
+    u_src.gap_percent = 0;
+    u_rec.gap_percent = 0;
+    u_src.limit       = frame_src_beats() - held_back;
+    u_rec.limit       = frame_rec_beats() + 1;
+    wait_taken(1, 1, what);
+    u_rec.start_allowed = 1'b1;
+    wait_taken(frame_src_beats() - held_back, 0, what);
+    repeat (200) @(posedge core_clk);
+    if (u_rec.next != frame_rec_beats() + 1)
+      fail($sformatf("%s: rec beat %0d of %0d taken, so the next frame's TUSER beat is still at the port and the case is not reached",
+                     what, u_rec.next, frame_rec_beats() + 1));
+
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    wait_frames(frame_target, what, 1'b0);
+    if (aborts_seen != aborts_before + 1)
+      fail($sformatf("%s: no aborted frame record", what));
+    u_src.limit = frame_src_beats();
+    wait_streams_done($sformatf("%s, rest of the source frame discarded", what));
+    u_src.start_allowed = 1'b0;
+    repeat (20) @(posedge core_clk);
+    read_status(status);
+    if (status != (STATUS_ABORT | STATUS_DISCARD))
+      fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, status, STATUS_ABORT | STATUS_DISCARD));
+    clear_status(STATUS_STICKY, what);
+
+    score_frame(1, 0, 0, $sformatf("%s, next frame", what));
+  endtask
+
+  // Near the frame end the last rec beat has left the input buffer at the
+  // abort. With the source 16 beats short it is still there, ahead of the
+  // next frame's TUSER beat.
+  task automatic test_onebeat();
+    case_label = "onebeat";
+    for (int held_back = 2; held_back <= 16; held_back += 2)
+      onebeat_trial(held_back);
+    case_passed("source held 2 to 16 beats short, frame 1 scored each time from its rec TUSER beat taken before the abort of frame 0");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scale-1 region sums at the bottom of their range
+  // --------------------------------------------------------------------------
+  task automatic inverted_case(string name);
+    int msssim;
+    msssim = 0;
+    case_label = name;
+    run_case(name, 0, 10, 10);
+    for (int index = 0; index < case_records; index++)
+      if (!case_record[index][63] && case_record[index][62:57] == 1 && case_record[index][56:51] == 1)
+        msssim = int'(signed'(case_record[index][47:24]));
+    case_passed($sformatf("%0d records, region (1,1) MSSSIM %0d", case_records, msssim));
   endtask
 
   // ==========================================================================
@@ -1200,6 +1633,14 @@
   endtask
 
   task automatic test_apb();
+    if (only_case == "")
+      apb_registers();
+    abort_sweeps();
+    if (selected("discard_rate"))
+      test_discard_rate();
+  endtask
+
+  task automatic apb_registers();
     logic [31:0] data;
     logic [31:0] status;
     logic [11:0] unmapped [6];
