@@ -513,7 +513,7 @@ records file holds only the comment line.
 
 The beat files hold correct frames only. Framing faults are made by the
 testbench, which sets or clears TUSER and TLAST of chosen beats after loading
-them, and a frame that it aborts is not in the records file.
+them and drops the expected records of a frame that it aborts.
 """
 
 
