@@ -61,7 +61,7 @@ with propagated clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Function against the reference model | every record bit-exact | 12 of 12 bench runs (revision 1.2's bench); on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
+| Function against the reference model | every record bit-exact | 12 of 12 bench runs (revision 1.2's bench; with the repairs' tests added later, 12 of 12 again); on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
 | Throughput per lane | >= 950 px per 1000 cycles | 998.5 (1997 at LANES = 2) | bench run `workload` |
 | Score latency | <= 60 core cycles | 45 in the workload run, 49 worst over all runs | `signoff` goals, bench |
 | Coverage | 90% of lines and branches | 100% and 100% (3 exclusions with reasons) | `signoff` coverage |
@@ -193,14 +193,15 @@ Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
 Open beyond it:
 
-* The bench has no test yet for the two repairs of release 1.3: a framing
-  fault or a CTRL.ABORT at a frame's first beats, a CTRL.ABORT that disarms
-  an armed frame as its TUSER beats are taken, SYNC_DISCARD after an abort,
-  a next-frame rec TUSER beat taken before an abort with one-beat rec
-  lines, and scale-1 region sums at -2^25 and -2^26. The width audit's
-  probe cases (`runs/widths.rst` section 5) ran on a scratch copy of the
-  bench and are not committed. The release 1.2 bench passes on the
-  repaired RTL.
+* The bench tests of the two repairs (tb/README.rst section 4) came after
+  the sign-off of run storelate, whose bench was revision 1.2's. On the
+  merged tree `signoff run --only lock,design,bench` passed (16 of 16
+  items); coverage, mutants and gate-level simulation with the new tests
+  were not run. Seven of the new cases fail on the RTL before the repairs
+  (commit a55f481) and pass after them; onebeat passes on both and fails on
+  scratch copies that purge both buffers at every abort or never keep the
+  next frame's beat. discard_rate hits its condition in only 2 to 4% of its
+  160 trials, and its hit cannot be seen at the ports.
 * Release 1.3 has no hand-off views yet (`make handoff`, `make
   handoff-compare`), no `signoff run --release` and no tag. The views in
   use are release 1.2's, which do not describe this layout.
@@ -233,6 +234,9 @@ fixed yet.
 * When the reconstructed beat is the last one that a region needs, the front
   end takes 14 to 15 cycles against its budget of 12. The total stays within
   60 in every bench run.
+* The bench is at its limit of 12 runs, so the repairs' tests are folded
+  into the malformed, apb and geometry runs, and apb is now the longest run
+  (349 us of simulated time).
 * The reset_min runs hold each reset, and both together, for 25 ns, which
   is below the core reset's minimum of 30 ns (specification 10.2), not at
   it, and the review table's entry R5 still gives 25 ns as the length of
