@@ -412,7 +412,10 @@ module pqe_seq
 
   // After an abort or a disarm the buffer drops what it holds of the frame.
   // A stream that has sent its last beat holds only the next frame's beats.
-  assign src_purge    = frame_ended_q & ~src_done;
+  // So does a stream whose last beat was popped as faulty in the abort cycle:
+  // a faulty beat does not move the counters, so one_left still stands, and
+  // evt_src_err marks that pop.
+  assign src_purge    = frame_ended_q & ~src_done & ~(evt_src_err & src_one_left);
   assign src_one_left = src_final & src_eol;
 
   // --------------------------------------------------------------------------
@@ -530,7 +533,9 @@ module pqe_seq
   assign rec_hold  = state_next == ST_IDLE;
   assign rec_stall = ~out_space_ok | (state_next == ST_ABORT) | ((state_q == ST_BUSY) & rec_done);
 
-  assign rec_purge    = frame_ended_q & ~rec_done;
+  // As for the source stream, a faulty last beat leaves only the next
+  // frame's beats in the buffer.
+  assign rec_purge    = frame_ended_q & ~rec_done & ~(evt_rec_err & rec_one_left);
   assign rec_one_left = rec_final & rec_eol;
 
   // --------------------------------------------------------------------------
