@@ -307,6 +307,22 @@ def case_onebeat():
     return settings, natural_case(settings, (3101, 3102))
 
 
+def case_lastbeat():
+    # Rec lines of one beat and a single region that needs the last beat of
+    # each stream, for a framing fault on the frame's last beat
+    settings = model.Settings(Ws=8, Hs=64, Wr=8, Hr=48, STEP_H=16619, STEP_V=47501)
+    assert model.rec_columns(settings, 0) == (0, 4)
+    last = model.last_needed_beats(settings)
+    assert list(last.values()) == [(127, 47)]
+    return settings, natural_case(settings, (3301,))
+
+
+def case_lastbeat_next():
+    # Another geometry for the frame that follows a lastbeat fault
+    settings = model.Settings(Ws=216, Hs=8, Wr=168, Hr=8, STEP_H=47409, STEP_V=65536)
+    return settings, natural_case(settings, (3401,))
+
+
 def inverted_noise(floor, seed):
     # Uniform noise against its inverse puts every window of scales 0 to 3 at
     # FLOOR, so the 64 scale-1 windows of a full region sum to 64 times
@@ -372,6 +388,8 @@ CASES = (
     ("abort_early", case_abort_early, "short frame for CTRL.ABORT at its first beats"),
     ("discard_rate", case_discard_rate, "three stripes for CTRL.ABORT with the rec stream slow"),
     ("onebeat", case_onebeat, "one rec beat a line at the narrowest Wr, two frames"),
+    ("lastbeat", case_lastbeat, "framing fault on the last beat of each stream"),
+    ("lastbeat_next", case_lastbeat_next, "frame scored after a lastbeat fault"),
     ("inverted192", case_inverted192, "noise against its inverse, scale-1 region sums -2^25"),
     ("inverted192_floor", case_inverted192_floor, "inverted192 at FLOOR 1, scale-1 region sums -2^26"),
 )
