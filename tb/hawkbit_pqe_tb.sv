@@ -595,7 +595,8 @@ module hawkbit_pqe_tb;
   // unroll them and the compiled bench stays small
   int          setting_count = SETTINGS;
 
-  function automatic void load_case(string name);
+  // Without streams only the settings, records and counts are loaded
+  function automatic void load_case(string name, bit streams = 1'b1);
     string folder;
     folder    = {`PQE_CASE_ROOT, name, "/"};
     case_name = name;
@@ -634,8 +635,10 @@ module hawkbit_pqe_tb;
         fail($sformatf("case %s: records.hex does not hold %0d records", name, case_records));
     end
 
-    u_src.load({folder, "src.hex"}, case_src_beats);
-    u_rec.load({folder, "rec.hex"}, case_rec_beats);
+    if (streams) begin
+      u_src.load({folder, "src.hex"}, case_src_beats);
+      u_rec.load({folder, "rec.hex"}, case_rec_beats);
+    end
   endfunction
 
   function automatic int frame_src_beats();

@@ -37,6 +37,10 @@ module pqe_stream_driver #(
   bit          start_allowed = 1'b0;
   bit          drop          = 1'b0;
 
+  // The beat at this index is the next frame's TUSER beat, which the block
+  // may take behind the last beat of the frame before it is armed
+  int          early_start   = -1;
+
   longint      first_taken = -1;
   longint      last_taken  = -1;
   int          errors      = 0;
@@ -63,9 +67,23 @@ module pqe_stream_driver #(
     count       = beats;
     next        = 0;
     limit       = 0;
+    early_start = -1;
     gap_left    = 0;
     first_taken = -1;
     last_taken  = -1;
+  endfunction
+
+  // Beats of another case behind the loaded ones, so that the next frame
+  // follows at once
+  function automatic void append(string path, int beats);
+    if (count + beats > DEPTH) begin
+      report_error($sformatf("%s: %0d beats exceed the driver depth of %0d", NAME, count + beats, DEPTH));
+      beats = DEPTH - count;
+    end
+    $readmemh(path, beat, count, count + beats - 1);
+    for (int index = count; index < count + beats; index++)
+      taken_at[index] = -1;
+    count += beats;
   endfunction
 
   function automatic void set_flags(int index, bit user, bit last);
@@ -109,7 +127,7 @@ module pqe_stream_driver #(
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
     if (tvalid && tready && !drop) begin
-      if (tuser && !start_allowed)
+      if (tuser && !start_allowed && next != early_start)
         report_error($sformatf("%s: TUSER beat %0d taken while the block was not armed", NAME, next));
       if (tuser)
         start_allowed = 1'b0;

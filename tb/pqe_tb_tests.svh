@@ -680,6 +680,7 @@
     if (only_case == "")
       malformed_faults();
     first_beat_faults();
+    last_beat_faults();
     if (selected("onebeat"))
       test_onebeat();
   endtask
@@ -1156,6 +1157,158 @@
     for (int held_back = 2; held_back <= 16; held_back += 2)
       onebeat_trial(held_back);
     case_passed("source held 2 to 16 beats short, frame 1 scored each time from its rec TUSER beat taken before the abort of frame 0");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Framing fault on the last beat
+  // --------------------------------------------------------------------------
+  // The faulty stream runs at full rate and the other presents a beat in
+  // about 20% of cycles, so the faulty stream waits ahead with its last beat
+  // in the input buffer. The frame of lastbeat_next follows that beat at once
+  // on both streams. With rec lines of one beat the block can take the next
+  // frame's rec TUSER beat behind the faulty one, and that beat must start
+  // the next frame. Source lines are two beats at least, so the source buffer
+  // never takes a beat past the last one of its frame.
+  localparam int LAST_ROUNDS     = 6;
+  localparam int NEXT_FRAME_WAIT = 20000;
+
+  function automatic string last_fault_name(int fault);
+    if (fault == FAULT_TUSER)
+      return "TUSER";
+    return "TLAST 0";
+  endfunction
+
+  task automatic last_beat_trial(bit on_rec, int fault, int round, output bit reached);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          next_src;
+    int          next_rec;
+    int          last_src;
+    int          last_rec;
+    int          aborts_before;
+    longint      armed_at;
+    bit          src_early;
+    bit          rec_early;
+    string       what;
+    string       note;
+
+    what = $sformatf("lastbeat %s on the last %s beat, round %0d",
+                     last_fault_name(fault), stream_name(on_rec), round);
+
+    // Faulty frame, then the next frame's beats
+    load_case("lastbeat_next", 1'b0);
+    next_src = case_src_beats;
+    next_rec = case_rec_beats;
+    load_case("lastbeat");
+    last_src = frame_src_beats() - 1;
+    last_rec = frame_rec_beats() - 1;
+    u_src.append({`PQE_CASE_ROOT, "lastbeat_next/src.hex"}, next_src);
+    u_rec.append({`PQE_CASE_ROOT, "lastbeat_next/rec.hex"}, next_rec);
+    if (on_rec)
+      u_rec.set_flags(last_rec, fault == FAULT_TUSER, fault == FAULT_TUSER);
+    else
+      u_src.set_flags(last_src, fault == FAULT_TUSER, fault == FAULT_TUSER);
+    program_case();
+
+    aborts_before = aborts_seen;
+    queue_frame(0);
+    abort_allowed = 1'b1;
+    arm();
+    u_src.gap_percent = on_rec ? 80 : 0;
+    u_rec.gap_percent = on_rec ? 0 : 80;
+    u_src.limit       = u_src.count;
+    u_rec.limit       = u_rec.count;
+
+    // The faulty TUSER beat is taken as a fault. The TUSER beat behind the
+    // last beat of either stream belongs to the next frame.
+    u_src.early_start = last_src + 1;
+    u_rec.early_start = last_rec + 1;
+    if (fault == FAULT_TUSER) begin
+      wait_taken(1, 1, what);
+      if (on_rec)
+        u_rec.start_allowed = 1'b1;
+      else
+        u_src.start_allowed = 1'b1;
+    end
+
+    wait_frames(frame_target, what, 1'b0);
+    if (aborts_seen != aborts_before + 1 || abort_after != 0)
+      fail($sformatf("%s: %0d aborted frame records after %0d region records, expected one after none",
+                     what, aborts_seen - aborts_before, abort_after));
+    src_early = u_src.next > last_src + 1;
+    rec_early = u_rec.next > last_rec + 1;
+    reached   = on_rec ? rec_early : src_early;
+
+    // Rest of the faulty frame discarded
+    wait_taken(last_src + 1, last_rec + 1, $sformatf("%s, rest of the frame", what));
+    repeat (20) @(posedge core_clk);
+    read_status(status);
+    $display("%s: aborted, STATUS 0x%08h, next frame's TUSER beat taken before the abort on src %0d, on rec %0d",
+             what, status, src_early, rec_early);
+    expected = (32'h1 << (on_rec ? STATUS_REC_FRAMING_ERR : STATUS_SRC_FRAMING_ERR)) | STATUS_ABORT;
+    if ((status & ~STATUS_DISCARD) != expected)
+      fail($sformatf("%s: STATUS 0x%08h after the aborted frame, expected 0x%08h (SYNC_DISCARD aside)",
+                     what, status, expected));
+
+    // A next-frame beat discarded from here on shows as SYNC_DISCARD after
+    // the next frame, or as that frame never ending
+    apb_write(ADDR_STATUS_CLR, STATUS_STICKY);
+
+    // Next frame, with its own settings
+    load_case("lastbeat_next", 1'b0);
+    program_case();
+    queue_frame(0);
+    arm();
+    armed_at = cycle;
+    while (frames_seen < frame_target) begin
+      @(posedge core_clk);
+      if (cycle - armed_at > NEXT_FRAME_WAIT) begin
+        read_status(status);
+        note = "";
+        if (reached && status[STATUS_BUSY])
+          note = $sformatf(", so the next frame's %s TUSER beat, taken behind the faulty beat, was lost with the aborted frame",
+                           stream_name(on_rec));
+        fail($sformatf("%s: no frame record of lastbeat_next %0d cycles after its ARM, STATUS 0x%08h, src beat %0d of %0d, rec beat %0d of %0d%s",
+                       what, NEXT_FRAME_WAIT, status, u_src.next, u_src.count, u_rec.next, u_rec.count, note));
+      end
+    end
+    wait_streams_done($sformatf("%s, next frame", what));
+    expect_clean($sformatf("%s, next frame", what));
+    u_src.start_allowed = 1'b0;
+    u_rec.start_allowed = 1'b0;
+    u_src.early_start   = -1;
+    u_rec.early_start   = -1;
+  endtask
+
+  // lastbeat_src alternates the two faults over its rounds
+  task automatic last_beat_faults();
+    string labels [3];
+    bit    reached;
+    int    reached_count;
+    int    fault;
+
+    labels = '{"lastbeat_tlast", "lastbeat_tuser", "lastbeat_src"};
+    foreach (labels[index]) begin
+      if (!selected(labels[index]))
+        continue;
+      case_label    = labels[index];
+      reached_count = 0;
+      for (int round = 0; round < LAST_ROUNDS; round++) begin
+        case (index)
+          0:       fault = FAULT_TLAST_LATE;
+          1:       fault = FAULT_TUSER;
+          default: fault = (round % 2 == 0) ? FAULT_TLAST_LATE : FAULT_TUSER;
+        endcase
+        last_beat_trial(index < 2, fault, round, reached);
+        if (reached)
+          reached_count++;
+      end
+      if (index < 2 && reached_count == 0)
+        fail($sformatf("%s: the next frame's rec TUSER beat was never taken before the abort, so the case is not reached",
+                       labels[index]));
+      case_passed($sformatf("%0d rounds aborted with the framing bit set, next frame's TUSER beat taken before the abort in %0d, the next frame scored each time",
+                            LAST_ROUNDS, reached_count));
+    end
   endtask
 
   // --------------------------------------------------------------------------
