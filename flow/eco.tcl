@@ -133,6 +133,73 @@ if {"setup" in $eco_repairs} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -verbose
 }
 
+# ----------------------------------------------------------------------------
+# Capture registers one buffer late
+# ----------------------------------------------------------------------------
+# A register that ends a setup miss, with setup to give on its outputs and
+# hold to give on its inputs at FF, moves below a clock buffer of its own
+# beside it, fed by its leaf net, as the tree stage does for
+# late_clock_registers. Registers on one leaf share a buffer.
+proc pin_slack {delay corner pins} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1]
+    if {![llength $paths]} { return 1e6 }
+    return [get_property [lindex $paths 0] slack]
+}
+proc output_slack {cell} {
+    set paths [find_timing_paths -path_delay max -corner SS -from $cell -group_path_count 1]
+    if {![llength $paths]} { return 1e6 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set late_count 0
+set late_groups [dict create]
+if {"late_clock" in $eco_repairs} {
+    set clock_master [[ord::get_db] findMaster $clock_root]
+    foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set cell [get_cells -of_objects [get_property $path_end endpoint]]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set leaf_driver [[$clock_pin getNet] getFirstOutput]
+        if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} continue
+        set data_pins {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![string match */CLK [get_full_name $pin]]} { lappend data_pins $pin }
+        }
+        set hold [pin_slack min FF $data_pins]
+        set setup [output_slack $cell]
+        set name [$inst getName]
+        if {$hold < $eco_late_hold_ps || $setup < $eco_late_setup_ps} {
+            puts [format "eco: %s stays on its leaf, hold %.1f ps at FF, output setup %.1f ps" $name $hold $setup]
+            continue
+        }
+        puts [format "eco: %s one buffer late, hold %.1f ps at FF, output setup %.1f ps" $name $hold $setup]
+        dict lappend late_groups [[$clock_pin getNet] getName] $clock_pin
+    }
+    dict for {source pins} $late_groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            set location [[$pin getInst] getLocation]
+            incr sum_x [lindex $location 0]
+            incr sum_y [lindex $location 1]
+        }
+        set name eco_late_[incr late_count]
+        set buffer [odb::dbInst_create $block $clock_master $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $source]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+}
+
 # The HB delay cells are freed for hold alone
 if {"hold" in $eco_repairs} {
     unset_dont_use [get_lib_cells $hold_cells]
@@ -240,7 +307,7 @@ set swaps {}
 if {"vt_swap" in $eco_repairs} {
     for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
         set changed 0
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin_ps * 1e-12}]] {
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
             foreach point [get_property $path_end points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} continue
@@ -302,6 +369,10 @@ puts $report [format "%-34s %8d" "cells inserted" [llength $inserted]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-34s %8d" "cells removed" $removed]
 puts $report [format "%-34s %8d" "cells swapped to SLVT" [dict size $swaps]]
+puts $report [format "%-34s %8d" "late clock buffers" $late_count]
+dict for {source pins} $late_groups {
+    foreach pin $pins { puts $report [format "  %-50s below %s" [[$pin getInst] getName] $source] }
+}
 dict for {name change} $swaps {
     puts $report [format "  %-50s %s -> %s" $name {*}$change]
 }

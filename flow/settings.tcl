@@ -203,15 +203,20 @@ set route_iterations 64
 # eco_route_limit_min minutes, every signal wire is removed and the block is
 # routed again on its stored guides (eco_route_fallback full), which
 # eco_reroute all does directly.
-# The block's detailed routing leaves one M4 spacing miss against the notch
-# blockage (run closure), which would stop a rerouting ECO stage, so the
-# repairs that change footprints (design, setup) are left out. Setup is taken by threshold swaps of the
-# same footprint (vt_swap), which keep every wire, and hold repair acts only
-# on a real miss.
+# The repairs that change footprints (design, setup) are left out, since
+# they move routed cells. Setup is taken by threshold swaps of the same
+# footprint (vt_swap), which keep every wire, and hold repair acts only on a
+# real miss.
 # Swaps take every path below 10 ps of setup slack, because the held wires
 # keep the routed timing, and on release 1.0's database swaps to 0 ps left
 # +0.41 ps at sign-off (runs/eco_held.rst).
-set eco_repairs          {vt_swap hold}
+# A setup miss whose capture register has at least eco_late_setup_ps on its
+# outputs and eco_late_hold_ps of hold on its inputs at FF is clocked one
+# tree buffer late (late_clock). A buffer adds about 18 ps at SS and 9 ps
+# at FF (runs/lastbeat.rst).
+set eco_repairs          {vt_swap late_clock hold}
+set eco_late_setup_ps    50
+set eco_late_hold_ps     15
 set eco_vt_passes        4
 set eco_slew_margin_pct  10
 set eco_cap_margin_pct   10
