@@ -155,8 +155,14 @@ set late_count 0
 set late_groups [dict create]
 if {"late_clock" in $eco_repairs} {
     set clock_master [[ord::get_db] findMaster $clock_root]
+
+    # Each search frees the path ends of the one before, so the endpoints'
+    # cells are taken first.
+    set missed {}
     foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-        set cell [get_cells -of_objects [get_property $path_end endpoint]]
+        lappend missed [get_cells -of_objects [get_property $path_end endpoint]]
+    }
+    foreach cell $missed {
         set inst [sta::sta_to_db_inst $cell]
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
         set clock_pin [$inst findITerm CLK]
