@@ -133,13 +133,22 @@ if {"setup" in $eco_repairs} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -verbose
 }
 
+# The HB delay cells are freed for hold alone
+if {"hold" in $eco_repairs} {
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
+    set_dont_use [get_lib_cells $hold_cells]
+}
+
 # ----------------------------------------------------------------------------
 # Capture registers one buffer late
 # ----------------------------------------------------------------------------
 # A register that ends a setup miss, with setup to give on its outputs and
 # hold to give on its inputs at FF, moves below a clock buffer of its own
 # beside it, fed by its leaf net, as the tree stage does for
-# late_clock_registers. Registers on one leaf share a buffer.
+# late_clock_registers. Registers on one leaf share a buffer. The resizer
+# runs before this step, since it stops with EST-0104 on nets that it did not
+# change itself.
 proc pin_slack {delay corner pins} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1]
     if {![llength $paths]} { return 1e6 }
@@ -204,13 +213,6 @@ if {"late_clock" in $eco_repairs} {
             $pin connect $net
         }
     }
-}
-
-# The HB delay cells are freed for hold alone
-if {"hold" in $eco_repairs} {
-    unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
-    set_dont_use [get_lib_cells $hold_cells]
 }
 
 set inserted {}
