@@ -377,12 +377,12 @@ puts $report [format "%-34s %8d" "cells inserted" [llength $inserted]]
 puts $report [format "%-34s %8d" "cells resized" [llength $resized]]
 puts $report [format "%-34s %8d" "cells removed" $removed]
 puts $report [format "%-34s %8d" "cells swapped to SLVT" [dict size $swaps]]
+dict for {name change} $swaps {
+    puts $report [format "  %-50s %s -> %s" $name {*}$change]
+}
 puts $report [format "%-34s %8d" "late clock buffers" $late_count]
 dict for {source pins} $late_groups {
     foreach pin $pins { puts $report [format "  %-50s below %s" [[$pin getInst] getName] $source] }
-}
-dict for {name change} $swaps {
-    puts $report [format "  %-50s %s -> %s" $name {*}$change]
 }
 set added_masters {}
 foreach inst $inserted { dict incr added_masters [[$inst getMaster] getName] }
