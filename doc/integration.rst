@@ -31,7 +31,7 @@ database, or from its final DEF, unless they name release 1.2, and section
 12.3 gives how the views of release 1.2 differ from them. Release 1.0
 (commit 13c2920) has the same RTL, pins and outline as release 1.1.
 
-Release 1.3 (run storelate, ``runs/storelate.rst``) is a new layout of the
+Release 1.3 (run lastbeat, ``runs/lastbeat.rst``) is a new layout of the
 same outline, with pins placed by the same script, the repaired RTL and the
 ID 0x50514503. Its
 hand-off views have not been built yet, so no figure of these notes holds

@@ -667,11 +667,13 @@ setup +5.7 ps at SS and hold +6.4 ps at FF, as in release 1.1).
 
 Release 1.3 is a new layout of the same outline. Its RTL is revision 1.2's
 with two repairs: an abort or a disarm drops the frame's beats from the
-stream input buffers (section 9.3), and the pool's scale-1 operand register
+stream input buffers and keeps the next frame's beats, also behind a faulty
+last beat (sections 9.2 and 9.3), and the pool's scale-1 operand register
 holds the full 27-bit region sum. The ID reads 0x50514503. The RTL is
-frozen again at commit f2ef44c, and the flow adds a late clock for the
-score FIFO's storage (section 14.4) and a slew swap in the ECO stage
-(``runs/storelate.rst``).
+frozen again at commit 16290bd. The flow adds a late clock for the score
+FIFO's storage (section 14.4) and a slew swap in the ECO stage
+(``runs/storelate.rst``), and run lastbeat laid the block out
+(``runs/lastbeat.rst``).
 
 ===========================================  ===============
 Figure                                       Value
@@ -859,6 +861,13 @@ way. Their inputs end the region score's 40-bit sum, which runs from the
 pool to the score port, and their outputs had 373 ps of setup slack at
 global route in run flush. The output register of the FIFO stays on its
 leaf, because it drives the score port.
+
+The ECO stage on the routed database clocks a register one buffer late in
+the same way when it ends a setup miss after extraction, has at least 50 ps
+of setup slack on its outputs and 15 ps of hold slack on its inputs at FF.
+In run lastbeat it hung five registers on three buffers: four of the
+pool's totals, fed from the evaluator's tag[12][0], and one coarse block
+sum (``runs/lastbeat.rst``).
 
 The port budgets count from the mean clock arrival at the registers, so the
 SDC is read again once the tree is built, and the registers on port paths

@@ -7,35 +7,36 @@ luma and returns a multi-scale SSIM score and a Haar detail-loss ratio for every
 ASAP7 block (`hawkbit_pqe`) at 1.06 GHz, built on a yield-approved cell list,
 with twelve `fakeregfile_128x64` SRAM macros.
 
-![Placed units of run storelate](runs/pictures/units_storelate.png)
+![Placed units of run lastbeat](runs/pictures/units_lastbeat.png)
 
-The picture shows the final database of run storelate without wires or
+The picture shows the final database of run lastbeat without wires or
 grid: the L outline with its north-east notch, the twelve SRAMs in three
 facing column pairs against the north edge of the west arm, and the
 standard cells coloured by the unit that they belong to (cells with
 generated names take the unit of their neighbours).
 
-**Status: release 1.3 signed off at commit 2f5120e, a new layout; not yet released.**
+**Status: release 1.3 signed off at commit 4a8916a, a new layout; not yet released.**
 Release 1.3 takes the RTL and bench of revision 1.2 with two repairs.
 After a framing error or a CTRL.ABORT, and after a CTRL.ABORT that disarms
 an armed frame, the stream input buffers drop the beats that they hold of
 that frame, while a TUSER beat that a stream sent after its last beat stays
-for the next frame (specification 9.2 and 9.3). The pool's scale-1 operand
-register holds the full 27-bit region sum, where it held 25 bits, so a
-region whose scale-1 windows sum to -2^25 or below no longer pools scale 1
-as perfect (`runs/widths.rst` checks every other sum and product against
-its range). The ID reads 0x50514503. The RTL is frozen at commit f2ef44c.
+for the next frame, also when that last beat broke the format
+(specification 9.2 and 9.3). The pool's scale-1 operand register holds the
+full 27-bit region sum, where it held 25 bits, so a region whose scale-1
+windows sum to -2^25 or below no longer pools scale 1 as perfect
+(`runs/widths.rst` checks every other sum and product against its range).
+The ID reads 0x50514503. The RTL is frozen at commit 16290bd.
 
-The RTL change moves every cell, so the block was laid out again from
-synthesis in an empty build folder (runs flush and storelate,
-`runs/storelate.rst`). The flow adds a late clock for the score FIFO's
-storage, whose inputs end the region score's sum, and a threshold swap in
-the ECO stage for a pin over its slew limit. Run storelate's database was
-signed off by `make signoff` in a clone of commit 2f5120e on that build
-folder, where every stage stamp matched: `SIGNOFF PASS hawkbit_pqe: 29
-passed` (lock compared, record written anew), with every own check
-passing, the scan shift through all 8 chains included. The hand-off views,
-`signoff run --release` and the tag are still to come.
+The block was laid out from synthesis in an empty build folder (run
+lastbeat, `runs/lastbeat.rst`). The flow clocks the score FIFO's storage
+one buffer late (`runs/storelate.rst`), and its ECO stage takes the last
+setup misses on the routed database by threshold swaps and by clocking a
+missed endpoint's register one buffer late, rerouting only the nets that it
+changed. Run lastbeat's database was signed off by `make signoff` in a
+clone of commit 4a8916a on that build folder: `SIGNOFF PASS hawkbit_pqe:
+29 passed` (lock compared, record written anew), with every own check
+passing, the scan shift through all 8 chains included.
+The hand-off views, `signoff run --release` and the tag are still to come.
 
 Revision 1.2's patch and the metal-only trials of `eco/` were made for
 release 1.1's database, so they run at commit fa96827, where `make
@@ -54,33 +55,33 @@ SIGNOFF PASS from a clean checkout, with `signoff run --release` passing.
 
 ## Targets and results
 
-The figures come from the sign-off of run storelate, `make signoff` in a
-clone of commit 2f5120e on that run's build folder, unless the last column
+The figures come from the sign-off of run lastbeat, `make signoff` in a
+clone of commit 4a8916a on that run's build folder, unless the last column
 names another source. Timing is the sign-off's, on extracted parasitics
 with propagated clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Function against the reference model | every record bit-exact | 12 of 12 bench runs (revision 1.2's bench; with the repairs' tests added later, 12 of 12 again); on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
+| Function against the reference model | every record bit-exact | 12 of 12 bench runs; on the synthesized and final netlists all 12 from three random starts and from all ones (24 of 24) | `signoff` bench, gatesim |
 | Throughput per lane | >= 950 px per 1000 cycles | 998.5 (1997 at LANES = 2) | bench run `workload` |
 | Score latency | <= 60 core cycles | 45 in the workload run, 49 worst over all runs | `signoff` goals, bench |
 | Coverage | 90% of lines and branches | 100% and 100% (3 exclusions with reasons) | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (2 and 1 others proved equivalent) | `signoff` mutants |
-| Setup, func and shift, SS/TT/FF | >= 0 | +0.24 ps func SS, +137 ps func TT, +205 ps func FF, +78.5 ps shift SS | `signoff` slack |
-| Hold, func and shift, SS/TT/FF | >= 0 | +0.54 ps (FF), +10.8 ps (TT), +18.0 ps (SS) | `signoff` slack |
-| Port budgets from the mean clock arrival | registers within 5% of the period (47.2 ps) | 32.7 ps at SS, 0 of 1,194 port registers over | `signoff` clocks |
-| Clock-pin slew (typical) | <= 60 ps | 28.2 ps | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 300.5 ps against 320) | `signoff` electrical |
+| Setup, func and shift, SS/TT/FF | >= 0 | +3.71 ps func SS, +141 ps func TT, +204 ps func FF, +139 ps shift SS | `signoff` slack |
+| Hold, func and shift, SS/TT/FF | >= 0 | +3.90 ps (FF), +8.1 ps (TT), +6.5 ps (SS) | `signoff` slack |
+| Port budgets from the mean clock arrival | registers within 5% of the period (47.2 ps) | 26.7 ps at SS, 0 of 1,194 port registers over | `signoff` clocks |
+| Clock-pin slew (typical) | <= 60 ps | 50.3 ps (a spare flop) | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at SS, TT and FF (worst 286.5 ps against 320) | `signoff` electrical |
 | Cells outside the approved list | 0 | 0 in the routed netlist | `make cells-routed` |
-| SLVT share | <= 32% | 8.6% | `make cells-routed` |
-| Starting utilisation | 52% of the area left by macros and halos | 51.3% (the check allows 3 points) | `make check-floorplan` |
-| Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.34% VDD, 1.66% VSS | `signoff` ir |
+| SLVT share | <= 32% | 9.1% | `make cells-routed` |
+| Starting utilisation | 52% of the area left by macros and halos | 51.4% (the check allows 3 points) | `make check-floorplan` |
+| Static IR drop | <= 3% per rail, 3.5 mW per SRAM | 1.35% VDD, 1.67% VSS | `signoff` ir |
 | DRC, LVS, routing | clean | 0 markers beyond the stock ones, LVS pass, 0 router violations | `signoff` drc, lvs, routing |
 | Antennas | clean | no rules in the kit (N/A) | `signoff` antenna |
 | Scan | 8 chains, shift through every chain | 11,882 flops in 8 chains (53 of them spare), all shift | `make scan-shift` |
-| Placed cells | about 50,000 | 105,556 | `make cells-routed` |
-| Power (workload, TT) | reported | 146.5 mW | `signoff` power |
-| ECO stage | reroutes only what it changed | one threshold swap for slew, no wire changed | `make eco`, `signoff` frozen |
+| Placed cells | about 50,000 | 105,189 | `make cells-routed` |
+| Power (workload, TT) | reported | 146.7 mW | `signoff` power |
+| ECO stage | reroutes only what it changed | 70 threshold swaps, 3 late clock buffers for 5 registers, 6 nets rerouted, every other wire held, 0 cells moved | `make eco`, `signoff` frozen |
 | Timing model against the block | optimistic by at most 1 ps, pessimistic by at most 10 ps, per port and sign | not built for release 1.3 (release 1.2's views: 0 of 896 arcs outside) | `make handoff-compare` |
 
 The cell count is about twice the requirements' estimate. LANES is the only
@@ -94,7 +95,7 @@ The RTL was frozen at commit 9ca9e05. One RTL round followed, for the
 gate-level start from all ones, the narrow-rendition rule, the stripe-record
 reuse and the unread-row latency, and the RTL was frozen again at commit
 52ffdd6. Release 1.3 repairs the stream input buffers and the scale-1
-operand, and its RTL is frozen at commit f2ef44c (specification 14.1). The
+operand, and its RTL is frozen at commit 16290bd (specification 14.1). The
 outline stays as fixed at the first freeze: die 259.74 x 129.87 um
 (bounding box 33,733 um2), notch 104.22 x 65.07 um.
 
@@ -181,11 +182,16 @@ Closed:
   SIGNOFF PASS; hand-off views and model comparison from the revision's
   database (`runs/release_1_2.rst`)
 
-* release 1.3 layout and sign-off: runs flush and storelate from synthesis
-  in an empty build folder, with the score FIFO's storage clocked one
-  buffer late and a slew swap in the ECO stage, then `make signoff` in a
-  clone of commit 2f5120e on that build folder, SIGNOFF PASS
-  (`runs/storelate.rst`)
+* release 1.3 layout and sign-off: run lastbeat from synthesis in an
+  empty build folder, with the score FIFO's storage clocked one buffer late
+  (runs flush and storelate, `runs/storelate.rst`) and the ECO stage's late
+  clock for the last setup misses, then `make signoff` in a clone of commit
+  4a8916a on that build folder, SIGNOFF PASS (`runs/lastbeat.rst`)
+* bench tests of the repairs (tb/README.rst section 4): seven cases fail on
+  the RTL before the first repair (commit a55f481), and lastbeat_tlast and
+  lastbeat_tuser fail on the RTL before the last-beat repair (commit
+  f2ef44c), and all pass on the release's RTL, with coverage, mutants and
+  gate-level simulation in its sign-off
 * width audit of every sum and product of rtl/ against the specification's
   ranges, with probe cases at the bounds (`runs/widths.rst`)
 
@@ -193,15 +199,15 @@ Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
 Open beyond it:
 
-* The bench tests of the two repairs (tb/README.rst section 4) came after
-  the sign-off of run storelate, whose bench was revision 1.2's. On the
-  merged tree `signoff run --only lock,design,bench` passed (16 of 16
-  items); coverage, mutants and gate-level simulation with the new tests
-  were not run. Seven of the new cases fail on the RTL before the repairs
-  (commit a55f481) and pass after them; onebeat passes on both and fails on
+* onebeat passes on the RTL before the first repair as well, and fails on
   scratch copies that purge both buffers at every abort or never keep the
   next frame's beat. discard_rate hits its condition in only 2 to 4% of its
-  160 trials, and its hit cannot be seen at the ports.
+  160 trials, and its hit cannot be seen at the ports. lastbeat_src cannot
+  fail, since a source line is two beats at least and the source buffer
+  never takes a beat past its frame's last one. The lastbeat rec cases run
+  the rec stream at full rate, so the buffer always holds two entries when
+  the faulty beat leaves, and the case of one entry, with the next frame's
+  TUSER beat taken in the abort cycle, is not reached.
 * Release 1.3 has no hand-off views yet (`make handoff`, `make
   handoff-compare`), no `signoff run --release` and no tag. The views in
   use are release 1.2's, which do not describe this layout.
@@ -280,16 +286,15 @@ fixed yet.
   on the estimates.
 * The route stage does not fail on router violations; a miss is found by the
   sign-off's `routing` check.
-* Setup at SS has 0.2 ps of margin and hold at FF 0.5 ps in the flow's
-  own extraction of release 1.3, and +0.24 and +0.54 ps at sign-off (run
-  storelate). The
-  region score's 40-bit sum runs from the pool's weight products straight
-  into the score FIFO, about 100 um away at the score port. The storage is
-  clocked late, but the FIFO's output register drives the port and stays
-  on its leaf, and that path is SLVT from end to end. A register on the
-  region record in the pool would take the sum out of that path, at one
-  cycle of latency. Releases 1.1 and 1.2 had +5.7 and +6.4 ps, release 1.0
-  +8.6 and +6.8 ps.
+* Setup at SS has 3.7 ps of margin and hold at FF 3.9 ps at sign-off
+  (run lastbeat). The evaluator's result registers steer the pool's
+  accumulators, and the region score's 40-bit sum runs from the pool's
+  weight products into the score FIFO at the score port, both SLVT from end
+  to end. The ECO stage closed the last misses with late clocks on five
+  capture registers. A register on the region record in the pool would
+  take the sum out of the FIFO's path, at one cycle of latency. Release 1.3
+  as first laid out (run storelate) had +0.24 and +0.54 ps, releases 1.1
+  and 1.2 +5.7 and +6.4 ps, release 1.0 +8.6 and +6.8 ps.
 * The held-net route keeps new wires at the rule spacing of held clock
   wires by routing obstructions. In a metal-only trial whose old data net
   ran 18 nm from a ruled M3 clock wire without them (36 nm needed), the
@@ -332,7 +337,18 @@ fixed yet.
   four clusters, since a cluster holds two (`runs/eco_metal.rst` section
   9). The bench and gate
   simulation of a patch run in its sign-off configuration, not in `make
-  eco-metal` (`runs/eco_metal.rst` section 8).
+  eco-metal` (`runs/eco_metal.rst` section 8). Its logic difference proves
+  the unchanged points in at most 40 rounds, each of which adds about one
+  changed point from a counterexample, so a change that random patterns
+  seldom reach and that spreads over many registers stops it: the
+  last-beat repair on run storelate's database (both input buffers' data
+  and count registers) stopped after 40 rounds with 60 points found
+  (`runs/lastbeat.rst` section 3).
+* The evaluator's `tag[12][0]` is not clocked early with `tag[12][7:3]`,
+  and in run lastbeat it launched the last setup misses into the pool's
+  totals, 51 ps after their capture clock. The ECO stage clocks the
+  captures late instead. That stage judges a late register by its slacks
+  on the routed database and has been used on one database only.
 
 ## Tools
 
@@ -365,15 +381,14 @@ project. The ASAP7 platform is read in place from
 | `python3 model/test_model.py` | self-tests of the reference model |
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
-`build/` holds every result and is rebuilt from the committed files. The
-CI steps of the current commit were run one by one in a clone, not as one
-`bash .ci/run`: the function group with 3 jobs beside a detailed route
-(bench 196 s, coverage 266 s, mutants 661 s), and the flow check and
-`signoff run --early` on run storelate's global placement, all passing.
-CI runs that function group on 7 jobs beside the other steps, where it
-ran the revision's copy before. Run storelate took from the tree stage to GDS
-2 h 41 min beside other work (`runs/storelate.rst`), of which detailed
-routing 67 minutes at 30.1 GB. Detailed routing needs about 30 GB of
+`build/` holds every result and is rebuilt from the committed files. CI
+(`bash .ci/run`, empty HOME) passed from a clean clone of commit 4a8916a
+(`ci: 9 passed, 0 failed`), run beside a sign-off with 4 sign-off and 3
+function jobs, so its time does not stand for CI's length. The landing CI
+of commit bd12b11 took 1,918 s, 12 minutes over the 20-minute aim; the
+cause was not traced. Run lastbeat took from synthesis to GDS about 3 hours
+(`runs/lastbeat.rst`), of which detailed routing 63 minutes at 29.8 GB.
+Detailed routing needs about 30 GB of
 memory, so nothing else large should run beside it. An ECO stage that has
 something to repair reroutes only the changed nets (minutes and a few GB),
 unless that fails and it falls back to the full reroute (about 30 minutes
