@@ -184,6 +184,27 @@ def case_surplus6():
     return settings, natural_case(settings, (2601,))
 
 
+def case_tap3():
+    # Every phase takes tap 3 alone and the rec columns alternate 0 and 255,
+    # so a tap 3 that a column clamp moves by one column changes the pixel by
+    # 255. Stripes 1 and 2 start at alignments a = 3 and a = 2 (section 2.3),
+    # and their first source pixels feed the scale-4 windows of the first
+    # region column of their cores.
+    taps = ((0, 0, 0, 64),) * 16
+    settings = model.Settings(Ws=1152, Hs=128, Wr=692, Hr=77, STEP_H=39322, STEP_V=39322,
+                              COEF=taps)
+    alignments = []
+    for s in (1, 2):
+        x0 = model.stripe_bounds(s, settings.Ws)[0]
+        alignments.append((model.position(x0, settings.STEP_H)[0] - 1) % 4)
+    assert alignments == [3, 2]
+    assert model.position(settings.Ws - 1, settings.STEP_H)[0] <= settings.Wr
+    assert model.position(settings.Hs - 1, settings.STEP_V)[0] == settings.Hr - 1
+    src = images.natural_image(settings.Ws, settings.Hs, 2701)
+    rec = [[255 * (x % 2) for x in range(settings.Wr)] for _ in range(settings.Hr)]
+    return settings, [(src, rec)]
+
+
 def case_inverted40():
     # Every window is anti-correlated, so each term sits at FLOOR and the sums
     # of the 40-pixel regions (ten windows a row or column) are large enough
@@ -383,6 +404,7 @@ CASES = (
     ("burst", case_burst, "last region column 4 wide, two frames"),
     ("surplus8", case_surplus8, "eight stripes, ten rec lines left unused"),
     ("surplus6", case_surplus6, "six stripes, fourteen rec lines left unused"),
+    ("tap3", case_tap3, "every phase on tap 3, stripes 1 and 2 at alignments 3 and 2"),
     ("sof_fault", case_sof_fault, "two frames for a framing fault on the first beat"),
     ("stray_user", case_stray_user, "two frames for stray TUSER beats near the start"),
     ("abort_early", case_abort_early, "short frame for CTRL.ABORT at its first beats"),

@@ -281,6 +281,9 @@
     run_case("workload", 1, 5, 15);
     run_case("ratio2", 0, 15, 5);
     run_case("ratio3", 0, 10, 20);
+
+    // Every phase on tap 3 across the first source pixels of stripes 1 and 2
+    run_case("tap3", 0, 10, 10);
     print_latency();
   endtask
 
@@ -1785,6 +1788,56 @@
       fail($sformatf("%s: STATUS 0x%08h, expected ARMED %0d and not BUSY", what, status, armed));
   endtask
 
+  // Beats without TUSER on one stream of an armed block are taken and
+  // discarded (specification 9.2). No TUSER beat has come, so the frame has
+  // not started: STATUS shows ARMED and SYNC_DISCARD without BUSY, and
+  // CTRL.ABORT then disarms with no frame record and ABORTED clear.
+  task automatic armed_discard(bit on_rec);
+    logic [31:0] status;
+    string       what;
+    int          count_before;
+
+    what = $sformatf("%s beats without TUSER while armed", stream_name(on_rec));
+    apb_read(ADDR_FRAME_COUNT, status);
+    count_before = int'(status);
+    reload_streams();
+    arm();
+    expect_armed(1'b1, {what, ", before the beats"});
+    @(negedge core_clk);
+    for (int index = 0; index < 4; index++) begin
+      if (on_rec) begin
+        u_rec.beat[index]     = {2'b00, xorshift(random_state)};
+        u_rec.taken_at[index] = -1;
+      end
+      else begin
+        u_src.beat[index]     = {2'b00, xorshift(random_state)};
+        u_src.taken_at[index] = -1;
+      end
+    end
+    if (on_rec) begin
+      u_rec.count       = 4;
+      u_rec.next        = 0;
+      u_rec.gap_percent = 0;
+      u_rec.limit       = 4;
+    end
+    else begin
+      u_src.count       = 4;
+      u_src.next        = 0;
+      u_src.gap_percent = 0;
+      u_src.limit       = 4;
+    end
+    wait_taken(on_rec ? 0 : 4, on_rec ? 4 : 0, what);
+    repeat (20) @(posedge core_clk);
+    read_status(status);
+    if (status != ((32'h1 << STATUS_ARMED) | (32'h1 << STATUS_SYNC_DISCARD)))
+      fail($sformatf("%s: STATUS 0x%08h, expected ARMED and SYNC_DISCARD without BUSY", what, status));
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    expect_quiet(600, {what, ", then ABORT"});
+    apb_read_check(ADDR_STATUS, 32'h1 << STATUS_SYNC_DISCARD, {what, ", STATUS after ABORT"});
+    apb_read_check(ADDR_FRAME_COUNT, 32'(count_before), {what, ", FRAME_COUNT after ABORT"});
+    clear_status(32'h1 << STATUS_SYNC_DISCARD, what);
+  endtask
+
   task automatic test_apb();
     if (only_case == "")
       apb_registers();
@@ -1919,6 +1972,10 @@
     wait_streams_done("frame after ABORT while armed");
     expect_idle("frame after ABORT while armed");
     apb_read_check(ADDR_FRAME_COUNT, 32'd3, "FRAME_COUNT after the frame that followed ABORT while armed");
+
+    // Beats without TUSER while armed are discarded and start no frame
+    armed_discard(1'b1);
+    armed_discard(1'b0);
 
     // ARM with ABORT in one write acts as ABORT
     reload_streams();

@@ -194,6 +194,12 @@ Closed:
   gate-level simulation in its sign-off
 * width audit of every sum and product of rtl/ against the specification's
   ranges, with probe cases at the bounds (`runs/widths.rst`)
+* bench tests for two one-line faults of pqe_seq that passed every test at
+  commit 828703f: a frame started by a rec beat without TUSER while armed
+  (apb run, beats without TUSER on each stream of an armed block) and no
+  skip of the first half-beat at alignments 2 and 3 (ratios run, case
+  tap3). Each fails on its fault and passes on the committed RTL
+  (`runs/bench_faults.rst`)
 
 Open in the release's own sign-off: no check. `signoff/pending` is empty.
 
@@ -241,8 +247,9 @@ fixed yet.
   end takes 14 to 15 cycles against its budget of 12. The total stays within
   60 in every bench run.
 * The bench is at its limit of 12 runs, so the repairs' tests are folded
-  into the malformed, apb and geometry runs, and apb is now the longest run
-  (349 us of simulated time).
+  into the malformed, apb and geometry runs, and the tests of
+  `runs/bench_faults.rst` into the apb and ratios runs; apb is the longest
+  run.
 * The reset_min runs hold each reset, and both together, for 25 ns, which
   is below the core reset's minimum of 30 ns (specification 10.2), not at
   it, and the review table's entry R5 still gives 25 ns as the length of
