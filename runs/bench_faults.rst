@@ -89,3 +89,59 @@ passed, as stated in section 1.
 The bench's 12 runs took 16.9 s of simulator CPU time together in run
 faults_0 (19.9 s before the tests, on a busier machine); the ratios run took
 3.4 s.
+
+4. Sign-off (run faults)
+========================
+
+The build folder of run lastbeat did not exist on this machine, so ``make
+gds`` rebuilt the layout from synthesis in an empty build folder, in a clone
+of commit 828703f (8 threads, 04:46 to 08:04 UTC, beside the bench runs
+above and a CI run). The flow's inputs are unchanged since run lastbeat,
+and its logs give the same figures: clock tree -7.6 ps, global route -20.8
+ps, detailed route 0 violations, ECO stage -8.5 ps before its repairs, the
+same five late-clock registers on three buffers, 6 nets rerouted held
+with 0 violations, and +3.7 ps setup / +3.9 ps hold after it.
+
+The clone was then moved to commit 9bb4edd, which changes only the bench,
+the model's case list, the cases and documents, and ``make signoff`` ran
+on that build folder (8 jobs, 08:04 to 08:56 UTC). No flow stage ran
+again.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hawkbit_pqe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own: cells-routed PASS
+   own: xcheck PASS
+   own: formal PASS
+   own: unit PASS
+   own: check-floorplan-final PASS
+   own: check-ndr-spacing PASS
+   own: scan-shift PASS
+
+``record`` compared 21 figures with ``runs/signoff.csv`` and passed; the
+file was not rewritten. The figures equal those of run lastbeat's sign-off:
+setup +3.711 ps func SS, +140.9 ps TT, +203.5 ps FF, +139.0 ps shift SS;
+hold +3.899 ps FF, +8.1 ps TT, +6.5 ps SS; port skew 26.71 ps; clock-pin
+slew 50.25 ps TT; 105,189 placed cells, SLVT 9.1%; IR drop 1.67%; 146.71
+mW; mutants 30 of 30 and 20 of 20 (2 and 1 others proved equivalent);
+coverage 100% of lines and branches. The scan shift took 2,503 s in
+Icarus (8 chains, 11,882 scan flops).
+
+The function group alone (``signoff run signoff/hawkbit_pqe.toml --only
+lock,design,bench,mutants,coverage -j 4``) had passed on the same tree
+before, and ``bash .ci/run`` with an empty HOME passed from a clean clone
+of commit 9bb4edd (``ci: 9 passed, 0 failed``), beside the flow with 4
+sign-off and 3 function jobs, so its times do not stand for CI's length.
+
+5. Not Done
+===========
+
+The hand-off views of release 1.3, ``make handoff-compare``, ``signoff run
+--release`` and the tag were not made. The final DEF and netlist of run
+faults were not compared byte for byte with run lastbeat's, whose build
+folder was not on this machine; only the figures above were compared.

@@ -62,3 +62,4 @@ flush,grt,2,,11882,259.74x129.87,51.3,,-26.2,-684.0,10.0,0,,storelate.rst,"commi
 storelate,signoff,2,105556,11882,259.74x129.87,51.3,8.6,0.24,0.0,0.54,0,0,storelate.rst,"placement of run flush; score FIFO storage one buffer late (981 registers below 65 late buffers); tree -3.9 ps, global route -18.5 ps; routed with 0 violations (67 min, 30.1 GB); ECO one SLVT swap for 3 pins over the slew limit; make signoff in a clone of 2f5120e on the run's build folder: SIGNOFF PASS 29 passed (lock compared, record written)"
 lastbeat,signoff,2,105189,11882,259.74x129.87,51.4,9.1,3.71,0.0,3.90,0,0,lastbeat.rst,"commit 16290bd (purge kept after a faulty last beat): placement -55.3 ps, tree -7.6 ps, global route -20.8 ps; routed 0 violations (63 min, 29.8 GB), ECO -8.5 ps; threshold swaps alone left -5.8 ps (tag[12][0] to pool totals); ECO late clock for 5 registers on 3 buffers, 6 nets rerouted held; make signoff in a clone of 4a8916a: SIGNOFF PASS 29 passed (lock compared, record written)"
 lastbeat_metal,eco,2,,,259.74x129.87,,,,,,,,lastbeat.rst,"metal-only trial of the repair on run storelate database: logic difference stopped after 40 proof rounds (60 changed points found), not continued"
+faults,signoff,2,105189,11882,259.74x129.87,51.4,9.1,3.71,0.0,3.90,0,0,bench_faults.rst,"layout of run lastbeat rebuilt from synthesis in an empty build folder at commit 828703f (tree -7.6 ps, global route -20.8 ps, routed 0 violations, ECO -8.5 ps then the same 5 late-clock registers); make signoff in a clone of 9bb4edd (bench tests for two faults of pqe_seq): SIGNOFF PASS 30 passed (lock and record compared)"

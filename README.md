@@ -15,7 +15,7 @@ facing column pairs against the north edge of the west arm, and the
 standard cells coloured by the unit that they belong to (cells with
 generated names take the unit of their neighbours).
 
-**Status: release 1.3 signed off at commit 4a8916a, a new layout; not yet released.**
+**Status: release 1.3 signed off at commit 9bb4edd, a new layout; not yet released.**
 Release 1.3 takes the RTL and bench of revision 1.2 with two repairs.
 After a framing error or a CTRL.ABORT, and after a CTRL.ABORT that disarms
 an armed frame, the stream input buffers drop the beats that they hold of
@@ -34,8 +34,14 @@ setup misses on the routed database by threshold swaps and by clocking a
 missed endpoint's register one buffer late, rerouting only the nets that it
 changed. Run lastbeat's database was signed off by `make signoff` in a
 clone of commit 4a8916a on that build folder: `SIGNOFF PASS hawkbit_pqe:
-29 passed` (lock compared, record written anew), with every own check
-passing, the scan shift through all 8 chains included.
+29 passed` (lock compared, record written anew). Run faults rebuilt the
+layout from synthesis in an empty build folder (`make gds` at commit
+828703f; the stage slacks in its logs, the ECO stage's repairs and every
+sign-off figure equal run lastbeat's) and signed it off with the bench
+tests of `runs/bench_faults.rst`, by `make signoff` in a clone of commit
+9bb4edd: `SIGNOFF PASS hawkbit_pqe: 30 passed` (lock and record
+compared), with every own check passing, the scan shift through all 8
+chains included (`runs/bench_faults.rst` section 4).
 The hand-off views, `signoff run --release` and the tag are still to come.
 
 Revision 1.2's patch and the metal-only trials of `eco/` were made for
@@ -55,9 +61,10 @@ SIGNOFF PASS from a clean checkout, with `signoff run --release` passing.
 
 ## Targets and results
 
-The figures come from the sign-off of run lastbeat, `make signoff` in a
-clone of commit 4a8916a on that run's build folder, unless the last column
-names another source. Timing is the sign-off's, on extracted parasitics
+The figures come from the sign-off of run faults, `make signoff` in a
+clone of commit 9bb4edd on run lastbeat's layout rebuilt from synthesis,
+unless the last column names another source. They equal those of run
+lastbeat's sign-off at commit 4a8916a. Timing is the sign-off's, on extracted parasitics
 with propagated clocks and 5% OCV.
 
 | Target | Requirement | Result | Source |
@@ -186,7 +193,9 @@ Closed:
   empty build folder, with the score FIFO's storage clocked one buffer late
   (runs flush and storelate, `runs/storelate.rst`) and the ECO stage's late
   clock for the last setup misses, then `make signoff` in a clone of commit
-  4a8916a on that build folder, SIGNOFF PASS (`runs/lastbeat.rst`)
+  4a8916a on that build folder, SIGNOFF PASS (`runs/lastbeat.rst`); the
+  same layout rebuilt from synthesis and signed off with the bench of
+  commit 9bb4edd, SIGNOFF PASS (run faults, `runs/bench_faults.rst`)
 * bench tests of the repairs (tb/README.rst section 4): seven cases fail on
   the RTL before the first repair (commit a55f481), and lastbeat_tlast and
   lastbeat_tuser fail on the RTL before the last-beat repair (commit
@@ -198,7 +207,8 @@ Closed:
   commit 828703f: a frame started by a rec beat without TUSER while armed
   (apb run, beats without TUSER on each stream of an armed block) and no
   skip of the first half-beat at alignments 2 and 3 (ratios run, case
-  tap3). Each fails on its fault and passes on the committed RTL
+  tap3). Each fails on its fault and passes on the committed RTL, and
+  both ran in the sign-off of run faults, gate-level simulation included
   (`runs/bench_faults.rst`)
 
 Open in the release's own sign-off: no check. `signoff/pending` is empty.
@@ -389,10 +399,10 @@ project. The ASAP7 platform is read in place from
 | `scripts/xcheck/run.sh` | four-state reset simulation |
 
 `build/` holds every result and is rebuilt from the committed files. CI
-(`bash .ci/run`, empty HOME) passed from a clean clone of commit 4a8916a
-(`ci: 9 passed, 0 failed`), run beside a sign-off with 4 sign-off and 3
+(`bash .ci/run`, empty HOME) passed from a clean clone of commit 9bb4edd
+(`ci: 9 passed, 0 failed`), run beside a flow run with 4 sign-off and 3
 function jobs, so its time does not stand for CI's length. The landing CI
-of commit bd12b11 took 1,918 s, 12 minutes over the 20-minute aim; the
+of commit 828703f took 1,768 s, 9 minutes over the 20-minute aim; the
 cause was not traced. Run lastbeat took from synthesis to GDS about 3 hours
 (`runs/lastbeat.rst`), of which detailed routing 63 minutes at 29.8 GB.
 Detailed routing needs about 30 GB of
